@@ -1,0 +1,239 @@
+Riser-PRE interface
+===================
+
+Riser-PRE keeps the pegged orders of 16 instruments and reprices them when the best bid or offer of their instrument moves. This document states what is seen at the ports of ``riser_pre``: the transfers, the field layout of every word, the response to every request, and the order of events wherever requests meet on one instrument, list or memory. The internal structure is in the Riser-PRE specification.
+
+Ports
+-----
+
+Every data port is valid/ready. A transfer takes place on a rising edge of the port's clock at which valid and ready are both high. A sender holds valid and data until the transfer. A ready may fall without a transfer.
+
+================  =====  =========  =======  ==============================================
+Port              Dir    Width      Clock    Use
+================  =====  =========  =======  ==============================================
+``clk``           in     1                   main clock, 820 MHz (A stepping), 850 MHz (B)
+``rst_n``         in     1                   main reset, active low
+``gw_clk``        in     1                   gateway clock, 390.625 MHz, asynchronous
+``gw_rst_n``      in     1                   gateway reset, active low
+``bbo_valid``     in     1          clk      best bid and offer update
+``bbo_ready``     out    1          clk
+``bbo_data``      in     64         clk
+``exe_valid``     in     1          clk      execution against one pegged level
+``exe_ready``     out    1          clk
+``exe_data``      in     64         clk
+``ord_valid``     in     1          gw_clk   order and configuration stream
+``ord_ready``     out    1          gw_clk
+``ord_data``      in     64         gw_clk
+``delta_valid``   out    1          clk      book changes, two deltas a beat
+``delta_ready``   in     1          clk
+``delta_data``    out    256        clk
+``scan_en``       in     1                   scan shift enable, low in functional mode
+``scan_mode``     in     1                   scan mode, low in functional mode
+``scan_in``       in     16                  scan chain inputs (15 on ``clk``, bit 15 on ``gw_clk``)
+``scan_out``      out    16                  scan chain outputs
+================  =====  =========  =======  ==============================================
+
+In functional mode ``scan_en`` and ``scan_mode`` must be held low.
+
+Prices and levels
+-----------------
+
+A price is a 16-bit unsigned number of price units. Each instrument has a tick of 2\ :sup:`k` price units, with the tick shift k from 0 to 7, and a window base for each side. The level slot of price p on side s is (p - base) shifted right by k, computed as a signed number. The price is in the window when its slot lies from 0 to 31. The window of one side thus covers 32 ticks from its base. Prices, bases and caps are expected to be multiples of the tick; a price between two ticks shares the level of the tick below it.
+
+A pegged order belongs to a class, the set of orders that share instrument, side, reference, offset and cap. The reference value of a class is taken from the best prices of its instrument:
+
+=================  ==========================  ==========================
+Reference          Buy class                   Sell class
+=================  ==========================  ==========================
+0, primary         bid                         offer
+1, market          offer                       bid
+2, midpoint        (bid + offer) / 2, rounded  (bid + offer) / 2, rounded
+                   down to a tick              up to a tick
+=================  ==========================  ==========================
+
+The reference is valid when every best price that it uses is valid. The unclamped price is the reference value plus the offset times the tick. The price of the class is the unclamped price limited by the cap (at most the cap for a buy class, at least the cap for a sell class) and then limited to the range 0 to 65535. A class is at its cap when the unclamped price is at or beyond the cap.
+
+A class is in the book when its reference is valid and its price is in the window. Otherwise it is parked: its orders are kept, in arrival order, but they cannot be executed and market data does not see them. The price of a class is never stored; it is always computed from the current best prices, so a parked class returns to the book by itself when its price comes back into the window.
+
+After ``rst_n`` every best price is invalid, every window base is 0, every tick shift is 0, and every instrument is disabled.
+
+Arrival stamps
+--------------
+
+Each order carries the 32-bit arrival stamp given to its packet at the gateway's Ethernet MAC, in units of 10 ns (the stamping resolution of an FPGA MAC described in "Sniffer for real-time Ethernet networks", results section). Stamps are compared modulo 2\ :sup:`32`: stamp a is earlier than stamp b when (b - a) modulo 2\ :sup:`32` lies from 1 to 2\ :sup:`31` - 1. The comparison is therefore correct for orders that rest less than 2\ :sup:`31` x 10 ns, about 21.4 s, apart. The gateway must cancel and re-add a pegged order that would rest longer than that, since the engine cannot detect the wrap.
+
+Within a level, orders are kept in time priority. When the orders of a class join a level, they are merged into its queue by stamp, and an order already at the level comes first when two stamps are equal. A new order is placed at the tail of its class's queue, so the gateway must send adds in stamp order.
+
+Best price updates
+------------------
+
+===========  =====================================
+Bits         Field
+===========  =====================================
+15:0         bid price
+31:16        offer price
+32           bid valid
+33           offer valid
+39:36        instrument
+other        ignored
+===========  =====================================
+
+An update replaces the best bid and offer of its instrument, with their valid flags. Updates of one instrument that have not been applied yet are conflated: only the latest is applied, and every move is computed from the last applied prices to the new ones. Updates of different instruments are independent.
+
+Applying an update reprices every class of the instrument whose reference value or reference validity changed. A class whose price or book membership changes gives one move delta. A class that stays parked gives none.
+
+Executions
+----------
+
+===========  =====================================
+Bits         Field
+===========  =====================================
+15:0         price of the level
+28:16        quantity, 1 to 8191
+32           side of the resting orders (0 buy, 1 sell)
+39:36        instrument
+other        ignored
+===========  =====================================
+
+An execution fills the orders at the level of its price and side, from the head of the queue, each order by the smaller of its quantity and what remains of the execution. Each filled order gives a fill delta; an order filled completely leaves the book. The execution ends with an execution delta that gives the executed and the unfilled quantity. An execution at an empty level gives only the execution delta, with nothing executed. An execution whose price lies outside the window, or whose quantity is 0, is rejected.
+
+Gateway packets
+---------------
+
+A packet is one or two words. Bits 63:60 of its first word give the opcode, and bits 55:40 of the first word carry a tag that the gateway chooses and that comes back in the packet's response.
+
+Add (opcode 1, two words):
+
+=====  ===========  =================================================
+Word   Bits         Field
+=====  ===========  =================================================
+0      15:0         cap price
+0      23:16        offset in ticks, signed
+0      25:24        reference (0 primary, 1 market, 2 midpoint)
+0      32           side (0 buy, 1 sell)
+0      39:36        instrument
+0      55:40        tag
+1      31:0         arrival stamp
+1      44:32        quantity, 1 to 8191
+=====  ===========  =================================================
+
+Cancel (opcode 2, one word):
+
+===========  =====================================
+Bits         Field
+===========  =====================================
+10:0         order record, as given in the add delta
+23:16        class, as given in the add delta
+39:36        instrument
+55:40        tag
+===========  =====================================
+
+Configuration (opcode 3, one word):
+
+===========  =========================================================
+Bits         Field
+===========  =========================================================
+15:0         value: window base (item 0), tick shift in bits 2:0 (item 1),
+             enable in bit 0 (item 2)
+32           side, for item 0
+39:36        instrument
+55:40        tag
+59:56        item: 0 window base, 1 tick shift, 2 enable
+===========  =========================================================
+
+Other bits of these words are ignored. Every other opcode is a one-word packet that is rejected.
+
+An add finds the class of its key or creates it, takes a free order record and places the order at the tail of its class's queue. The add delta returns the class and the record, which a cancel must name. An add is rejected when the instrument is disabled, the reference is 3, the quantity is 0, the class table has no free slot for a new key, or no order record is free. The engine holds 256 classes and 2,048 order records.
+
+A cancel removes the named record when it is an order of the named class and the class belongs to the named instrument, and is rejected otherwise.
+
+A window base change takes effect as a repricing of the instrument's classes on that side, with move deltas for every class whose book membership changes; prices do not change. A tick shift change is rejected while the instrument has any class. An enable change takes effect at once for later adds; disabling an instrument leaves its resting orders in the book.
+
+Every packet gives exactly one response delta: add, cancel, configuration or reject.
+
+Deltas
+------
+
+A beat of ``delta_data`` carries two 128-bit delta slots: bits 127:0 and bits 255:128. The lower slot is first. A slot of kind 0 is empty, and a beat has at least one delta.
+
+Every delta has its kind in bits 127:124, and instrument and side in bits 123:120 and 119 where they apply. Unused bits are 0.
+
+========  ===========  ==========================================================
+Kind      Bits         Field
+========  ===========  ==========================================================
+1 move    118:111      class
+          110          old in book
+          109:94       old price (0 when the old reference was invalid)
+          93           new in book
+          92:77        new price (0 when the new reference is invalid)
+          76:65        order count of the class
+          64:41        total quantity of the class
+2 add     118:111      class
+          110:100      order record
+          99:84        tag
+          83           class in book
+          82:67        class price (0 when its reference is invalid)
+          66:54        quantity
+          53:22        arrival stamp
+3 cancel  118:111      class
+          110:100      order record
+          99:84        tag
+          83           class in book
+          82:67        class price
+          66:54        quantity removed
+4 fill    118:111      class
+          110:100      order record
+          99:87        quantity filled
+          86:74        quantity left (0 when the order leaves the book)
+          73:58        price of the level
+          57:26        arrival stamp of the order
+5 exec    110:95       price of the execution
+          94:82        quantity executed
+          81:69        quantity unfilled
+6 reject  110:107      reason (below)
+          106          source: 0 gateway packet, 1 execution
+          99:84        tag (gateway packet)
+          83:68        price (execution)
+          67:55        quantity (execution)
+7 config  99:84        tag
+          83:80        item
+          79:64        value
+========  ===========  ==========================================================
+
+Reject reasons: 1 unknown opcode or reference 3, 2 quantity 0, 3 instrument disabled, 4 class table full, 5 no free order record, 6 unknown order in a cancel, 7 execution price outside the window, 8 tick shift change while the instrument has classes.
+
+A move delta describes a whole class. Market data removes the class's order count and quantity from the old price when the class was in the book, and adds them at the new price when it is in the book. The add and cancel deltas give the price and book membership of the class at the moment the order joined or left, so that market data adds or removes the quantity there. A fill at quantity left 0 removes one order.
+
+Order of events
+---------------
+
+Deltas appear in the order in which their events take effect, and the events of one instrument take effect in this order:
+
+- Best price updates and executions of one instrument take effect in the order in which they were accepted. An update accepted in the same cycle as an execution of its instrument comes first. An execution is applied to the book only after every earlier update of its instrument, and no later update is conflated with an earlier one across an execution.
+- All moves of one update form a burst. Adds, cancels and executions of the instrument take effect wholly before or wholly after a burst, never inside it. The order of the moves within a burst is free.
+- Packets from the gateway take effect in stream order.
+- Events of different instruments are independent, and their deltas interleave freely.
+
+The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order, with the same result. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
+
+When a best price update and an execution arrive in one cycle, both can be accepted. ``bbo_ready`` is low while an accepted execution waits for an earlier update of its instrument, so that no later update is conflated with it.
+
+Resets
+------
+
+Both resets are asynchronous inputs, each held low for at least 4 cycles of both clocks. Each ready falls when a reset that stops the logic behind it is asserted, and stays low until that logic has initialized.
+
+``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready`` and ``delta_valid`` fall at the assertion. ``ord_ready`` falls within 3 ``gw_clk`` cycles of the assertion, and every packet that is still in the input FIFO, or accepted after the assertion, is discarded without a response. After release the engine initializes its memories for about 300 ``clk`` cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` rises within about 20 further cycles.
+
+``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises within about 20 cycles of either clock after release. ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
+
+A transfer in the first cycle after a ready rises is accepted as any other.
+
+Throughput and latency
+----------------------
+
+A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Each move fills half a beat, so one class a cycle takes half of the east port. The engine stops repricing while the delta FIFO has fewer than 16 free beats.
+
+Without contention, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
+
+Adds, cancels and executions share the class memories with repricing, and wait while bursts run back to back. The rate at which they can run beside one class a cycle is given in the Riser-PRE specification.
