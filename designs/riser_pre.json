@@ -1,0 +1,47 @@
+{
+  "top": "riser_pre",
+  "files": [
+    "rtl/riser_pre.v",
+    "rtl/gw_port.v",
+    "rtl/ingress.v",
+    "rtl/class_shift.v",
+    "rtl/merge_engine.v",
+    "rtl/order_xbar.v",
+    "rtl/level_updater.v",
+    "rtl/delta_emitter.v",
+    "rtl/sram_256x64.v",
+    "rtl/sram_64x256.v",
+    "rtl/regfile_64x64.v",
+    "rtl/clock_gate.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.2195, "target_ns": 1.2195},
+    {"port": "gw_clk", "period_ns": 2.56, "target_ns": 2.56}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "gw_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "riser_pre_tb",
+    "files": ["tb/riser_pre_model.sv", "tb/riser_pre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=latency"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/riser_pre_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": ["constraints/func.sdc"]
+  },
+  "goal": {"figure": "bench_classes_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
