@@ -60,7 +60,7 @@ After ``rst_n`` every best price is invalid, every window base is 0, every tick 
 Arrival stamps
 --------------
 
-Each order carries the 32-bit arrival stamp given to its packet at the gateway's Ethernet MAC, in units of 10 ns (the stamping resolution of an FPGA MAC described in "Sniffer for real-time Ethernet networks", results section). Stamps are compared modulo 2\ :sup:`32`: stamp a is earlier than stamp b when (b - a) modulo 2\ :sup:`32` lies from 1 to 2\ :sup:`31` - 1. The comparison is therefore correct for orders that rest less than 2\ :sup:`31` x 10 ns, about 21.4 s, apart. The gateway must cancel and re-add a pegged order that would rest longer than that, since the engine cannot detect the wrap.
+Each order carries the 32-bit arrival stamp given to its packet at the gateway's Ethernet MAC, in units of 10 ns (the stamping resolution of an FPGA MAC described in "Sniffer for real-time Ethernet networks", results section). Stamps are compared modulo 2\ :sup:`32`: stamp a is earlier than stamp b when (b - a) modulo 2\ :sup:`32` lies from 1 to 2\ :sup:`31` - 1. The comparison is therefore correct for orders that rest less than 2\ :sup:`31` x 10 ns, about 21.47 s, apart. The gateway must cancel and re-add a pegged order that would rest longer than that, since the engine cannot detect the wrap.
 
 Within a level, orders are kept in time priority. When the orders of a class join a level, they are merged into its queue by stamp, and an order already at the level comes first when two stamps are equal. A new order is placed at the tail of its class's queue, so the gateway must send adds in stamp order.
 
@@ -214,7 +214,7 @@ Deltas appear in the order in which their events take effect, and the events of 
 - Packets from the gateway take effect in stream order.
 - Events of different instruments are independent, and their deltas interleave freely.
 
-The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order, with the same result. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
+The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order. The result is the same unless orders of the two classes carry equal stamps, in which case their order within the level is free. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
 
 When a best price update and an execution arrive in one cycle, both can be accepted. ``bbo_ready`` is low while an accepted execution waits for an earlier update of its instrument, so that no later update is conflated with it.
 
@@ -232,7 +232,7 @@ A transfer in the first cycle after a ready rises is accepted as any other.
 Throughput and latency
 ----------------------
 
-A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Each move fills half a beat, so one class a cycle takes half of the east port. The engine stops repricing while the delta FIFO has fewer than 16 free beats.
+A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Deltas are packed two a beat whenever two are waiting, so one class a cycle takes half of the east port, and a backlog left by ``delta_ready`` low drains at two deltas a cycle. The engine stops repricing while the delta FIFO has fewer than 16 free beats.
 
 Without contention, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
 

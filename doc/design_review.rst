@@ -1,0 +1,121 @@
+Riser-PRE design review
+=======================
+
+The architecture was reviewed before design work by readers who had no part in it and were given only the requirements and the architecture. Each finding was shown by a failing case. A second review of the architecture gave six more cases (R2-1 to R2-6). The fixes are part of the Riser-PRE specification, and each ``+test`` named is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - ``rst_n`` falls while the gateway streams. With readies reset synchronously, ``bbo_ready`` takes one more update that the reset drops, and ``ord_ready`` stays high for 2 to 3 ``gw_clk`` edges. After initialization the read pointer is 0 against a write pointer of 40, and 37 words that already took effect are replayed.
+     - serious
+     - Every ready is ANDed with the synchronized reset of its domain. Before reading resumes the read pointer is set to the synchronized write pointer, which discards the FIFO (Riser-PRE specification, Reset of the clk domain).
+     - ``+test=reset_clk``, in mid-traffic, with a transfer in the first cycle after release
+   * - DR-2
+     - ``gw_rst_n`` falls after the first word of an add. A synchronous reset of the write pointer tears its Gray code. Ingress then reads a stale entry as the second word, or joins the half add to the next cancel.
+     - serious
+     - The write pointer is published only over complete packets and is not reset by ``gw_rst_n`` alone. Ingress stops reading when it sees the reset and drops an add of which it has read one word (Riser-PRE specification, Reset of the gw_clk domain).
+     - ``+test=reset_gw``, mid-packet, with a transfer in the first cycle after release
+   * - DR-3
+     - A full book (8 orders a class, shared levels) needs about 31 merge steps a class, so 8 engines reach about 125 classes per 1,000 cycles once the job queue fills, and one-tick moves of adjacent classes chain their jobs. The goal of 1,000 fails.
+     - serious
+     - Class shift never waits for list work. Per-class relink state in flops has a pending bit that folds repeated moves into one relink, which takes its target when it starts (Riser-PRE specification, Relink state).
+     - ``+test=workload``, figure ``classes_per_kcycle``
+   * - DR-4
+     - Two deltas a class fill the east port, so any other delta or any cycle of ``delta_ready`` low builds a backlog, and with no stall on the delta FIFO beats are lost when it fills.
+     - serious
+     - One 128-bit move delta a class. Class shift starts no class and the level updater places no event delta while the delta FIFO has fewer than 16 free beats (Riser-PRE specification, Delta port and FIFO).
+     - ``+test=backpressure``, ``+test=workload``
+   * - DR-5
+     - An execution at level 100 queues its consume, the bid moves, and the move carries class totals read before the consume charged the class, which leaves 10 lots at the new best that do not exist.
+     - serious
+     - The execution holds its instrument lock for the whole consume, during which no burst starts, and it runs only when no relink of the instrument is pending or in flight. Moves take the class totals with the changes of the merging buffer added.
+     - ``+test=cases``, execution at the best followed at once by a best price move
+   * - DR-6
+     - Adds, cancels and executions that arrive during a burst of 20 classes see a half-moved book. A fill goes to a later order first, an add is counted twice, a cancel misses its order.
+     - serious
+     - A burst is atomic for its instrument. Ingress holds the instrument lock for a whole add or cancel and the execution path for a whole consume, and no burst starts on a locked instrument (Riser-PRE interface, Order of events).
+     - ``+test=cases``, execution, add and cancel of the instrument during its burst
+   * - DR-7
+     - The split and merge of a move ran as two jobs on two levels. The merge found the class list empty, and the split then left the orders in a list that no job merges. Parked lists raced with appends the same way.
+     - serious
+     - One relink job takes the locks of its source and target lists together at dispatch, and at most one list job of a class is in flight (Riser-PRE specification, Dispatch and the list lock table).
+     - ``+test=cases``, move out of a shared level, leave and re-enter the window, and ``+test=random``
+   * - DR-8
+     - Classes were never released. The cap is part of the key, so 256 distinct keys fill the table and the next add blocks the south stream. A naive release breaks linear probing and can reuse a number whose bit a burst is scanning.
+     - serious
+     - A class is released at zero orders with no list job pending, under its instrument lock, while no burst can read its bit. Its slot becomes a tombstone (R2-6). Invalid keys are skipped, and a full table rejects the add with a delta.
+     - ``+test=cases``, more than 256 distinct keys in a run, and ``+test=random``
+   * - DR-9
+     - Class shift reads both class memories in every burst cycle, so each total update of an add, cancel or execution costs a repricing cycle (about 880 classes per 1,000 cycles at one execution in 20 cycles) or waits for the end of the burst.
+     - serious
+     - A merging buffer of 16 classes holds the total changes, forwards them into moves and parked lists, and writes them back in free cycles. The rate of other traffic is given in the Riser-PRE specification, Merging buffer and other traffic.
+     - ``+test=workload``, with that rate of other traffic
+   * - DR-10
+     - The merge-step loop at 1176 ps holds only with SLVT cells throughout, with 40 ps to spare, which the 28% SLVT cap and the ECO budget cannot afford.
+     - moderate
+     - The step is split at a register, with the compare and pointer select in the first cycle and the bank grant and address mux in the second. The south order banks are mirrored so that their read-data pins face the engines (Riser-PRE specification, Merge step).
+     - placed timing at SS, run record of the trial netlist
+   * - DR-11
+     - A window base change while classes rest remaps their slots silently. The next move then subtracts from the wrong level and a split finds nothing.
+     - moderate
+     - A base change is applied as a burst of its side through the move path. A tick shift change is rejected while the instrument has a class.
+     - ``+test=cases``, base change with resting classes, tick shift change rejected
+   * - DR-12
+     - A class leaves the window and re-enters at another level before its split has run, so the merge out of the parked list finds it empty and the orders are stranded.
+     - moderate
+     - As DR-7, with parked lists locked like levels.
+     - ``+test=cases``, as DR-7
+   * - DR-13
+     - The midpoint moves for one side only after rounding, or classes at their cap come first in the scan, so classes that do not move delay the first delta to cycle 16.
+     - moderate
+     - Bitmap words whose rounded reference did not change are not read, and a 256-bit at-cap register masks classes whose reference moves further past their cap (Riser-PRE specification, Work mask).
+     - ``+test=latency``, figure ``bbo_delta_latency``
+   * - DR-14
+     - The level head needed 67 bits (head, tail, order count, class count, total), and 2,000 orders of 8,191 lots overflow a 23-bit total.
+     - moderate
+     - The class count is dropped, which leaves head 11, tail 11, order count 12 and total 24 bits. Lists end by the count of their descriptor, not by a null pointer, which lets 11-bit pointers address all 2,048 records.
+     - ``+test=cases``, one level holding a full-size total
+   * - R2-1
+     - ``gw_rst_n`` reaches the running ``clk`` domain through a reset synchronizer, which asserts asynchronously. The read pointer and the packet state of ingress are reset at an arbitrary point of a ``clk`` cycle, so some bits clear and others do not, and the read pointer can end behind the write pointer and replay words.
+     - serious
+     - A reset of the other domain is used only after a two-flop synchronizer on both edges. The FIFO restarts through a handshake of four levels (``gw_running``, ``clk_up`` and each raw reset synchronized into the other domain). The read pointer is set to the synchronized write pointer once the gateway side has stopped, and pointers are cleared only while both domains are in reset (Riser-PRE specification, Reset and initialization).
+     - ``+test=reset_gw``, ``+test=reset_clk``
+   * - R2-2
+     - An update of an instrument is accepted and still pending when an execution of that instrument arrives. The execution waits only for relinks, so it fills the book as it was before the update, and a later update conflated with the pending one hides their order.
+     - serious
+     - Updates are written into the pending slot of their instrument at the transfer. The execution takes the instrument lock only when that slot is empty, and ``bbo_ready`` is low while it waits for an earlier update of its instrument. An update and an execution in one cycle are ordered with the update first (Riser-PRE specification, Executions).
+     - ``+test=cases``, update and execution in one cycle, and an execution behind a pending update
+   * - R2-3
+     - The write-back table of level totals needs one fill and one write-back per level in a single-port bank chosen by slot[1:0]. Seven classes at slots 0, 4, ..., 24 moving up by 4 ticks touch eight levels in bank 0, which takes 16 accesses for 7 classes (0.44 classes a cycle).
+     - serious
+     - The level read-modify-write is removed. A move delta carries the order count and quantity of its class, and level totals are updated by the relink, append, cancel and consume jobs, which touch the level head anyway (Riser-PRE specification, Level totals).
+     - ``+test=workload``
+   * - R2-4
+     - A sell class pegged to the bid while the bid is invalid (after reset, or with an empty side) reads a bid of 0. The clamp then gives its cap, and its orders are offered at the cap.
+     - serious
+     - Each best price has a valid flag. A class whose reference uses an invalid price is parked with no price, and returns when the price is valid again (Riser-PRE specification, Price function).
+     - ``+test=cases``, a reference made invalid and then valid again
+   * - R2-5
+     - A window base change moves classes one by one, and each move delta carries the totals of its old and new levels. A level that still holds a class not yet moved under the old mapping is published with both classes, for example 30 instead of 20 at price 105.
+     - serious
+     - As R2-3. Market data subtracts and adds whole classes, and the moves of one base change give the right book in any order and in one pass (Riser-PRE specification, Window base and tick shift changes).
+     - ``+test=cases``, base change with two classes at one level
+   * - R2-6
+     - Deleting by backward shift of the probe chain moves a live class to another slot, but its number is also the index of its orders' class field, its bitmap bit, its totals and its relink state. Deleting by tombstones alone lets tombstones accumulate until every probe walks 256 slots.
+     - serious
+     - No backward shift. A released slot becomes a tombstone, or becomes empty together with the run of tombstones before it when the next slot is empty. A new class takes the first tombstone on its probe path (Riser-PRE specification, Class release).
+     - ``+test=cases``, ``+test=random``, release and reuse over more than 256 keys
+   * - A-1
+     - The fix of R2-3 and R2-5 (class totals in move deltas, level totals kept by list jobs) changes the architecture.
+     - open
+     - It needs the same independent review, given only the requirements and the Riser-PRE specification. To be recorded when done.
+     - to be recorded when done
+
+Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.
