@@ -1,0 +1,1176 @@
+module class_shift (
+    input              clk,
+    input              rst_n,
+    input              scan_en,
+    input              engine_ready,
+    output reg         init_done,
+
+    input              bbo_valid,
+    output             bbo_ready,
+    input      [63:0]  bbo_data,
+
+    output             key_ce,
+    output             key_we,
+    output     [7:0]   key_addr,
+    output     [63:0]  key_wdata,
+    input      [63:0]  key_rdata,
+
+    output             bm0_ce,
+    output             bm0_we,
+    output     [5:0]   bm0_addr,
+    output     [255:0] bm0_wdata,
+    input      [255:0] bm0_rdata,
+
+    output             bm1_ce,
+    output             bm1_we,
+    output     [5:0]   bm1_addr,
+    output     [255:0] bm1_wdata,
+    input      [255:0] bm1_rdata,
+
+    input              ing_key_req,
+    input              ing_key_we,
+    input      [7:0]   ing_key_addr,
+    input      [63:0]  ing_key_wdata,
+    output             ing_key_gnt,
+
+    input              ing_bm_req,
+    input              ing_bm_we,
+    input              ing_bm_side,
+    input      [5:0]   ing_bm_addr,
+    input      [255:0] ing_bm_wdata,
+    output             ing_bm_gnt,
+
+    input              ing_lock_req,
+    input      [3:0]   ing_lock_inst,
+    output             ing_lock_gnt,
+
+    input              cfg_valid,
+    input              cfg_item,
+    input      [3:0]   cfg_inst,
+    input              cfg_side,
+    input      [15:0]  cfg_value,
+    output             cfg_ready,
+
+    input              new_class_valid,
+    input      [7:0]   new_class,
+
+    output     [255:0] ref_bid,
+    output     [255:0] ref_offer,
+    output     [15:0]  ref_bid_valid,
+    output     [15:0]  ref_offer_valid,
+    output     [511:0] win_base,
+    output     [47:0]  tick_shift,
+
+    input              xlock_req,
+    input      [3:0]   xlock_inst,
+    output             xlock_gnt,
+
+    output             st_req,
+    output     [7:0]   st_addr,
+    input      [63:0]  st_rdata,
+
+    output reg         mv_valid,
+    output reg [7:0]   mv_class,
+    output reg [3:0]   mv_inst,
+    output reg         mv_side,
+    output reg         mv_old_in,
+    output reg [15:0]  mv_old_price,
+    output reg         mv_new_in,
+    output reg [15:0]  mv_new_price,
+    output reg [4:0]   mv_new_slot,
+    output reg [11:0]  mv_count,
+    output reg [23:0]  mv_qty,
+
+    output     [15:0]  burst_busy,
+    input              delta_space
+);
+
+    genvar instrument;
+    genvar burst;
+    genvar group;
+    integer index;
+
+    // memory initialization
+
+    reg       init_busy;
+    reg [7:0] init_count;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            init_busy <= 1'b1;
+            init_count <= 8'd0;
+            init_done <= 1'b0;
+        end else if (init_busy) begin
+            init_count <= init_count + 8'd1;
+            if (&init_count) begin
+                init_busy <= 1'b0;
+                init_done <= 1'b1;
+            end
+        end
+    end
+
+    wire init_bitmap = init_busy & ~|init_count[7:6];
+
+    // input handshakes
+
+    reg x_granted;
+
+    // an execution waiting for its lock holds off every update, so none can overtake it
+    assign bbo_ready = rst_n & engine_ready & ~(xlock_req & ~x_granted);
+    assign cfg_ready = rst_n & engine_ready;
+
+    wire       bbo_take = bbo_valid & bbo_ready;
+    wire [3:0] bbo_inst = bbo_data[39:36];
+    wire       cfg_take = cfg_valid & cfg_ready;
+
+    // selection and start of a burst
+
+    wire        select_now;
+    wire [15:0] select_onehot;
+    reg         start_valid;
+    reg  [3:0]  start_inst;
+    wire        start_write;
+    wire        start_target;
+
+    // per instrument state
+
+    wire [15:0]  pending_any;
+    wire [15:0]  pending_update;
+    wire [15:0]  pending_tick;
+    wire [31:0]  pending_base;
+    wire [255:0] pending_bid_bus;
+    wire [255:0] pending_offer_bus;
+    wire [15:0]  pending_bid_valid;
+    wire [15:0]  pending_offer_valid;
+    wire [511:0] pending_base_bus;
+    wire [47:0]  pending_tick_bus;
+
+    reg  [15:0]  start_new_bid;
+    reg  [15:0]  start_new_offer;
+    reg          start_new_bid_valid;
+    reg          start_new_offer_valid;
+    reg  [31:0]  start_new_base;
+    reg  [2:0]   start_new_tick;
+
+    generate
+        for (instrument = 0; instrument < 16; instrument = instrument + 1) begin : g_instrument
+            wire update_hit = bbo_take & (bbo_inst == instrument);
+            wire base_hit_buy = cfg_take & ~cfg_item & ~cfg_side & (cfg_inst == instrument);
+            wire base_hit_sell = cfg_take & ~cfg_item & cfg_side & (cfg_inst == instrument);
+            wire tick_hit = cfg_take & cfg_item & (cfg_inst == instrument);
+            wire capture_hit = select_now & select_onehot[instrument];
+            wire apply_hit = start_write & (start_inst == instrument);
+
+            reg        update_flag;
+            reg        base_flag_buy;
+            reg        base_flag_sell;
+            reg        tick_flag;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    update_flag <= 1'b0;
+                    base_flag_buy <= 1'b0;
+                    base_flag_sell <= 1'b0;
+                    tick_flag <= 1'b0;
+                end else begin
+                    update_flag <= update_hit | (update_flag & ~capture_hit);
+                    base_flag_buy <= base_hit_buy | (base_flag_buy & ~capture_hit);
+                    base_flag_sell <= base_hit_sell | (base_flag_sell & ~capture_hit);
+                    tick_flag <= tick_hit | (tick_flag & ~capture_hit);
+                end
+            end
+
+            assign pending_any[instrument] = update_flag | base_flag_buy | base_flag_sell | tick_flag;
+            assign pending_update[instrument] = update_flag;
+            assign pending_base[2 * instrument] = base_flag_buy;
+            assign pending_base[2 * instrument + 1] = base_flag_sell;
+            assign pending_tick[instrument] = tick_flag;
+
+            // pending update slot, written straight from the port
+            wire       update_clk;
+            reg [33:0] update_word;
+
+            clock_gate u_update_gate (
+                .clk         (clk),
+                .enable      (update_hit),
+                .test_enable (scan_en),
+                .gclk        (update_clk)
+            );
+
+            always @(posedge update_clk) begin
+                update_word <= bbo_data[33:0];
+            end
+
+            assign pending_bid_bus[16 * instrument +: 16] = update_word[15:0];
+            assign pending_offer_bus[16 * instrument +: 16] = update_word[31:16];
+            assign pending_bid_valid[instrument] = update_word[32];
+            assign pending_offer_valid[instrument] = update_word[33];
+
+            // pending configuration
+            wire        base_buy_clk;
+            wire        base_sell_clk;
+            wire        tick_clk;
+            reg  [15:0] base_buy;
+            reg  [15:0] base_sell;
+            reg  [2:0]  tick;
+
+            clock_gate u_base_buy_gate (
+                .clk         (clk),
+                .enable      (base_hit_buy),
+                .test_enable (scan_en),
+                .gclk        (base_buy_clk)
+            );
+
+            clock_gate u_base_sell_gate (
+                .clk         (clk),
+                .enable      (base_hit_sell),
+                .test_enable (scan_en),
+                .gclk        (base_sell_clk)
+            );
+
+            clock_gate u_tick_gate (
+                .clk         (clk),
+                .enable      (tick_hit),
+                .test_enable (scan_en),
+                .gclk        (tick_clk)
+            );
+
+            always @(posedge base_buy_clk) begin
+                base_buy <= cfg_value;
+            end
+
+            always @(posedge base_sell_clk) begin
+                base_sell <= cfg_value;
+            end
+
+            always @(posedge tick_clk) begin
+                tick <= cfg_value[2:0];
+            end
+
+            assign pending_base_bus[32 * instrument +: 16] = base_buy;
+            assign pending_base_bus[32 * instrument + 16 +: 16] = base_sell;
+            assign pending_tick_bus[3 * instrument +: 3] = tick;
+
+            // applied values, taken from the start register when the burst is written
+            wire        applied_clk;
+            reg  [15:0] applied_bid;
+            reg  [15:0] applied_offer;
+            reg         applied_bid_valid;
+            reg         applied_offer_valid;
+            reg  [31:0] applied_base;
+            reg  [2:0]  applied_tick;
+
+            clock_gate u_applied_gate (
+                .clk         (clk),
+                .enable      (apply_hit | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (applied_clk)
+            );
+
+            always @(posedge applied_clk) begin
+                applied_bid <= start_new_bid;
+                applied_offer <= start_new_offer;
+            end
+
+            always @(posedge applied_clk) begin
+                if (!rst_n) begin
+                    applied_bid_valid <= 1'b0;
+                    applied_offer_valid <= 1'b0;
+                    applied_base <= 32'd0;
+                    applied_tick <= 3'd0;
+                end else begin
+                    applied_bid_valid <= start_new_bid_valid;
+                    applied_offer_valid <= start_new_offer_valid;
+                    applied_base <= start_new_base;
+                    applied_tick <= start_new_tick;
+                end
+            end
+
+            assign ref_bid[16 * instrument +: 16] = applied_bid;
+            assign ref_offer[16 * instrument +: 16] = applied_offer;
+            assign ref_bid_valid[instrument] = applied_bid_valid;
+            assign ref_offer_valid[instrument] = applied_offer_valid;
+            assign win_base[32 * instrument +: 32] = applied_base;
+            assign tick_shift[3 * instrument +: 3] = applied_tick;
+        end
+    endgenerate
+
+    // instrument locks
+
+    reg        ing_granted;
+    reg  [3:0] ing_granted_inst;
+    reg  [3:0] x_granted_inst;
+    reg        lock_turn;
+    reg [15:0] favor_burst;
+
+    wire [15:0] ing_taken = ing_granted ? (16'd1 << ing_granted_inst) : 16'd0;
+    wire [15:0] x_taken = x_granted ? (16'd1 << x_granted_inst) : 16'd0;
+    wire [15:0] ing_onehot = 16'd1 << ing_lock_inst;
+    wire [15:0] x_onehot = 16'd1 << xlock_inst;
+
+    // after an ingress grant the next turn of that instrument goes to its waiting burst
+    wire ing_can = ing_lock_req & ~ing_granted & ~|(ing_onehot & (burst_busy | x_taken | (favor_burst & pending_any)));
+    wire x_can = xlock_req & ~x_granted & ~|(x_onehot & (burst_busy | ing_taken | pending_any));
+    wire lock_clash = ing_can & x_can & (ing_lock_inst == xlock_inst);
+    wire ing_grant_now = ing_can & ~(lock_clash & lock_turn);
+    wire x_grant_now = x_can & ~(lock_clash & ~lock_turn);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ing_granted <= 1'b0;
+            x_granted <= 1'b0;
+            lock_turn <= 1'b0;
+            favor_burst <= 16'd0;
+        end else begin
+            ing_granted <= ing_lock_req & (ing_granted | ing_grant_now);
+            x_granted <= xlock_req & (x_granted | x_grant_now);
+            lock_turn <= lock_turn ^ lock_clash;
+            favor_burst <= (favor_burst & ~({16{select_now}} & select_onehot)) | ({16{ing_grant_now}} & ing_onehot);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ing_grant_now)
+            ing_granted_inst <= ing_lock_inst;
+        if (x_grant_now)
+            x_granted_inst <= xlock_inst;
+    end
+
+    assign ing_lock_gnt = ing_granted & ing_lock_req;
+    assign xlock_gnt = x_granted & xlock_req;
+
+    // round robin selection
+
+    wire        next_live;
+    reg  [15:1] select_above;
+
+    wire [15:0] eligible = pending_any & ~burst_busy & ~ing_taken & ~x_taken & ~({16{ing_grant_now}} & ing_onehot);
+    wire [15:0] eligible_above = eligible & {select_above, 1'b0};
+    wire [15:0] candidates = (|eligible_above) ? eligible_above : eligible;
+    wire [3:0]  select_inst;
+
+    assign select_onehot = candidates & ~(candidates - 16'd1);
+    assign select_now = ~start_valid & ~next_live & (|eligible);
+    assign select_inst[0] = |(select_onehot & 16'haaaa);
+    assign select_inst[1] = |(select_onehot & 16'hcccc);
+    assign select_inst[2] = |(select_onehot & 16'hf0f0);
+    assign select_inst[3] = |(select_onehot & 16'hff00);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            select_above <= 15'd0;
+        else if (select_now)
+            select_above <= ~(select_onehot[14:0] - 15'd1);
+    end
+
+    // values of the selected instrument
+    reg [15:0] pick_applied_bid;
+    reg [15:0] pick_applied_offer;
+    reg        pick_applied_bid_valid;
+    reg        pick_applied_offer_valid;
+    reg [31:0] pick_applied_base;
+    reg [2:0]  pick_applied_tick;
+    reg [15:0] pick_pending_bid;
+    reg [15:0] pick_pending_offer;
+    reg        pick_pending_bid_valid;
+    reg        pick_pending_offer_valid;
+    reg [31:0] pick_pending_base;
+    reg [2:0]  pick_pending_tick;
+    reg        pick_update;
+    reg [1:0]  pick_base;
+    reg        pick_tick;
+
+    always @* begin
+        pick_applied_bid = 16'd0;
+        pick_applied_offer = 16'd0;
+        pick_applied_bid_valid = 1'b0;
+        pick_applied_offer_valid = 1'b0;
+        pick_applied_base = 32'd0;
+        pick_applied_tick = 3'd0;
+        pick_pending_bid = 16'd0;
+        pick_pending_offer = 16'd0;
+        pick_pending_bid_valid = 1'b0;
+        pick_pending_offer_valid = 1'b0;
+        pick_pending_base = 32'd0;
+        pick_pending_tick = 3'd0;
+        pick_update = 1'b0;
+        pick_base = 2'd0;
+        pick_tick = 1'b0;
+        for (index = 0; index < 16; index = index + 1) begin
+            pick_applied_bid = pick_applied_bid | (ref_bid[16 * index +: 16] & {16{select_onehot[index]}});
+            pick_applied_offer = pick_applied_offer | (ref_offer[16 * index +: 16] & {16{select_onehot[index]}});
+            pick_applied_bid_valid = pick_applied_bid_valid | (ref_bid_valid[index] & select_onehot[index]);
+            pick_applied_offer_valid = pick_applied_offer_valid | (ref_offer_valid[index] & select_onehot[index]);
+            pick_applied_base = pick_applied_base | (win_base[32 * index +: 32] & {32{select_onehot[index]}});
+            pick_applied_tick = pick_applied_tick | (tick_shift[3 * index +: 3] & {3{select_onehot[index]}});
+            pick_pending_bid = pick_pending_bid | (pending_bid_bus[16 * index +: 16] & {16{select_onehot[index]}});
+            pick_pending_offer = pick_pending_offer | (pending_offer_bus[16 * index +: 16] & {16{select_onehot[index]}});
+            pick_pending_bid_valid = pick_pending_bid_valid | (pending_bid_valid[index] & select_onehot[index]);
+            pick_pending_offer_valid = pick_pending_offer_valid | (pending_offer_valid[index] & select_onehot[index]);
+            pick_pending_base = pick_pending_base | (pending_base_bus[32 * index +: 32] & {32{select_onehot[index]}});
+            pick_pending_tick = pick_pending_tick | (pending_tick_bus[3 * index +: 3] & {3{select_onehot[index]}});
+            pick_update = pick_update | (pending_update[index] & select_onehot[index]);
+            pick_base = pick_base | (pending_base[2 * index +: 2] & {2{select_onehot[index]}});
+            pick_tick = pick_tick | (pending_tick[index] & select_onehot[index]);
+        end
+    end
+
+    // start register
+
+    wire        start_clk;
+    reg  [15:0] start_old_bid;
+    reg  [15:0] start_old_offer;
+    reg         start_old_bid_valid;
+    reg         start_old_offer_valid;
+    reg  [31:0] start_old_base;
+    reg  [2:0]  start_old_tick;
+    reg  [1:0]  start_rescan;
+
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (select_now),
+        .test_enable (scan_en),
+        .gclk        (start_clk)
+    );
+
+    always @(posedge start_clk) begin
+        start_inst <= select_inst;
+        start_old_bid <= pick_applied_bid;
+        start_old_offer <= pick_applied_offer;
+        start_old_bid_valid <= pick_applied_bid_valid;
+        start_old_offer_valid <= pick_applied_offer_valid;
+        start_old_base <= pick_applied_base;
+        start_old_tick <= pick_applied_tick;
+        start_new_bid <= pick_update ? pick_pending_bid : pick_applied_bid;
+        start_new_offer <= pick_update ? pick_pending_offer : pick_applied_offer;
+        start_new_bid_valid <= pick_update ? pick_pending_bid_valid : pick_applied_bid_valid;
+        start_new_offer_valid <= pick_update ? pick_pending_offer_valid : pick_applied_offer_valid;
+        start_new_base[15:0] <= pick_base[0] ? pick_pending_base[15:0] : pick_applied_base[15:0];
+        start_new_base[31:16] <= pick_base[1] ? pick_pending_base[31:16] : pick_applied_base[31:16];
+        start_new_tick <= pick_tick ? pick_pending_tick : pick_applied_tick;
+        start_rescan <= pick_base | {2{pick_tick}};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            start_valid <= 1'b0;
+        else
+            start_valid <= select_now | (start_valid & ~start_write);
+    end
+
+    // reference words that changed
+
+    wire [15:0] old_mid_down;
+    wire [16:0] old_mid_up;
+    wire [15:0] new_mid_down;
+    wire [16:0] new_mid_up;
+
+    peg_midpoint u_old_midpoint (
+        .bid        (start_old_bid),
+        .offer      (start_old_offer),
+        .tick_shift (start_old_tick),
+        .mid_down   (old_mid_down),
+        .mid_up     (old_mid_up)
+    );
+
+    peg_midpoint u_new_midpoint (
+        .bid        (start_new_bid),
+        .offer      (start_new_offer),
+        .tick_shift (start_new_tick),
+        .mid_down   (new_mid_down),
+        .mid_up     (new_mid_up)
+    );
+
+    wire old_both = start_old_bid_valid & start_old_offer_valid;
+    wire new_both = start_new_bid_valid & start_new_offer_valid;
+
+    wire bid_changed = (start_old_bid_valid ^ start_new_bid_valid) | (start_old_bid_valid & (start_old_bid != start_new_bid));
+    wire offer_changed = (start_old_offer_valid ^ start_new_offer_valid) | (start_old_offer_valid & (start_old_offer != start_new_offer));
+    wire down_changed = (old_both ^ new_both) | (old_both & (old_mid_down != new_mid_down));
+    wire up_changed = (old_both ^ new_both) | (old_both & (old_mid_up != new_mid_up));
+
+    wire bid_rose = start_old_bid_valid & start_new_bid_valid & (start_new_bid > start_old_bid);
+    wire bid_fell = start_old_bid_valid & start_new_bid_valid & (start_new_bid < start_old_bid);
+    wire offer_rose = start_old_offer_valid & start_new_offer_valid & (start_new_offer > start_old_offer);
+    wire offer_fell = start_old_offer_valid & start_new_offer_valid & (start_new_offer < start_old_offer);
+    wire down_rose = old_both & new_both & (new_mid_down > old_mid_down);
+    wire up_fell = old_both & new_both & (new_mid_up < old_mid_up);
+
+    // words are numbered 3 * side + reference
+    wire [5:0] side_rescan = {{3{start_rescan[1]}}, {3{start_rescan[0]}}};
+    wire [5:0] start_needed = {up_changed, bid_changed, offer_changed, down_changed, offer_changed, bid_changed} | side_rescan;
+    wire [5:0] start_cap_mask = {up_fell, bid_fell, offer_fell, down_rose, offer_rose, bid_rose} & ~side_rescan;
+
+    // two burst slots, one scanning and one reading its words
+
+    reg  [1:0]  burst_live;
+    reg         scan_burst;
+    reg  [5:0]  burst_remaining [0:1];
+
+    wire [7:0]  burst_inst_bus;
+    wire [31:0] burst_old_bid_bus;
+    wire [31:0] burst_new_bid_bus;
+    wire [31:0] burst_old_offer_bus;
+    wire [31:0] burst_new_offer_bus;
+    wire [1:0]  burst_old_bid_valid_bus;
+    wire [1:0]  burst_new_bid_valid_bus;
+    wire [1:0]  burst_old_offer_valid_bus;
+    wire [1:0]  burst_new_offer_valid_bus;
+    wire [31:0] burst_old_down_bus;
+    wire [31:0] burst_new_down_bus;
+    wire [33:0] burst_old_up_bus;
+    wire [33:0] burst_new_up_bus;
+    wire [63:0] burst_old_base_bus;
+    wire [63:0] burst_new_base_bus;
+    wire [5:0]  burst_old_tick_bus;
+    wire [5:0]  burst_new_tick_bus;
+    wire [11:0] burst_cap_mask_bus;
+
+    generate
+        for (burst = 0; burst < 2; burst = burst + 1) begin : g_burst
+            wire        burst_clk;
+            reg  [3:0]  inst;
+            reg  [15:0] old_bid;
+            reg  [15:0] new_bid;
+            reg  [15:0] old_offer;
+            reg  [15:0] new_offer;
+            reg         old_bid_valid;
+            reg         new_bid_valid;
+            reg         old_offer_valid;
+            reg         new_offer_valid;
+            reg  [15:0] old_down;
+            reg  [15:0] new_down;
+            reg  [16:0] old_up;
+            reg  [16:0] new_up;
+            reg  [31:0] old_base;
+            reg  [31:0] new_base;
+            reg  [2:0]  old_tick;
+            reg  [2:0]  new_tick;
+            reg  [5:0]  cap_mask;
+
+            clock_gate u_burst_gate (
+                .clk         (clk),
+                .enable      (start_write & (start_target == burst)),
+                .test_enable (scan_en),
+                .gclk        (burst_clk)
+            );
+
+            always @(posedge burst_clk) begin
+                inst <= start_inst;
+                old_bid <= start_old_bid;
+                new_bid <= start_new_bid;
+                old_offer <= start_old_offer;
+                new_offer <= start_new_offer;
+                old_bid_valid <= start_old_bid_valid;
+                new_bid_valid <= start_new_bid_valid;
+                old_offer_valid <= start_old_offer_valid;
+                new_offer_valid <= start_new_offer_valid;
+                old_down <= old_mid_down;
+                new_down <= new_mid_down;
+                old_up <= old_mid_up;
+                new_up <= new_mid_up;
+                old_base <= start_old_base;
+                new_base <= start_new_base;
+                old_tick <= start_old_tick;
+                new_tick <= start_new_tick;
+                cap_mask <= start_cap_mask;
+            end
+
+            assign burst_inst_bus[4 * burst +: 4] = inst;
+            assign burst_old_bid_bus[16 * burst +: 16] = old_bid;
+            assign burst_new_bid_bus[16 * burst +: 16] = new_bid;
+            assign burst_old_offer_bus[16 * burst +: 16] = old_offer;
+            assign burst_new_offer_bus[16 * burst +: 16] = new_offer;
+            assign burst_old_bid_valid_bus[burst] = old_bid_valid;
+            assign burst_new_bid_valid_bus[burst] = new_bid_valid;
+            assign burst_old_offer_valid_bus[burst] = old_offer_valid;
+            assign burst_new_offer_valid_bus[burst] = new_offer_valid;
+            assign burst_old_down_bus[16 * burst +: 16] = old_down;
+            assign burst_new_down_bus[16 * burst +: 16] = new_down;
+            assign burst_old_up_bus[17 * burst +: 17] = old_up;
+            assign burst_new_up_bus[17 * burst +: 17] = new_up;
+            assign burst_old_base_bus[32 * burst +: 32] = old_base;
+            assign burst_new_base_bus[32 * burst +: 32] = new_base;
+            assign burst_old_tick_bus[3 * burst +: 3] = old_tick;
+            assign burst_new_tick_bus[3 * burst +: 3] = new_tick;
+            assign burst_cap_mask_bus[6 * burst +: 6] = cap_mask;
+        end
+    endgenerate
+
+    wire        next_burst = ~scan_burst;
+    wire        scan_live = burst_live[scan_burst];
+    wire [3:0]  scan_inst = burst_inst_bus[4 * scan_burst +: 4];
+    wire [3:0]  next_inst = burst_inst_bus[4 * next_burst +: 4];
+    wire [5:0]  scan_remaining = burst_remaining[scan_burst];
+    wire [5:0]  next_remaining = burst_remaining[next_burst];
+
+    assign next_live = burst_live[next_burst];
+
+    // bitmap reads, the scanned burst first
+
+    reg  [1:0]  read_valid;
+    reg  [11:0] read_addr;
+    reg  [1:0]  read_burst;
+    reg  [1:0]  return_valid;
+    reg  [1:0]  return_burst;
+    reg  [3:0]  return_reference;
+
+    reg  [1:0]  issue;
+    reg  [11:0] issue_addr;
+    reg  [1:0]  issue_burst;
+    reg  [5:0]  clear_scan;
+    reg  [5:0]  clear_next;
+    reg  [5:0]  clear_start;
+    reg  [2:0]  scan_words;
+    reg  [2:0]  next_words;
+    reg  [2:0]  start_words;
+    reg  [2:0]  choice;
+    reg  [3:0]  choice_inst;
+    reg         choice_burst;
+    reg  [2:0]  first_word;
+    integer     side;
+
+    always @* begin
+        clear_scan = 6'd0;
+        clear_next = 6'd0;
+        clear_start = 6'd0;
+        for (side = 0; side < 2; side = side + 1) begin
+            scan_words = scan_live ? scan_remaining[3 * side +: 3] : 3'd0;
+            next_words = next_live ? next_remaining[3 * side +: 3] : 3'd0;
+            start_words = start_write ? start_needed[3 * side +: 3] : 3'd0;
+            if (|scan_words) begin
+                choice = scan_words;
+                choice_inst = scan_inst;
+                choice_burst = scan_burst;
+            end else if (|next_words) begin
+                choice = next_words;
+                choice_inst = next_inst;
+                choice_burst = next_burst;
+            end else begin
+                choice = start_words;
+                choice_inst = start_inst;
+                choice_burst = start_target;
+            end
+            first_word = choice & ~(choice - 3'd1);
+            issue[side] = |choice;
+            issue_addr[6 * side +: 6] = {choice_inst, first_word[2], first_word[1]};
+            issue_burst[side] = choice_burst;
+            if (|scan_words)
+                clear_scan[3 * side +: 3] = first_word;
+            else if (|next_words)
+                clear_next[3 * side +: 3] = first_word;
+            else
+                clear_start[3 * side +: 3] = first_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= 2'd0;
+            return_valid <= 2'd0;
+        end else begin
+            read_valid <= issue;
+            return_valid <= read_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_addr <= issue_addr;
+        read_burst <= issue_burst;
+        return_burst <= read_burst;
+        return_reference <= {read_addr[7:6], read_addr[1:0]};
+    end
+
+    integer entry;
+
+    always @(posedge clk) begin
+        for (entry = 0; entry < 2; entry = entry + 1) begin
+            if (start_write & (start_target == entry[0]))
+                burst_remaining[entry] <= start_needed & ~clear_start;
+            else if (scan_burst == entry[0])
+                burst_remaining[entry] <= burst_remaining[entry] & ~clear_scan;
+            else
+                burst_remaining[entry] <= burst_remaining[entry] & ~clear_next;
+        end
+    end
+
+    wire [1:0] read_scan = read_valid & ~(read_burst ^ {2{scan_burst}});
+    wire [1:0] return_scan = return_valid & ~(return_burst ^ {2{scan_burst}});
+    wire [1:0] return_next = return_valid & (return_burst ^ {2{scan_burst}});
+    wire       scan_outstanding = |{read_scan, return_scan};
+
+    // scan masks
+
+    reg  [255:0] scan_mask;
+    reg  [255:0] next_mask;
+    wire [255:0] at_cap;
+    wire         first_found;
+    wire         first_more;
+    wire [7:0]   first_index;
+    wire [255:0] first_rest;
+
+    find_first_set u_find (
+        .bits  (scan_mask),
+        .found (first_found),
+        .more  (first_more),
+        .index (first_index),
+        .rest  (first_rest)
+    );
+
+    // cap bits of returning words
+    wire [2:0]   buy_cap_mask = burst_cap_mask_bus[6 * return_burst[0] +: 3];
+    wire [2:0]   sell_cap_mask = burst_cap_mask_bus[6 * return_burst[1] + 3 +: 3];
+    wire         buy_capped = buy_cap_mask[return_reference[1:0]];
+    wire         sell_capped = sell_cap_mask[return_reference[3:2]];
+    wire [255:0] word_buy = bm0_rdata & ~(at_cap & {256{buy_capped}});
+    wire [255:0] word_sell = bm1_rdata & ~(at_cap & {256{sell_capped}});
+    wire [255:0] incoming_scan = (word_buy & {256{return_scan[0]}}) | (word_sell & {256{return_scan[1]}});
+    wire [255:0] incoming_next = (word_buy & {256{return_next[0]}}) | (word_sell & {256{return_next[1]}});
+
+    reg  lookup_valid;
+    reg  lookup_burst;
+
+    wire pick = scan_live & first_found & delta_space;
+    wire rest_empty = pick ? ~first_more : ~first_found;
+    wire scan_done = scan_live & ~|scan_remaining & ~scan_outstanding & rest_empty;
+    wire promote = scan_done & next_live;
+    wire scan_free = ~scan_live | scan_done;
+
+    // a new burst always takes the other slot. the start register holds it a cycle after that slot
+    // frees, which lets the last class of the slot's previous burst leave the fetch stage first.
+    assign start_write = start_valid & ~next_live;
+    assign start_target = next_burst;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            burst_live <= 2'd0;
+            scan_burst <= 1'b0;
+        end else begin
+            burst_live[0] <= (start_write & ~start_target) | (burst_live[0] & ~(scan_done & ~scan_burst));
+            burst_live[1] <= (start_write & start_target) | (burst_live[1] & ~(scan_done & scan_burst));
+            if (promote)
+                scan_burst <= next_burst;
+            else if (start_write & scan_free)
+                scan_burst <= start_target;
+        end
+    end
+
+    wire scan_mask_clk;
+    wire next_mask_clk;
+
+    clock_gate u_scan_mask_gate (
+        .clk         (clk),
+        .enable      (scan_live | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (scan_mask_clk)
+    );
+
+    clock_gate u_next_mask_gate (
+        .clk         (clk),
+        .enable      (next_live | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (next_mask_clk)
+    );
+
+    always @(posedge scan_mask_clk) begin
+        if (!rst_n)
+            scan_mask <= 256'd0;
+        else if (promote)
+            scan_mask <= next_mask | incoming_next;
+        else
+            scan_mask <= (pick ? first_rest : scan_mask) | incoming_scan;
+    end
+
+    always @(posedge next_mask_clk) begin
+        if (!rst_n)
+            next_mask <= 256'd0;
+        else if (promote)
+            next_mask <= 256'd0;
+        else
+            next_mask <= next_mask | incoming_next;
+    end
+
+    // class lookup: key and class state read together
+
+    wire       lookup_clk;
+    reg  [7:0] lookup_class;
+    reg  [3:0] lookup_inst;
+
+    clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (pick),
+        .test_enable (scan_en),
+        .gclk        (lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin
+        lookup_class <= first_index;
+        lookup_burst <= scan_burst;
+        lookup_inst <= scan_inst;
+    end
+
+    wire       fetch_clk;
+    reg        fetch_valid;
+    reg  [7:0] fetch_class;
+    reg        fetch_burst;
+    reg  [3:0] fetch_inst;
+
+    clock_gate u_fetch_gate (
+        .clk         (clk),
+        .enable      (lookup_valid),
+        .test_enable (scan_en),
+        .gclk        (fetch_clk)
+    );
+
+    always @(posedge fetch_clk) begin
+        fetch_class <= lookup_class;
+        fetch_burst <= lookup_burst;
+        fetch_inst <= lookup_inst;
+    end
+
+    // operands of the class from its key and its burst
+
+    wire [15:0] key_cap = key_rdata[15:0];
+    wire [7:0]  key_offset = key_rdata[23:16];
+    wire [1:0]  key_reference = key_rdata[25:24];
+    wire        key_side = key_rdata[26];
+    wire [3:0]  key_inst = key_rdata[30:27];
+    wire        key_match = key_rdata[63] & (key_inst == fetch_inst) & ~&key_reference;
+
+    wire [15:0] fetch_old_bid = burst_old_bid_bus[16 * fetch_burst +: 16];
+    wire [15:0] fetch_new_bid = burst_new_bid_bus[16 * fetch_burst +: 16];
+    wire [15:0] fetch_old_offer = burst_old_offer_bus[16 * fetch_burst +: 16];
+    wire [15:0] fetch_new_offer = burst_new_offer_bus[16 * fetch_burst +: 16];
+    wire        fetch_old_bid_valid = burst_old_bid_valid_bus[fetch_burst];
+    wire        fetch_new_bid_valid = burst_new_bid_valid_bus[fetch_burst];
+    wire        fetch_old_offer_valid = burst_old_offer_valid_bus[fetch_burst];
+    wire        fetch_new_offer_valid = burst_new_offer_valid_bus[fetch_burst];
+    wire [31:0] fetch_old_base = burst_old_base_bus[32 * fetch_burst +: 32];
+    wire [31:0] fetch_new_base = burst_new_base_bus[32 * fetch_burst +: 32];
+
+    reg  [16:0] old_value;
+    reg         old_valid;
+    reg  [16:0] new_value;
+    reg         new_valid;
+
+    wire [2:0]  fetch_old_tick = burst_old_tick_bus[3 * fetch_burst +: 3];
+    wire [2:0]  fetch_new_tick = burst_new_tick_bus[3 * fetch_burst +: 3];
+    wire [18:0] old_unclamped;
+    wire [18:0] new_unclamped;
+
+    always @* begin
+        case ({key_side, key_reference})
+            3'b000,
+            3'b101: begin
+                old_value = {1'b0, fetch_old_bid};
+                old_valid = fetch_old_bid_valid;
+                new_value = {1'b0, fetch_new_bid};
+                new_valid = fetch_new_bid_valid;
+            end
+            3'b001,
+            3'b100: begin
+                old_value = {1'b0, fetch_old_offer};
+                old_valid = fetch_old_offer_valid;
+                new_value = {1'b0, fetch_new_offer};
+                new_valid = fetch_new_offer_valid;
+            end
+            3'b010: begin
+                old_value = {1'b0, burst_old_down_bus[16 * fetch_burst +: 16]};
+                old_valid = fetch_old_bid_valid & fetch_old_offer_valid;
+                new_value = {1'b0, burst_new_down_bus[16 * fetch_burst +: 16]};
+                new_valid = fetch_new_bid_valid & fetch_new_offer_valid;
+            end
+            3'b110: begin
+                old_value = burst_old_up_bus[17 * fetch_burst +: 17];
+                old_valid = fetch_old_bid_valid & fetch_old_offer_valid;
+                new_value = burst_new_up_bus[17 * fetch_burst +: 17];
+                new_valid = fetch_new_bid_valid & fetch_new_offer_valid;
+            end
+            default: begin
+                old_value = 17'd0;
+                old_valid = 1'b0;
+                new_value = 17'd0;
+                new_valid = 1'b0;
+            end
+        endcase
+    end
+
+    peg_unclamped u_old_unclamped (
+        .reference_value (old_value),
+        .offset          (key_offset),
+        .tick_shift      (fetch_old_tick),
+        .unclamped       (old_unclamped)
+    );
+
+    peg_unclamped u_new_unclamped (
+        .reference_value (new_value),
+        .offset          (key_offset),
+        .tick_shift      (fetch_new_tick),
+        .unclamped       (new_unclamped)
+    );
+
+    wire        price_clk;
+    reg         price_valid;
+    reg         price_live;
+    reg  [7:0]  price_class;
+    reg  [3:0]  price_inst;
+    reg         price_side;
+    reg  [15:0] price_cap;
+    reg  [18:0] price_old_unclamped;
+    reg         price_old_valid;
+    reg  [18:0] price_new_unclamped;
+    reg         price_new_valid;
+    reg  [15:0] price_old_base;
+    reg  [15:0] price_new_base;
+    reg  [2:0]  price_old_tick;
+    reg  [2:0]  price_new_tick;
+    reg  [11:0] price_count;
+    reg  [23:0] price_qty;
+
+    clock_gate u_price_gate (
+        .clk         (clk),
+        .enable      (fetch_valid),
+        .test_enable (scan_en),
+        .gclk        (price_clk)
+    );
+
+    always @(posedge price_clk) begin
+        price_class <= fetch_class;
+        price_inst <= fetch_inst;
+        price_side <= key_side;
+        price_cap <= key_cap;
+        price_old_unclamped <= old_unclamped;
+        price_old_valid <= old_valid;
+        price_new_unclamped <= new_unclamped;
+        price_new_valid <= new_valid;
+        price_old_base <= key_side ? fetch_old_base[31:16] : fetch_old_base[15:0];
+        price_new_base <= key_side ? fetch_new_base[31:16] : fetch_new_base[15:0];
+        price_old_tick <= fetch_old_tick;
+        price_new_tick <= fetch_new_tick;
+        price_count <= st_rdata[11:0];
+        price_qty <= st_rdata[35:12];
+    end
+
+    // old and new price of the class
+
+    wire [15:0] old_price;
+    wire        old_in;
+    wire [4:0]  old_slot;
+    wire        old_at_cap;
+    wire [15:0] new_price;
+    wire        new_in;
+    wire [4:0]  new_slot;
+    wire        new_at_cap;
+
+    peg_level u_old_level (
+        .side            (price_side),
+        .unclamped       (price_old_unclamped),
+        .reference_valid (price_old_valid),
+        .cap             (price_cap),
+        .base            (price_old_base),
+        .tick_shift      (price_old_tick),
+        .price           (old_price),
+        .in_book         (old_in),
+        .slot            (old_slot),
+        .at_cap          (old_at_cap)
+    );
+
+    peg_level u_new_level (
+        .side            (price_side),
+        .unclamped       (price_new_unclamped),
+        .reference_valid (price_new_valid),
+        .cap             (price_cap),
+        .base            (price_new_base),
+        .tick_shift      (price_new_tick),
+        .price           (new_price),
+        .in_book         (new_in),
+        .slot            (new_slot),
+        .at_cap          (new_at_cap)
+    );
+
+    wire        result_clk;
+    reg         result_valid;
+    reg         result_live;
+    reg  [7:0]  result_class;
+    reg  [3:0]  result_inst;
+    reg         result_side;
+    reg         result_old_in;
+    reg  [15:0] result_old_price;
+    reg  [4:0]  result_old_slot;
+    reg         result_new_in;
+    reg  [15:0] result_new_price;
+    reg  [4:0]  result_new_slot;
+    reg         result_at_cap;
+    reg  [11:0] result_count;
+    reg  [23:0] result_qty;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (price_valid),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_class <= price_class;
+        result_inst <= price_inst;
+        result_side <= price_side;
+        result_old_in <= old_in;
+        result_old_price <= old_price;
+        result_old_slot <= old_slot;
+        result_new_in <= new_in;
+        result_new_price <= new_price;
+        result_new_slot <= new_slot;
+        result_at_cap <= new_at_cap;
+        result_count <= price_count;
+        result_qty <= price_qty;
+    end
+
+    // move decision
+
+    wire result_moved = (result_old_price != result_new_price) | (result_old_slot != result_new_slot);
+    wire move = result_live & ((result_old_in ^ result_new_in) | (result_old_in & result_new_in & result_moved));
+
+    wire mv_clk;
+    reg  emit_valid;
+    reg  [3:0] emit_inst;
+
+    clock_gate u_mv_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gclk        (mv_clk)
+    );
+
+    always @(posedge mv_clk) begin
+        mv_class <= result_class;
+        mv_inst <= result_inst;
+        mv_side <= result_side;
+        mv_old_in <= result_old_in;
+        mv_old_price <= result_old_price;
+        mv_new_in <= result_new_in;
+        mv_new_price <= result_new_price;
+        mv_new_slot <= result_new_slot;
+        mv_count <= result_count;
+        mv_qty <= result_qty;
+    end
+
+    always @(posedge clk) begin
+        emit_inst <= result_inst;
+    end
+
+    // pipeline valid bits
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_valid <= 1'b0;
+            fetch_valid <= 1'b0;
+            price_valid <= 1'b0;
+            price_live <= 1'b0;
+            result_valid <= 1'b0;
+            result_live <= 1'b0;
+            emit_valid <= 1'b0;
+            mv_valid <= 1'b0;
+        end else begin
+            lookup_valid <= pick;
+            fetch_valid <= lookup_valid;
+            price_valid <= fetch_valid;
+            price_live <= fetch_valid & key_match;
+            result_valid <= price_valid;
+            result_live <= price_live;
+            emit_valid <= result_valid;
+            mv_valid <= move;
+        end
+    end
+
+    // at-cap register
+
+    reg       class_cleared;
+    reg [7:0] cleared_class;
+
+    // a new class keeps its instrument locked for many cycles, so its clear can wait one
+    always @(posedge clk) begin
+        if (!rst_n)
+            class_cleared <= 1'b0;
+        else
+            class_cleared <= new_class_valid;
+    end
+
+    always @(posedge clk) begin
+        cleared_class <= new_class;
+    end
+
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : g_at_cap
+            localparam [3:0] GROUP = group;
+
+            wire       result_hit = result_live & (result_class[7:4] == GROUP);
+            wire       class_hit = class_cleared & (cleared_class[7:4] == GROUP);
+            wire       at_cap_clk;
+            reg [15:0] bits;
+            integer    slice;
+
+            clock_gate u_at_cap_gate (
+                .clk         (clk),
+                .enable      (result_hit | class_hit | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (at_cap_clk)
+            );
+
+            always @(posedge at_cap_clk) begin
+                if (!rst_n) begin
+                    bits <= 16'd0;
+                end else begin
+                    for (slice = 0; slice < 16; slice = slice + 1) begin
+                        if (class_hit & (cleared_class[3:0] == slice[3:0]))
+                            bits[slice] <= 1'b0;
+                        else if (result_hit & (result_class[3:0] == slice[3:0]))
+                            bits[slice] <= result_at_cap;
+                    end
+                end
+            end
+
+            assign at_cap[16 * group +: 16] = bits;
+        end
+    endgenerate
+
+    // instruments in a burst
+
+    wire [15:0] busy_start = start_valid ? (16'd1 << start_inst) : 16'd0;
+    wire [15:0] busy_first = burst_live[0] ? (16'd1 << burst_inst_bus[3:0]) : 16'd0;
+    wire [15:0] busy_second = burst_live[1] ? (16'd1 << burst_inst_bus[7:4]) : 16'd0;
+    wire [15:0] busy_lookup = lookup_valid ? (16'd1 << lookup_inst) : 16'd0;
+    wire [15:0] busy_fetch = fetch_valid ? (16'd1 << fetch_inst) : 16'd0;
+    wire [15:0] busy_price = price_valid ? (16'd1 << price_inst) : 16'd0;
+    wire [15:0] busy_result = result_valid ? (16'd1 << result_inst) : 16'd0;
+    wire [15:0] busy_emit = emit_valid ? (16'd1 << emit_inst) : 16'd0;
+
+    assign burst_busy = busy_start | busy_first | busy_second | busy_lookup | busy_fetch | busy_price | busy_result | busy_emit;
+
+    // memory ports, class shift first
+
+    wire ing_buy = ing_bm_req & ~ing_bm_side;
+    wire ing_sell = ing_bm_req & ing_bm_side;
+
+    assign key_ce = lookup_valid | init_busy | ing_key_req;
+    assign key_we = ~lookup_valid & (init_busy | ing_key_we);
+    assign key_addr = lookup_valid ? lookup_class : (init_busy ? init_count : ing_key_addr);
+    assign key_wdata = ing_key_wdata & {64{~init_busy}};
+    assign ing_key_gnt = ing_key_req & ~lookup_valid & ~init_busy;
+
+    assign st_req = lookup_valid;
+    assign st_addr = lookup_class;
+
+    assign bm0_ce = read_valid[0] | (init_busy ? init_bitmap : ing_buy);
+    assign bm0_we = ~read_valid[0] & (init_busy | ing_bm_we);
+    assign bm0_addr = read_valid[0] ? read_addr[5:0] : (init_busy ? init_count[5:0] : ing_bm_addr);
+    assign bm0_wdata = ing_bm_wdata & {256{~init_busy}};
+
+    assign bm1_ce = read_valid[1] | (init_busy ? init_bitmap : ing_sell);
+    assign bm1_we = ~read_valid[1] & (init_busy | ing_bm_we);
+    assign bm1_addr = read_valid[1] ? read_addr[11:6] : (init_busy ? init_count[5:0] : ing_bm_addr);
+    assign bm1_wdata = ing_bm_wdata & {256{~init_busy}};
+
+    assign ing_bm_gnt = ing_bm_req & ~init_busy & ~(ing_bm_side ? read_valid[1] : read_valid[0]);
+
+endmodule
