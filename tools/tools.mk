@@ -1,0 +1,18 @@
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+THREADS = 8
+
+# synthesis runs its Tcl script, which takes the settings from the environment
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# the layout tool runs one flow script a session
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# scan_en is held by case analysis in the functional constraints, and only this option lets repair buffer it
+export REPAIR_DESIGN_ARGS = -case_ports
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version)
