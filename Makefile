@@ -1,0 +1,118 @@
+include tools/tools.mk
+
+DESIGN_JSON ?= designs/riser_pre.json
+BUILD ?= build/riser_pre
+
+# Each stage keeps a stamp named after a hash of its inputs' content and settings, because the
+# checkout is laid anew each session and file dates say nothing.
+key = $(shell (cat $(1); printf '%s' '$(2)') | sha256sum | cut -c1-16)
+
+.PHONY: synth floorplan place picture clean
+
+# design
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)' 2> /dev/null)
+export DESIGN_TOP := $(call design_field,top)
+export RTL_FILES := $(call design_field,files)
+
+# clocks
+export CLK_PERIOD_PS ?= 1219
+export GW_CLK_PERIOD_PS ?= 2560
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+# LVT is read first, because the merge step holds about 1,100 ps of RVT logic in one 1,176 ps cycle
+# and closes only with LVT on its loop. RVT serves the paths with slack and SLVT the worst few, which
+# the placement report holds to the cap of 28% of the cells.
+VT = LVT RVT SLVT
+cell_libs = $(foreach vt,$(VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+export LIB_SLOW = $(call cell_libs,SS)
+export LIB_FAST = $(call cell_libs,FF)
+MACROS = fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+export MACRO_LIB = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEF = $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+export MACRO_LEF = $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+# The smallest sizes crowd the pins, and flops without a scan twin and latches have no place in
+# a full-scan design. Synthesis leaves the scan cells to the scan step.
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*
+SYNTH_DONT_USE = $(DONT_USE) SDF*
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_KEY := $(call key,$(RTL_FILES) tools/tools.mk $(SYNTH_SCRIPT) $(FUNC_SDC),$(TOOL_VERSIONS) $(DESIGN_TOP) $(VT) $(SYNTH_DONT_USE) $(CLK_PERIOD_PS) $(GW_CLK_PERIOD_PS))
+SYNTH_DONE = $(SYNTH_DIR)/done.$(SYNTH_KEY)
+
+synth: $(SYNTH_DONE)
+
+$(SYNTH_DONE):
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) names no RTL files"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(FUNC_SDC) DONT_USE='$(SYNTH_DONT_USE)' THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	touch $@
+
+# floorplan, pins, taps, scan flops and power grid
+FLOORPLAN_DIR = $(BUILD)/floorplan
+FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+FLOORPLAN_KEY := $(call key,tools/tools.mk $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(SYNTH_KEY) $(DONT_USE))
+FLOORPLAN_DONE = $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
+
+floorplan: $(FLOORPLAN_DONE)
+
+$(FLOORPLAN_DONE): $(SYNTH_DONE)
+	rm -rf $(FLOORPLAN_DIR)
+	mkdir -p $(FLOORPLAN_DIR)
+	NETLIST=$(SYNTH_DIR)/synth.v SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(FLOORPLAN_DIR) \
+	  $(PNR_RUN) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
+	touch $@
+
+# global placement, scan stitching, repair and detailed placement
+PLACE_DIR = $(BUILD)/place
+PLACE_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(FLOORPLAN_KEY))
+PLACE_DONE = $(PLACE_DIR)/done.$(PLACE_KEY)
+
+$(PLACE_DONE): $(FLOORPLAN_DONE)
+	rm -rf $(PLACE_DIR)
+	mkdir -p $(PLACE_DIR)
+	START_DB=$(FLOORPLAN_DIR)/floorplan.odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(PLACE_DIR) \
+	  $(PNR_RUN) -log $(PLACE_DIR)/place.log flow/place.tcl > /dev/null || (tail -20 $(PLACE_DIR)/place.log; exit 1)
+	touch $@
+
+# checks and figures of the placed design, in both modes and at both steppings' main periods
+REPORT_DIR = $(BUILD)/report
+REPORT_KEY := $(call key,flow/setup.tcl flow/report.tcl $(FUNC_SDC) $(SHIFT_SDC),$(PLACE_KEY))
+REPORT_DONE = $(REPORT_DIR)/done.$(REPORT_KEY)
+
+$(REPORT_DONE): $(PLACE_DONE)
+	rm -rf $(REPORT_DIR)
+	mkdir -p $(REPORT_DIR)
+	for run in "func 1219" "func 1176" "shift 10000"; do \
+	  set -- $$run; \
+	  REPORT_NAME=$$1_$$2 CLK_PERIOD_PS=$$2 SDC_FILE=constraints/$$1.sdc CORNERS=slow START_DB=$(PLACE_DIR)/placed.odb \
+	  STAGE_DIR=$(REPORT_DIR) $(PNR_RUN) -log $(REPORT_DIR)/$$1_$$2.log flow/report.tcl > /dev/null \
+	    || { tail -20 $(REPORT_DIR)/$$1_$$2.log; exit 1; }; \
+	done
+	touch $@
+
+place: $(PLACE_DONE) $(REPORT_DONE)
+
+# layout picture, drawn by OpenROAD from the placed DEF
+PICTURE_KEY := $(call key,flow/picture.tcl,$(PLACE_KEY))
+PICTURE_DONE = $(PLACE_DIR)/picture.$(PICTURE_KEY)
+
+picture: $(PICTURE_DONE)
+
+$(PICTURE_DONE): $(PLACE_DONE)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/placed.def PICTURE=$(PLACE_DIR)/placed.png \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
+	touch $@
+
+clean:
+	rm -rf $(BUILD)

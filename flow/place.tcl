@@ -1,0 +1,25 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+set_routing_layers -signal M2-M7
+set density 0.60
+
+# first global placement, then the chains by place
+global_placement -timing_driven -routability_driven -density $density
+scan::stitch $::env(STAGE_DIR)/scan_chains.txt
+global_placement -incremental -timing_driven -routability_driven -density $density
+
+write_db $::env(STAGE_DIR)/global.odb
+write_def $::env(STAGE_DIR)/global.def
+
+# repair and legal places
+estimate_parasitics -placement
+set repair_args {}
+if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
+repair_design {*}$repair_args
+detailed_placement
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_DIR)/placed.odb
+write_def $::env(STAGE_DIR)/placed.def
