@@ -1,7 +1,7 @@
 Riser-PRE design review
 =======================
 
-The architecture was reviewed before design work by readers who had no part in it and were given only the requirements and the architecture. Each finding was shown by a failing case. A second review of the architecture gave six more cases (R2-1 to R2-6). The fixes are part of the Riser-PRE specification, and each ``+test`` named is a run of the top-level testbench.
+The architecture was reviewed before design work by readers who had no part in it and were given only the requirements and the architecture. Each finding was shown by a failing case. A second review of the architecture gave six more cases (R2-1 to R2-6), and an independent review of the changes that those fixes made to the architecture gave five more (R3-1 to R3-5). The fixes are part of the Riser-PRE specification, and each ``+test`` named is a run of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -112,10 +112,30 @@ The architecture was reviewed before design work by readers who had no part in i
      - serious
      - No backward shift. A released slot becomes a tombstone, or becomes empty together with the run of tombstones before it when the next slot is empty. A new class takes the first tombstone on its probe path (Riser-PRE specification, Class release).
      - ``+test=cases``, ``+test=random``, release and reuse over more than 256 keys
-   * - A-1
-     - The fix of R2-3 and R2-5 (class totals in move deltas, level totals kept by list jobs) changes the architecture.
-     - open
-     - It needs the same independent review, given only the requirements and the Riser-PRE specification. To be recorded when done.
-     - to be recorded when done
+   * - R3-1
+     - The changes (class totals in move deltas, valid flags, ordering by acceptance, the reset handshake, tombstones, instrument locks) were reviewed again, given only the requirements and the Riser-PRE specification. Update U1 is pending and execution E1 of its instrument waits. When U1's burst starts the pending slot empties, ``bbo_ready`` rises, and a later update U2 is accepted and applied before E1, which then finds its level empty. With a registered ready, U2 can also be conflated with U1 across E1.
+     - serious
+     - ``bbo_ready`` is low from the cycle after an execution is accepted until that execution holds its instrument lock, and no burst is selected for a locked instrument (Riser-PRE specification, Executions).
+     - ``+test=cases``, update, execution and update of one instrument in consecutive cycles
+   * - R3-2
+     - A move back to the current list of a class whose relink is in flight clears the pending bit, because the current list changes only when the job completes. A class unparked and made invalid again during one relink keeps its orders in the level while market data shows it parked, and a later execution fills them.
+     - serious
+     - While a job of the class is in flight, every move sets the target and the pending bit. The dispatch rule, which only clears the pending bit of a relink whose target equals its current list, then settles it (Riser-PRE specification, Relink state).
+     - ``+test=cases``, a price and a validity flicker within one relink
+   * - R3-3
+     - The gateway port returned its write position to the last packet end whenever a cycle wrote no word. An add whose two words are separated by an idle cycle of ``ord_valid`` loses its first word, and its second word is then read as a packet.
+     - serious
+     - The write position returns to the last packet end only in the state WAIT_DOWN. In RUN a partial add is kept until its second word arrives (Riser-PRE specification, Gateway port).
+     - ``+test=random``, gaps of ``ord_valid`` between the words of an add
+   * - R3-4
+     - A class is released some time after its last order leaves, when ingress is idle and the class memories have a free cycle, and no delta reports the release. A tick shift change just after the last order of an instrument leaves, or a new key when the table holds empty classes, is accepted or rejected depending on that timing.
+     - moderate
+     - The outcome is stated as free in the Riser-PRE interface (Gateway packets): such a tick shift change may be rejected with reason 8, and such an add with reason 4, until the empty classes are released.
+     - ``+test=cases``, accepting either outcome there
+   * - R3-5
+     - An update that changes both best prices changes three references on each side, so each bitmap macro reads three words. If the scan starts only after the last word, the first move delta comes at cycle 15 against the limit of 14.
+     - moderate
+     - Each word is ORed into the work mask as it arrives and the scan starts on the first word, since every class lies in exactly one word and the order of moves within a burst is free. A reference counts as changed only when its validity changed, or it stayed valid and its value changed.
+     - ``+test=latency``, updates of both sides
 
 Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.

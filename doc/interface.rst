@@ -149,6 +149,8 @@ A cancel removes the named record when it is an order of the named class and the
 
 A window base change takes effect as a repricing of the instrument's classes on that side, with move deltas for every class whose book membership changes; prices do not change. A tick shift change is rejected while the instrument has any class. An enable change takes effect at once for later adds; disabling an instrument leaves its resting orders in the book.
 
+A class whose last order has left is released some time later, when the engine has a free cycle for it, and no delta reports the release. Until then it counts as a class of its instrument and holds its slot of the class table. A tick shift change sent soon after the last order of an instrument has left may therefore be accepted or rejected with reason 8, and an add of a new key while the table holds only live or empty classes may be accepted or rejected with reason 4; either outcome is correct.
+
 Every packet gives exactly one response delta: add, cancel, configuration or reject.
 
 Deltas
@@ -223,7 +225,7 @@ Resets
 
 Both resets are asynchronous inputs, each held low for at least 4 cycles of both clocks. Each ready falls when a reset that stops the logic behind it is asserted, and stays low until that logic has initialized.
 
-``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready`` and ``delta_valid`` fall at the assertion. ``ord_ready`` falls within 3 ``gw_clk`` cycles of the assertion, and every packet that is still in the input FIFO, or accepted after the assertion, is discarded without a response. After release the engine initializes its memories for about 300 ``clk`` cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` rises within about 20 further cycles.
+``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready`` and ``delta_valid`` fall at the assertion. ``ord_ready`` falls within 3 ``gw_clk`` cycles of the assertion, and every packet that is still in the input FIFO, or accepted after the assertion, is discarded without a response. The gateway must start again with the first word of a packet when ``ord_ready`` rises. After release the engine initializes its memories for about 300 ``clk`` cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` rises within about 20 further cycles.
 
 ``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises within about 20 cycles of either clock after release. ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
 
