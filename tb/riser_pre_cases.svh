@@ -1,0 +1,655 @@
+  // clean book between groups of cases
+  task automatic fresh_book(string where);
+    assert_clk_reset(12);
+    clear_bench_view();
+    wait_ord_ready();
+    wait_quiet(where);
+  endtask
+
+  // execution behind a pending update of its instrument (DR-5, both west channels)
+  task automatic case_execution_after_update();
+    class_spec_t a;
+    class_spec_t b;
+    longint fills;
+    setup_instrument(3, 0, 80, 80);
+    wait_quiet("i3 configuration");
+    move_bbo(3, 100, 105);
+    wait_quiet("i3 prices");
+    a = spec(3, 0, 0, 0);
+    b = spec(3, 0, 0, -1);
+    void'(add_spec(a, 10));
+    void'(add_spec(b, 30));
+    void'(add_spec(a, 20));
+    wait_quiet("i3 book");
+
+    // bid 99 and an execution at 99 in one cycle: class A fills
+    fills = model.fills_seen;
+    move_bbo(3, 99, 105);
+    send_exe(3, 0, 99, 100);
+    wait_quiet("execution in the cycle of an update");
+    expect_count("fills of class A at 99", model.fills_seen - fills, 2);
+
+    // refill, then the execution one cycle behind the update
+    void'(add_spec(a, 11));
+    void'(add_spec(a, 12));
+    wait_quiet("i3 refill");
+    fills = model.fills_seen;
+    move_bbo(3, 100, 105);
+    wait_cycles(1);
+    send_exe(3, 0, 100, 5);
+    wait_quiet("execution one cycle behind an update");
+    expect_count("fills at 100", model.fills_seen - fills, 1);
+
+    // execution at the best, then at once a move of the best (DR-5)
+    fills = model.fills_seen;
+    send_exe(3, 0, 100, 8);
+    wait_cycles(1);
+    move_bbo(3, 101, 105);
+    wait_cycles(1);
+    move_bbo(3, 98, 104);
+    wait_quiet("execution followed by a move");
+    expect_count("fills before the move", model.fills_seen - fills, 2);
+
+    // both channels in one cycle, execution at the level the update empties
+    move_bbo(3, 102, 106);
+    send_exe(3, 0, 98, 50);
+    wait_quiet("execution at a level left in the same cycle");
+  endtask
+
+  // execution offered in the cycle of the last queued update
+  task automatic exe_behind_updates(int instrument, int side, int price, int quantity);
+    while (bbo_queue.size() > 1)
+      @(posedge clk);
+    send_exe(instrument, side, price, quantity);
+  endtask
+
+  // reference without a valid best price
+  task automatic case_invalid_reference();
+    int tag;
+    setup_instrument(4, 0, 200, 200);
+    wait_quiet("i4 configuration");
+    move_bbo(4, 0, 230, 0, 1);
+    wait_quiet("i4 offer only");
+    tag = add_spec(spec(4, 0, 0, 0), 40);
+    void'(add_spec(spec(4, 1, 2, 1), 41));
+    void'(add_spec(spec(4, 1, 0, 0), 42));
+    wait_quiet("i4 classes without a bid");
+    if (model.responded(tag) && (model.response[tag][83] != 0 || model.response[tag][82:67] != 0))
+      model.fail($sformatf("class on an invalid bid must be parked at price 0: %s", delta_text(model.response[tag])));
+    send_exe(4, 1, 230, 10);
+    wait_quiet("i4 execution on the offer");
+    move_bbo(4, 220, 230, 1, 1);
+    wait_quiet("i4 bid becomes valid");
+    if (count_of(class_of_spec(spec(4, 0, 0, 0))) == 0)
+      model.fail("class on the bid is missing");
+    else if (!class_of_spec(spec(4, 0, 0, 0)).pub_in)
+      model.fail("class on the bid did not enter the book when the bid became valid");
+    move_bbo(4, 220, 230, 1, 0);
+    wait_quiet("i4 offer becomes invalid");
+    move_bbo(4, 221, 229, 1, 1);
+    wait_quiet("i4 both valid");
+  endtask
+
+  // window base change with resting classes in both class orders (DR-11)
+  task automatic case_window_base();
+    setup_instrument(5, 1, 400, 400);
+    wait_quiet("i5 configuration");
+    move_bbo(5, 440, 444);
+    wait_quiet("i5 prices");
+    // high classes first, then low ones, so class numbers run both ways
+    for (int n = 0; n < 6; n++)
+      void'(add_spec(spec(5, 0, 0, 10 - 2 * n), 10 + n));
+    for (int n = 0; n < 6; n++)
+      void'(add_spec(spec(5, 0, 0, -8 - 3 * n), 20 + n));
+    for (int n = 0; n < 6; n++)
+      void'(add_spec(spec(5, 1, 0, -10 + 4 * n), 30 + n));
+    for (int n = 0; n < 4; n++)
+      void'(add_spec(spec(5, 1, 0, 30 + 2 * n), 40 + n));
+    wait_quiet("i5 book");
+    void'(send_config(5, 0, 420, 0));
+    wait_quiet("i5 buy base up");
+    void'(send_config(5, 0, 370, 0));
+    wait_quiet("i5 buy base down");
+    void'(send_config(5, 0, 440, 1));
+    wait_quiet("i5 sell base up");
+    void'(send_config(5, 0, 380, 1));
+    void'(send_config(5, 0, 420, 1));
+    wait_quiet("i5 sell base twice");
+    move_bbo(5, 430, 450);
+    wait_quiet("i5 update after base change");
+    send_exe(5, 1, 450, 200);
+    wait_quiet("i5 execution after base change");
+  endtask
+
+  // more than 256 distinct keys, with releases in between (DR-8)
+  task automatic case_class_table();
+    int tag;
+    pre_order o;
+    int released;
+    for (int i = 0; i < 16; i++)
+      setup_instrument(i, 0, 1000, 1000);
+    wait_quiet("table configuration");
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, 1010, 1012);
+    wait_quiet("table prices");
+    for (int n = 0; n < 256; n++)
+      void'(add_spec(spec(n % 16, (n / 16) % 2, 0, 0, (n / 32) + (((n / 16) % 2) ? 0 : 60000)), 5));
+    wait_quiet("table full");
+    expect_count("classes after 256 keys", model.active_classes(), 256);
+    tag = add_spec(spec(3, 0, 2, 1), 5);
+    expect_response(tag, KIND_REJECT, REASON_TABLE_FULL);
+    // an existing key still takes orders
+    tag = add_spec(spec(3, 0, 0, 0, 60000), 6);
+    expect_response(tag, KIND_ADD);
+    // release ten classes, then ten new keys fit
+    released = 0;
+    while (released < 10) begin
+      o = random_order(released % 16);
+      if (owner_count(o) == 1) begin
+        cancel_order(o);
+        wait_response(last_tag);
+        released++;
+      end else if (o != null) begin
+        cancel_order(o);
+        wait_response(last_tag);
+      end else begin
+        released++;
+      end
+    end
+    wait_quiet("table after releases");
+    for (int n = 0; n < 10; n++) begin
+      tag = add_spec(spec(n, 1, 1, n + 1, 900), 7);
+      expect_response(tag, KIND_ADD);
+    end
+    for (int n = 0; n < 3; n++) begin
+      tag = add_spec(spec(n, 0, 1, -1 - n, 60000), 8);
+      expect_response(tag, KIND_REJECT, REASON_TABLE_FULL);
+    end
+    // a class emptied and refilled at once keeps or renews its number
+    o = random_order(7);
+    if (owner_count(o) == 1) begin
+      class_spec_t s;
+      s = spec(o.owner.instrument, o.owner.side, o.owner.reference, o.owner.offset, o.owner.cap);
+      cancel_order(o);
+      void'(add_spec(s, 9));
+    end
+    wait_quiet("table reuse");
+  endtask
+
+  // tick shift rejected with classes, accepted without (DR-11)
+  task automatic case_tick_change();
+    int tag;
+    pre_order o;
+    setup_instrument(6, 0, 100, 100);
+    wait_quiet("i6 configuration");
+    move_bbo(6, 120, 124);
+    wait_quiet("i6 prices");
+    void'(add_spec(spec(6, 0, 0, 0), 10));
+    void'(add_spec(spec(6, 0, 0, 0), 11));
+    void'(add_spec(spec(6, 1, 0, 0), 12));
+    wait_quiet("i6 book");
+    tag = send_config(6, 1, 2, 0);
+    expect_response(tag, KIND_REJECT, REASON_TICK);
+    for (int n = 0; n < 3; n++) begin
+      o = random_order(6);
+      cancel_order(o);
+      wait_response(last_tag);
+    end
+    wait_quiet("i6 emptied");
+    tag = send_config(6, 1, 2, 0);
+    expect_response(tag, KIND_CONFIG);
+    inst_tick[6] = 2;
+    wait_quiet("i6 tick accepted");
+    // with tick 4 the window covers 100 to 227
+    void'(add_spec(spec(6, 0, 0, -2), 10));
+    void'(add_spec(spec(6, 1, 2, 1), 10));
+    wait_quiet("i6 classes on tick 4");
+    move_bbo(6, 160, 172);
+    wait_quiet("i6 update on tick 4");
+    // a price between two ticks shares the level of the tick below
+    send_exe(6, 0, 155, 3);
+    wait_quiet("i6 execution between ticks");
+  endtask
+
+  // one class beyond a 23-bit total (DR-14)
+  task automatic case_large_level(int orders);
+    class_spec_t s;
+    setup_instrument(7, 0, 3000, 3000);
+    wait_quiet("i7 configuration");
+    move_bbo(7, 3010, 3012);
+    wait_quiet("i7 prices");
+    s = spec(7, 0, 0, 0);
+    for (int n = 0; n < orders; n++)
+      void'(add_spec(s, 8191));
+    void'(add_spec(spec(7, 0, 1, -2), 8191));
+    wait_quiet("i7 large level", 150000);
+    if (count_of(class_of_spec(s)) == 0)
+      model.fail("large level class is missing");
+    else if (class_of_spec(s).quantity <= 8388607)
+      model.fail("large level case did not build a class beyond 23 bits");
+    move_bbo(7, 3011, 3013);
+    wait_quiet("i7 large class moves");
+    send_exe(7, 0, 3011, 8191);
+    send_exe(7, 0, 3011, 8000);
+    wait_quiet("i7 large level execution");
+  endtask
+
+  // execution, add and cancel of an instrument sent during its burst (DR-6)
+  task automatic case_traffic_in_burst();
+    class_spec_t list[$];
+    pre_order o;
+    setup_instrument(8, 0, 2000, 2000);
+    wait_quiet("i8 configuration");
+    move_bbo(8, 2016, 2018);
+    wait_quiet("i8 prices");
+    for (int n = 0; n < 24; n++) begin
+      list.push_back(spec(8, n % 2, n % 3, (n % 2 ? 1 : -1) * (n / 6)));
+      void'(add_spec(list[n], 10 + n));
+      void'(add_spec(list[n], 20 + n));
+    end
+    wait_quiet("i8 book");
+    for (int round = 0; round < 6; round++) begin
+      o = random_order(8);
+      move_bbo(8, inst_bid[8] + (round % 2 ? -1 : 1), inst_offer[8] + (round % 2 ? -1 : 1));
+      wait_cycles(round);
+      void'(add_spec(list[pick(0, 23)], 5));
+      cancel_order(o);
+      wait_cycles(2 + round);
+      send_exe(8, 0, inst_bid[8], 15);
+      wait_quiet($sformatf("i8 traffic in burst %0d", round));
+    end
+  endtask
+
+  // move out of a shared level, out of the window and back in, before relinks end (DR-7, DR-12)
+  task automatic case_relink();
+    class_spec_t a;
+    class_spec_t b;
+    class_spec_t c;
+    setup_instrument(9, 0, 600, 600);
+    wait_quiet("i9 configuration");
+    move_bbo(9, 610, 612);
+    wait_quiet("i9 prices");
+    a = spec(9, 0, 0, 0);
+    b = spec(9, 0, 1, -2);
+    c = spec(9, 0, 2, -1);
+    for (int n = 0; n < 5; n++) begin
+      void'(add_spec(a, 10 + n));
+      void'(add_spec(b, 20 + n));
+      void'(add_spec(c, 30 + n));
+    end
+    wait_quiet("i9 shared level");
+    for (int gap = 0; gap < 4; gap++) begin
+      move_bbo(9, 611, 612);
+      wait_cycles(gap);
+      move_bbo(9, 660, 662);
+      wait_cycles(gap);
+      move_bbo(9, 610, 612);
+      exe_behind_updates(9, 0, 610, 20 + 30 * gap);
+      wait_cycles(gap * 3);
+      move_bbo(9, 612, 614);
+      exe_behind_updates(9, 0, 612, 25);
+      wait_quiet($sformatf("i9 relink round %0d", gap));
+      move_bbo(9, 610, 612);
+      for (int n = 0; n < 3; n++) begin
+        void'(add_spec(a, 40 + n));
+        void'(add_spec(b, 50 + n));
+      end
+      wait_quiet($sformatf("i9 refill %0d", gap));
+    end
+    // a cancel behind a relink of its class
+    move_bbo(9, 603, 605);
+    cancel_order(random_order(9));
+    cancel_order(random_order(9));
+    wait_quiet("i9 cancel behind relink");
+  endtask
+
+  // midpoint moving on one side only, classes at their cap (DR-13)
+  task automatic case_midpoint_and_cap();
+    setup_instrument(10, 1, 60, 60);
+    wait_quiet("i10 configuration");
+    move_bbo(10, 100, 104);
+    wait_quiet("i10 prices");
+    void'(add_spec(spec(10, 0, 0, 0, 100), 10));
+    void'(add_spec(spec(10, 0, 0, 2, 98), 11));
+    void'(add_spec(spec(10, 1, 0, -1, 104), 12));
+    void'(add_spec(spec(10, 0, 2, 0), 13));
+    void'(add_spec(spec(10, 1, 2, 0), 14));
+    void'(add_spec(spec(10, 0, 2, -3), 15));
+    void'(add_spec(spec(10, 1, 2, 2), 16));
+    wait_quiet("i10 book");
+    move_bbo(10, 100, 106);
+    wait_quiet("i10 offer up one tick");
+    move_bbo(10, 102, 106);
+    wait_quiet("i10 bid up one tick");
+    move_bbo(10, 98, 106);
+    wait_quiet("i10 bid below the cap");
+    move_bbo(10, 104, 110);
+    wait_quiet("i10 both up");
+    // a price at the edges of the price range
+    move_bbo(10, 0, 2, 1, 1);
+    wait_quiet("i10 low edge");
+    move_bbo(10, 100, 104);
+    wait_quiet("i10 back");
+  endtask
+
+  // deltas held back during bursts (DR-3, DR-4)
+  task automatic case_burst_backpressure();
+    setup_instrument(11, 0, 300, 300);
+    wait_quiet("i11 configuration");
+    move_bbo(11, 310, 312);
+    wait_quiet("i11 prices");
+    for (int n = 0; n < 16; n++)
+      for (int k = 0; k < 3; k++)
+        void'(add_spec(spec(11, n % 2, n % 3, n / 3 - 2), 5 + n + k));
+    wait_quiet("i11 book");
+    ready_mode = 2;
+    ready_low_until = cycle + 250;
+    for (int n = 0; n < 8; n++) begin
+      move_bbo(11, inst_bid[11] + (n % 2 ? -1 : 1), inst_offer[11] + (n % 2 ? -1 : 1));
+      wait_cycles(3);
+    end
+    send_exe(11, 1, 312, 40);
+    wait_cycles(300);
+    ready_mode = 1;
+    ready_percent = 25;
+    for (int n = 0; n < 8; n++) begin
+      move_bbo(11, inst_bid[11] + 1, inst_offer[11] + 1);
+      wait_cycles(7);
+    end
+    wait_cycles(100);
+    wait_quiet("i11 after backpressure");
+  endtask
+
+  // other traffic beside repricing of other instruments (DR-9)
+  task automatic case_traffic_beside_bursts();
+    for (int i = 12; i < 15; i++)
+      setup_instrument(i, 0, 1000 + 40 * i - 8, 1000 + 40 * i - 8);
+    wait_quiet("i12 to i14 configuration");
+    for (int i = 12; i < 15; i++)
+      move_bbo(i, 1000 + 40 * i, 1002 + 40 * i);
+    wait_quiet("i12 to i14 prices");
+    for (int i = 12; i < 15; i++)
+      for (int c = 0; c < 12; c++) begin
+        specs.push_back(workload_spec(i, c));
+        void'(add_spec(workload_spec(i, c), 50));
+      end
+    wait_quiet("i12 to i14 book");
+    for (int n = 0; n < 30; n++) begin
+      workload_update(12 + n % 2);
+      if (n % 3 == 0)
+        void'(add_spec(workload_spec(14, pick(0, 11)), 9));
+      if (n % 4 == 0)
+        void'(exe_at_class(random_class(14), 20));
+      if (n % 5 == 0)
+        cancel_order(random_order(14));
+      wait_cycles(6);
+    end
+    wait_quiet("traffic beside bursts");
+  endtask
+
+  // rejects of every kind
+  task automatic case_rejects();
+    int tag;
+    tag = send_opcode(0, 1);
+    expect_response(tag, KIND_REJECT, REASON_OPCODE);
+    tag = send_opcode(4, 2);
+    expect_response(tag, KIND_REJECT, REASON_OPCODE);
+    tag = send_opcode(15, 3);
+    expect_response(tag, KIND_REJECT, REASON_OPCODE);
+    tag = send_add(3, 0, 3, 0, 65535, 10);
+    expect_response(tag, KIND_REJECT, REASON_OPCODE);
+    tag = send_add(3, 0, 0, 0, 65535, 0);
+    expect_response(tag, KIND_REJECT, REASON_QUANTITY);
+    tag = send_add(15, 0, 0, 0, 65535, 10);
+    expect_response(tag, KIND_REJECT, REASON_DISABLED);
+    tag = send_cancel(2047, 200, 3);
+    expect_response(tag, KIND_REJECT, REASON_UNKNOWN_ORDER);
+    // a real order named with the wrong instrument or class
+    if (random_order(3) != null) begin
+      pre_order o;
+      o = random_order(3);
+      tag = send_cancel(o.record, o.owner.number, 2);
+      expect_response(tag, KIND_REJECT, REASON_UNKNOWN_ORDER);
+      tag = send_cancel(o.record, (o.owner.number + 1) % 256, 3);
+      expect_response(tag, KIND_REJECT, REASON_UNKNOWN_ORDER);
+    end
+    send_exe(3, 0, 5000, 10);
+    send_exe(3, 1, 79, 10);
+    send_exe(3, 0, 100, 0);
+    wait_quiet("rejects");
+    // disabling keeps the resting orders
+    tag = send_config(3, 2, 0, 0);
+    expect_response(tag, KIND_CONFIG);
+    tag = send_add(3, 0, 0, 0, 65535, 10);
+    expect_response(tag, KIND_REJECT, REASON_DISABLED);
+    send_exe(3, 0, inst_bid[3], 3);
+    wait_quiet("disabled instrument");
+    tag = send_config(3, 2, 1, 0);
+    expect_response(tag, KIND_CONFIG);
+  endtask
+
+  // time priority across the stamp wrap
+  task automatic case_stamp_wrap();
+        setup_instrument(1, 0, 800, 800);
+    wait_quiet("i1 configuration");
+    move_bbo(1, 820, 822);
+    wait_quiet("i1 prices");
+    for (int n = 0; n < 12; n++) begin
+      void'(add_spec(spec(1, 0, n % 2, n % 2 ? -2 : 0), 3 + n));
+      next_stamp += 20;
+    end
+    wait_quiet("i1 across the wrap");
+    move_bbo(1, 821, 822);
+    wait_cycles(2);
+    move_bbo(1, 820, 822);
+    wait_quiet("i1 split and merge");
+    send_exe(1, 0, 820, 60);
+    wait_quiet("i1 execution across the wrap");
+  endtask
+
+  // conflated updates: only the latest is applied
+  task automatic case_conflation();
+    setup_instrument(2, 0, 700, 700);
+    wait_quiet("i2 configuration");
+    move_bbo(2, 712, 716);
+    wait_quiet("i2 prices");
+    for (int n = 0; n < 8; n++)
+      void'(add_spec(spec(2, n % 2, n % 3, n / 2), 10));
+    wait_quiet("i2 book");
+    for (int n = 0; n < 10; n++)
+      move_bbo(2, 712 + n, 716 + n);
+    for (int n = 0; n < 10; n++)
+      move_bbo(2, 721 - n, 725 - n);
+    wait_quiet("i2 conflated there and back");
+    for (int n = 0; n < 6; n++) begin
+      move_bbo(2, 712 + 3 * n, 716 + 3 * n, n % 3 != 2, 1);
+      exe_behind_updates(2, 0, 712 + 3 * n, 4);
+    end
+    wait_quiet("i2 updates between executions");
+  endtask
+
+  // both resets in short (DR-1, DR-2)
+  task automatic case_short_resets();
+    int tag;
+    for (int n = 0; n < 20; n++)
+      void'(add_spec(spec(3, 0, 0, -(n % 4)), 5));
+    ord_gap_max = 0;
+    @(half_add_event);
+    #(gw_period * 0.3);
+    assert_gw_reset(6);
+    tag = send_add(3, 0, 0, 0, 65535, 1);
+    wait_quiet("gw_rst_n after the first word of an add");
+    expect_response(tag, KIND_ADD);
+    for (int n = 0; n < 30; n++)
+      void'(add_spec(spec(3, 0, 0, -(n % 4)), 5));
+    move_bbo(3, inst_bid[3] + 1, inst_offer[3] + 1);
+    wait_cycles(40);
+    assert_clk_reset(10);
+    clear_bench_view();
+    tag = send_config(3, 2, 1, 0);
+    move_bbo(3, 10, 12);
+    wait_ord_ready();
+    wait_quiet("rst_n in a packet stream");
+    expect_response(tag, KIND_CONFIG);
+  endtask
+
+  task automatic test_cases();
+    next_stamp = 32'hffff_ff00;
+    case_stamp_wrap();
+    case_execution_after_update();
+    case_invalid_reference();
+    case_window_base();
+    case_tick_change();
+    case_midpoint_and_cap();
+    case_traffic_in_burst();
+    case_relink();
+    case_burst_backpressure();
+    case_traffic_beside_bursts();
+    case_conflation();
+    case_rejects();
+    case_short_resets();
+    fresh_book("before the class table");
+    case_class_table();
+    fresh_book("before the large level");
+    case_large_level(1030);
+  endtask
+
+  // constrained random mix, checked at quiet points
+  task automatic random_setup(int instruments);
+    for (int i = 0; i < instruments; i++) begin
+      int tick;
+      int base;
+      tick = pick(0, 3);
+      base = pick(100, 2000) << tick;
+      setup_instrument(i, tick, base, base + (pick(-4, 4) << tick));
+    end
+    wait_quiet("random configuration");
+    for (int i = 0; i < instruments; i++) begin
+      int bid;
+      bid = inst_base_buy[i] + (pick(6, 26) << inst_tick[i]);
+      move_bbo(i, bid, bid + (pick(1, 4) << inst_tick[i]), chance(95), chance(95));
+    end
+    wait_quiet("random prices");
+  endtask
+
+  function automatic class_spec_t random_spec(int instrument);
+    class_spec_t s;
+    int unit;
+    int price;
+    unit = 1 << inst_tick[instrument];
+    s.instrument = instrument;
+    s.side = pick(0, 1);
+    s.reference = chance(97) ? pick(0, 2) : 3;
+    s.offset = pick(-12, 12);
+    price = inst_bid[instrument] + (pick(-10, 10) << inst_tick[instrument]);
+    if (chance(70))
+      s.cap = s.side ? 0 : 65535;
+    else
+      s.cap = price < 0 ? 0 : price;
+    return s;
+  endfunction
+
+  function automatic void random_step(int instruments);
+    int i;
+    int unit;
+    int what;
+    class_spec_t s;
+    i = pick(0, instruments - 1);
+    unit = 1 << inst_tick[i];
+    what = pick(0, 99);
+    if (what < 30) begin
+      if (!inst_hold[i]) begin
+        int step;
+        step = chance(80) ? pick(-2, 2) : pick(-20, 20);
+        if (inst_bid[i] + step * unit < 0 || inst_bid[i] + step * unit > 60000)
+          step = -step;
+        move_bbo(i, inst_bid[i] + step * unit, inst_bid[i] + (step + pick(1, 4)) * unit, chance(95), chance(95));
+      end
+    end else if (what < 50) begin
+      if (specs.size() > 0 && chance(70))
+        s = specs[pick(0, specs.size() - 1)];
+      else begin
+        s = random_spec(i);
+        if (model.active_classes() < 220)
+          specs.push_back(s);
+      end
+      if (model.order_count() < 1500)
+        void'(add_spec(s, chance(97) ? (chance(80) ? pick(1, 300) : pick(1, 8191)) : 0));
+    end else if (what < 65) begin
+      if (chance(90))
+        cancel_order(random_order(-1));
+      else
+        void'(send_cancel(pick(0, 2047), pick(0, 255), i));
+    end else if (what < 80) begin
+      if (!inst_hold[i]) begin
+        if (chance(30) && bbo_queue.size() == 0) begin
+          int step;
+          step = pick(-2, 2);
+          move_bbo(i, inst_bid[i] + step * unit, inst_offer[i] + step * unit);
+          void'(exe_at_class(random_class(i), pick(1, 900)));
+        end else if (chance(85))
+          void'(exe_at_class(random_class(i), chance(95) ? pick(1, 900) : 0));
+        else
+          send_exe(i, pick(0, 1), inst_bid[i] + (pick(-40, 40) << inst_tick[i]), pick(0, 100));
+      end
+    end else if (what < 86) begin
+      if (!inst_hold[i] && model.caught_up(i) && exe_queue.size() == 0 && !bbo_queued(i) && model.exes_waiting() == 0) begin
+        int side;
+        int base;
+        side = pick(0, 1);
+        base = (side ? inst_base_sell[i] : inst_base_buy[i]) + (pick(-6, 6) << inst_tick[i]);
+        if (base < 0)
+          base = 0;
+        void'(send_config(i, 0, base, side));
+        if (side)
+          inst_base_sell[i] = base;
+        else
+          inst_base_buy[i] = base;
+        inst_hold[i] = 1;
+      end
+    end else if (what < 90) begin
+      void'(send_config(i, 1, pick(0, 3), 0));
+    end else if (what < 94) begin
+      void'(send_config(i, 2, chance(80), 0));
+    end else if (what < 96) begin
+      void'(send_opcode(chance(50) ? 0 : pick(4, 15), i));
+    end else begin
+      void'(add_spec(random_spec(pick(0, 15)), pick(1, 100)));
+    end
+  endfunction
+
+  task automatic test_random();
+    int instruments;
+    longint start;
+    instruments = 10;
+    next_stamp = random32();
+    random_setup(instruments);
+    ignored_noise = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      bbo_gap_max = pick(0, 4);
+      exe_gap_max = pick(0, 6);
+      ord_gap_max = pick(0, 3);
+      ready_mode = 1;
+      ready_percent = pick(30, 100);
+      start = cycle;
+      while (cycle - start < pick(300, 500)) begin
+        @(posedge clk);
+        if (chance(35))
+          random_step(instruments);
+        if (phase == 3 && cycle - start == 200)
+          assert_gw_reset(pick(5, 12));
+      end
+      if (phase == 6) begin
+        assert_clk_reset(pick(10, 30));
+        clear_bench_view();
+        wait_ord_ready();
+        wait_quiet("random rst_n");
+        random_setup(instruments);
+      end
+      wait_quiet($sformatf("random phase %0d", phase));
+      for (int i = 0; i < 16; i++) begin
+        inst_hold[i] = 0;
+        inst_tick[i] = model.current(i).tick;
+      end
+    end
+  endtask

@@ -1,0 +1,489 @@
+  // bench view of each instrument, as last sent
+  int inst_tick[16];
+  int inst_base_buy[16];
+  int inst_base_sell[16];
+  int inst_bid[16];
+  int inst_offer[16];
+  bit inst_bid_valid[16];
+  bit inst_offer_valid[16];
+  bit inst_hold[16];
+  int sweep_step[16];
+
+  typedef struct {
+    int instrument;
+    int side;
+    int reference;
+    int offset;
+    int cap;
+  } class_spec_t;
+
+  class_spec_t specs[$];
+
+  function automatic void clear_bench_view();
+    for (int i = 0; i < 16; i++) begin
+      inst_tick[i] = 0;
+      inst_base_buy[i] = 0;
+      inst_base_sell[i] = 0;
+      inst_bid[i] = 0;
+      inst_offer[i] = 0;
+      inst_bid_valid[i] = 0;
+      inst_offer_valid[i] = 0;
+      inst_hold[i] = 0;
+      sweep_step[i] = 1;
+    end
+    specs.delete();
+  endfunction
+
+  function automatic void setup_instrument(int instrument, int tick, int base_buy, int base_sell);
+    void'(send_config(instrument, 2, 1, 0));
+    void'(send_config(instrument, 1, tick, 0));
+    void'(send_config(instrument, 0, base_buy, 0));
+    void'(send_config(instrument, 0, base_sell, 1));
+    inst_tick[instrument] = tick;
+    inst_base_buy[instrument] = base_buy;
+    inst_base_sell[instrument] = base_sell;
+  endfunction
+
+  function automatic void move_bbo(int instrument, int bid, int offer, bit bid_valid = 1, bit offer_valid = 1);
+    send_bbo(instrument, bid, offer, bid_valid, offer_valid);
+    inst_bid[instrument] = bid;
+    inst_offer[instrument] = offer;
+    inst_bid_valid[instrument] = bid_valid;
+    inst_offer_valid[instrument] = offer_valid;
+  endfunction
+
+  function automatic int add_spec(class_spec_t s, int quantity);
+    return send_add(s.instrument, s.side, s.reference, s.offset, s.cap, quantity);
+  endfunction
+
+  function automatic class_spec_t spec(int instrument, int side, int reference, int offset, int cap = -1);
+    class_spec_t s;
+    s.instrument = instrument;
+    s.side = side;
+    s.reference = reference;
+    s.offset = offset;
+    s.cap = cap >= 0 ? cap : (side ? 0 : 65535);
+    return s;
+  endfunction
+
+  function automatic pre_class class_of_spec(class_spec_t s);
+    return model.class_of_key(key_of(s.instrument, s.side, s.reference, s.offset & 255, s.cap));
+  endfunction
+
+  // price of a class under the best prices and window last sent
+  function automatic class_view_t view_now(class_spec_t s);
+    pre_class c;
+    c = new();
+    c.instrument = s.instrument;
+    c.side = s.side;
+    c.reference = s.reference;
+    c.offset = s.offset;
+    c.cap = s.cap;
+    return view_of(c, model.current(s.instrument));
+  endfunction
+
+  function automatic pre_order random_order(int instrument);
+    int records[$];
+    foreach (model.by_record[r])
+      if (instrument < 0 || model.by_record[r].owner.instrument == instrument)
+        records.push_back(r);
+    if (records.size() == 0)
+      return null;
+    return model.by_record[records[pick(0, records.size() - 1)]];
+  endfunction
+
+  function automatic pre_class random_class(int instrument);
+    pre_class list[$];
+    foreach (model.by_number[n])
+      if (model.by_number[n].count() > 0 && (instrument < 0 || model.by_number[n].instrument == instrument))
+        list.push_back(model.by_number[n]);
+    if (list.size() == 0)
+      return null;
+    return list[pick(0, list.size() - 1)];
+  endfunction
+
+  // execution at the level of a resting class, at the prices last sent
+  function automatic bit exe_at_class(pre_class c, int quantity);
+    class_view_t v;
+    if (c == null)
+      return 0;
+    v = view_of(c, model.current(c.instrument));
+    if (!v.in_book)
+      return 0;
+    send_exe(c.instrument, c.side, v.price, quantity);
+    return 1;
+  endfunction
+
+  function automatic void cancel_order(pre_order o);
+    if (o != null)
+      void'(send_cancel(o.record, o.owner.number, o.owner.instrument));
+  endfunction
+
+  task automatic expect_response(int tag, int kind, int reason = 0);
+    wait_response(tag);
+    if (!model.responded(tag))
+      return;
+    if (model.response_kind[tag] != kind)
+      model.fail($sformatf("tag %0d: expected delta kind %0d, got %s", tag, kind, delta_text(model.response[tag])));
+    else if (kind == KIND_REJECT && model.response[tag][110:107] != reason)
+      model.fail($sformatf("tag %0d: expected reason %0d, got %s", tag, reason, delta_text(model.response[tag])));
+  endtask
+
+  task automatic expect_count(string what, longint seen, longint expected);
+    if (seen != expected)
+      model.fail($sformatf("%s: %0d seen, %0d expected", what, seen, expected));
+  endtask
+
+  // workload book: every class moves on every update
+  int workload_offsets[12] = '{0, -1, -3, -2, -5, -1, 0, 1, 3, 2, 5, 1};
+  int workload_references[12] = '{0, 0, 0, 1, 1, 2, 0, 0, 0, 1, 1, 2};
+
+  function automatic class_spec_t workload_spec(int instrument, int index);
+    return spec(instrument, index >= 6, workload_references[index], workload_offsets[index]);
+  endfunction
+
+  task automatic build_workload_book(int instruments, int classes, int orders_max);
+    int unit;
+    int bid;
+    for (int i = 0; i < instruments; i++) begin
+      unit = 1 << (i % 2);
+      setup_instrument(i, i % 2, (1000 + 40 * i - 8) * unit, (1000 + 40 * i - 8) * unit);
+    end
+    wait_quiet("workload configuration");
+    for (int i = 0; i < instruments; i++) begin
+      unit = 1 << inst_tick[i];
+      bid = (1000 + 40 * i) * unit;
+      move_bbo(i, bid, bid + 2 * unit);
+    end
+    wait_quiet("workload prices");
+    for (int k = 0; k < orders_max; k++)
+      for (int i = 0; i < instruments; i++)
+        for (int c = 0; c < classes; c++)
+          if (k < 1 + (c + i) % orders_max) begin
+            void'(add_spec(workload_spec(i, c), pick(1, 500)));
+            if (k == 0)
+              specs.push_back(workload_spec(i, c));
+          end
+    wait_quiet("workload book");
+  endtask
+
+  // one tick up or down, within ten ticks of the start
+
+  function automatic void workload_update(int instrument);
+    int unit;
+    int start;
+    int bid;
+    unit = 1 << inst_tick[instrument];
+    start = (1000 + 40 * instrument) * unit;
+    bid = inst_bid[instrument] + sweep_step[instrument] * unit;
+    if (bid > start + 10 * unit || bid < start) begin
+      sweep_step[instrument] = -sweep_step[instrument];
+      bid = inst_bid[instrument] + sweep_step[instrument] * unit;
+    end
+    move_bbo(instrument, bid, bid + 2 * unit);
+  endfunction
+
+  function automatic bit bbo_queued(int instrument);
+    foreach (bbo_queue[n])
+      if (bbo_queue[n][39:36] == instrument)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_workload();
+    int updates;
+    int other_period;
+    int exe_period;
+    longint start;
+    int figure;
+    longint waiting_sum;
+    longint starved;
+    longint bbo_blocked;
+    build_workload_book(16, 12, 3);
+    waiting_sum = 0;
+    starved = 0;
+    bbo_blocked = 0;
+    other_period = 64;
+    exe_period = 256;
+    updates = 0;
+    measuring = 1;
+    start = cycle;
+    while (cycle - start < 3000) begin
+      @(posedge clk);
+      waiting_sum += model.updates_waiting();
+      if (model.updates_waiting() == 0)
+        starved++;
+      if (bbo_valid && bbo_ready !== 1'b1)
+        bbo_blocked++;
+      for (int i = 0; i < 16; i++)
+        if (model.caught_up(i) && !bbo_queued(i)) begin
+          workload_update(i);
+          updates++;
+        end
+      if ((cycle - start) % other_period == 0) begin
+        pre_order o;
+        if (chance(50)) begin
+          void'(add_spec(specs[pick(0, specs.size() - 1)], pick(1, 200)));
+        end else begin
+          o = random_order(-1);
+          if (owner_count(o) > 1)
+            cancel_order(o);
+        end
+      end
+      if ((cycle - start) % exe_period == 0)
+        void'(exe_at_class(random_class(-1), pick(1, 30)));
+    end
+    wait_quiet("workload end");
+    measuring = 0;
+    if (last_move > first_move)
+      figure = int'((move_count * 1000) / (last_move - first_move + 1));
+    else
+      figure = 0;
+    $display("bench: workload sent %0d updates; other traffic: one add or cancel every %0d cycles, one execution every %0d cycles",
+             updates, other_period, exe_period);
+    $display("bench: %0d moves from cycle %0d to %0d", move_count, first_move, last_move);
+    $display("bench: over 3000 cycles of updates, %0d.%0d updates waited on average, none waited in %0d cycles, bbo_ready held an update back in %0d cycles",
+             waiting_sum / 3000, (waiting_sum % 3000) / 300, starved, bbo_blocked);
+    $display("FIGURE classes_per_kcycle %0d", figure);
+  endtask
+
+  // one update at a time on a built book
+  task automatic test_latency();
+    int worst;
+    int unit;
+    class_spec_t s;
+    setup_instrument(0, 0, 900, 900);
+    setup_instrument(1, 1, 1800, 1800);
+    setup_instrument(2, 0, 500, 500);
+    wait_quiet("latency configuration");
+    move_bbo(0, 910, 914);
+    move_bbo(1, 1840, 1848);
+    move_bbo(2, 510, 512);
+    wait_quiet("latency prices");
+    // classes at their cap are created first, so they come first in a scan
+    for (int n = 0; n < 12; n++) begin
+      void'(add_spec(spec(0, 0, 0, n % 4, 905 + n % 3), 10));
+      void'(add_spec(spec(0, 1, 0, -(n % 4), 920 - n % 3), 10));
+    end
+    for (int n = 0; n < 6; n++) begin
+      void'(add_spec(spec(0, 0, 2, -n), 5 + n));
+      void'(add_spec(spec(0, 1, 2, n), 5 + n));
+      void'(add_spec(spec(1, 0, 2, -n), 5 + n));
+      void'(add_spec(spec(1, 1, 2, n), 5 + n));
+      void'(add_spec(spec(1, 0, 0, -n), 5 + n));
+      void'(add_spec(spec(2, 1, 1, n), 5 + n));
+      void'(add_spec(spec(2, 0, 1, -n), 5 + n));
+    end
+    wait_quiet("latency book");
+    worst = -1;
+    for (int n = 0; n < 12; n++) begin
+      int instrument;
+      instrument = n % 3;
+      unit = 1 << inst_tick[instrument];
+      probe_latency = -1;
+      probe_instrument = -2;
+      case (n % 4)
+        0: move_bbo(instrument, inst_bid[instrument] + unit, inst_offer[instrument] + unit);
+        1: move_bbo(instrument, inst_bid[instrument], inst_offer[instrument] + unit);
+        2: move_bbo(instrument, inst_bid[instrument] - unit, inst_offer[instrument] - 2 * unit);
+        default: move_bbo(instrument, inst_bid[instrument] + unit, inst_offer[instrument] + unit);
+      endcase
+      wait_quiet($sformatf("latency update %0d", n));
+      if (probe_latency < 0) begin
+        model.fail($sformatf("latency update %0d on i%0d gave no move", n, instrument));
+      end else begin
+        $display("bench: latency update %0d on i%0d: %0d cycles", n, instrument, probe_latency);
+        if (probe_latency > worst)
+          worst = probe_latency;
+      end
+      probe_instrument = -1;
+    end
+    $display("FIGURE bbo_delta_latency %0d", worst);
+  endtask
+
+  // traffic on all three input ports for a while
+  function automatic void mixed_traffic(int instruments, int packets, int updates, int executions);
+    for (int n = 0; n < packets; n++) begin
+      if (chance(60) || model.order_count() < 8) begin
+        void'(add_spec(specs[pick(0, specs.size() - 1)], pick(1, 300)));
+      end else begin
+        cancel_order(random_order(-1));
+      end
+    end
+    for (int n = 0; n < updates; n++) begin
+      int i;
+      i = pick(0, instruments - 1);
+      if (!inst_hold[i])
+        workload_update(i);
+    end
+    for (int n = 0; n < executions; n++)
+      void'(exe_at_class(random_class(-1), pick(1, 400)));
+  endfunction
+
+  task automatic report_reset_rise(string where);
+    $display("bench: %s: bbo_ready and exe_ready rose %0d and %0d clk cycles after release, ord_ready %0d clk cycles after bbo_ready",
+             where, bbo_rise_cycle - clk_release_cycle, exe_rise_cycle - clk_release_cycle, ord_rise_clk - bbo_rise_cycle);
+    if (bbo_first_accept != bbo_rise_cycle)
+      model.fail($sformatf("%s: update offered from release on was accepted at cycle %0d, bbo_ready rose at %0d",
+                           where, bbo_first_accept, bbo_rise_cycle));
+    if (exe_first_accept != exe_rise_cycle)
+      model.fail($sformatf("%s: execution offered from release on was accepted at cycle %0d, exe_ready rose at %0d",
+                           where, exe_first_accept, exe_rise_cycle));
+    if (ord_first_accept != ord_rise_gw_cycle)
+      model.fail($sformatf("%s: packet offered from release on was accepted at gw_clk cycle %0d, ord_ready rose at %0d",
+                           where, ord_first_accept, ord_rise_gw_cycle));
+  endtask
+
+  task automatic small_book(int instruments, int classes);
+    for (int i = 0; i < instruments; i++)
+      setup_instrument(i, i % 2, (1000 + 40 * i - 8) << (i % 2), (1000 + 40 * i - 8) << (i % 2));
+    wait_quiet("small book configuration");
+    for (int i = 0; i < instruments; i++)
+      move_bbo(i, (1000 + 40 * i) << inst_tick[i], (1002 + 40 * i) << inst_tick[i]);
+    wait_quiet("small book prices");
+    for (int i = 0; i < instruments; i++)
+      for (int c = 0; c < classes; c++) begin
+        specs.push_back(workload_spec(i, c));
+        void'(add_spec(workload_spec(i, c), pick(1, 300)));
+        void'(add_spec(workload_spec(i, c), pick(1, 300)));
+      end
+    wait_quiet("small book");
+  endtask
+
+  // rst_n alone in mid-traffic, then the first access on each port
+  task automatic clk_reset_in_traffic(int traffic_cycles, int hold);
+    int tag_enable;
+    int tag_add;
+    int tag_stale;
+    int tag_tick;
+    pre_order stale;
+    stale = random_order(1);
+    mixed_traffic(6, 40, 30, 8);
+    wait_cycles(traffic_cycles);
+    assert_clk_reset(hold);
+    clear_bench_view();
+    // offered before the readies rise
+    move_bbo(5, 20, 24);
+    send_exe(5, 0, 12, 7);
+    tag_enable = send_config(5, 2, 1, 0);
+    tag_add = send_add(5, 0, 0, 0, 65535, 10);
+    if (stale != null)
+      tag_stale = send_cancel(stale.record, stale.owner.number, stale.owner.instrument);
+    else
+      tag_stale = send_cancel(3, 3, 0);
+    tag_tick = send_config(0, 1, 1, 0);
+    wait_ord_ready();
+    wait_quiet("after rst_n");
+    report_reset_rise("rst_n");
+    expect_response(tag_enable, KIND_CONFIG);
+    expect_response(tag_add, KIND_ADD);
+    expect_response(tag_stale, KIND_REJECT, REASON_UNKNOWN_ORDER);
+    expect_response(tag_tick, KIND_CONFIG);
+    if (model.responded(tag_add) && (model.response[tag_add][83] != 1 || model.response[tag_add][82:67] != 20))
+      model.fail($sformatf("add after rst_n should be in the book at 20: %s", delta_text(model.response[tag_add])));
+    // the class fills, so the update and the book are live
+    send_exe(5, 0, 20, 4);
+    wait_quiet("execution after rst_n");
+  endtask
+
+  task automatic test_reset_clk();
+    longint fills;
+    small_book(6, 6);
+    bbo_gap_max = 2;
+    exe_gap_max = 3;
+    ord_gap_max = 1;
+    clk_reset_in_traffic(120, 40);
+    // second time with deltas held back
+    clear_bench_view();
+    small_book(4, 6);
+    ready_mode = 1;
+    ready_percent = 30;
+    clk_reset_in_traffic(200, 25);
+    fills = model.fills_seen;
+    if (fills == 0)
+      model.fail("no fill seen after rst_n");
+  endtask
+
+  // gw_rst_n alone: mid-packet, then mid-stream
+  task automatic test_reset_gw();
+    longint accepts;
+    int tag_after;
+    int tag_second;
+    small_book(6, 6);
+    bbo_gap_max = 1;
+    ord_gap_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      mixed_traffic(6, 30, 10, 4);
+      wait_cycles(20);
+      // the reset lands after the first word of an add
+      ord_gap_max = 0;
+      for (int n = 0; n < 12; n++)
+        void'(add_spec(specs[pick(0, specs.size() - 1)], pick(1, 300)));
+      @(half_add_event);
+      #(gw_period * 0.3);
+      accepts = bbo_accepts;
+      for (int n = 0; n < 20; n++)
+        workload_update(pick(0, 5));
+      void'(exe_at_class(random_class(-1), 20));
+      assert_gw_reset(8 + round * 5);
+      tag_after = send_add(0, 0, 0, 0, 65535, 33);
+      tag_second = send_cancel(2047, 255, 0);
+      wait_quiet($sformatf("gw_rst_n mid-packet %0d", round));
+      expect_response(tag_after, KIND_ADD);
+      expect_response(tag_second, KIND_REJECT, REASON_UNKNOWN_ORDER);
+      if (bbo_accepts == accepts)
+        model.fail("no update accepted while gw_rst_n was asserted");
+      $display("bench: gw_rst_n round %0d: ord_ready rose %0d gw_clk cycles after release, first packet accepted in that cycle: %0d",
+               round, ord_rise_gw_cycle - gw_release_cycle, ord_first_accept == ord_rise_gw_cycle);
+      if (ord_first_accept != ord_rise_gw_cycle)
+        model.fail("packet offered from release on was not accepted in the first cycle of ord_ready");
+
+      // reset at a random point of a stream of one-word and two-word packets
+      ord_gap_max = 2;
+      mixed_traffic(6, 40, 20, 6);
+      wait_cycles(pick(30, 90));
+      assert_gw_reset(6);
+      tag_after = send_config(3, 2, 1, 0);
+      wait_quiet($sformatf("gw_rst_n mid-stream %0d", round));
+      expect_response(tag_after, KIND_CONFIG);
+    end
+  endtask
+
+  // long stretches of delta_ready low under load
+  task automatic test_backpressure();
+    longint start;
+    build_workload_book(8, 10, 2);
+    bbo_gap_max = 1;
+    exe_gap_max = 8;
+    ord_gap_max = 2;
+    for (int phase = 0; phase < 6; phase++) begin
+      case (phase % 3)
+        0: begin
+          ready_mode = 2;
+          ready_low_until = cycle + 300 + 100 * phase;
+        end
+        1: begin
+          ready_mode = 1;
+          ready_percent = 20;
+        end
+        default: begin
+          ready_mode = 1;
+          ready_percent = 70;
+        end
+      endcase
+      start = cycle;
+      while (cycle - start < 500) begin
+        @(posedge clk);
+        if ((cycle - start) % 3 == 0)
+          workload_update(pick(0, 7));
+        if ((cycle - start) % 40 == 0)
+          mixed_traffic(8, 1, 0, 1);
+      end
+      ready_mode = 1;
+      ready_percent = 50;
+      wait_cycles(100);
+      wait_quiet($sformatf("backpressure phase %0d", phase));
+    end
+  endtask
+
+  `include "riser_pre_cases.svh"
