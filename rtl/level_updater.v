@@ -1262,7 +1262,9 @@ module level_updater #(
         end else begin
             execution_state  <= execution_state_next;
             execution_ready  <= engine_ready && !buffer_full && execution_state_next == EXECUTION_EMPTY;
-            execution_locked <= execution_state_next != EXECUTION_EMPTY && execution_state_next != EXECUTION_CHECK && (execution_locked || execution_state_next == EXECUTION_LOCK);
+            // The lock is asked for from the edge after the transfer, so that bbo_ready falls before an
+            // update of the instrument accepted later can be taken ahead of this execution.
+            execution_locked <= execution_state_next != EXECUTION_EMPTY && (execution_locked || execution_state_next == EXECUTION_CHECK);
             if (execution_go)
                 execution_engine <= idle_engine;
         end
