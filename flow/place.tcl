@@ -17,6 +17,13 @@ estimate_parasitics -placement
 set repair_args {}
 if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
 repair_design {*}$repair_args
+
+# Setup repair works on legal places. On the global placement it reached +80 ps at 1219 ps, and
+# legalization then moved its cells out of the crowded pin channels and left -106 ps.
+detailed_placement
+estimate_parasitics -placement
+puts "place: setup repair on [thread_count] threads"
+repair_timing -setup
 detailed_placement
 global_connect
 check_placement -verbose

@@ -3,9 +3,14 @@ set corners {slow fast}
 if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
 define_corners {*}$corners
 foreach corner $corners {
-  set cell_libs [dict get {slow LIB_SLOW fast LIB_FAST} $corner]
-  # the SRAM views are typical only and serve both corners
-  foreach lib [concat $::env($cell_libs) $::env(MACRO_LIB)] {
+  # The typical corner serves power and drop, and its views lie beside the slow ones.
+  if {$corner eq "typical"} {
+    set cell_libs [string map {_SS_ _TT_} $::env(LIB_SLOW)]
+  } else {
+    set cell_libs $::env([dict get {slow LIB_SLOW fast LIB_FAST} $corner])
+  }
+  # the SRAM views are typical only and serve every corner
+  foreach lib [concat $cell_libs $::env(MACRO_LIB)] {
     read_liberty -corner $corner $lib
   }
 }
