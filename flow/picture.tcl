@@ -5,4 +5,6 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 read_def $::env(DEF_FILE)
 
 # cells, macros, pins and the M9 straps, without the rails
-save_image -resolution 0.15 -display_option {Layers/M1 false} -display_option {Layers/M2 false} $::env(PICTURE)
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution -display_option {Layers/M1 false} -display_option {Layers/M2 false} $::env(PICTURE)

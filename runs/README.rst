@@ -1,0 +1,71 @@
+Riser-PRE runs
+==============
+
+Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the mode's uncertainty; before the clock tree the clocks are ideal. Area is the standard-cell area in µm², without the macros. A record of each run that decided something is beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 10 8 8 8 8 6 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Period (ps)
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - engines-8
+     - c5da609
+     - synthesis
+     - 1219
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,105
+   * - engines-4
+     - c5da609
+     - synthesis
+     - 1219
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,103
+   * - grid-m9
+     - c5da609
+     - placement
+     - 1219
+     - +27.0
+     - 0
+     - +5.0
+     - 0
+     - n/a
+     - 10,987
+   * - grid-m8m9
+     - c5da609
+     - placement
+     - 1219
+     - +58.0
+     - 0
+     - +2.0
+     - 0
+     - n/a
+     - 11,016
+   * - grid-m8m9
+     - c5da609
+     - placement
+     - 1176
+     - +16.3
+     - 0
+     - +2.0
+     - 0
+     - n/a
+     - 11,016
+
+Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
