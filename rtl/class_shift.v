@@ -53,6 +53,7 @@ module class_shift (
 
     input              new_class_valid,
     input      [7:0]   new_class,
+    input              new_class_at_cap,
 
     output     [255:0] ref_bid,
     output     [255:0] ref_offer,
@@ -86,7 +87,7 @@ module class_shift (
 );
 
     genvar instrument;
-    genvar burst;
+    genvar slot;
     genvar group;
     integer index;
 
@@ -130,7 +131,6 @@ module class_shift (
     reg         start_valid;
     reg  [3:0]  start_inst;
     wire        start_write;
-    wire        start_target;
 
     // per instrument state
 
@@ -341,8 +341,17 @@ module class_shift (
 
     // round robin selection
 
-    wire        next_live;
     reg  [15:1] select_above;
+    reg  [15:0] busy_held;
+    reg  [3:0]  live;
+    reg  [1:0]  tail;
+
+    wire [15:0] busy_start = start_valid ? (16'd1 << start_inst) : 16'd0;
+    wire        start_room = ~live[tail];
+
+    // burst_busy is registered and lasts one cycle past the last move, which keeps the
+    // pipeline valid bits out of the lock and selection paths
+    assign burst_busy = busy_held | busy_start;
 
     wire [15:0] eligible = pending_any & ~burst_busy & ~ing_taken & ~x_taken & ~({16{ing_grant_now}} & ing_onehot);
     wire [15:0] eligible_above = eligible & {select_above, 1'b0};
@@ -350,7 +359,7 @@ module class_shift (
     wire [3:0]  select_inst;
 
     assign select_onehot = candidates & ~(candidates - 16'd1);
-    assign select_now = ~start_valid & ~next_live & (|eligible);
+    assign select_now = (~start_valid | start_room) & (|eligible);
     assign select_inst[0] = |(select_onehot & 16'haaaa);
     assign select_inst[1] = |(select_onehot & 16'hcccc);
     assign select_inst[2] = |(select_onehot & 16'hf0f0);
@@ -451,6 +460,8 @@ module class_shift (
         start_rescan <= pick_base | {2{pick_tick}};
     end
 
+    assign start_write = start_valid & start_room;
+
     always @(posedge clk) begin
         if (!rst_n)
             start_valid <= 1'b0;
@@ -484,6 +495,7 @@ module class_shift (
     wire old_both = start_old_bid_valid & start_old_offer_valid;
     wire new_both = start_new_bid_valid & start_new_offer_valid;
 
+    // a value that moves while it stays invalid changes nothing
     wire bid_changed = (start_old_bid_valid ^ start_new_bid_valid) | (start_old_bid_valid & (start_old_bid != start_new_bid));
     wire offer_changed = (start_old_offer_valid ^ start_new_offer_valid) | (start_old_offer_valid & (start_old_offer != start_new_offer));
     wire down_changed = (old_both ^ new_both) | (old_both & (old_mid_down != new_mid_down));
@@ -500,165 +512,104 @@ module class_shift (
     wire [5:0] side_rescan = {{3{start_rescan[1]}}, {3{start_rescan[0]}}};
     wire [5:0] start_needed = {up_changed, bid_changed, offer_changed, down_changed, offer_changed, bid_changed} | side_rescan;
     wire [5:0] start_cap_mask = {up_fell, bid_fell, offer_fell, down_rose, offer_rose, bid_rose} & ~side_rescan;
+    wire       start_alloc = start_write & (|start_needed);
 
-    // two burst slots, one scanning and one reading its words
+    // the free slot at the tail is loaded at every start, so its enables stay off the change test
+    wire [3:0] slot_load = {3'd0, start_write} << tail;
 
-    reg  [1:0]  burst_live;
-    reg         scan_burst;
-    reg  [5:0]  burst_remaining [0:1];
+    wire [203:0] start_param = {start_old_bid, start_new_bid, start_old_offer, start_new_offer,
+                                start_old_bid_valid, start_new_bid_valid, start_old_offer_valid, start_new_offer_valid,
+                                old_mid_down, new_mid_down, old_mid_up, new_mid_up,
+                                start_old_base, start_new_base, start_old_tick, start_new_tick};
 
-    wire [7:0]  burst_inst_bus;
-    wire [31:0] burst_old_bid_bus;
-    wire [31:0] burst_new_bid_bus;
-    wire [31:0] burst_old_offer_bus;
-    wire [31:0] burst_new_offer_bus;
-    wire [1:0]  burst_old_bid_valid_bus;
-    wire [1:0]  burst_new_bid_valid_bus;
-    wire [1:0]  burst_old_offer_valid_bus;
-    wire [1:0]  burst_new_offer_valid_bus;
-    wire [31:0] burst_old_down_bus;
-    wire [31:0] burst_new_down_bus;
-    wire [33:0] burst_old_up_bus;
-    wire [33:0] burst_new_up_bus;
-    wire [63:0] burst_old_base_bus;
-    wire [63:0] burst_new_base_bus;
-    wire [5:0]  burst_old_tick_bus;
-    wire [5:0]  burst_new_tick_bus;
-    wire [11:0] burst_cap_mask_bus;
+    // burst queue of four slots
+
+    reg  [1:0]    head;
+    wire [23:0]   remaining;
+    wire [3:0]    has_bits;
+    wire [1023:0] mask_bus;
+
+    wire [15:0]  slot_inst_bus;
+    wire [815:0] slot_param_bus;
+    wire [31:0]  slot_cap_bus;
 
     generate
-        for (burst = 0; burst < 2; burst = burst + 1) begin : g_burst
-            wire        burst_clk;
-            reg  [3:0]  inst;
-            reg  [15:0] old_bid;
-            reg  [15:0] new_bid;
-            reg  [15:0] old_offer;
-            reg  [15:0] new_offer;
-            reg         old_bid_valid;
-            reg         new_bid_valid;
-            reg         old_offer_valid;
-            reg         new_offer_valid;
-            reg  [15:0] old_down;
-            reg  [15:0] new_down;
-            reg  [16:0] old_up;
-            reg  [16:0] new_up;
-            reg  [31:0] old_base;
-            reg  [31:0] new_base;
-            reg  [2:0]  old_tick;
-            reg  [2:0]  new_tick;
-            reg  [5:0]  cap_mask;
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+            wire         slot_clk;
+            reg  [3:0]   inst;
+            reg  [203:0] param;
+            reg  [5:0]   cap_mask;
 
-            clock_gate u_burst_gate (
+            clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      (start_write & (start_target == burst)),
+                .enable      (slot_load[slot]),
                 .test_enable (scan_en),
-                .gclk        (burst_clk)
+                .gclk        (slot_clk)
             );
 
-            always @(posedge burst_clk) begin
+            always @(posedge slot_clk) begin
                 inst <= start_inst;
-                old_bid <= start_old_bid;
-                new_bid <= start_new_bid;
-                old_offer <= start_old_offer;
-                new_offer <= start_new_offer;
-                old_bid_valid <= start_old_bid_valid;
-                new_bid_valid <= start_new_bid_valid;
-                old_offer_valid <= start_old_offer_valid;
-                new_offer_valid <= start_new_offer_valid;
-                old_down <= old_mid_down;
-                new_down <= new_mid_down;
-                old_up <= old_mid_up;
-                new_up <= new_mid_up;
-                old_base <= start_old_base;
-                new_base <= start_new_base;
-                old_tick <= start_old_tick;
-                new_tick <= start_new_tick;
+                param <= start_param;
                 cap_mask <= start_cap_mask;
             end
 
-            assign burst_inst_bus[4 * burst +: 4] = inst;
-            assign burst_old_bid_bus[16 * burst +: 16] = old_bid;
-            assign burst_new_bid_bus[16 * burst +: 16] = new_bid;
-            assign burst_old_offer_bus[16 * burst +: 16] = old_offer;
-            assign burst_new_offer_bus[16 * burst +: 16] = new_offer;
-            assign burst_old_bid_valid_bus[burst] = old_bid_valid;
-            assign burst_new_bid_valid_bus[burst] = new_bid_valid;
-            assign burst_old_offer_valid_bus[burst] = old_offer_valid;
-            assign burst_new_offer_valid_bus[burst] = new_offer_valid;
-            assign burst_old_down_bus[16 * burst +: 16] = old_down;
-            assign burst_new_down_bus[16 * burst +: 16] = new_down;
-            assign burst_old_up_bus[17 * burst +: 17] = old_up;
-            assign burst_new_up_bus[17 * burst +: 17] = new_up;
-            assign burst_old_base_bus[32 * burst +: 32] = old_base;
-            assign burst_new_base_bus[32 * burst +: 32] = new_base;
-            assign burst_old_tick_bus[3 * burst +: 3] = old_tick;
-            assign burst_new_tick_bus[3 * burst +: 3] = new_tick;
-            assign burst_cap_mask_bus[6 * burst +: 6] = cap_mask;
+            assign slot_inst_bus[4 * slot +: 4] = inst;
+            assign slot_param_bus[204 * slot +: 204] = param;
+            // reference 3 is never read
+            assign slot_cap_bus[8 * slot +: 8] = {1'b0, cap_mask[5:3], 1'b0, cap_mask[2:0]};
         end
     endgenerate
 
-    wire        next_burst = ~scan_burst;
-    wire        scan_live = burst_live[scan_burst];
-    wire [3:0]  scan_inst = burst_inst_bus[4 * scan_burst +: 4];
-    wire [3:0]  next_inst = burst_inst_bus[4 * next_burst +: 4];
-    wire [5:0]  scan_remaining = burst_remaining[scan_burst];
-    wire [5:0]  next_remaining = burst_remaining[next_burst];
-
-    assign next_live = burst_live[next_burst];
-
-    // bitmap reads, the scanned burst first
+    // bitmap reads, oldest burst first
 
     reg  [1:0]  read_valid;
     reg  [11:0] read_addr;
-    reg  [1:0]  read_burst;
+    reg  [3:0]  read_tag;
     reg  [1:0]  return_valid;
-    reg  [1:0]  return_burst;
+    reg  [3:0]  return_tag;
     reg  [3:0]  return_reference;
 
     reg  [1:0]  issue;
     reg  [11:0] issue_addr;
-    reg  [1:0]  issue_burst;
-    reg  [5:0]  clear_scan;
-    reg  [5:0]  clear_next;
+    reg  [3:0]  issue_tag;
+    reg  [5:0]  clear_word [0:3];
     reg  [5:0]  clear_start;
-    reg  [2:0]  scan_words;
-    reg  [2:0]  next_words;
-    reg  [2:0]  start_words;
     reg  [2:0]  choice;
     reg  [3:0]  choice_inst;
-    reg         choice_burst;
+    reg  [1:0]  choice_tag;
+    reg         choice_found;
     reg  [2:0]  first_word;
+    reg  [1:0]  age_slot;
+    reg  [2:0]  slot_words;
     integer     side;
+    integer     age;
+    integer     entry;
 
     always @* begin
-        clear_scan = 6'd0;
-        clear_next = 6'd0;
         clear_start = 6'd0;
+        for (entry = 0; entry < 4; entry = entry + 1)
+            clear_word[entry] = 6'd0;
         for (side = 0; side < 2; side = side + 1) begin
-            scan_words = scan_live ? scan_remaining[3 * side +: 3] : 3'd0;
-            next_words = next_live ? next_remaining[3 * side +: 3] : 3'd0;
-            start_words = start_write ? start_needed[3 * side +: 3] : 3'd0;
-            if (|scan_words) begin
-                choice = scan_words;
-                choice_inst = scan_inst;
-                choice_burst = scan_burst;
-            end else if (|next_words) begin
-                choice = next_words;
-                choice_inst = next_inst;
-                choice_burst = next_burst;
-            end else begin
-                choice = start_words;
-                choice_inst = start_inst;
-                choice_burst = start_target;
+            choice = start_alloc ? start_needed[3 * side +: 3] : 3'd0;
+            choice_inst = start_inst;
+            choice_tag = tail;
+            choice_found = 1'b0;
+            for (age = 0; age < 4; age = age + 1) begin
+                age_slot = head + age[1:0];
+                slot_words = live[age_slot] ? remaining[6 * age_slot + 3 * side +: 3] : 3'd0;
+                if (~choice_found & (|slot_words)) begin
+                    choice = slot_words;
+                    choice_inst = slot_inst_bus[4 * age_slot +: 4];
+                    choice_tag = age_slot;
+                    choice_found = 1'b1;
+                end
             end
             first_word = choice & ~(choice - 3'd1);
             issue[side] = |choice;
             issue_addr[6 * side +: 6] = {choice_inst, first_word[2], first_word[1]};
-            issue_burst[side] = choice_burst;
-            if (|scan_words)
-                clear_scan[3 * side +: 3] = first_word;
-            else if (|next_words)
-                clear_next[3 * side +: 3] = first_word;
+            issue_tag[2 * side +: 2] = choice_tag;
+            if (choice_found)
+                clear_word[choice_tag][3 * side +: 3] = first_word;
             else
                 clear_start[3 * side +: 3] = first_word;
         end
@@ -676,124 +627,166 @@ module class_shift (
 
     always @(posedge clk) begin
         read_addr <= issue_addr;
-        read_burst <= issue_burst;
-        return_burst <= read_burst;
+        read_tag <= issue_tag;
+        return_tag <= read_tag;
         return_reference <= {read_addr[7:6], read_addr[1:0]};
     end
 
-    integer entry;
+    // returning words, capped classes masked
 
-    always @(posedge clk) begin
-        for (entry = 0; entry < 2; entry = entry + 1) begin
-            if (start_write & (start_target == entry[0]))
-                burst_remaining[entry] <= start_needed & ~clear_start;
-            else if (scan_burst == entry[0])
-                burst_remaining[entry] <= burst_remaining[entry] & ~clear_scan;
-            else
-                burst_remaining[entry] <= burst_remaining[entry] & ~clear_next;
-        end
-    end
-
-    wire [1:0] read_scan = read_valid & ~(read_burst ^ {2{scan_burst}});
-    wire [1:0] return_scan = return_valid & ~(return_burst ^ {2{scan_burst}});
-    wire [1:0] return_next = return_valid & (return_burst ^ {2{scan_burst}});
-    wire       scan_outstanding = |{read_scan, return_scan};
-
-    // scan masks
-
-    reg  [255:0] scan_mask;
-    reg  [255:0] next_mask;
     wire [255:0] at_cap;
-    wire         first_found;
-    wire         first_more;
-    wire [7:0]   first_index;
-    wire [255:0] first_rest;
-
-    find_first_set u_find (
-        .bits  (scan_mask),
-        .found (first_found),
-        .more  (first_more),
-        .index (first_index),
-        .rest  (first_rest)
-    );
-
-    // cap bits of returning words
-    wire [2:0]   buy_cap_mask = burst_cap_mask_bus[6 * return_burst[0] +: 3];
-    wire [2:0]   sell_cap_mask = burst_cap_mask_bus[6 * return_burst[1] + 3 +: 3];
-    wire         buy_capped = buy_cap_mask[return_reference[1:0]];
-    wire         sell_capped = sell_cap_mask[return_reference[3:2]];
+    wire [7:0]   buy_cap_mask = slot_cap_bus[8 * return_tag[1:0] +: 8];
+    wire [7:0]   sell_cap_mask = slot_cap_bus[8 * return_tag[3:2] +: 8];
+    wire         buy_capped = buy_cap_mask[{1'b0, return_reference[1:0]}];
+    wire         sell_capped = sell_cap_mask[{1'b1, return_reference[3:2]}];
     wire [255:0] word_buy = bm0_rdata & ~(at_cap & {256{buy_capped}});
     wire [255:0] word_sell = bm1_rdata & ~(at_cap & {256{sell_capped}});
-    wire [255:0] incoming_scan = (word_buy & {256{return_scan[0]}}) | (word_sell & {256{return_scan[1]}});
-    wire [255:0] incoming_next = (word_buy & {256{return_next[0]}}) | (word_sell & {256{return_next[1]}});
+    wire         word_buy_any = |word_buy;
+    wire         word_sell_any = |word_sell;
+
+    // scan of the head burst
+    // classes off their cap go first, since a class at its cap often stays there
+
+    wire [255:0] head_mask = mask_bus[256 * head +: 256];
+    wire [255:0] free_mask = head_mask & ~at_cap;
+    wire         free_found;
+    wire         unused_free_more;
+    wire [7:0]   free_index;
+    wire [255:0] free_rest;
+    wire         any_found;
+    wire         any_more;
+    wire [7:0]   any_index;
+    wire [255:0] any_rest;
+
+    find_first_set u_find_free (
+        .bits  (free_mask),
+        .found (free_found),
+        .more  (unused_free_more),
+        .index (free_index),
+        .rest  (free_rest)
+    );
+
+    find_first_set u_find_any (
+        .bits  (head_mask),
+        .found (any_found),
+        .more  (any_more),
+        .index (any_index),
+        .rest  (any_rest)
+    );
+
+    wire [7:0]   first_index = free_found ? free_index : any_index;
+    wire [255:0] first_rest = free_found ? (free_rest | (head_mask & at_cap)) : any_rest;
 
     reg  lookup_valid;
-    reg  lookup_burst;
 
-    wire pick = scan_live & first_found & delta_space;
-    wire rest_empty = pick ? ~first_more : ~first_found;
-    wire scan_done = scan_live & ~|scan_remaining & ~scan_outstanding & rest_empty;
-    wire promote = scan_done & next_live;
-    wire scan_free = ~scan_live | scan_done;
+    wire [3:0] outstanding;
+    wire [3:0] complete;
+    wire [3:0] empty_slot;
 
-    // a new burst always takes the other slot. the start register holds it a cycle after that slot
-    // frees, which lets the last class of the slot's previous burst leave the fetch stage first.
-    assign start_write = start_valid & ~next_live;
-    assign start_target = next_burst;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_state
+            assign outstanding[slot] = (read_valid[0] & (read_tag[1:0] == slot)) | (read_valid[1] & (read_tag[3:2] == slot))
+                                     | (return_valid[0] & (return_tag[1:0] == slot)) | (return_valid[1] & (return_tag[3:2] == slot));
+            assign complete[slot] = ~|remaining[6 * slot +: 6] & ~outstanding[slot];
+            assign empty_slot[slot] = live[slot] & complete[slot] & ~has_bits[slot];
+        end
+    endgenerate
+
+    wire pick = live[head] & any_found & delta_space;
+    wire rest_empty = pick ? ~any_more : ~any_found;
+    wire head_done = live[head] & complete[head] & rest_empty;
+
+    // a burst whose words came back empty retires with the head and takes no scan cycle
+    wire [1:0] next_one = head + 2'd1;
+    wire [1:0] next_two = head + 2'd2;
+    wire [1:0] next_three = head + 2'd3;
+    wire       skip_one = empty_slot[next_one];
+    wire       skip_two = skip_one & empty_slot[next_two];
+    wire       skip_three = skip_two & empty_slot[next_three];
+    wire [1:0] head_step = {1'b0, 1'b1} + {1'b0, skip_one} + {1'b0, skip_two} + {1'b0, skip_three};
+    wire [3:0] retire_step = {skip_three, skip_two, skip_one, 1'b1};
+    wire [3:0] retire = head_done ? ((retire_step << head) | (retire_step >> (3'd4 - {1'b0, head}))) : 4'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            burst_live <= 2'd0;
-            scan_burst <= 1'b0;
+            live <= 4'd0;
+            head <= 2'd0;
+            tail <= 2'd0;
         end else begin
-            burst_live[0] <= (start_write & ~start_target) | (burst_live[0] & ~(scan_done & ~scan_burst));
-            burst_live[1] <= (start_write & start_target) | (burst_live[1] & ~(scan_done & scan_burst));
-            if (promote)
-                scan_burst <= next_burst;
-            else if (start_write & scan_free)
-                scan_burst <= start_target;
+            live <= (live & ~retire) | ({3'd0, start_alloc} << tail);
+            if (head_done)
+                head <= head + head_step;
+            if (start_alloc)
+                tail <= tail + 2'd1;
         end
     end
 
-    wire scan_mask_clk;
-    wire next_mask_clk;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_words
+            wire      words_clk;
+            wire      started = slot_load[slot];
+            reg [5:0] words;
 
-    clock_gate u_scan_mask_gate (
-        .clk         (clk),
-        .enable      (scan_live | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (scan_mask_clk)
-    );
+            clock_gate u_words_gate (
+                .clk         (clk),
+                .enable      (started | (|clear_word[slot])),
+                .test_enable (scan_en),
+                .gclk        (words_clk)
+            );
 
-    clock_gate u_next_mask_gate (
-        .clk         (clk),
-        .enable      (next_live | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (next_mask_clk)
-    );
+            always @(posedge words_clk) begin
+                if (started)
+                    words <= start_needed & ~clear_start;
+                else
+                    words <= words & ~clear_word[slot];
+            end
 
-    always @(posedge scan_mask_clk) begin
-        if (!rst_n)
-            scan_mask <= 256'd0;
-        else if (promote)
-            scan_mask <= next_mask | incoming_next;
-        else
-            scan_mask <= (pick ? first_rest : scan_mask) | incoming_scan;
-    end
+            assign remaining[6 * slot +: 6] = words;
+        end
+    endgenerate
 
-    always @(posedge next_mask_clk) begin
-        if (!rst_n)
-            next_mask <= 256'd0;
-        else if (promote)
-            next_mask <= 256'd0;
-        else
-            next_mask <= next_mask | incoming_next;
-    end
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_mask
+            wire         mask_clk;
+            wire         into_buy = return_valid[0] & (return_tag[1:0] == slot);
+            wire         into_sell = return_valid[1] & (return_tag[3:2] == slot);
+            wire         taken = pick & (head == slot);
+            wire         cleared = slot_load[slot];
+            wire [255:0] incoming = (word_buy & {256{into_buy}}) | (word_sell & {256{into_sell}});
+            reg  [255:0] mask;
+            reg          seen;
 
-    // class lookup: key and class state read together
+            clock_gate u_mask_gate (
+                .clk         (clk),
+                .enable      (into_buy | into_sell | taken | cleared | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (mask_clk)
+            );
+
+            always @(posedge mask_clk) begin
+                if (!rst_n | cleared)
+                    mask <= 256'd0;
+                else
+                    mask <= (taken ? first_rest : mask) | incoming;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n | cleared)
+                    seen <= 1'b0;
+                else if ((into_buy & word_buy_any) | (into_sell & word_sell_any))
+                    seen <= 1'b1;
+            end
+
+            assign mask_bus[256 * slot +: 256] = mask;
+            assign has_bits[slot] = seen;
+        end
+    endgenerate
+
+    // class lookup and burst values
 
     wire       lookup_clk;
     reg  [7:0] lookup_class;
+    reg  [1:0] lookup_tag;
     reg  [3:0] lookup_inst;
 
     clock_gate u_lookup_gate (
@@ -805,15 +798,15 @@ module class_shift (
 
     always @(posedge lookup_clk) begin
         lookup_class <= first_index;
-        lookup_burst <= scan_burst;
-        lookup_inst <= scan_inst;
+        lookup_tag <= head;
+        lookup_inst <= slot_inst_bus[4 * head +: 4];
     end
 
-    wire       fetch_clk;
-    reg        fetch_valid;
-    reg  [7:0] fetch_class;
-    reg        fetch_burst;
-    reg  [3:0] fetch_inst;
+    wire         fetch_clk;
+    reg          fetch_valid;
+    reg  [7:0]   fetch_class;
+    reg  [3:0]   fetch_inst;
+    reg  [203:0] fetch_param;
 
     clock_gate u_fetch_gate (
         .clk         (clk),
@@ -824,11 +817,28 @@ module class_shift (
 
     always @(posedge fetch_clk) begin
         fetch_class <= lookup_class;
-        fetch_burst <= lookup_burst;
         fetch_inst <= lookup_inst;
+        fetch_param <= slot_param_bus[204 * lookup_tag +: 204];
     end
 
-    // operands of the class from its key and its burst
+    wire [15:0] fetch_old_bid = fetch_param[203:188];
+    wire [15:0] fetch_new_bid = fetch_param[187:172];
+    wire [15:0] fetch_old_offer = fetch_param[171:156];
+    wire [15:0] fetch_new_offer = fetch_param[155:140];
+    wire        fetch_old_bid_valid = fetch_param[139];
+    wire        fetch_new_bid_valid = fetch_param[138];
+    wire        fetch_old_offer_valid = fetch_param[137];
+    wire        fetch_new_offer_valid = fetch_param[136];
+    wire [15:0] fetch_old_down = fetch_param[135:120];
+    wire [15:0] fetch_new_down = fetch_param[119:104];
+    wire [16:0] fetch_old_up = fetch_param[103:87];
+    wire [16:0] fetch_new_up = fetch_param[86:70];
+    wire [31:0] fetch_old_base = fetch_param[69:38];
+    wire [31:0] fetch_new_base = fetch_param[37:6];
+    wire [2:0]  fetch_old_tick = fetch_param[5:3];
+    wire [2:0]  fetch_new_tick = fetch_param[2:0];
+
+    // operands of the class from its key
 
     wire [15:0] key_cap = key_rdata[15:0];
     wire [7:0]  key_offset = key_rdata[23:16];
@@ -837,26 +847,10 @@ module class_shift (
     wire [3:0]  key_inst = key_rdata[30:27];
     wire        key_match = key_rdata[63] & (key_inst == fetch_inst) & ~&key_reference;
 
-    wire [15:0] fetch_old_bid = burst_old_bid_bus[16 * fetch_burst +: 16];
-    wire [15:0] fetch_new_bid = burst_new_bid_bus[16 * fetch_burst +: 16];
-    wire [15:0] fetch_old_offer = burst_old_offer_bus[16 * fetch_burst +: 16];
-    wire [15:0] fetch_new_offer = burst_new_offer_bus[16 * fetch_burst +: 16];
-    wire        fetch_old_bid_valid = burst_old_bid_valid_bus[fetch_burst];
-    wire        fetch_new_bid_valid = burst_new_bid_valid_bus[fetch_burst];
-    wire        fetch_old_offer_valid = burst_old_offer_valid_bus[fetch_burst];
-    wire        fetch_new_offer_valid = burst_new_offer_valid_bus[fetch_burst];
-    wire [31:0] fetch_old_base = burst_old_base_bus[32 * fetch_burst +: 32];
-    wire [31:0] fetch_new_base = burst_new_base_bus[32 * fetch_burst +: 32];
-
     reg  [16:0] old_value;
     reg         old_valid;
     reg  [16:0] new_value;
     reg         new_valid;
-
-    wire [2:0]  fetch_old_tick = burst_old_tick_bus[3 * fetch_burst +: 3];
-    wire [2:0]  fetch_new_tick = burst_new_tick_bus[3 * fetch_burst +: 3];
-    wire [18:0] old_unclamped;
-    wire [18:0] new_unclamped;
 
     always @* begin
         case ({key_side, key_reference})
@@ -875,15 +869,15 @@ module class_shift (
                 new_valid = fetch_new_offer_valid;
             end
             3'b010: begin
-                old_value = {1'b0, burst_old_down_bus[16 * fetch_burst +: 16]};
+                old_value = {1'b0, fetch_old_down};
                 old_valid = fetch_old_bid_valid & fetch_old_offer_valid;
-                new_value = {1'b0, burst_new_down_bus[16 * fetch_burst +: 16]};
+                new_value = {1'b0, fetch_new_down};
                 new_valid = fetch_new_bid_valid & fetch_new_offer_valid;
             end
             3'b110: begin
-                old_value = burst_old_up_bus[17 * fetch_burst +: 17];
+                old_value = fetch_old_up;
                 old_valid = fetch_old_bid_valid & fetch_old_offer_valid;
-                new_value = burst_new_up_bus[17 * fetch_burst +: 17];
+                new_value = fetch_new_up;
                 new_valid = fetch_new_bid_valid & fetch_new_offer_valid;
             end
             default: begin
@@ -894,6 +888,9 @@ module class_shift (
             end
         endcase
     end
+
+    wire [18:0] old_unclamped;
+    wire [18:0] new_unclamped;
 
     peg_unclamped u_old_unclamped (
         .reference_value (old_value),
@@ -951,12 +948,12 @@ module class_shift (
         price_qty <= st_rdata[35:12];
     end
 
-    // old and new price of the class
+    // old and new price, move decision
 
     wire [15:0] old_price;
     wire        old_in;
     wire [4:0]  old_slot;
-    wire        old_at_cap;
+    wire        unused_old_at_cap;
     wire [15:0] new_price;
     wire        new_in;
     wire [4:0]  new_slot;
@@ -972,7 +969,7 @@ module class_shift (
         .price           (old_price),
         .in_book         (old_in),
         .slot            (old_slot),
-        .at_cap          (old_at_cap)
+        .at_cap          (unused_old_at_cap)
     );
 
     peg_level u_new_level (
@@ -988,75 +985,36 @@ module class_shift (
         .at_cap          (new_at_cap)
     );
 
-    wire        result_clk;
-    reg         result_valid;
-    reg         result_live;
-    reg  [7:0]  result_class;
-    reg  [3:0]  result_inst;
-    reg         result_side;
-    reg         result_old_in;
-    reg  [15:0] result_old_price;
-    reg  [4:0]  result_old_slot;
-    reg         result_new_in;
-    reg  [15:0] result_new_price;
-    reg  [4:0]  result_new_slot;
-    reg         result_at_cap;
-    reg  [11:0] result_count;
-    reg  [23:0] result_qty;
-
-    clock_gate u_result_gate (
-        .clk         (clk),
-        .enable      (price_valid),
-        .test_enable (scan_en),
-        .gclk        (result_clk)
-    );
-
-    always @(posedge result_clk) begin
-        result_class <= price_class;
-        result_inst <= price_inst;
-        result_side <= price_side;
-        result_old_in <= old_in;
-        result_old_price <= old_price;
-        result_old_slot <= old_slot;
-        result_new_in <= new_in;
-        result_new_price <= new_price;
-        result_new_slot <= new_slot;
-        result_at_cap <= new_at_cap;
-        result_count <= price_count;
-        result_qty <= price_qty;
-    end
-
-    // move decision
-
-    wire result_moved = (result_old_price != result_new_price) | (result_old_slot != result_new_slot);
-    wire move = result_live & ((result_old_in ^ result_new_in) | (result_old_in & result_new_in & result_moved));
+    wire moved = (old_price != new_price) | (old_slot != new_slot);
+    wire move = price_live & ((old_in ^ new_in) | (old_in & new_in & moved));
 
     wire mv_clk;
     reg  emit_valid;
     reg  [3:0] emit_inst;
 
+    // the move decision ends its cycle, so the gate opens for every class of the price stage
     clock_gate u_mv_gate (
         .clk         (clk),
-        .enable      (move),
+        .enable      (price_live),
         .test_enable (scan_en),
         .gclk        (mv_clk)
     );
 
     always @(posedge mv_clk) begin
-        mv_class <= result_class;
-        mv_inst <= result_inst;
-        mv_side <= result_side;
-        mv_old_in <= result_old_in;
-        mv_old_price <= result_old_price;
-        mv_new_in <= result_new_in;
-        mv_new_price <= result_new_price;
-        mv_new_slot <= result_new_slot;
-        mv_count <= result_count;
-        mv_qty <= result_qty;
+        mv_class <= price_class;
+        mv_inst <= price_inst;
+        mv_side <= price_side;
+        mv_old_in <= old_in;
+        mv_old_price <= old_price;
+        mv_new_in <= new_in;
+        mv_new_price <= new_price;
+        mv_new_slot <= new_slot;
+        mv_count <= price_count;
+        mv_qty <= price_qty;
     end
 
     always @(posedge clk) begin
-        emit_inst <= result_inst;
+        emit_inst <= price_inst;
     end
 
     // pipeline valid bits
@@ -1067,8 +1025,6 @@ module class_shift (
             fetch_valid <= 1'b0;
             price_valid <= 1'b0;
             price_live <= 1'b0;
-            result_valid <= 1'b0;
-            result_live <= 1'b0;
             emit_valid <= 1'b0;
             mv_valid <= 1'b0;
         end else begin
@@ -1076,36 +1032,36 @@ module class_shift (
             fetch_valid <= lookup_valid;
             price_valid <= fetch_valid;
             price_live <= fetch_valid & key_match;
-            result_valid <= price_valid;
-            result_live <= price_live;
-            emit_valid <= result_valid;
+            emit_valid <= price_valid;
             mv_valid <= move;
         end
     end
 
     // at-cap register
 
-    reg       class_cleared;
-    reg [7:0] cleared_class;
+    reg       class_new;
+    reg [7:0] created_class;
+    reg       created_at_cap;
 
-    // a new class keeps its instrument locked for many cycles, so its clear can wait one
+    // a new class keeps its instrument locked for many cycles, so its bit can wait one
     always @(posedge clk) begin
         if (!rst_n)
-            class_cleared <= 1'b0;
+            class_new <= 1'b0;
         else
-            class_cleared <= new_class_valid;
+            class_new <= new_class_valid;
     end
 
     always @(posedge clk) begin
-        cleared_class <= new_class;
+        created_class <= new_class;
+        created_at_cap <= new_class_at_cap;
     end
 
     generate
         for (group = 0; group < 16; group = group + 1) begin : g_at_cap
             localparam [3:0] GROUP = group;
 
-            wire       result_hit = result_live & (result_class[7:4] == GROUP);
-            wire       class_hit = class_cleared & (cleared_class[7:4] == GROUP);
+            wire       result_hit = price_live & (price_class[7:4] == GROUP);
+            wire       class_hit = class_new & (created_class[7:4] == GROUP);
             wire       at_cap_clk;
             reg [15:0] bits;
             integer    slice;
@@ -1122,10 +1078,10 @@ module class_shift (
                     bits <= 16'd0;
                 end else begin
                     for (slice = 0; slice < 16; slice = slice + 1) begin
-                        if (class_hit & (cleared_class[3:0] == slice[3:0]))
-                            bits[slice] <= 1'b0;
-                        else if (result_hit & (result_class[3:0] == slice[3:0]))
-                            bits[slice] <= result_at_cap;
+                        if (class_hit & (created_class[3:0] == slice[3:0]))
+                            bits[slice] <= created_at_cap;
+                        else if (result_hit & (price_class[3:0] == slice[3:0]))
+                            bits[slice] <= new_at_cap;
                     end
                 end
             end
@@ -1136,16 +1092,30 @@ module class_shift (
 
     // instruments in a burst
 
-    wire [15:0] busy_start = start_valid ? (16'd1 << start_inst) : 16'd0;
-    wire [15:0] busy_first = burst_live[0] ? (16'd1 << burst_inst_bus[3:0]) : 16'd0;
-    wire [15:0] busy_second = burst_live[1] ? (16'd1 << burst_inst_bus[7:4]) : 16'd0;
-    wire [15:0] busy_lookup = lookup_valid ? (16'd1 << lookup_inst) : 16'd0;
-    wire [15:0] busy_fetch = fetch_valid ? (16'd1 << fetch_inst) : 16'd0;
-    wire [15:0] busy_price = price_valid ? (16'd1 << price_inst) : 16'd0;
-    wire [15:0] busy_result = result_valid ? (16'd1 << result_inst) : 16'd0;
-    wire [15:0] busy_emit = emit_valid ? (16'd1 << emit_inst) : 16'd0;
+    reg [15:0] busy_now;
+    integer    held;
 
-    assign burst_busy = busy_start | busy_first | busy_second | busy_lookup | busy_fetch | busy_price | busy_result | busy_emit;
+    always @* begin
+        busy_now = busy_start;
+        for (held = 0; held < 4; held = held + 1)
+            if (live[held])
+                busy_now = busy_now | (16'd1 << slot_inst_bus[4 * held +: 4]);
+        if (lookup_valid)
+            busy_now = busy_now | (16'd1 << lookup_inst);
+        if (fetch_valid)
+            busy_now = busy_now | (16'd1 << fetch_inst);
+        if (price_valid)
+            busy_now = busy_now | (16'd1 << price_inst);
+        if (emit_valid)
+            busy_now = busy_now | (16'd1 << emit_inst);
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            busy_held <= 16'd0;
+        else
+            busy_held <= busy_now;
+    end
 
     // memory ports, class shift first
 
@@ -1172,5 +1142,7 @@ module class_shift (
     assign bm1_wdata = ing_bm_wdata & {256{~init_busy}};
 
     assign ing_bm_gnt = ing_bm_req & ~init_busy & ~(ing_bm_side ? read_valid[1] : read_valid[0]);
+
+    wire unused_inputs = &{1'b0, bbo_data[63:40], bbo_data[35:34], key_rdata[62:31], st_rdata[63:36]};
 
 endmodule

@@ -48,6 +48,7 @@ module ingress (
 
     output         new_class_valid,
     output [7:0]   new_class,
+    output         new_class_at_cap,
 
     output         req_valid,
     output [1:0]   req_kind,
@@ -218,6 +219,7 @@ module ingress (
     reg  [15:0]  result_price;
     reg          result_in_book;
     reg  [4:0]   result_level;
+    reg          result_at_cap;
     reg  [255:0] bitmap_word;
 
     wire in_idle = state == S_IDLE;
@@ -758,7 +760,7 @@ module ingress (
 
     // class price
     wire        unused_priced;
-    wire        unused_at_cap;
+    wire        priced_at_cap;
     wire [15:0] priced_value;
     wire        priced_in_book;
     wire [4:0]  priced_level;
@@ -779,7 +781,7 @@ module ingress (
         .price       (priced_value),
         .in_book     (priced_in_book),
         .slot        (priced_level),
-        .at_cap      (unused_at_cap)
+        .at_cap      (priced_at_cap)
     );
 
     always @(posedge clk) begin
@@ -802,10 +804,12 @@ module ingress (
             result_price <= 16'd0;
             result_in_book <= 1'b0;
             result_level <= 5'd0;
+            result_at_cap <= 1'b0;
         end else begin
             result_price <= priced_value;
             result_in_book <= priced_in_book;
             result_level <= priced_level;
+            result_at_cap <= priced_at_cap;
         end
     end
 
@@ -851,6 +855,7 @@ module ingress (
 
     assign new_class_valid = new_class_pulse;
     assign new_class = class_number;
+    assign new_class_at_cap = result_at_cap;
 
     // request to the level updater
     wire delta_has_instrument = packet_is_add || packet_is_cancel || packet_is_config;

@@ -377,6 +377,7 @@ module riser_pre #(
     wire         cfg_ready;
     wire         new_class_valid;
     wire [7:0]   new_class;
+    wire         new_class_at_cap;
     reg          ing_bm_side_q;
 
     // the bitmap read data of the macro that ingress was granted
@@ -451,6 +452,7 @@ module riser_pre #(
         .cfg_ready        (cfg_ready),
         .new_class_valid  (new_class_valid),
         .new_class        (new_class),
+        .new_class_at_cap (new_class_at_cap),
         .req_valid        (req_valid),
         .req_kind         (req_kind),
         .req_class        (req_class),
@@ -539,6 +541,7 @@ module riser_pre #(
         .cfg_ready       (cfg_ready),
         .new_class_valid (new_class_valid),
         .new_class       (new_class),
+        .new_class_at_cap (new_class_at_cap),
         .ref_bid         (ref_bid),
         .ref_offer       (ref_offer),
         .ref_bid_valid   (ref_bid_valid),

@@ -50,6 +50,7 @@ module class_shift_tb;
     wire          cfg_ready;
     logic         new_class_valid = 1'b0;
     logic [7:0]   new_class = '0;
+    logic         new_class_at_cap = 1'b0;
 
     wire  [255:0] ref_bid;
     wire  [255:0] ref_offer;
@@ -135,6 +136,7 @@ module class_shift_tb;
         .cfg_ready       (cfg_ready),
         .new_class_valid (new_class_valid),
         .new_class       (new_class),
+        .new_class_at_cap (new_class_at_cap),
         .ref_bid         (ref_bid),
         .ref_offer       (ref_offer),
         .ref_bid_valid   (ref_bid_valid),
@@ -239,6 +241,7 @@ module class_shift_tb;
     move_t collected [16][$];
     int    bursts_started [16];
     int    lookups [256];
+    int    word_reads [128];
     int    edge_number = 0;
     int    first_move_edge = -1;
     int    last_move_edge = -1;
@@ -402,6 +405,10 @@ module class_shift_tb;
             busy_before = burst_busy;
             if (st_req)
                 lookups[st_addr]++;
+            if (dut.read_valid[0])
+                word_reads[{1'b0, dut.read_addr[5:0]}]++;
+            if (dut.read_valid[1])
+                word_reads[{1'b1, dut.read_addr[11:6]}]++;
             rule(!(ing_lock_gnt && burst_busy[ing_lock_inst]), "no ingress lock during a burst");
             rule(!(xlock_gnt && burst_busy[xlock_inst]), "no execution lock during a burst");
             rule(!(dut.x_grant_now && dut.pending_any[xlock_inst]), "no execution lock with a pending update");
@@ -543,11 +550,6 @@ module class_shift_tb;
         lock(inst);
         key_write(cls, key_word(inst, side, reference, offset, cap));
         bitmap_set(inst, side, reference, cls, 1'b1);
-        new_class_valid = 1'b1;
-        new_class = 8'(cls);
-        step();
-        new_class_valid = 1'b0;
-        u_state.u_macro.mem[cls] = {28'd0, 24'(qty), 12'(count)};
         class_live[cls] = 1'b1;
         class_inst[cls] = inst;
         class_side[cls] = side;
@@ -556,13 +558,43 @@ module class_shift_tb;
         class_cap[cls] = cap;
         class_count[cls] = count;
         class_qty[cls] = qty;
+        new_class_valid = 1'b1;
+        new_class = 8'(cls);
+        new_class_at_cap = price_of(cls, applied[inst]).at_cap;
+        step();
+        new_class_valid = 1'b0;
+        new_class_at_cap = 1'b0;
+        u_state.u_macro.mem[cls] = {28'd0, 24'(qty), 12'(count)};
         unlock();
     endtask
 
     function automatic void clear_lookups();
         for (int cls = 0; cls < 256; cls++)
             lookups[cls] = 0;
+        for (int word = 0; word < 128; word++)
+            word_reads[word] = 0;
     endfunction
+
+    function automatic int reads_of(input int inst, input bit side, input int reference);
+        return word_reads[{side, 4'(inst), 2'(reference)}];
+    endfunction
+
+    // an instrument whose offer is invalid, so an update of its bid reads one word a side
+    task automatic bid_only_book(input int inst, input int classes, input int first_class);
+        set_base(inst, 0, 1000);
+        send(inst, 1010, 0, 1'b1, 1'b0);
+        wait_quiet();
+        for (int k = 0; k < classes; k++)
+            add_class(first_class + k, inst, 0, 0, -(k % 8), 65535);
+    endtask
+
+    // moves of the updates queued so far, and the cycles from the first move to the last
+    task automatic span_of_moves(output int moves, output int span);
+        clear_moves();
+        wait_quiet();
+        moves = move_edges.size();
+        span = moves == 0 ? 0 : last_move_edge - first_move_edge + 1;
+    endtask
 
     function automatic void clear_moves();
         first_move_edge = -1;
@@ -626,6 +658,10 @@ module class_shift_tb;
             step();
     endtask
 
+    function automatic bit at_cap_bit(input int cls);
+        return dut.at_cap[cls];
+    endfunction
+
     function automatic bit memories_clear();
         bit clear;
         clear = 1'b1;
@@ -644,6 +680,7 @@ module class_shift_tb;
         int grant_edge;
         int burst_count;
         int lookups_before;
+        int moves;
         logic [63:0] word;
         move_t move;
 
@@ -675,7 +712,7 @@ module class_shift_tb;
         update(0, 1001, 1010);
         latency = first_move_edge - last_bbo_edge;
         $display("class_shift: first move on mv_valid in cycle %0d after the update", latency);
-        check(latency <= 10, "first move by cycle 10");
+        check(latency <= 8, "first move by cycle 8");
         move = last_move_of(1);
         check(move.cls == 1 && move.old_price == 998 && move.new_price == 999 && move.new_slot == 9, "move of the latency class");
 
@@ -1003,6 +1040,146 @@ module class_shift_tb;
         cycles = edge_number;
         wait_quiet();
         check(applied[2].bid == 42 && ref_bid[47:32] == 16'd42, "update in the first ready cycle accepted");
+
+        // bursts of one to three classes on eight instruments follow with no idle cycle
+        for (int inst = 0; inst < 8; inst++)
+            bid_only_book(inst, 1 + inst % 3, 8 * inst);
+        clear_moves();
+        for (int inst = 0; inst < 8; inst++)
+            send(inst, 1011, 0, 1'b1, 1'b0);
+        wait_quiet();
+        moves = move_edges.size();
+        cycles = last_move_edge - first_move_edge + 1;
+        $display("class_shift: %0d moves of 8 short bursts in %0d cycles", moves, cycles);
+        check(moves == 15 && cycles == 15, "short bursts back to back without idle cycles");
+        check(reads_of(0, 0, 0) == 1 && reads_of(0, 1, 1) == 1 && reads_of(0, 0, 2) == 0 && reads_of(0, 1, 0) == 0,
+              "a bid that moves beside an invalid offer reads one word a side");
+
+        // the same bursts queued while delta_space is low, then released at once
+        delta_space = 1'b0;
+        clear_moves();
+        for (int inst = 0; inst < 8; inst++)
+            send(inst, 1012, 0, 1'b1, 1'b0);
+        repeat (30) step();
+        check(move_log.size() == 0, "no class while delta_space is low");
+        delta_space = 1'b1;
+        wait_quiet();
+        moves = move_edges.size();
+        cycles = last_move_edge - first_move_edge + 1;
+        check(moves == 15 && cycles == 15, "queued short bursts drain at one class a cycle");
+
+        // bursts whose words are empty take no scan cycle
+        for (int inst = 8; inst < 11; inst++) begin
+            set_base(inst, 0, 1000);
+            send(inst, 1010, 0, 1'b1, 1'b0);
+        end
+        wait_quiet();
+        clear_moves();
+        send(2, 1013, 0, 1'b1, 1'b0);
+        send(8, 1011, 0, 1'b1, 1'b0);
+        send(5, 1013, 0, 1'b1, 1'b0);
+        send(9, 1011, 0, 1'b1, 1'b0);
+        send(1, 1013, 0, 1'b1, 1'b0);
+        send(10, 1011, 0, 1'b1, 1'b0);
+        send(7, 1013, 0, 1'b1, 1'b0);
+        wait_quiet();
+        moves = move_edges.size();
+        cycles = last_move_edge - first_move_edge + 1;
+        $display("class_shift: %0d moves around three empty bursts in %0d cycles", moves, cycles);
+        check(moves == 10 && cycles == 10, "empty bursts between short ones cost no cycle");
+
+        // a long burst followed by one-class bursts
+        bid_only_book(11, 20, 100);
+        for (int inst = 12; inst < 16; inst++)
+            bid_only_book(inst, 1, 130 + inst);
+        clear_moves();
+        send(11, 1011, 0, 1'b1, 1'b0);
+        for (int inst = 12; inst < 16; inst++)
+            send(inst, 1011, 0, 1'b1, 1'b0);
+        send(0, 1014, 0, 1'b1, 1'b0);
+        send(3, 1014, 0, 1'b1, 1'b0);
+        send(6, 1014, 0, 1'b1, 1'b0);
+        wait_quiet();
+        moves = move_edges.size();
+        cycles = last_move_edge - first_move_edge + 1;
+        $display("class_shift: %0d moves of a long burst and seven short ones in %0d cycles", moves, cycles);
+        check(moves == 27 && cycles == 27, "one-class bursts follow a long burst without idle cycles");
+
+        // a value that changes while it is invalid reads nothing
+        clear_moves();
+        send(11, 1011, 5, 1'b1, 1'b0);
+        wait_quiet();
+        check(reads_of(11, 0, 1) == 0 && reads_of(11, 1, 0) == 0 && reads_of(11, 0, 2) == 0 && reads_of(11, 1, 2) == 0
+              && bursts_started[11] > 0, "an offer that moves while invalid reads no word");
+        clear_moves();
+        send(11, 1011, 9, 1'b0, 1'b0);
+        wait_quiet();
+        check(reads_of(11, 0, 0) == 1 && reads_of(11, 1, 1) == 1 && moves_of(100) == 1, "a bid made invalid reads its words");
+        clear_moves();
+        send(11, 1017, 9, 1'b0, 1'b0);
+        wait_quiet();
+        check(reads_of(11, 0, 0) == 0 && reads_of(11, 1, 1) == 0 && lookups[100] == 0, "a bid that moves while invalid reads no word");
+        send(11, 1011, 0, 1'b1, 1'b0);
+        wait_quiet();
+
+        // a class created at its cap is masked at once when its reference moves further
+        set_base(8, 1, 1000);
+        send(8, 1010, 1020);
+        wait_quiet();
+        add_class(200, 8, 0, 0, 0, 1005);
+        add_class(201, 8, 1, 0, 0, 1015);
+        check(at_cap_bit(200) && !at_cap_bit(201), "at-cap bit of a new class set from the add");
+        update(8, 1012, 1020);
+        check(lookups[200] == 0 && moves_of(200) == 0, "new class at its cap not scanned when the bid rises");
+        update(8, 1012, 1030);
+        check(moves_of(201) == 1 && last_move_of(201).new_price == 1030, "new class off its cap moves");
+
+        // classes off their cap are scanned ahead of classes at their cap
+        set_base(9, 1, 990);
+        send(9, 1000, 1004);
+        wait_quiet();
+        for (int k = 0; k < 5; k++)
+            add_class(210 + k, 9, 1, 0, -k, 1010);
+        add_class(220, 9, 1, 2, 2, 0);
+        add_class(221, 9, 1, 0, 8, 0);
+        update(9, 1001, 1005);
+        check(moves_of(220) == 1 && moves_of(221) == 1 && move_log.size() == 2, "capped sell classes stay at their cap");
+        latency = first_move_edge - last_bbo_edge;
+        $display("class_shift: first move in cycle %0d behind five classes at their cap in its word", latency);
+        check(move_log[0].cls == 221 && latency <= 8, "class off its cap moved ahead of capped classes of its word");
+
+        set_base(10, 1, 990);
+        send(10, 1000, 1004);
+        wait_quiet();
+        for (int k = 0; k < 5; k++)
+            add_class(230 + k, 10, 1, 0, -k, 1010);
+        add_class(235, 10, 1, 2, 2, 0);
+        update(10, 1001, 1005);
+        latency = first_move_edge - last_bbo_edge;
+        $display("class_shift: first move in cycle %0d from the third word, behind five classes at their cap", latency);
+        check(move_log.size() == 1 && move_log[0].cls == 235 && latency <= 10,
+              "class off its cap in a later word moved without waiting for capped classes");
+
+        // an update, an execution and an update of one instrument in consecutive cycles
+        send(11, 1012, 0, 1'b1, 1'b0);
+        @(negedge clk);
+        while (bbo_queue.size() != 0)
+            @(negedge clk);
+        @(negedge clk);
+        xlock_inst = 4'd11;
+        xlock_req = 1'b1;
+        send(11, 1013, 0, 1'b1, 1'b0);
+        #1 check(!bbo_ready, "bbo_ready low in the cycle after the execution is accepted");
+        do @(posedge clk); while (!xlock_gnt);
+        grant_edge = edge_number;
+        check(applied[11].bid == 1012 && target[11].bid == 1012, "execution granted after the first update, before the second");
+        repeat (20) step();
+        check(target[11].bid == 1013 && last_bbo_edge >= grant_edge, "second update accepted once the execution holds its lock");
+        check(applied[11].bid == 1012 && burst_busy[11] == 1'b0, "no burst while the execution holds the lock");
+        xlock_req = 1'b0;
+        wait_quiet();
+        check(applied[11].bid == 1013, "second update applied after the execution");
+        check(rule_failures == 0, "cycle rules held in the later cases");
 
         $display("%0d passed, %0d failed", passed, failed + rule_failures);
         $finish;

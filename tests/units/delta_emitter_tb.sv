@@ -1,6 +1,7 @@
 module delta_emitter_tb;
 
-    localparam int IN_FLIGHT = 7;
+    // beats still arriving after delta_space falls, as the specification allows
+    localparam int IN_FLIGHT = 8;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
@@ -74,25 +75,33 @@ module delta_emitter_tb;
         );
     end
 
-    // scoreboard of beats in order
-    logic [255:0] expected [$];
+    // deltas in order, and what the port has shown of them
+    logic [127:0] expected [$];
     int           sequence_number = 0;
     int           delivered = 0;
-    int           most_held = 0;
+    int           beats_out = 0;
+    int           single_beats = 0;
+    int           waiting = 0;
+    int           most_waiting = 0;
     bit           order_error = 1'b0;
     bit           lost_error = 1'b0;
+    bit           shape_error = 1'b0;
+    bit           pack_error = 1'b0;
+    bit           hold_error = 1'b0;
+    bit           stalled = 1'b0;
+    logic [255:0] held_beat;
+    bit           expect_pair = 1'b0;
+    bit           loaded = 1'b0;
 
-    function automatic logic [255:0] make_beat(input int number);
-        logic [255:0] beat;
-        beat = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), 32'(number)};
-        return beat;
+    function automatic logic [127:0] make_delta(input int number);
+        logic [127:0] delta;
+        delta = {4'($urandom_range(7, 1)), 28'($urandom()), $urandom(), $urandom(), 32'(number)};
+        return delta;
     endfunction
 
-    // the producer stops no earlier than IN_FLIGHT cycles after delta_space falls
-    bit intent [IN_FLIGHT];
-    bit producing = 1'b0;
-    bit inject = 1'b0;
-    int rate = 100;
+    function automatic bit is_empty(input logic [127:0] delta);
+        return delta[127:124] == 4'd0;
+    endfunction
 
     task automatic check(input bit condition, input string name);
         if (condition) begin
@@ -103,27 +112,88 @@ module delta_emitter_tb;
         end
     endtask
 
-    // transfers are taken at the rising edge, before the edge updates the port
-    always @(posedge clk) begin
-        if (rst_n && delta_valid && delta_ready) begin
-            if (expected.size() == 0) begin
-                lost_error = 1'b1;
-            end else begin
-                if (delta_data != expected[0]) begin
-                    if (!order_error)
-                        $display("mismatch at %0t: got beat %0d, expected beat %0d, backlog %0d", $time, delta_data[31:0], expected[0][31:0], int'(dut.count));
-                    order_error = 1'b1;
-                end
-                void'(expected.pop_front());
-                delivered++;
+    task automatic take(input logic [127:0] delta);
+        if (expected.size() == 0) begin
+            lost_error = 1'b1;
+        end else begin
+            if (delta != expected[0]) begin
+                if (!order_error)
+                    $display("mismatch at %0t: got delta %0d, expected delta %0d", $time, delta[31:0], expected[0][31:0]);
+                order_error = 1'b1;
             end
+            void'(expected.pop_front());
+            delivered++;
         end
-        if (rst_n && int'(dut.count) > most_held)
-            most_held = int'(dut.count);
+    endtask
+
+    // the port is sampled at the rising edge, before the edge updates it
+    always @(posedge clk) begin
+        int arriving;
+        if (rst_n) begin
+            if (stalled && (!delta_valid || delta_data != held_beat))
+                hold_error = 1'b1;
+            if (delta_valid && delta_ready) begin
+                beats_out++;
+                if (is_empty(delta_data[127:0]))
+                    shape_error = 1'b1;
+                else
+                    take(delta_data[127:0]);
+                if (is_empty(delta_data[255:128])) begin
+                    single_beats++;
+                    if (delta_data[255:128] != 128'd0)
+                        shape_error = 1'b1;
+                end else begin
+                    take(delta_data[255:128]);
+                end
+            end
+            stalled = delta_valid && !delta_ready;
+            held_beat = delta_data;
+
+            // deltas waiting the emitter before this edge, with those arriving now
+            arriving = 0;
+            if (beat_valid && !is_empty(beat_data[127:0]))
+                arriving++;
+            if (beat_valid && !is_empty(beat_data[255:128]))
+                arriving++;
+            loaded = dut.out_free;
+            expect_pair = waiting + arriving >= 2;
+            waiting += arriving;
+            if (waiting > most_waiting)
+                most_waiting = waiting;
+        end
     end
+
+    // a beat loaded into the output register carries two deltas whenever two were waiting
+    always @(negedge clk) begin
+        int count;
+        if (rst_n && loaded) begin
+            count = 0;
+            if (delta_valid && !is_empty(delta_data[127:0]))
+                count++;
+            if (delta_valid && !is_empty(delta_data[255:128]))
+                count++;
+            if (expect_pair && count != 2)
+                pack_error = 1'b1;
+            waiting -= count;
+            loaded = 1'b0;
+        end
+    end
+
+    // producer: a beat carries 0, 1 or 2 deltas, and it stops IN_FLIGHT cycles after delta_space falls
+    bit intent [IN_FLIGHT];
+    bit producing = 1'b0;
+    bit inject = 1'b0;
+    int rate = 100;
+    int pair_share = 30;
+    int upper_share = 20;
+    int empty_share = 2;
+    int produced = 0;
 
     always @(negedge clk) begin
         bit now;
+        int shape;
+        logic [127:0] lower;
+        logic [127:0] upper;
         now = producing && delta_space && ($urandom_range(99) < rate);
         beat_valid = intent[IN_FLIGHT - 1] || inject;
         inject = 1'b0;
@@ -131,8 +201,28 @@ module delta_emitter_tb;
             intent[stage] = intent[stage - 1];
         intent[0] = now;
         if (beat_valid) begin
-            beat_data = make_beat(sequence_number++);
-            expected.push_back(beat_data);
+            shape = $urandom_range(99);
+            lower = 128'd0;
+            upper = 128'd0;
+            if (shape < pair_share) begin
+                lower = make_delta(sequence_number++);
+                upper = make_delta(sequence_number++);
+            end else if (shape < pair_share + upper_share) begin
+                upper = make_delta(sequence_number++);
+            end else if (shape < 100 - empty_share) begin
+                lower = make_delta(sequence_number++);
+            end
+            if (!is_empty(lower)) begin
+                expected.push_back(lower);
+                produced++;
+            end
+            if (!is_empty(upper)) begin
+                expected.push_back(upper);
+                produced++;
+            end
+            beat_data = {upper, lower};
+        end else begin
+            beat_data = {4'($urandom_range(15)), 124'($urandom()), 4'($urandom_range(15)), 124'($urandom())};
         end
     end
 
@@ -150,8 +240,15 @@ module delta_emitter_tb;
         end
     endtask
 
-    // cycles from the beat on beat_valid to the beat on delta_valid
+    task automatic shapes(input int pairs, input int uppers, input int empties = 0);
+        pair_share = pairs;
+        upper_share = uppers;
+        empty_share = empties;
+    endtask
+
+    // cycles from the beat on beat_valid to its delta on delta_valid
     task automatic send_one(output int latency);
+        shapes(0, 0);
         inject = 1'b1;
         step();
         while (!beat_valid)
@@ -167,6 +264,11 @@ module delta_emitter_tb;
         int latency;
         int stretch;
         int start_delivered;
+        int start_beats;
+        int start_singles;
+        int start_produced;
+        int cycles;
+        int backlog;
 
         for (int stage = 0; stage < IN_FLIGHT; stage++)
             intent[stage] = 1'b0;
@@ -178,23 +280,76 @@ module delta_emitter_tb;
         check(init_done, "init_done one cycle after reset");
         check(delta_space, "delta_space after reset");
 
-        // bypass: a lone beat is on the port the cycle after it arrives
+        // bypass: a lone delta is on the port the cycle after it arrives, in the lower slot
         send_one(latency);
         check(latency == 1, "bypass latency one cycle");
+        check(delta_data[255:128] == 128'd0, "lone delta in the lower slot");
         drain(100);
-        check(expected.size() == 0, "lone beat delivered");
+        check(expected.size() == 0, "lone delta delivered");
 
-        // full rate with the port ready keeps up beat for beat
+        // a delta in the upper slot alone goes out in the lower slot
+        shapes(0, 100);
         producing = 1'b1;
-        rate = 100;
+        repeat (40) step();
+        producing = 1'b0;
+        drain(100);
+        check(expected.size() == 0 && !shape_error, "upper-slot deltas moved to the lower slot");
+
+        // one move a cycle with the port ready: one delta a beat, nothing held back
+        shapes(0, 0);
+        most_waiting = 0;
         start_delivered = delivered;
+        start_beats = beats_out;
+        start_produced = produced;
+        producing = 1'b1;
         repeat (400) step();
         producing = 1'b0;
-        drain(200);
-        check(delivered - start_delivered >= 400 - 2 * IN_FLIGHT, "full rate throughput");
-        check(most_held <= 2, "no backlog at full rate");
+        drain(100);
+        check(produced - start_produced == 400 && delivered - start_delivered == 400 && beats_out - start_beats == 400,
+              "one delta a cycle passes beat for beat");
+        check(most_waiting <= 1, "no backlog at one delta a cycle");
 
-        // random port stalls at full input rate
+        // a backlog drains at two deltas a cycle
+        shapes(0, 0);
+        delta_ready = 1'b0;
+        producing = 1'b1;
+        repeat (60) step();
+        producing = 1'b0;
+        repeat (IN_FLIGHT + 2) step();
+        backlog = expected.size();
+        start_delivered = delivered;
+        delta_ready = 1'b1;
+        cycles = 0;
+        while (expected.size() != 0 && cycles < 200) begin
+            step();
+            cycles++;
+        end
+        $display("delta_emitter: backlog of %0d deltas drained in %0d cycles", backlog, cycles);
+        check(backlog >= 60 && cycles <= (backlog + 1) / 2 + 1, "backlog drains at two deltas a cycle");
+        check(!pack_error, "beats of a draining backlog carry two deltas");
+
+        // a backlog beside one new delta a cycle shrinks by one a cycle, then the bypass takes over
+        shapes(0, 0);
+        delta_ready = 1'b0;
+        producing = 1'b1;
+        repeat (40) step();
+        backlog = waiting;
+        delta_ready = 1'b1;
+        start_singles = single_beats;
+        cycles = 0;
+        while (waiting > 1 && cycles < 200) begin
+            step();
+            cycles++;
+        end
+        $display("delta_emitter: backlog of %0d deltas beside new ones cleared in %0d cycles", backlog, cycles);
+        check(cycles <= backlog + 2, "backlog clears while one delta a cycle arrives");
+        repeat (50) step();
+        producing = 1'b0;
+        drain(100);
+        check(expected.size() == 0 && !pack_error, "beats packed whenever two deltas waited");
+
+        // random port stalls and beat shapes at full input rate
+        shapes(30, 20, 5);
         producing = 1'b1;
         repeat (3000) begin
             step();
@@ -205,8 +360,9 @@ module delta_emitter_tb;
         drain(500);
         check(expected.size() == 0, "random stalls drained");
 
-        // long stretches of delta_ready low with the producer at full rate
-        most_held = 0;
+        // long stretches of delta_ready low with two deltas a beat
+        shapes(100, 0);
+        most_waiting = 0;
         producing = 1'b1;
         for (int round = 0; round < 6; round++) begin
             stretch = 50 + $urandom_range(400);
@@ -218,11 +374,13 @@ module delta_emitter_tb;
         end
         producing = 1'b0;
         drain(500);
+        $display("delta_emitter: largest number of deltas held %0d", most_waiting);
         check(expected.size() == 0, "long stalls drained");
-        check(most_held <= 64, "fifo never overfilled");
-        check(most_held >= 48, "fifo reached the threshold");
+        check(most_waiting <= 128, "fifo never overfilled");
+        check(most_waiting >= 98, "fifo reached the threshold");
 
         // one ready cycle in many
+        shapes(30, 20, 5);
         producing = 1'b1;
         repeat (2000) begin
             step();
@@ -234,6 +392,7 @@ module delta_emitter_tb;
         check(expected.size() == 0, "sparse ready drained");
 
         // reset in mid-traffic drops every delta and ends delta_valid at once
+        shapes(30, 20);
         producing = 1'b1;
         delta_ready = 1'b0;
         repeat (30) step();
@@ -243,20 +402,25 @@ module delta_emitter_tb;
         #2 rst_n = 1'b0;
         #1 check(!delta_valid, "delta_valid falls at reset assertion");
         expected.delete();
+        waiting = 0;
+        stalled = 1'b0;
         repeat (4) step();
         check(!delta_valid, "delta_valid low through reset");
         delta_ready = 1'b1;
         rst_n = 1'b1;
         send_one(latency);
-        check(latency == 1, "beat in the first cycle after reset");
+        check(latency == 1, "delta in the first cycle after reset");
         drain(100);
-        check(expected.size() == 0, "beat after reset delivered");
+        check(expected.size() == 0, "delta after reset delivered");
         repeat (10) step();
-        check(!delta_valid, "no stale beats after reset");
+        check(!delta_valid, "no stale deltas after reset");
 
-        check(!order_error, "beats in order and intact");
-        check(!lost_error, "no beat without a source");
-        $display("delta_emitter: %0d beats delivered, largest backlog %0d", delivered, most_held);
+        check(!order_error, "deltas in order and intact");
+        check(!lost_error, "no delta without a source");
+        check(!shape_error, "every beat has a delta in its lower slot and zeros in an empty slot");
+        check(!pack_error, "two deltas a beat whenever two were waiting");
+        check(!hold_error, "beat held until its transfer");
+        $display("delta_emitter: %0d deltas in %0d beats, %0d beats of one delta", delivered, beats_out, single_beats);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
