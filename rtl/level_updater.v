@@ -497,6 +497,7 @@ module level_updater #(
         .found_valid      (found_valid),
         .found_class      (found_class),
         .busy_inst        (execution_inst),
+        .busy_favour      (execution_state == EXECUTION_WAIT),
         .inst_busy        (inst_busy),
         .class_idle_empty (class_idle_empty)
     );

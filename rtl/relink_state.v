@@ -46,6 +46,7 @@ module relink_state (
     output reg [7:0]   found_class,
 
     input      [3:0]   busy_inst,
+    input              busy_favour,
     output             inst_busy,
 
     output     [255:0] class_idle_empty
@@ -151,7 +152,12 @@ module relink_state (
         end
     endfunction
 
-    wire [255:0] eligible = pending & ~inflight;
+    // An execution that waits for the relinks of its instrument has them scanned first. The choice of
+    // set lags one cycle, so an empty favoured set costs one idle scan cycle and never a wrong class.
+    reg  [255:0] favour_match;
+    reg          favour_any;
+    wire [255:0] waiting  = pending & ~inflight;
+    wire [255:0] eligible = favour_any ? waiting & favour_match : waiting;
     reg  [7:0]   scan_pointer;
     wire [15:0]  group_any;
 
@@ -193,5 +199,15 @@ module relink_state (
     end
 
     assign inst_busy = |((pending | inflight) & inst_match);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            favour_match <= 256'd0;
+            favour_any   <= 1'b0;
+        end else begin
+            favour_match <= inst_match & {256{busy_favour}};
+            favour_any   <= |(waiting & favour_match);
+        end
+    end
 
 endmodule
