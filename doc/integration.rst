@@ -1,7 +1,7 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7 for each stepping, with the same pins, floorplan, macros and clock tree in both. The A stepping is signed off with ``clk`` at 1219 ps and the B stepping at 1176 ps. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7 for each stepping, with the same pins, floorplan, macros and clock tree in both. It holds about 60,000 cells and 21 SRAM macros. The A stepping is signed off with ``clk`` at 1219 ps and the B stepping at 1176 ps. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
 Clocks
 ------
@@ -60,7 +60,9 @@ The west edge faces the book partition and the east edge the market data path.
 Power
 -----
 
-VDD and VSS are block pins on M9, the top straps of the block grid. The grid inside uses M8 and M9 over M1 rails, and no track on M8 or M9 over the block is free for chip signals. The block is signed off for a static drop of at most 2% of the 0.7 V typical supply (14 mV) on each net, measured from its M9 pins at the power of the workload run. The drop in the chip grid up to those pins is not included and must be budgeted by the chip, because the two drops add. The macros draw 22.2 mW per block, and the total power of the block is given in the run records.
+VDD and VSS are block pins on M9. They are the vertical straps of the block grid, 0.8 µm wide and 9 µm apart per net. Inside the block the grid also has horizontal M8 straps of 0.08 µm, 27 µm apart per net, over the M1 rails, and no track on M8 or M9 over the block is free for chip signals. The macros have their supply pins on M4, joined to the M9 straps above them.
+
+The block is signed off for a static drop of at most 2% of the 0.7 V typical supply (14 mV) on each net, measured from its M9 pins at the power of the workload run. The drop in the chip grid up to those pins is not included and must be budgeted by the chip, because the two drops add. The macros draw 22.2 mW per block. At placement the flow's own analysis estimated a worst drop of 1.49% on VDD and 1.63% on VSS with default activity, which is an estimate and not the sign-off figure. The total power of the block is given in the run records.
 
 Scan
 ----
@@ -90,4 +92,4 @@ What the chip provides
 Hand-off
 --------
 
-Each stepping is handed over as its routed database with GDS, LEF, Liberty for the SS, TT and FF corners, the netlist, SPEF and the constraints by mode. The B stepping has the same LEF as the A stepping and differs only in its cells and timing. The die size is set from the first synthesis and is given in the run records.
+Each stepping is handed over as its routed database with GDS, LEF, Liberty for the SS, TT and FF corners, the netlist, SPEF and the constraints by mode. The B stepping has the same LEF as the A stepping and differs only in its cells and timing. The die is sized from the synthesized netlist. With the netlist of commit c5da609 it is 255.42 x 171.72 µm around a core of 251.1 x 167.4 µm (Riser-PRE specification, Macro area and core).

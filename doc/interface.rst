@@ -156,7 +156,7 @@ Every packet gives exactly one response delta: add, cancel, configuration or rej
 Deltas
 ------
 
-A beat of ``delta_data`` carries two 128-bit delta slots: bits 127:0 and bits 255:128. The lower slot is first. A slot of kind 0 is empty, and a beat has at least one delta.
+A beat of ``delta_data`` carries two 128-bit delta slots, bits 127:0 and bits 255:128. The lower slot is first. A slot of kind 0 is empty. A beat has at least one delta, and a beat with one delta carries it in the lower slot.
 
 Every delta has its kind in bits 127:124, and instrument and side in bits 123:120 and 119 where they apply. Unused bits are 0.
 
@@ -218,7 +218,7 @@ Deltas appear in the order in which their events take effect, and the events of 
 
 The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order. The result is the same unless orders of the two classes carry equal stamps, in which case their order within the level is free. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
 
-When a best price update and an execution arrive in one cycle, both can be accepted. ``bbo_ready`` is low while an accepted execution waits for an earlier update of its instrument, so that no later update is conflated with it.
+When a best price update and an execution arrive in one cycle, both can be accepted. ``bbo_ready`` is low, for every instrument, from the cycle after an execution is accepted until that execution holds the lock of its instrument, so that no later update is conflated with an earlier one or applied ahead of the execution. The execution gets the lock once no update of its instrument is pending or being applied and no packet of the instrument is in hand.
 
 Resets
 ------
@@ -234,7 +234,7 @@ A transfer in the first cycle after a ready rises is accepted as any other.
 Throughput and latency
 ----------------------
 
-A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Deltas are packed two a beat whenever two are waiting, so one class a cycle takes half of the east port, and a backlog left by ``delta_ready`` low drains at two deltas a cycle. The engine stops repricing while the delta FIFO has fewer than 16 free beats.
+A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Deltas are packed two a beat whenever two are waiting, so one class a cycle takes half of the east port, and a backlog left by ``delta_ready`` low drains at two deltas a cycle. The engine stops repricing while the delta FIFO holds more than 96 of its 128 deltas.
 
 Without contention, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
 

@@ -3,7 +3,7 @@ Riser-PRE specification
 
 Riser-PRE reprices the pegged orders of 16 instruments when the best bid or offer of an instrument moves. A pegged order follows the same-side best, the opposite best or the midpoint of its instrument, with an offset in ticks and a limit cap. Orders that share instrument, side, reference, offset and cap form a class, and a class is repriced as a whole. The block ``riser_pre`` holds up to 256 classes and 2,048 orders, keeps a window of 32 levels per side per instrument, and reports each change of the book as a 128-bit delta.
 
-The block is hardened as one flat level in ASAP7, with 21 SRAM macros and about 50,000 cells. The A stepping runs ``clk`` at 820 MHz (1219 ps). The B stepping runs it at 850 MHz (1176 ps) and is made from the routed A database by timing ECO alone. The pipeline is therefore designed for 1176 ps. The ports, the field layouts and the responses to requests are given in the Riser-PRE interface.
+The block is hardened as one flat level in ASAP7, with 21 SRAM macros and about 60,000 cells. The A stepping runs ``clk`` at 820 MHz (1219 ps). The B stepping runs it at 850 MHz (1176 ps) and is made from the routed A database by timing ECO alone. The pipeline is therefore designed for 1176 ps. The ports, the field layouts and the responses to requests are given in the Riser-PRE interface.
 
 Data flow
 ---------
@@ -32,7 +32,7 @@ The merge engines are the only masters of the eight order banks, which they reac
      - Best prices, window bases and tick shifts, pending updates, instrument locks, bursts
    * - ``merge_engine``
      - ``clk``
-     - One list job at a time, ``MERGE_ENGINES`` instances named ``u_merge_engine_0`` upward
+     - One list job at a time, ``MERGE_ENGINES`` instances named ``g_engine[k].u_merge_engine``
    * - ``order_xbar``
      - ``clk``
      - Arbiter beside each order bank, read data return, free list build
@@ -43,7 +43,7 @@ The merge engines are the only masters of the eight order banks, which they reac
      - ``clk``
      - Delta FIFO, output register and east port
 
-``MERGE_ENGINES`` is 8. It may be set from 4 to 8 after the first synthesis to bring the block nearest 50,000 cells, and it sets only how fast relinks drain, not the repricing rate.
+``MERGE_ENGINES`` is 4. The first synthesis gave 74,409 cells with eight engines and 60,403 with four, so four come nearest the planned 50,000, and the planned size is corrected to about 60,000 cells (run record Merge engine count at the first synthesis). The count sets only how fast relinks drain, not the repricing rate.
 
 Units
 -----
@@ -60,13 +60,13 @@ The restart handshake has three states, and ``gw_running`` is high in RUN.
 =============  ===================================================  =====================================
 State          Entered                                              Left for the next state when
 =============  ===================================================  =====================================
-WAIT_DOWN      own reset, or ``rst_n`` seen low through its         synchronized ``clk_up`` is 0
-               synchronizer
+WAIT_DOWN      own reset, or ``rst_n`` seen low through its         both resets are released and
+               synchronizer                                         synchronized ``clk_up`` is 0
 WAIT_UP        from WAIT_DOWN                                       synchronized ``clk_up`` is 1
 RUN            from WAIT_UP                                         own reset, or ``rst_n`` seen low
 =============  ===================================================  =====================================
 
-Whenever no word is written, and throughout WAIT_DOWN, the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The unit contains the ``reset_sync`` of ``gw_rst_n``, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
+In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while the output of the ``reset_sync`` of ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The unit contains the ``reset_sync`` of ``gw_rst_n``, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
 
 Ingress
 ~~~~~~~
@@ -93,7 +93,7 @@ Packets are handled one at a time.
      - Pass the window base to class shift (``cfg_valid`` until ``cfg_ready``), wait until the applied base equals it, then send the configuration delta.
    * - Configuration, item 1
      - the instrument has a class (8)
-     - Pass the tick shift to class shift, wait until it is applied, then send the configuration delta.
+     - Read the six bitmap words of the instrument (three references of each side) through the side port. When any bit is set, reject. Otherwise pass the tick shift to class shift, wait until it is applied, then send the configuration delta.
    * - Configuration, item 2
      -
      - Set the enable register of the instrument, then send the configuration delta.
@@ -106,30 +106,38 @@ Packets are handled one at a time.
 
 Rejects and configuration responses go to the level updater as requests of kind delta, which place them in a beat like any other event.
 
-The class of an add is found in ``u_class_key`` by linear probing. The 36-bit key (instrument, side, reference, offset, cap) is hashed to an 8-bit start slot, and one slot is read per probe through the side port. A valid key equal to the new key is the class. A tombstone is passed over, and the first one seen is remembered. An empty slot ends the search. A new class takes the first tombstone seen, or else the empty slot. The add is rejected with reason 4 only after 256 probes that found neither the key nor a free slot. The class number is the slot and depends on the hash and on the history of the table. A testbench takes class numbers from the add deltas.
+The class of an add is found in ``u_class_key`` by linear probing. The key has 31 bits of fields (instrument, side, reference, offset, cap), and it is hashed to an 8-bit start slot::
 
-For a new class, ingress writes the key with its valid bit, sets bit c of the bitmap word of its side and ``{instrument, reference}`` by read-modify-write, pulses ``new_class_valid`` so that class shift clears its at-cap bit, and counts the class in the class counter of its instrument. Ingress also holds the 16 enable bits and the 16 class counters, and releases idle classes (Class release).
+   h = cap[15:8] ^ bitreverse(cap[7:0]) ^ offset ^ {reference, side, 1'b0, instrument}
+
+where bitreverse(cap[7:0]) has cap[0] as its most significant bit. The low cap byte is reversed because caps are multiples of the tick, and their low bits are often 0. One slot is read per probe through the side port. A valid key equal to the new key is the class. A tombstone is passed over, and the first one seen is remembered. An empty slot ends the search. A new class takes the first tombstone seen, or else the empty slot. The add is rejected with reason 4 only after 256 probes that found neither the key nor a free slot. The class number is the slot and depends on the hash and on the history of the table. A testbench takes class numbers from the add deltas.
+
+For a new class, ingress writes the key with its valid bit, sets bit c of the bitmap word of its side and ``{instrument, reference}`` by read-modify-write, and pulses ``new_class_valid``. With the pulse goes ``new_class_at_cap``, the at-cap output of the price function for the new key at the applied prices of the instrument, and class shift writes the at-cap bit of the class from it. Ingress keeps no count of classes per instrument. It holds the 16 enable bits and releases idle classes (Class release).
 
 Class shift
 ~~~~~~~~~~~
 
-Class shift holds these registers for each instrument, and the 256-bit at-cap register.
+Class shift holds these registers for each instrument, the burst queue and the 256-bit at-cap register.
 
 ======================  ==================================================================
 Register                Contents
 ======================  ==================================================================
 applied prices          bid, offer and their valid flags as last applied by a burst
-pending slot            latest accepted update not yet applied, with an occupied flag
-window bases            applied and pending base of each side
-tick shift              applied tick shift, 0 to 7
-lock                    holder of the instrument lock, if any
+pending update          latest accepted update not yet applied, with an occupied flag
+window bases            applied base of each side, and a pending base with its flag
+tick shift              applied tick shift, 0 to 7, and a pending one with its flag
+start register          the burst selected last, with the old and new values of its
+                        instrument
+burst queue             four slots, each with its instrument, old and new values, the
+                        words still to read, the at-cap word mask and a 256-bit work mask
+at-cap register         one bit per class, set while the class is at its cap
 ======================  ==================================================================
 
-The applied values (``ref_bid``, ``ref_offer``, their valid flags, ``win_base`` and ``tick_shift``) are exported to ingress and the level updater. The applied prices and window bases change when a burst starts, at its bitmap read, and only while no lock of that instrument is held.
+The applied values (``ref_bid``, ``ref_offer``, their valid flags, ``win_base`` and ``tick_shift``) are exported to ingress and the level updater. They change at the edge at which a burst leaves the start register. An instrument is selected only while no lock of it is held and no burst of it is in flight, so the applied values never change under a lock.
 
-An update on ``bbo_data`` is written straight into the pending slot of its instrument at the transfer edge, with no input register, and replaces any update pending there. ``bbo_ready`` is the registered ready ANDed with ``rst_n`` and ``engine_ready``. It is low while the execution path requests the lock of an instrument whose pending slot is occupied.
+An update on ``bbo_data`` is written straight into the pending slot of its instrument at the transfer edge, with no input register, and replaces any update pending there. ``bbo_ready`` is high while ``engine_ready`` is high and the synchronized ``rst_n`` is released, except while ``xlock_req`` is high and not yet granted. All of these are register outputs.
 
-Class shift has the first claim on ``u_class_key`` and on both bitmaps. The side port of ingress is granted in a cycle when class shift does not use that macro. During initialization class shift clears the 256 class keys and the 64 words of each bitmap. Class shift also contains ``peg_price``, which ingress uses as well.
+Class shift has the first claim on ``u_class_key`` and on both bitmaps. The side port of ingress is granted in a cycle when class shift does not use that macro. During initialization class shift clears the 256 class keys and the 64 words of each bitmap. The parts of the price function (``peg_midpoint``, ``peg_unclamped`` and ``peg_level``) are split over two stages of the class pipeline, and ingress has a ``peg_price`` of its own.
 
 Merge engines
 ~~~~~~~~~~~~~
@@ -151,9 +159,22 @@ RELINK     3     Takes the records of class c out of source S, keeping their ord
                  into target T by stamp. On equal stamps the record already in T comes first.
 =========  ====  =====================================================================================
 
-Stamp a is before stamp b when (b − a) mod 2\ :sup:`32` lies from 1 to 2\ :sup:`31` − 1. When the source of a relink is the parked list of the class, it holds only that class. When the target is the parked list, it is empty. Completion returns the new descriptors of the lists, the found flag and quantity of a cancel or consume, and the count and quantity that a relink moved. A fill event takes effect when the level updater accepts it (``ev_ready``).
+Stamp a is before stamp b when (b − a) mod 2\ :sup:`32` lies from 1 to 2\ :sup:`31` − 1. A relink puts the moving record first only in that case, so equal stamps and a gap of 2\ :sup:`31` put the record of the target first. When the source of a relink is the parked list of the class, it holds only that class. When the target is the parked list, it is empty. A fill event takes effect when the level updater accepts it (``ev_ready``).
 
-A merge step takes two cycles. In the first, the SRAM read data passes the read mux, the 32-bit stamp compare and the next-pointer select, and the chosen record number is registered with its bank decoded. In the second, the arbiter beside that bank grants and the address mux drives the SRAM pins. Writes of changed next pointers use the same port. The state of each engine is clock-gated as one group.
+At completion the engine returns the new descriptors of its lists (``done_src``, ``done_dst``), ``done_found``, ``done_count`` and ``done_total``. ``done_qty`` is the low 13 bits of ``done_total``.
+
+=========  ==============  =============================================================
+Job        ``done_found``  ``done_count`` and ``done_total``
+=========  ==============  =============================================================
+APPEND     0               0 and 0
+CANCEL     record found    1 and the quantity of the removed order, or 0 and 0
+CONSUME    0               orders removed whole, and the quantity executed
+RELINK     0               orders moved, and their quantity
+=========  ==============  =============================================================
+
+The level updater uses ``done_qty`` as the quantity removed by a cancel and the quantity executed by a consume, and uses ``done_count`` and ``done_total`` for nothing else.
+
+A merge step takes two cycles. In the first, the SRAM read data passes the read mux, the 32-bit stamp compare and the next-pointer select, and the chosen record number is registered with its bank decoded. In the second, the arbiter beside that bank grants and the address mux drives the SRAM pins. Changed next pointers are written through the same port. An engine holds at most one pending write, and issues it before its next read, so read data never arrives while a held record still feeds a write. With eight engines contending for the banks, the unit testbench of the merge engine measured about 2.4 cycles per relink read (170,339 engine cycles for 70,775 reads with its first seed, and 2.38 with four engines), against 2 without contention. The state of each engine is clock-gated in groups.
 
 Order crossbar
 ~~~~~~~~~~~~~~
@@ -165,7 +186,7 @@ Level updater
 
 The level updater holds the per-class relink state (Relink state), the list lock table, the merging buffer, the free list head and count, and the execution register. It dispatches list jobs to idle merge engines, applies their completions, and assembles the beats.
 
-A move (``mv_valid``) sets the target of its class and its pending bit, or clears the pending bit when the target equals the current list. The change held in the merging buffer for the class is added to ``mv_count`` and ``mv_qty``, and the move delta is placed in the lower slot of a beat one or two cycles later. A move delta is made only when book membership or price changed. Moves are never stalled.
+A move (``mv_valid``) always sets the target of its class and its pending bit, also when the target equals the current list (Riser-PRE design review, R3-2). The dispatcher later clears a pending bit whose target equals the current list, with no job. The move is registered at the next edge, the change held in the merging buffer for the class is added to ``mv_count`` and ``mv_qty``, and the move delta is registered in the lower slot of a beat at the edge after that. A move delta is made only when book membership or price changed. Moves are never stalled.
 
 At most one beat is made per cycle. The lower slot carries the move of that cycle, and the upper slot carries one event delta (add, cancel, fill, execution, reject or configuration). Either slot may be empty. An event takes effect in the cycle its delta is placed in a beat, and its class total change enters the merging buffer in that cycle. Deltas thus keep the order in which their events take effect. No event delta is placed while ``delta_space`` is low.
 
@@ -174,7 +195,11 @@ During initialization the level updater clears the four level banks and ``u_clas
 Delta emitter
 ~~~~~~~~~~~~~
 
-The delta FIFO holds 64 beats in the four regfiles, lane k holding bits 64k + 63 to 64k of a beat. An output register drives the east port, and a beat bypasses the FIFO into the output register when the FIFO is empty. ``delta_space`` is registered and is high while the FIFO has at least 16 free beats, counting the beats in flight. ``delta_valid`` is 0 while ``rst_n`` is asserted.
+The delta FIFO holds 128 single deltas. Deltas at even positions are in regfiles 0 and 1 and deltas at odd positions in regfiles 2 and 3, the lower-numbered regfile of a pair holding bits 63:0 of the delta. The deltas of an incoming beat are written at the next positions, the lower slot first. A beat whose only delta is in the upper slot is written as a single delta, so it goes out in the lower slot.
+
+An output register drives the east port. It is loaded whenever it is empty or its beat is transferred, with the two oldest deltas not yet sent, the older in the lower slot. When fewer than two are stored, deltas of the beat arriving in that cycle fill it, and a beat with one delta carries it in the lower slot. A backlog therefore drains at two deltas a cycle. Every delta is written into the FIFO, also one that goes straight into the output register, and the read position passes over it. Two registers hold the deltas written at the last edge, one for each regfile pair, and a read of a position written at that edge takes its delta from them.
+
+``delta_space`` is registered and is high while at most 96 deltas are stored, counting those written and taken at the edge. ``delta_valid`` is 0 while ``rst_n`` is asserted.
 
 Memories
 --------
@@ -206,9 +231,9 @@ Memories
      - Input FIFO, written on ``gw_clk`` by the gateway port, read on ``clk`` by ingress
    * - ``u_delta_fifo_0`` to ``u_delta_fifo_3``
      - fakeregfile_64x64
-     - Lanes of the delta FIFO, delta emitter
+     - Delta FIFO, two regfiles for each delta, delta emitter
 
-Each macro is instantiated through its wrapper (``sram_256x64``, ``sram_64x256`` or ``regfile_64x64``), whose instance carries the name above and contains the macro as ``u_macro``. A read at one edge gives its data in the next cycle, held until the next access. No macro has a write mask, and a change of one field is a read followed by a write of the whole word.
+Each macro is instantiated through its wrapper (``sram_256x64``, ``sram_64x256`` or ``regfile_64x64``), whose instance carries the name above and contains the macro as ``u_macro``. A read at one edge gives its data in the next cycle, held until the next access. Only the regfile has a write mask, and its wrapper ties it to whole words. A change of one field is a read followed by a write of the whole word.
 
 Order record
 ~~~~~~~~~~~~
@@ -276,7 +301,7 @@ Bits         Field
 57:47        parked list tail
 ===========  ==================================
 
-The descriptor of a parked list is {total = class quantity, count = class count, tail, head}, taken from the class state with the change held in the merging buffer added.
+The descriptor of a parked list is {total = class quantity, count = class count, tail, head}, taken from the class state word alone. A job on a parked list waits until its class has no entry in the merging buffer (Merging buffer).
 
 Reference bitmaps
 ~~~~~~~~~~~~~~~~~
@@ -286,12 +311,12 @@ Reference bitmaps
 FIFOs
 ~~~~~
 
-``u_in_fifo`` holds 64 words of ``ord_data``, addressed by the low 6 bits of the 7-bit pointers. ``u_delta_fifo_0`` to ``u_delta_fifo_3`` hold 64 beats of 256 bits, one lane each.
+``u_in_fifo`` holds 64 words of ``ord_data``, addressed by the low 6 bits of the 7-bit pointers. ``u_delta_fifo_0`` to ``u_delta_fifo_3`` hold 128 deltas of 128 bits, the even positions in the first two and the odd positions in the other two (Delta emitter).
 
 Price function
 --------------
 
-The price of a class is never stored. ``peg_price`` computes it from the applied best prices, the window base of its side and the tick shift k of its instrument. It is combinational, and a user may register it between two halves.
+The price of a class is never stored. The price function (``peg_price``) computes it from the applied best prices, the window base of its side and the tick shift k of its instrument. It is combinational, and a user may register it between two halves.
 
 ==========  =====================================  =====================================  ==============
 Reference   Buy class                              Sell class                             Valid when
@@ -310,7 +335,7 @@ From the reference value r:
 4. The slot is (p − base) shifted right by k, as a signed number.
 5. The class is priced when its reference is valid, and in the book when it is priced and its slot lies from 0 to 31. The price output is 0 when the class is not priced.
 
-The midpoint of a sell class can reach 65,536, so r is 17 bits wide and u is 18 bits signed.
+The midpoint of a sell class can reach 65,536, so r is 17 bits wide, and u is carried as a 19-bit signed number.
 
 Bursts
 ------
@@ -318,19 +343,32 @@ Bursts
 Pending work
 ~~~~~~~~~~~~
 
-Each instrument has one pending slot for a best price update and one for a window base change of each side. An update accepted while another is pending replaces it. Updates of one instrument are thus conflated, and the moves of a burst are computed from the last applied values to the pending ones. An instrument with pending work and a free lock can be selected for a burst, round robin between instruments. The selection and the bitmap reads of the next burst overlap the scan of the current one, and bursts of different instruments follow with no idle cycle.
+Each instrument has one pending slot for a best price update, one for a window base change of each side and one for a tick shift change. An update accepted while another is pending replaces it. Updates of one instrument are thus conflated, and the moves of a burst are computed from the last applied values to the pending ones.
+
+An instrument is eligible for a burst when it has pending work, no burst of it is in flight (``burst_busy`` low), and no lock of it is held or granted in that cycle. Eligible instruments are selected round robin, one a cycle, into the start register, which holds the old (applied) and new values of the instrument. From there the burst enters the burst queue when a slot is free, and its new values become the applied values at that edge. A burst with no bitmap word to read takes no slot and only applies its values. With the start register, up to five bursts of different instruments are in flight.
 
 Work mask
 ~~~~~~~~~
 
-For the selected instrument, class shift computes the old and new value and validity of the three references of each side. It reads only the bitmap words whose reference value or validity changed, and all three words of a side whose window base changed. Both bitmaps are read in parallel, one word per macro a cycle. The words are ORed into a 256-bit work mask.
+For the burst in the start register, class shift computes the old and new value and validity of the three references of each side. A reference counts as changed only when its validity changed, or it stayed valid and its value changed. Class shift reads the bitmap words of the changed references, all three words of a side whose window base changed, and all six words for a tick shift change.
 
-A class that is at its cap stays there when its reference moves further in the capping direction (up for a buy class, down for a sell class). For a word whose reference stayed valid and moved that way, and whose side has no base change, the classes with their at-cap bit set are removed from the mask. The mask is then scanned by a 256-bit find-first-set, one class a cycle, lowest class number first.
+Both bitmaps are read in parallel, one word per macro a cycle, oldest burst first. When no queued burst has a word left to read, the first word of the new burst is addressed at the edge at which it enters the queue. Each word is ORed into the work mask of its burst as it arrives, and the scan can start on the first word (Riser-PRE design review, R3-5). Every class lies in one word only, and the order of moves within a burst is free.
+
+A class that is at its cap stays there when its reference moves further in the capping direction (up for a buy class, down for a sell class). For a word whose reference stayed valid and moved that way, and whose side has no base or tick shift change, the classes with their at-cap bit set are removed from the word as it arrives. The at-cap bit of a class is written from the new price of the class at each repricing, and from ``new_class_at_cap`` when the class is created.
+
+Class scan
+~~~~~~~~~~
+
+Only the burst at the head of the queue is scanned, one class a cycle. Two 256-bit find-first-set units look at its work mask, one with the at-cap classes masked off and one on the whole mask. Classes off their cap are taken first, then classes at their cap, each lowest class number first, because a class at its cap often stays there. While ``delta_space`` is low, class shift takes no class.
+
+The head burst retires in the cycle its last class is taken, once all of its words have arrived, so short bursts follow one another with no idle cycle. Queued bursts right behind it whose words have all arrived empty retire with it and take no scan cycle.
+
+``burst_busy`` of an instrument is registered. It is high from the edge at which the instrument enters the start register, and falls two edges after the last class of its burst reaches the ``mv_valid`` register, so it stays high one cycle past the last move. Being registered keeps the pipeline valid bits out of the lock and selection paths.
 
 Repricing a class
 ~~~~~~~~~~~~~~~~~
 
-For each class taken from the mask, class shift reads its key and requests its class state in the same cycle. A class whose key is not valid, or belongs to another instrument, is skipped. Otherwise ``peg_price`` gives the old price, book membership and slot from the old values, and the new ones from the new values, and the at-cap bit is updated.
+For each class taken from the mask, class shift reads its key and its class state in the same cycle. A class whose key is not valid, belongs to another instrument or has reference 3 is skipped. Otherwise the price function gives the old price, book membership and slot from the old values, and the new ones from the new values, and the at-cap bit of the class is written from the new price.
 
 ==========  ==========  ===============================  ===============  ==============
 Old in      New in      Price and slot                   Move to level    Move delta
@@ -344,14 +382,14 @@ yes         yes         same price, slot changed         yes              no
 yes         yes         same price, same slot            no               no
 ==========  ==========  ===============================  ===============  ==============
 
-A move carries the class, its instrument and side, the old and new book membership and price, the new slot, and the order count and quantity read from the class state. ``burst_busy`` of the instrument is high from the bitmap read until its last move has left. While ``delta_space`` is low, class shift starts no new class.
+A move carries the class, its instrument and side, the old and new book membership and price, the new slot, and the order count and quantity read from the class state. ``mv_valid`` is registered at the second price stage, at edge 8 after the transfer of the update when nothing waits (Latency).
 
 Window base and tick shift changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A window base change is pending like an update and is applied as a burst of its side. All classes of the side are scanned. Prices do not change. A class gives a move delta only when its book membership changes, and a class that stays in the book at another slot is relinked with no delta. Because a move delta carries the totals of its class, the moves of one base change can be applied in any order and market data is correct after each one.
 
-A tick shift change is accepted only while the instrument has no class. Ingress sends the configuration delta of either change only when class shift has applied it, and configuration takes effect in stream order.
+A tick shift change is accepted only while none of the six bitmap words of the instrument has a bit set, which ingress checks before it passes the change on. It is applied as a burst that reads all six words. Ingress sends the configuration delta of either change only when class shift has applied it, and configuration takes effect in stream order.
 
 Locks and order of events
 -------------------------
@@ -359,7 +397,7 @@ Locks and order of events
 Instrument locks
 ~~~~~~~~~~~~~~~~
 
-Each instrument has one lock in class shift. A lock is held while its request stays high, and dropping the request releases it. Grants are round robin between instruments and between the two requesters.
+Each instrument has one lock in class shift. A lock is held while its request stays high, and dropping the request releases it. Each requester asks for one instrument at a time. When both could be granted the same instrument in one cycle, they take turns.
 
 .. list-table::
    :header-rows: 1
@@ -370,24 +408,24 @@ Each instrument has one lock in class shift. A lock is held while its request st
      - Granted when
    * - Ingress (``ing_lock_req``)
      - a whole add or cancel, or a class release
-     - no one holds the lock, and the instrument is neither in a burst nor selected for the next one
+     - no one holds the lock and no burst of the instrument is in flight. After an ingress grant, pending work of the instrument is selected for a burst before ingress is granted the instrument again.
    * - Execution path (``xlock_req``)
-     - a whole execution, up to its execution delta
-     - the same, and the pending slots of the instrument are empty
+     - a whole execution, up to its execution delta or reject
+     - no one holds the lock, no burst of the instrument is in flight, and the instrument has no pending work
 
-A burst starts only on an instrument whose lock is free, which makes a burst atomic for its instrument. Adds, cancels and executions of the instrument take effect wholly before or wholly after it. The list locks that serialize list jobs are separate (Dispatch and the list lock table).
+A burst is selected only on an instrument whose lock is free, and an instrument in the cycle of its ingress grant is not selected, which makes a burst atomic for its instrument. Adds, cancels and executions of the instrument take effect wholly before or wholly after it. The list locks that serialize list jobs are separate (Dispatch and the list lock table).
 
 Executions
 ~~~~~~~~~~
 
-The execution register is loaded when it is empty. ``exe_ready`` is high while the register is empty, ``engine_ready`` and ``rst_n`` are high and the merging buffer is not full.
+The execution register is loaded when it is empty. ``exe_ready`` is high while the register is empty, ``engine_ready`` and ``rst_n`` are high and the merging buffer has a free entry.
 
-1. An execution of quantity 0 is rejected with reason 2 (source 1).
-2. The execution path requests the lock of its instrument and keeps the request until the execution delta is placed.
-3. The lock is granted only when the pending slots of the instrument are empty. While they are not, ``bbo_ready`` is low, so no later update can be conflated with the one the execution waits for. Note that this holds ``bbo_ready`` low for every instrument.
-4. With the lock, the execution waits until no class of the instrument has a relink pending or in flight. The level lists then match the deltas.
-5. The slot is computed from the execution price with the applied window base and tick shift. A price outside the window is rejected with reason 7.
-6. A consume job runs on the level. Each fill is an event with its fill delta. It subtracts the quantity filled from its class, and one order when the order is filled completely.
+1. ``xlock_req`` is registered at the edge of the transfer, so it is high from the next cycle, and it stays high until the execution delta or reject is placed. While it is high and not granted, ``bbo_ready`` is low for every instrument (Riser-PRE design review, R3-1). An update accepted after the execution can then neither be applied ahead of it nor be conflated with an update that the execution waits for.
+2. An execution of quantity 0 is rejected with reason 2 (source 1) without waiting for the lock.
+3. The lock is granted as the table above states.
+4. With the lock, the execution waits until no class of the instrument has a relink pending or in flight, and no move of the instrument is on ``mv_valid`` or in the move register of the level updater. The level lists then match the deltas. While it waits, the relink scan takes the classes of its instrument first (Dispatch and the list lock table).
+5. The slot is (price − base) shifted right by the tick shift, with the applied window base of the side. A price outside the window is rejected with reason 7. The price of the level is the execution price less its remainder below one tick, which is base + slot x tick.
+6. A consume job runs on the level. Each fill is an event with its fill delta, which carries the price of the level. It subtracts the quantity filled from its class, and one order when the order is filled completely.
 7. At completion the level descriptor is written, the execution delta is placed and the lock is released.
 
 An update and an execution of one instrument accepted at the same edge are ordered with the update first, because the update is already in the pending slot when the execution requests the lock. Updates and executions of one instrument therefore take effect in the order of acceptance.
@@ -410,19 +448,22 @@ cur              6      list holding the orders, {in_book, slot}, in_book 0 for 
 tgt              6      list of the latest move
 pending          1      a relink is needed
 in flight        1      a list job of the class is running
-zero             1      the class has no order
+zero             1      the class is new, or had no order at its last write-back
+buffered         1      the class has an entry in the merging buffer
 ===============  =====  ================================================================
 
-A parked list is recorded with its slot bits at 0, so that two parked states compare equal. A move only writes ``tgt`` and the pending bit. Repeated moves of a class therefore fold into one relink, whose target is the latest move when the job starts.
+A parked list is recorded with its slot bits at 0, so that two parked states compare equal. A move only writes ``tgt`` and sets the pending bit. Repeated moves of a class therefore fold into one relink, whose target is the latest move when the job starts. Each class has two clock gates, one for its list fields (instrument, side and ``cur``) and one for ``tgt``. The list fields of all classes load from one shared bus, so the creation of a class waits a cycle when a relink completes in the same cycle.
 
 Dispatch and the list lock table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Jobs go to idle merge engines in this priority: adds and cancels from ingress, then the consume of the execution, then relinks, round robin over the pending classes. A job is dispatched only when each of its lists is unlocked and no other job of its class is in flight. A relink whose target equals its current list only clears the pending bit.
+Jobs go to idle merge engines in this priority: adds and cancels from ingress, then the consume of the execution, then relinks. A job is dispatched only when each level it works on is unlocked and no other job of its class is in flight. A job whose list is the parked list of its class also waits until the class has no entry in the merging buffer (Merging buffer).
 
-The list lock table holds the lists of the jobs in flight, at most two per engine. A list is a level {instrument, side, slot} or the parked list of a class. At dispatch the level updater reads the descriptors (from the level bank, or from the class state and the merging buffer for a parked list), enters the lists in the table and sets the in-flight bit. A relink clears the pending bit and takes its target from ``tgt`` at that moment. At completion the new descriptors are written back, the lists are removed from the table, a relink sets ``cur`` to its target, class total changes enter the merging buffer, and the response delta is placed.
+Relinks are found by a round-robin scan over the classes with a pending bit and no job in flight. While an execution waits for the relinks of its instrument, the scan takes the classes of that instrument first. The favoured set is chosen a cycle late, so an empty favoured set costs one idle scan cycle and never a wrong class. The state of the class found is read in the next cycle, and a move of that class landing in the same cycle voids the read. A relink whose target equals its current list only clears the pending bit. While a request from ingress waits for dispatch, it holds the read port of the relink state and no relink is dispatched.
 
-A relink takes both its locks at once, and at most one job of a class is in flight, so a merge never starts before its split and no job waits while it holds a lock.
+The list lock table holds the levels {instrument, side, slot} of the jobs in flight, at most two per engine. Parked lists are not entered in it, because only jobs of its own class touch a parked list and at most one of them is in flight. At dispatch the level updater reads the descriptors, from the level bank for a level and from the class state word for a parked list, enters the levels in the table and sets the in-flight bit. A relink clears the pending bit and takes its target from ``tgt`` at that moment. At completion the new descriptors are written back, the levels are removed from the table, a relink sets ``cur`` to its target, class total changes enter the merging buffer, and the response delta is placed.
+
+A relink checks both its levels at once, and at most one job of a class is in flight, so a merge never starts before its split and no job waits while it holds a lock.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +474,7 @@ A relink takes both its locks at once, and at most one job of a class is in flig
      - Job and completion
    * - Add
      - no free record (5)
-     - APPEND of the free list head to ``cur`` of the class. For a new class the relink state is first set from the request, with ``cur`` and ``tgt`` equal. At completion the class gets one order and the quantity, the add delta is placed and ``req_done`` pulses.
+     - APPEND of the free list head to ``cur`` of the class. For a new class the relink state is first set from the request, with ``cur`` and ``tgt`` equal. At completion the class gets one order and the quantity, the add delta is placed and ``req_done`` pulses. An add rejected with reason 5 still creates a new class in the relink state, with no order, and the class is released later like any empty class.
    * - Cancel
      - class not live or of another instrument, or record not found (6)
      - CANCEL on ``cur`` of the class. The cancel delta carries the price and book membership computed by ingress. ``req_done`` pulses in either case.
@@ -456,9 +497,9 @@ Updating level totals at each move would need one read and one write of both lev
 Merging buffer
 ~~~~~~~~~~~~~~
 
-The merging buffer holds the class total changes of adds, cancels and fills until they are written to ``u_class_state``. It has 16 entries. Each entry holds a class, its instrument, a signed change of order count and of quantity, and optionally a new parked list head and tail. A change to a class that already has an entry is merged into it.
+The merging buffer holds the class total changes of adds, cancels and fills until they are written to ``u_class_state``. It has 16 entries. Each entry holds a class, its instrument, a change of order count and of quantity, and optionally a new parked list head and tail. The changes are kept modulo the width of the fields they are added to (12 and 24 bits), which gives the same sums as signed changes. A change to a class that already has an entry is merged into it.
 
-The buffer is forwarded into every move of its classes and into the descriptor of a parked list at dispatch. An entry is written back by a read-modify-write of ``u_class_state`` in cycles when class shift does not use the port, and the write-back of an entry whose instrument is in a burst is never completed. Otherwise a burst could read the old word after the entry had been freed and miss the change. While the buffer is full, ingress requests and ``exe_ready`` wait, and a fill event that needs a new entry waits for ``ev_ready``.
+The buffer is forwarded into every move of its classes. It is not forwarded into the descriptor of a parked list. A job on a parked list waits instead until the entry of its class has been written back, and takes the class state word as its descriptor. An entry is written back by a read, an add and a write of ``u_class_state`` in cycles when class shift, initialization and parked list reads leave the port free. No write-back is started or completed while its instrument is in a burst or was in the cycle before, because the moves of a burst carry the count read before the write. A write-back cut off that way starts again later. While every entry is in use, ``exe_ready`` is low, and an event whose change needs a new entry waits in the event stage, with the events behind it and any fill at ``ev_ready``.
 
 Free list
 ~~~~~~~~~
@@ -468,13 +509,13 @@ Free records are chained through their next pointers. The level updater keeps th
 Class release
 ~~~~~~~~~~~~~
 
-A class is idle and empty when it is live, has no order, no relink pending, no job in flight, no merging-buffer entry and is not being released. Ingress releases such a class when it has no packet in hand, taking the classes round robin.
+A class is idle and empty (``class_idle_empty``) when it is live and zero and has no relink pending, no job in flight and no merging-buffer entry. While ingress has no packet in hand, it looks for such a class among 16 classes a cycle, round robin.
 
-1. Read the key of class c and take the lock of its instrument.
+1. Read the key of class c. When it is not valid, go on with the next class. Otherwise request the lock of its instrument. A packet that arrives during the wait for the lock ends the wait, and the class is tried again later.
 2. Check that c is still idle and empty, and give up otherwise.
 3. Clear bit c in its bitmap word by read-modify-write.
-4. When slot c + 1 (mod 256) is empty, write slot c as empty, and read backwards to turn the run of tombstones directly before c into empty slots. Otherwise write slot c as a tombstone.
-5. Decrement the class counter of the instrument, pulse ``release_valid`` with c, which clears ``live``, and release the lock.
+4. Read slot c + 1 (mod 256). When it is empty, write slot c as empty, and read backwards to turn the run of tombstones directly before c into empty slots. Otherwise write slot c as a tombstone.
+5. Pulse ``release_valid`` with c, which clears ``live``, and release the lock.
 
 A class number is also the index of its orders' class field, its bitmap bit, its totals and its relink state, and a live class is not moved to another slot. The lock ensures that no burst of the instrument is reading the bitmap word when the bit is cleared, and the number can be reused at once.
 
@@ -505,8 +546,8 @@ Reset of the clk domain
 1. ``rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``bbo_ready``, ``exe_ready`` and ``delta_valid`` low with it.
 2. From the next ``clk`` edge every ``clk`` register is held in reset. ``clk_up`` is 0, and ingress loses its packet in hand.
 3. The gateway port sees ``rst_n`` low after two ``gw_clk`` edges and enters WAIT_DOWN. ``gw_running`` falls, the write position returns to the last packet end, and ``ord_ready`` falls with the synchronized ``rst_n``, within 3 ``gw_clk`` cycles of the assertion. Words accepted until then are written and later discarded.
-4. The gateway port sees ``clk_up`` at 0 and enters WAIT_UP.
-5. ``rst_n`` rises and its ``reset_sync`` releases after two ``clk`` edges. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
+4. ``rst_n`` rises and its ``reset_sync`` releases after two ``clk`` edges. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
+5. The gateway port sees ``rst_n`` high and ``clk_up`` at 0, and enters WAIT_UP.
 6. Ingress waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the words left in the FIFO, and raises ``clk_up``.
 7. The gateway port sees ``clk_up`` at 1, enters RUN and raises ``ord_ready``.
 
@@ -567,7 +608,7 @@ Timing
 
 Setup is signed off at SS, 0.63 V and 100 C, and hold at SS and at FF, 0.77 V and 0 C. On-chip variation is 5% on cells and nets, and 10% on the macros, whose timing views are typical only. The setup uncertainty is 3% of each period and the hold uncertainty 8 ps. Port budgets are given in the Riser-PRE integration notes.
 
-The fakeram inputs need about 50 ps of hold at every corner, 55 ps with the derate. The clock arrival at the SRAM clock pins is therefore designed, and the hold buffers on the macro inputs are counted in the cell budget. The block is hardened as one flat level with its macros, and no timing across a hierarchy arises.
+The fakeram inputs need about 50 ps of hold at every corner, 55 ps with the derate. The clock arrival at the SRAM clock pins is therefore designed, and the hold buffers on the macro inputs are counted in the cell budget. The block is hardened as one flat level with its macros, so flat timing across a hierarchy does not apply to it.
 
 Sizes and margins
 -----------------
@@ -590,41 +631,43 @@ Second cycle (pointer      1176 − 35 − 95 − 55 = 991 ps                ban
 register to SRAM pins)                                                 mux
 =========================  ==========================================  =============================
 
-Unsplit, the whole step would have to fit in 846 ps. Split, the logic estimate is about 1,100 ps of RVT delay in the first cycle, which LVT cells and a few SLVT cells on the compare bring within 866 ps, and about 690 ps in the second, which leaves about 300 ps in RVT. The wire across the crossbar is in both cycles. The placed timing at SS of the trial netlist confirms these figures.
+Unsplit, the whole step would have to fit in 846 ps. Split, the logic estimate is about 1,100 ps of RVT delay in the first cycle, which LVT cells and a few SLVT cells on the compare bring within 866 ps, and about 690 ps in the second, which leaves about 300 ps in RVT. The wire across the crossbar is in both cycles. At placement, with ideal clocks and placement parasitics at SS, the read half of the loop had +54 ps and the grant half +46 ps of slack at 1176 ps (run record Power grid and placement repair).
 
 Latency
 ~~~~~~~
 
-The first move delta of an update must be on ``delta_data`` at most 14 cycles after the transfer, counting the edge of the transfer as 0. The table gives the edge at which each stage is registered, without contention.
+The first move delta of an update must be transferred on the east port at most 14 cycles after the update, counting the edge of the update's transfer as 0 and the delta at the edge of its own transfer. The table gives the edge at which each stage is registered, without contention and with ``delta_ready`` high.
 
 ====  ==================  ===========================================================
 Edge  Unit                Stage
 ====  ==================  ===========================================================
 0     class_shift         update written into the pending slot at the transfer
-1     class_shift         burst selected, lock free
-2     class_shift         reference values and change test, bitmap addresses
-3     reference bitmaps   bitmap words read
-4     class_shift         work mask with at-cap mask
+1     class_shift         instrument selected into the start register, lock free
+2     class_shift         reference change test, first bitmap addresses, burst in the
+                          queue, applied values written
+3     reference bitmaps   first word of each bitmap read
+4     class_shift         word, less its at-cap classes, ORed into the work mask
 5     class_shift         find-first-set, class number
 6     class key, state    key and class state read
-7     class_shift         price, first half (reference plus offset, clamp)
-8     class_shift         price, second half (slot, book membership, move test), ``mv_valid``
-9     level_updater       merging-buffer forward and move delta
-10    level_updater       beat
-11    delta_emitter       output register, FIFO bypassed
+7     class_shift         old and new unclamped price (reference plus offset)
+8     class_shift         clamp, slot, book membership, move test, ``mv_valid``
+9     level_updater       move register, merging-buffer lookup
+10    level_updater       beat with the move delta and the buffered change added
+11    delta_emitter       output register, ``delta_valid``
+12    east port           delta transferred
 ====  ==================  ===========================================================
 
-The first delta is valid from edge 11. Class shift may take until edge 10 for ``mv_valid`` and the level updater two cycles, which gives edge 13 at most and leaves one cycle. Unchanged words and at-cap classes are removed before the scan, but a class scanned without a move still costs a cycle. The limit therefore holds when at most one class ahead of the first moving class in the scan gives no move.
+The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
 
 Per-class state
 ~~~~~~~~~~~~~~~
 
-The relink state of the level updater is 256 classes x 21 bits = 5,376 flops (Relink state). Of these, ``cur``, ``tgt``, pending and in flight are 256 x 14 = 3,584 flops, and live, instrument, side and zero are 256 x 7 = 1,792. With the 256-bit at-cap register of class shift the per-class state is 5,632 flops, about 2,050 µm² of SDFHx1 cells (0.3645 µm² each) before the logic around them.
+The relink state of the level updater is 256 classes x 22 bits = 5,632 flops (Relink state). Of these, ``cur``, ``tgt``, pending and in flight are 256 x 14 = 3,584 flops, and live, instrument, side, zero and buffered are 256 x 8 = 2,048. With the 256-bit favoured set of the relink scan and the 256-bit at-cap register of class shift the per-class state is 6,144 flops, about 2,240 µm² of SDFHx1 cells (0.3645 µm² each) before the logic around them. The 512 clock gates of the class rows add about 134 µm² of ICGx1 cells.
 
 Merging buffer and other traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An entry needs 8 bits of class, 4 of instrument, 13 of signed count change (±2,048), 25 of signed quantity change, 22 of parked head and tail with 2 flags, and a valid bit, 75 bits in all and 1,200 flops for 16 entries.
+An entry holds 8 bits of class, 4 of instrument, 12 of count change, 24 of quantity change, 22 of parked head and tail with a flag, and a valid bit, 72 bits in all and 1,152 flops for 16 entries.
 
 Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. While bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs wait for the class state port. Executions go on only until their changes fill the merging buffer. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
 
@@ -633,7 +676,9 @@ Over an interval of N cycles in which bursts reprice R classes, F = N − R cycl
 * K is the sum over adds of their probes (1 to 256) plus 1 for a new class, plus 1 for each cancel, plus about 3 for each release (its key, slot c + 1 and the write of slot c) and 2 for each tombstone it turns empty, and
 * W is the number of write-backs, at most one per class changed in the interval.
 
-The two memories are separate macros and can use the same free cycle. One class a cycle holds for all bursts, with the other traffic served within the interval, when max(K, 2W) ≤ F and the changes buffered during each run of back-to-back bursts concern at most 16 classes. The repricing rate is then at most 1,000 x (1 − max(K, 2W) / N) classes per 1,000 cycles. For example, one add to an existing class (one probe) and one execution filling one order of another class in each 20 cycles need max(1, 4) = 4 cycles, which leaves 800 classes per 1,000 cycles. The bitmaps are read only at burst starts, at most three words per side, and their read-modify-writes are not a limit. These figures are estimates until the workload run of the top-level testbench confirms them.
+The two memories are separate macros and can use the same free cycle. One class a cycle holds for all bursts, with the other traffic served within the interval, when max(K, 2W) ≤ F and the changes buffered during each run of back-to-back bursts concern at most 16 classes. The repricing rate is then at most 1,000 x (1 − max(K, 2W) / N) classes per 1,000 cycles. For example, one add to an existing class (one probe) and one execution filling one order of another class in each 20 cycles need max(1, 4) = 4 cycles, which leaves 800 classes per 1,000 cycles. The bitmaps are read only at burst starts, at most three words per side, and their read-modify-writes are not a limit. This rate is an estimate.
+
+The workload run of the top-level testbench (``+test=workload``, commit 525ce2b) keeps updates of all 16 instruments coming for 3,000 cycles, with one add or cancel every 64 cycles and one execution every 256 cycles beside them. It measured 3,120 moves in 3,219 cycles, which reports as ``FIGURE classes_per_kcycle 969``. The goal of one class a cycle (1,000 per 1,000 cycles) is not met. In that run ``bbo_ready`` held an update back in 1,128 of the 3,000 cycles, while executions waited for their instrument lock.
 
 Resting age
 ~~~~~~~~~~~
@@ -643,9 +688,9 @@ Stamps count 10 ns and are compared modulo 2\ :sup:`32`. The comparison is corre
 Delta port and FIFO
 ~~~~~~~~~~~~~~~~~~~
 
-A beat has two slots and carries at most one move, in the lower slot. One move a cycle therefore uses half of the delta slots of the port, which leaves the upper slots for event deltas, but it needs a beat every cycle. The FIFO drains only in cycles without a move, so a backlog left by ``delta_ready`` low during back-to-back bursts stays until the bursts pause.
+A beat from the level updater carries at most one move, so one class a cycle fills half of the east port. The delta emitter packs the deltas two a beat, so with ``delta_ready`` high a backlog drains at two deltas a cycle, or one a cycle while bursts add a move in every cycle.
 
-Class shift checks ``delta_space`` when it starts a class. After ``delta_space`` falls, the beats still to arrive are the classes between the start of a class and the beat register (edges 6 to 10, or to 12 at the latest), plus one for the registered ``delta_space``, at most 8 beats. Event deltas share those beats or wait. The 16-beat threshold is twice that. The FIFO takes 64 − 16 = 48 beats while ``delta_ready`` is low before repricing stops.
+Class shift checks ``delta_space`` when it takes a class from the work mask, and the level updater when it places an event delta. ``delta_space`` falls at the edge after which more than 96 deltas are stored, at most 98. Up to that edge class shift can have taken six classes that are not yet written, between the class number register and the beat register (edges 5 to 10 in the latency table), and the level updater one event delta. At most 98 + 7 = 105 of the 128 places are then used, and 23 are left as margin. With ``delta_ready`` held low from an empty FIFO, repricing stops once more than 96 deltas are stored, with two more in the output register.
 
 Macro area and core
 ~~~~~~~~~~~~~~~~~~~
@@ -659,16 +704,14 @@ fakeregfile_64x64      5      8.36 x 28.0           1,170
 Total                  21                           14,114
 =====================  =====  ====================  ===========
 
-With about 7,800 µm² of cells the placed area is 21,914 µm², and at 56% utilization the core is 39,132 µm², about 242 x 161 µm in the 3:2 ratio.
+The first synthesis with four merge engines gave 9,103 µm² of cells (run record Merge engine count at the first synthesis). The floorplan sizes the core from the cell outlines of the netlist it reads, 9,404 µm² for that netlist, at 56% utilization of cells and macros, which gives (9,404 + 14,114) / 0.56 = 41,996 µm². In the 3:2 ratio, rounded to whole rows of 0.27 µm and sites of 0.054 µm, the core is 620 rows of 4,650 sites, 251.1 x 167.4 µm (42,034 µm²). With a margin of 2.16 µm on each side the die is 255.42 x 171.72 µm.
 
-.. note::
-
-   The final die and core size are set from the first synthesis and are given in the run records.
+After placement with tap cells, scan flops and timing repair, cells and macros fill 60.2% of the core (Riser-PRE runs, run grid-m8m9 at commit c5da609).
 
 Floorplan
 ---------
 
-The core is a 3:2 rectangle at 56% utilization of cells and macros. Each macro has its pins on its left edge on M4, with the read data at the lower end. Each macro is placed with its pin edge facing logic or a channel, never another macro.
+The core is a 3:2 rectangle of 251.1 x 167.4 µm, sized at 56% utilization of cells and macros (Macro area and core). Each macro has its pins on its left edge on M4, with the read data at the lower end. Each macro is placed with its pin edge facing logic or a channel, never another macro.
 
 ====================  ==============================================================================
 Region                Contents
@@ -688,6 +731,14 @@ Signals use M1 to M7 and may cross macros on M5 to M7, since the macros block M1
 Power grid
 ----------
 
-The standard-cell rows are powered by M1 rails. VDD and VSS straps run on M8 (horizontal) and M9 (vertical), with the straps of each net at most about 30 µm apart, and via stacks join them to the rails. The macros have their VDD and VSS pins as horizontal M4 stripes across their width, and the M9 straps that cross a macro are joined to those stripes by via stacks. The regfiles are 8.36 µm wide, narrower than the strap pitch, and straps of both nets are placed over each regfile. The block pins are the M9 straps.
+The standard-cell rows are powered by M1 rails. VDD and VSS straps run vertically on M9, 0.8 µm wide and 9 µm apart per net, and via stacks join every rail to the M9 straps of its net that cross it. A rail runs at most half a pitch past the last strap of its net, and at most 25% over the pitch between two. Straps of opposite nets stand at least 2.2 µm apart. The block pins are the M9 straps.
+
+M8 carries horizontal straps of 0.08 µm, 27 µm apart per net. Each lies midway between a rail of its own net and the next rail of the other net, clear of the via stacks of both, and is joined only to M9. An M8 strap over a rail would cut the via stacks of that rail and of the rails beside it from the M9 straps, and the power grid generator cannot repair the channel that this leaves. Every connection uses a cut pitch of 0.114 µm, because V8 vias at a smaller pitch break the rules of the deck.
+
+The macros have their VDD and VSS pins as horizontal M4 stripes across their width. A strap of each net lies wholly over the pins of every macro, and a strap that would cross the side of a macro is moved until it does. Via stacks join the M4 pins to the M9 straps above them.
+
+In the dense logic between the order bank rows, M9 straps of each net 27 µm apart left an estimated 50 mV of drop, and 13.5 µm about 20 mV, which sets the 9 µm pitch.
 
 Static IR drop must stay within 2% on each net. The sign-off judges power and IR drop at the typical corner, TT, 0.7 V and 25 C, so the limit is 14 mV, against 12.6 mV if it were taken at the SS supply of 0.63 V. The macros draw 1.2 mW for each fakeram_256x64 and fakeram7_64x256 and 0.6 mW for each fakeregfile_64x64, 22.2 mW in all (31.7 mA at 0.7 V). The power of the cells comes from the workload run of the routed netlist. The block has no level below it, and the whole 2% is its own, measured from its M9 pins.
+
+At placement the flow's own analysis estimated a worst static drop of 1.49% on VDD and 1.63% on VSS, at the typical corner with default activity and 22.2 mW for the macros, fed from the M9 pins (run record Power grid and placement repair). It is an estimate, not the sign-off's ir check, which that run did not include.
