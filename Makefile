@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 DESIGN_JSON ?= designs/riser_pre.json
 BUILD ?= build/riser_pre
@@ -7,12 +8,13 @@ BUILD ?= build/riser_pre
 # checkout is laid anew each session and file dates say nothing.
 key = $(shell (cat $(1); printf '%s' '$(2)') | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan place picture clean
+.PHONY: synth floorplan placement report place netlist equiv check-floorplan picture signoff-ci signoff-early ci clean
 
 # design
 design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)' 2> /dev/null)
 export DESIGN_TOP := $(call design_field,top)
 export RTL_FILES := $(call design_field,files)
+export CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2> /dev/null)
 
 # clocks
 export CLK_PERIOD_PS ?= 1219
@@ -101,7 +103,49 @@ $(REPORT_DONE): $(PLACE_DONE)
 	done
 	touch $@
 
+placement: $(PLACE_DONE)
+
+report: $(REPORT_DONE)
+
 place: $(PLACE_DONE) $(REPORT_DONE)
+
+# netlists of the placed design, written by the layout tool, whole and as a functional copy
+# without the scan outputs
+NETLIST_KEY := $(call key,flow/write_netlist.tcl tools/equiv.mk,$(PLACE_KEY))
+NETLIST_DONE = $(PLACE_DIR)/netlist.$(NETLIST_KEY)
+
+netlist: $(NETLIST_DONE)
+
+$(NETLIST_DONE): $(PLACE_DONE)
+	START_DB=$(PLACE_DIR)/placed.odb NETLIST=$(PLACE_DIR)/placed.v FUNCTIONAL_NETLIST=$(PLACE_DIR)/placed_functional.v \
+	  REMOVED_PORTS='$(addsuffix *,$(EQUIV_REMOVED_PORTS))' \
+	  $(PNR_RUN) -log $(PLACE_DIR)/netlist.log flow/write_netlist.tcl > /dev/null || (tail -20 $(PLACE_DIR)/netlist.log; exit 1)
+	touch $@
+
+# equivalence of the placed, stitched netlist with the RTL, in functional mode
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_NETLIST = $(PLACE_DIR)/placed_functional.v
+
+# The reference is written from the RTL at this step, so an RTL edit during the run would only end
+# in a long search without an answer. The content is compared again before the check.
+RTL_KEY := $(call key,$(RTL_FILES),)
+
+equiv: $(SYNTH_DONE) $(NETLIST_DONE)
+	@test "$(call key,$(RTL_FILES),)" = "$(RTL_KEY)" || { echo "the RTL changed after synthesis read it"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(EQUIV_NETLIST) STAGES=$(SYNTH_DIR)/stages REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' \
+	  HOLD='$(EQUIV_HOLD)' BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN)
+
+# floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACE_DONE)
+	@test -f $(CHECK_FLOORPLAN) || { echo "$(CHECK_FLOORPLAN) does not exist"; exit 1; }
+	DEF_FILE=$(PLACE_DIR)/placed.def SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
+	  openroad -threads $(THREADS) -no_splash -exit $(CHECK_FLOORPLAN) > $(PLACE_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|checks:)|rror' $(PLACE_DIR)/check_floorplan.log | head -40; exit 1; }
+	@grep -E '^checks:' $(PLACE_DIR)/check_floorplan.log
 
 # layout picture, drawn by OpenROAD from the placed DEF
 PICTURE_KEY := $(call key,flow/picture.tcl,$(PLACE_KEY))
@@ -113,6 +157,50 @@ $(PICTURE_DONE): $(PLACE_DONE)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/placed.def PICTURE=$(PLACE_DIR)/placed.png \
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
 	touch $@
+
+# sign-off checks at every landing
+# The bench run and a full sign-off would empty one folder, so the bench run has its own.
+SIGNOFF_CONFIG = signoff/riser_pre.toml
+SIGNOFF_OUT = $(dir $(BUILD))signoff
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
+CI_SIGNOFF_JOBS = 4
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/riser_pre.ci
+
+# constraints and taps of the placed design, in every mode and corner
+signoff-early: $(PLACE_DONE)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/riser_pre.early
+
+# The sign-off checks of the RTL run beside the flow, on their own cores. Every flow step runs, and
+# a step behind a failed flow stage counts as failed. The last line counts the steps.
+CI_STEPS = synth floorplan placement report equiv signoff-early check-floorplan
+
+ci:
+	@mkdir -p $(dir $(BUILD))
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-ci > $(dir $(BUILD))signoff-ci.log 2>&1 & signoff_pid=$$!; \
+	passed=0; failed=0; broken=; \
+	for step in $(CI_STEPS); do \
+	  if [ -n "$$broken" ]; then \
+	    echo "ci: $$step not run, because $$broken failed"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=failed; \
+	    case $$step in synth|floorplan|placement) broken=$$step;; esac; \
+	  fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	if wait $$signoff_pid; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=failed; fi; \
+	cat $(dir $(BUILD))signoff-ci.log; \
+	echo "ci: signoff-ci $$result"; \
+	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)
