@@ -16,6 +16,23 @@ vars = { CLK_PERIOD_PS = "1219" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The functional constraints time the scan data ports at the shift budget's share of their own
+# clock, because they carry nothing in that mode and would otherwise be left untimed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# clocks, resets and scan controls have no budget, only the drive and load of every port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # the kit's model ORs a write into the old word and makes the read word unknown while ce_in is low
 [[macro]]
 name = "fakeram_256x64"
