@@ -8,7 +8,7 @@ BUILD ?= build/riser_pre
 # checkout is laid anew each session and file dates say nothing.
 key = $(shell (cat $(1); printf '%s' '$(2)') | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan placement report place netlist equiv check-floorplan picture signoff-ci signoff-early ci clean
+.PHONY: synth floorplan placement report place cts route finish netlist equiv check-floorplan picture signoff-ci signoff-early ci clean
 
 # design
 design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)' 2> /dev/null)
@@ -156,6 +156,48 @@ picture: $(PICTURE_DONE)
 $(PICTURE_DONE): $(PLACE_DONE)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/placed.def PICTURE=$(PLACE_DIR)/placed.png \
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
+	touch $@
+
+# clock tree, with timing and hold repair at both corners
+CTS_DIR = $(BUILD)/cts
+CTS_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/cts.tcl $(FUNC_SDC),$(PLACE_KEY))
+CTS_DONE = $(CTS_DIR)/done.$(CTS_KEY)
+
+cts: $(CTS_DONE)
+
+$(CTS_DONE): $(PLACE_DONE)
+	rm -rf $(CTS_DIR)
+	mkdir -p $(CTS_DIR)
+	START_DB=$(PLACE_DIR)/placed.odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(CTS_DIR) \
+	  $(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || (tail -20 $(CTS_DIR)/cts.log; exit 1)
+	touch $@
+
+# global and detailed routing
+ROUTE_DIR = $(BUILD)/route
+ROUTE_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/route.tcl $(FUNC_SDC),$(CTS_KEY))
+ROUTE_DONE = $(ROUTE_DIR)/done.$(ROUTE_KEY)
+
+route: $(ROUTE_DONE)
+
+$(ROUTE_DONE): $(CTS_DONE)
+	rm -rf $(ROUTE_DIR)
+	mkdir -p $(ROUTE_DIR)
+	START_DB=$(CTS_DIR)/cts.odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(ROUTE_DIR) \
+	  $(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/route.tcl > /dev/null || (tail -20 $(ROUTE_DIR)/route.log; exit 1)
+	touch $@
+
+# fill, the final database and extraction
+FINAL_DIR = $(BUILD)/final
+FINAL_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/finish.tcl $(FUNC_SDC),$(ROUTE_KEY))
+FINAL_DONE = $(FINAL_DIR)/done.$(FINAL_KEY)
+
+finish: $(FINAL_DONE)
+
+$(FINAL_DONE): $(ROUTE_DONE)
+	rm -rf $(FINAL_DIR)
+	mkdir -p $(FINAL_DIR)
+	START_DB=$(ROUTE_DIR)/routed.odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(FINAL_DIR) \
+	  $(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
 	touch $@
 
 # sign-off checks at every landing

@@ -38,3 +38,36 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+
+# stage figures
+# Slack at each corner, the clock trees and the cells, printed after a stage under its name.
+proc stage_figures {stage} {
+  puts "$stage: timing"
+  foreach corner $::corners {
+    puts "$stage: $corner corner, hold groups first, then setup"
+    report_check_types -max_delay -min_delay -corner $corner -format slack_only -digits 1
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach corner $::corners {
+      report_clock_skew -corner $corner -digits 1
+      foreach clock {clk gw_clk} {
+        puts [format "%s: %s mean arrival at the registers, %s corner, %.1f" $stage $clock $corner [mean_clock_arrival $clock $corner]]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "%s: %d standard cells, %.1f um2, SLVT %d (%.1f%%)" $stage $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
+}
