@@ -67,5 +67,37 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 0
      - n/a
      - 11,016
+   * - trial
+     - 967dd90
+     - placement
+     - 1219
+     - +29.9
+     - 0
+     - -5.2
+     - n/a
+     - n/a
+     - 12,447
+   * - trial
+     - 967dd90
+     - placement
+     - 1176
+     - -11.8
+     - -21.4
+     - -5.2
+     - n/a
+     - n/a
+     - 12,447
+   * - first-route
+     - 9bb07f4
+     - fill, extracted
+     - 1219
+     - +16.3
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 13,097
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
+
+In the first-route row, hold is at the fast corner, and the slacks are the flow's own after its extraction, not the sign-off's. DRC is the router's marker count.
