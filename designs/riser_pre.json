@@ -67,6 +67,7 @@
       "+test=reset_gw",
       "+test=backpressure",
       "+test=cases",
+      "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

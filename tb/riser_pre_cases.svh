@@ -653,3 +653,206 @@
       end
     end
   endtask
+
+  // add and cancel responses priced while one best price is invalid
+  task automatic case_reference_validity();
+    int tags[6];
+    int cancels[6];
+    class_spec_t s;
+    class_view_t v;
+    bit valid;
+    setup_instrument(4, 0, 200, 200);
+    wait_quiet("i4 configuration");
+    for (int phase = 0; phase < 3; phase++) begin
+      bit bid_valid;
+      bit offer_valid;
+      bid_valid = phase == 0;
+      offer_valid = phase == 1;
+      move_bbo(4, 220, 229, bid_valid, offer_valid);
+      wait_quiet($sformatf("i4 validity %0d", phase));
+      for (int n = 0; n < 6; n++) begin
+        s = spec(4, n / 3, n % 3, (n / 3 ? 1 : -1) * (phase + 1));
+        tags[n] = add_spec(s, 10 + n);
+        void'(add_spec(s, 20 + n));
+      end
+      wait_quiet($sformatf("i4 adds at validity %0d", phase));
+      for (int n = 0; n < 6; n++) begin
+        s = spec(4, n / 3, n % 3, (n / 3 ? 1 : -1) * (phase + 1));
+        v = view_now(s);
+        case (s.reference)
+          0: valid = s.side ? offer_valid : bid_valid;
+          1: valid = s.side ? bid_valid : offer_valid;
+          default: valid = bid_valid && offer_valid;
+        endcase
+        expect_response(tags[n], KIND_ADD);
+        if (model.responded(tags[n]) && model.response_kind[tags[n]] == KIND_ADD) begin
+          if (!valid && (model.response[tags[n]][83] != 0 || model.response[tags[n]][82:67] != 0))
+            model.fail($sformatf("side %0d reference %0d with bid valid %0d offer valid %0d must add parked at 0: %s",
+                                 s.side, s.reference, bid_valid, offer_valid, delta_text(model.response[tags[n]])));
+          if (model.response[tags[n]][83] != v.in_book || model.response[tags[n]][82:67] != v.price)
+            model.fail($sformatf("side %0d reference %0d added in %0d at %0d, expected in %0d at %0d",
+                                 s.side, s.reference, model.response[tags[n]][83], model.response[tags[n]][82:67], v.in_book, v.price));
+        end
+        cancels[n] = -1;
+        if (count_of(class_of_spec(s)) > 0) begin
+          cancel_order(class_of_spec(s).orders[0]);
+          cancels[n] = last_tag;
+        end else begin
+          model.fail($sformatf("side %0d reference %0d class missing after its adds", s.side, s.reference));
+        end
+      end
+      wait_quiet($sformatf("i4 cancels at validity %0d", phase));
+      for (int n = 0; n < 6; n++) begin
+        if (cancels[n] < 0)
+          continue;
+        s = spec(4, n / 3, n % 3, (n / 3 ? 1 : -1) * (phase + 1));
+        v = view_now(s);
+        expect_response(cancels[n], KIND_CANCEL);
+        if (model.responded(cancels[n]) && model.response_kind[cancels[n]] == KIND_CANCEL &&
+            (model.response[cancels[n]][83] != v.in_book || model.response[cancels[n]][82:67] != v.price))
+          model.fail($sformatf("side %0d reference %0d cancelled in %0d at %0d, expected in %0d at %0d",
+                               s.side, s.reference, model.response[cancels[n]][83], model.response[cancels[n]][82:67], v.in_book, v.price));
+      end
+    end
+    move_bbo(4, 220, 229);
+    wait_quiet("i4 both prices valid");
+  endtask
+
+  // 256 classes of one side, so every find-first-set position holds a class
+  task automatic case_full_scan(bit at_cap, bit execute);
+    longint moves;
+    int expected;
+    class_spec_t s;
+    setup_instrument(0, 0, 969, 969);
+    wait_quiet("i0 configuration");
+    move_bbo(0, at_cap ? 1130 : 990, 1132);
+    wait_quiet("i0 prices");
+    // at the cap every class differs in offset, off the cap in a cap far above the price
+    for (int n = 0; n < 256; n++) begin
+      s = at_cap ? spec(0, 0, 0, n - 128, 1000) : spec(0, 0, 0, 0, 40000 + 97 * n);
+      void'(add_spec(s, 5 + n % 7));
+    end
+    wait_quiet("i0 table of one side", 60000);
+    expect_count("classes of i0", model.active_classes(), 256);
+    for (int step = 0; step < 4; step++) begin
+      moves = model.deltas_seen[KIND_MOVE];
+      if (at_cap) begin
+        // every class leaves its cap and the window, then half return to it
+        case (step)
+          0: begin move_bbo(0, 800, 1132); expected = 256; end
+          1: begin move_bbo(0, 1000, 1132); expected = 159; end
+          2: begin move_bbo(0, 1130, 1132); expected = 128; end
+          default: begin move_bbo(0, 1129, 1132); expected = 0; end
+        endcase
+      end else begin
+        case (step)
+          0: begin move_bbo(0, 991, 1132); expected = 256; end
+          1: begin move_bbo(0, 990, 1132); expected = 256; end
+          2: begin move_bbo(0, 1500, 1502); expected = 256; end
+          default: begin move_bbo(0, 980, 1132); expected = 256; end
+        endcase
+      end
+      // parked classes are scanned without a delta, so a quiet gap can fall inside the burst
+      wait_cycles(400);
+      wait_quiet($sformatf("i0 full scan step %0d", step), 60000);
+      expect_count($sformatf("moves of the full scan, step %0d", step), model.deltas_seen[KIND_MOVE] - moves, expected);
+    end
+    if (execute) begin
+      send_exe(0, 0, at_cap ? 1000 : 980, 200);
+      wait_quiet("i0 execution after the full scan", 60000);
+    end
+  endtask
+
+  // orders of many classes kept in one order bank, then relinked together
+  task automatic case_one_bank(int bank);
+    int instrument;
+    int records[$];
+    int kept;
+    instrument = bank;
+    setup_instrument(instrument, 0, 1976, 1976);
+    wait_quiet("one bank configuration");
+    move_bbo(instrument, 2000, 2004);
+    wait_quiet("one bank prices");
+    for (int n = 0; n < 16; n++)
+      for (int k = 0; k < 12; k++)
+        void'(add_spec(spec(instrument, 0, 0, -2 * k), 1 + (n * 7 + k) % 50));
+    wait_quiet("one bank book", 60000);
+    records.delete();
+    foreach (model.by_record[r])
+      if (model.by_record[r].owner.instrument == instrument && r % 8 != bank)
+        records.push_back(r);
+    foreach (records[n])
+      cancel_order(model.by_record[records[n]]);
+    wait_quiet("one bank cancels", 60000);
+    kept = 0;
+    foreach (model.by_record[r])
+      if (model.by_record[r].owner.instrument == instrument) begin
+        kept++;
+        if (r % 8 != bank)
+          model.fail($sformatf("record %0d of i%0d left after its cancel", r, instrument));
+      end
+    if (kept < 8)
+      model.fail($sformatf("only %0d orders of i%0d left in bank %0d", kept, instrument, bank));
+    // each class moves between levels of its own, so the relinks run side by side
+    move_bbo(instrument, 2001, 2004);
+    wait_quiet("one bank up one level");
+    move_bbo(instrument, 2100, 2104);
+    wait_quiet("one bank parked");
+    move_bbo(instrument, 2000, 2004);
+    wait_quiet("one bank back in");
+    move_bbo(instrument, 1999, 2004);
+    wait_quiet("one bank down one level");
+    for (int k = 0; k < 12; k++)
+      void'(exe_at_class(class_of_spec(spec(instrument, 0, 0, -2 * k)), 2 + k));
+    wait_quiet("one bank executions");
+  endtask
+
+  // a burst of a single class, then an execution or an add at every delay
+  task automatic case_single_class_burst(int instrument);
+    class_spec_t a;
+    class_spec_t b;
+    longint fills;
+    int bid;
+    setup_instrument(instrument, 0, 80, 80);
+    wait_quiet("single class configuration");
+    move_bbo(instrument, 100, 105);
+    wait_quiet("single class prices");
+    a = spec(instrument, 0, 0, 0);
+    b = spec(instrument, 1, 0, 0);
+    for (int n = 0; n < 4; n++)
+      void'(add_spec(a, 20 + n));
+    void'(add_spec(b, 30));
+    wait_quiet("single class book");
+    for (int delay = 0; delay < 12; delay++) begin
+      bid = delay % 2 ? 100 : 101;
+      fills = model.fills_seen;
+      move_bbo(instrument, bid, 105);
+      wait_cycles(delay);
+      send_exe(instrument, 0, bid, 3);
+      wait_quiet($sformatf("single class execution after %0d cycles", delay));
+      if (model.fills_seen == fills)
+        model.fail($sformatf("execution at %0d after a single class burst found no order of the class", bid));
+      move_bbo(instrument, bid ^ 1, 105);
+      wait_cycles(delay);
+      void'(add_spec(a, 4));
+      wait_quiet($sformatf("single class add after %0d cycles", delay));
+    end
+  endtask
+
+  task automatic test_directed();
+    case_reference_validity();
+    case_single_class_burst(3);
+    case_single_class_burst(9);
+    fresh_book("before the full scan at the cap");
+    case_full_scan(1, 1);
+    fresh_book("before the full scan off the cap");
+    case_full_scan(0, 0);
+    fresh_book("before one bank relinks");
+    case_one_bank(3);
+    case_one_bank(6);
+  endtask
+
+  // execution on one level that holds an order of each of 256 classes
+  task automatic test_wide_level();
+    case_full_scan(0, 1);
+  endtask

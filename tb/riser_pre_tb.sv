@@ -512,6 +512,8 @@ module riser_pre_tb;
       "reset_gw": test_reset_gw();
       "backpressure": test_backpressure();
       "cases": test_cases();
+      "directed": test_directed();
+      "wide_level": test_wide_level();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
