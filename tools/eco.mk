@@ -1,0 +1,3 @@
+# The B stepping keeps the cells of the A database where they stand and their logic as it is. These
+# options stop the layout tool's timing repair from moving cells and from rebuilding logic cones.
+export ECO_REPAIR_ARGS = -skip_cell_moves -skip_remap
