@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/equiv.mk
+include tools/eco.mk
 
 DESIGN_JSON ?= designs/riser_pre.json
 BUILD ?= build/riser_pre
@@ -8,7 +9,7 @@ BUILD ?= build/riser_pre
 # checkout is laid anew each session and file dates say nothing.
 key = $(shell (cat $(1); printf '%s' '$(2)') | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan placement report place cts route finish netlist equiv check-floorplan picture signoff-ci signoff-early ci clean
+.PHONY: synth floorplan placement report place cts route finish gds eco gds-b eco-budget signoff signoff-b signoff-timing netlist equiv check-floorplan picture picture-routed signoff-ci signoff-early ci clean
 
 # design
 design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)' 2> /dev/null)
@@ -158,6 +159,16 @@ $(PICTURE_DONE): $(PLACE_DONE)
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
 	touch $@
 
+# routed layout picture, every layer shown
+ROUTED_PICTURE_DONE = $(FINAL_DIR)/picture.$(call key,flow/picture.tcl,$(FINAL_KEY))
+
+picture-routed: $(ROUTED_PICTURE_DONE)
+
+$(ROUTED_PICTURE_DONE): $(FINAL_DONE)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/riser_pre.def PICTURE=$(FINAL_DIR)/routed.png \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	touch $@
+
 # clock tree, with timing and hold repair at both corners
 CTS_DIR = $(BUILD)/cts
 CTS_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/cts.tcl $(FUNC_SDC),$(PLACE_KEY))
@@ -200,6 +211,52 @@ $(FINAL_DONE): $(ROUTE_DONE)
 	  $(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
 	touch $@
 
+# GDS, streamed from the final DEF with the kit's cell layouts; the kit has no layout of its SRAM and
+# register file views, which stay black boxes
+GDS_KEY := $(call key,scripts/merge_gds.py,$(FINAL_KEY))
+GDS_DONE = $(FINAL_DIR)/gds.$(GDS_KEY)
+PYTHON_EXE ?= python3
+
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(1)/riser_pre.def --top $(DESIGN_TOP) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds) \
+  --allow-empty 'fake.*' --output $(1)/riser_pre.gds > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+
+gds: $(GDS_DONE)
+
+$(GDS_DONE): $(FINAL_DONE)
+	$(call merge_gds,$(FINAL_DIR))
+	touch $@
+
+# B stepping: timing ECO on the routed A database at the faster main clock
+ECO_BUILD = $(dir $(BUILD))riser_pre_b
+ECO_DIR = $(ECO_BUILD)/eco
+ECO_PERIOD_PS = 1176
+ECO_KEY := $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(FINAL_KEY) $(ECO_PERIOD_PS))
+ECO_DONE = $(ECO_DIR)/done.$(ECO_KEY)
+
+eco: $(ECO_DONE)
+
+$(ECO_DONE): $(FINAL_DONE)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	START_DB=$(FINAL_DIR)/riser_pre.odb START_SPEF=$(FINAL_DIR)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
+	  CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 STAGE_DIR=$(ECO_DIR) \
+	  $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	touch $@
+
+ECO_GDS_DONE = $(ECO_DIR)/gds.$(call key,scripts/merge_gds.py,$(ECO_KEY))
+
+gds-b: $(ECO_GDS_DONE)
+
+$(ECO_GDS_DONE): $(ECO_DONE)
+	$(call merge_gds,$(ECO_DIR))
+	touch $@
+
+# the ECO's budget: 3% of the instances resized or swapped, 800 cells added
+eco-budget: $(ECO_DONE)
+	python3 scripts/eco_budget.py $(FINAL_DIR)/riser_pre.def $(ECO_DIR)/riser_pre.def --changed-pct 3 --added 800
+
 # sign-off checks at every landing
 # The bench run and a full sign-off would empty one folder, so the bench run has its own.
 SIGNOFF_CONFIG = signoff/riser_pre.toml
@@ -209,6 +266,19 @@ CI_SIGNOFF_JOBS = 4
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/riser_pre.ci
+
+# the whole sign-off of the final layout, one run at a time
+SIGNOFF_JOBS ?= 4
+
+signoff: $(GDS_DONE)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riser_pre
+
+signoff-b: $(ECO_GDS_DONE)
+	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riser_pre_b
+
+# timing and electrical checks alone, between layouts
+signoff-timing: $(FINAL_DONE)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/riser_pre.timing
 
 # constraints and taps of the placed design, in every mode and corner
 signoff-early: $(PLACE_DONE)

@@ -19,6 +19,8 @@ drt::check_drc -output_file $::env(STAGE_DIR)/drc.rpt
 # The layout is written before extraction, which drops the router's patches.
 write_db $::env(STAGE_DIR)/riser_pre.odb
 write_def $::env(STAGE_DIR)/riser_pre.def
+write_verilog $::env(STAGE_DIR)/riser_pre.v
+write_verilog -include_pwr_gnd $::env(STAGE_DIR)/riser_pre_pg.v
 
 # extraction
 # The kit has one set of extraction rules, which both corners read.
