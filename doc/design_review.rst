@@ -40,7 +40,7 @@ The architecture was reviewed before design work by readers who had no part in i
    * - DR-6
      - Adds, cancels and executions that arrive during a burst of 20 classes see a half-moved book. A fill goes to a later order first, an add is counted twice, a cancel misses its order.
      - serious
-     - A burst is atomic for its instrument. Ingress holds the instrument lock for a whole add or cancel and the execution path for a whole consume, and no burst starts on a locked instrument (Riser-PRE interface, Order of events).
+     - A burst is atomic for its instrument. Ingress holds the instrument lock from the pricing of an add or cancel to its response, the execution path holds it for a whole consume, and no burst starts on a locked instrument (Riser-PRE interface, Order of events).
      - ``+test=cases``, execution, add and cancel of the instrument during its burst
    * - DR-7
      - The split and merge of a move ran as two jobs on two levels. The merge found the class list empty, and the split then left the orders in a list that no job merges. Parked lists raced with appends the same way.
@@ -50,7 +50,7 @@ The architecture was reviewed before design work by readers who had no part in i
    * - DR-8
      - Classes were never released. The cap is part of the key, so 256 distinct keys fill the table and the next add blocks the south stream. A naive release breaks linear probing and can reuse a number whose bit a burst is scanning.
      - serious
-     - A class is released at zero orders with no list job pending, under its instrument lock, while no burst can read its bit. Its slot becomes a tombstone (R2-6). Invalid keys are skipped, and a full table rejects the add with a delta.
+     - A class is released at zero orders with no list job pending. The check and the clearing of its bitmap bit are done under its instrument lock, while no burst can read the bit. Its slot then becomes a tombstone (R2-6). Invalid keys are skipped, and a full table rejects the add with a delta.
      - ``+test=cases``, more than 256 distinct keys in a run, and ``+test=random``
    * - DR-9
      - Class shift reads both class memories in every burst cycle, so each total update of an add, cancel or execution costs a repricing cycle (about 880 classes per 1,000 cycles at one execution in 20 cycles) or waits for the end of the burst.
@@ -90,7 +90,7 @@ The architecture was reviewed before design work by readers who had no part in i
    * - R2-2
      - An update of an instrument is accepted and still pending when an execution of that instrument arrives. The execution waits only for relinks, so it fills the book as it was before the update, and a later update conflated with the pending one hides their order.
      - serious
-     - Updates are written into the pending slot of their instrument at the transfer. The execution takes the instrument lock only when that slot is empty, and ``bbo_ready`` is low while it waits for an earlier update of its instrument. An update and an execution in one cycle are ordered with the update first (Riser-PRE specification, Executions).
+     - Updates are written into the pending slot of their instrument at the transfer. The execution takes the instrument lock only when that slot is empty, and a later update of its instrument is held apart while it waits (R3-1). An update and an execution in one cycle are ordered with the update first (Riser-PRE specification, Executions).
      - ``+test=cases``, update and execution in one cycle, and an execution behind a pending update
    * - R2-3
      - The write-back table of level totals needs one fill and one write-back per level in a single-port bank chosen by slot[1:0]. Seven classes at slots 0, 4, ..., 24 moving up by 4 ticks touch eight levels in bank 0, which takes 16 accesses for 7 classes (0.44 classes a cycle).
@@ -115,7 +115,7 @@ The architecture was reviewed before design work by readers who had no part in i
    * - R3-1
      - The changes (class totals in move deltas, valid flags, ordering by acceptance, the reset handshake, tombstones, instrument locks) were reviewed again, given only the requirements and the Riser-PRE specification. Update U1 is pending and execution E1 of its instrument waits. When U1's burst starts the pending slot empties, ``bbo_ready`` rises, and a later update U2 is accepted and applied before E1, which then finds its level empty. With a registered ready, U2 can also be conflated with U1 across E1.
      - serious
-     - ``bbo_ready`` is low from the cycle after an execution is accepted until that execution holds its instrument lock, and no burst is selected for a locked instrument (Riser-PRE specification, Executions).
+     - From the cycle after an execution is accepted until it holds its instrument lock, updates of its instrument go into a hold register and reach the pending slot only once the lock is granted, and no burst is selected for a locked instrument. Updates of other instruments are accepted meanwhile (Riser-PRE specification, Class shift and Executions).
      - ``+test=cases``, update, execution and update of one instrument in consecutive cycles
    * - R3-2
      - A move back to the current list of a class whose relink is in flight clears the pending bit, because the current list changes only when the job completes. A class unparked and made invalid again during one relink keeps its orders in the level while market data shows it parked, and a later execution fills them.

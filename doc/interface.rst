@@ -218,7 +218,7 @@ Deltas appear in the order in which their events take effect, and the events of 
 
 The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order. The result is the same unless orders of the two classes carry equal stamps, in which case their order within the level is free. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
 
-When a best price update and an execution arrive in one cycle, both can be accepted. ``bbo_ready`` is low, for every instrument, from the cycle after an execution is accepted until that execution holds the lock of its instrument, so that no later update is conflated with an earlier one or applied ahead of the execution. The execution gets the lock once no update of its instrument is pending or being applied and no packet of the instrument is in hand.
+When a best price update and an execution arrive in one cycle, both can be accepted, and the update comes first. An update of the execution's instrument accepted from the next cycle on, until the execution holds the lock of its instrument, takes effect after the execution. Such updates are conflated with each other, never with an update accepted before the execution. Updates of other instruments are accepted and applied meanwhile. When such an update was accepted, ``bbo_ready`` is low for one cycle once the execution holds its lock or has been rejected. The execution gets the lock once no update of its instrument accepted before it is pending or being applied and no add or cancel of the instrument is being applied.
 
 Resets
 ------
@@ -238,4 +238,6 @@ A burst reprices one class a cycle, and bursts of different instruments follow o
 
 Without contention, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
 
-Adds, cancels and executions share the class memories with repricing, and wait while bursts run back to back. The rate at which they can run beside one class a cycle is given in the Riser-PRE specification.
+Repricing has the first claim on the class memories. While bursts run back to back, adds, cancels and class releases wait, and the input FIFO holds up to 64 words before ``ord_ready`` falls. Executions go on meanwhile until the class total changes waiting to be written back concern 16 classes. The rate of other traffic that can be served beside repricing is given in the Riser-PRE specification.
+
+When many classes that share one level move together, their relinks take long, and an execution of their instrument waits for them (Order of events) with ``exe_ready`` low. The relinks of 256 classes of one order each, moving from one level to another, take about 100,000 cycles (Riser-PRE specification, Relink time).

@@ -84,10 +84,10 @@ Packets are handled one at a time.
      - Work
    * - Add
      - reference 3 (1), quantity 0 (2), instrument disabled (3), class table full (4)
-     - Take the instrument lock, find or create the class, price it with ``peg_price`` from the applied prices and configuration, send the add request, wait for ``req_done``, release the lock.
+     - Find or create the class, take the instrument lock, price the class with ``peg_price`` from the applied prices and configuration, set its bitmap bit if it is new, send the add request, wait for ``req_done``, release the lock.
    * - Cancel
      - in the level updater (6)
-     - Take the lock of the named instrument, read the key of the named class and price it. A key that is not valid or belongs to another instrument gives price 0 and ``in_book`` 0. Send the cancel request, wait for ``req_done``, release the lock.
+     - Read the key of the named class, take the lock of the named instrument and price the class. A key that is not valid or belongs to another instrument gives price 0 and ``in_book`` 0. Send the cancel request, wait for ``req_done``, release the lock.
    * - Configuration, item 0
      -
      - Pass the window base to class shift (``cfg_valid`` until ``cfg_ready``), wait until the applied base equals it, then send the configuration delta.
@@ -112,7 +112,9 @@ The class of an add is found in ``u_class_key`` by linear probing. The key has 3
 
 where bitreverse(cap[7:0]) has cap[0] as its most significant bit. The low cap byte is reversed because caps are multiples of the tick, and their low bits are often 0. One slot is read per probe through the side port. A valid key equal to the new key is the class. A tombstone is passed over, and the first one seen is remembered. An empty slot ends the search. A new class takes the first tombstone seen, or else the empty slot. The add is rejected with reason 4 only after 256 probes that found neither the key nor a free slot. The class number is the slot and depends on the hash and on the history of the table. A testbench takes class numbers from the add deltas.
 
-For a new class, ingress writes the key with its valid bit, sets bit c of the bitmap word of its side and ``{instrument, reference}`` by read-modify-write, and pulses ``new_class_valid``. With the pulse goes ``new_class_at_cap``, the at-cap output of the price function for the new key at the applied prices of the instrument, and class shift writes the at-cap bit of the class from it. Ingress keeps no count of classes per instrument. It holds the 16 enable bits and releases idle classes (Class release).
+For a new class, ingress writes the key with its valid bit, takes the lock, sets bit c of the bitmap word of its side and ``{instrument, reference}`` by read-modify-write, and pulses ``new_class_valid``. With the pulse goes ``new_class_at_cap``, the at-cap output of the price function for the new key at the applied prices of the instrument, and class shift writes the at-cap bit of the class from it. Ingress keeps no count of classes per instrument. It holds the 16 enable bits and releases idle classes (Class release).
+
+Ingress never holds an instrument lock while it asks for the key port. The key port is granted only in cycles that class shift leaves free, and bursts running back to back leave none, so a lock held across that wait would stall the bursts and executions of the instrument behind it. The class table is changed only by ingress, one packet at a time, so a key read or written before the lock is taken is still current under it. A new key is never scanned before its bitmap bit is set.
 
 Class shift
 ~~~~~~~~~~~
@@ -124,6 +126,8 @@ Register                Contents
 ======================  ==================================================================
 applied prices          bid, offer and their valid flags as last applied by a burst
 pending update          latest accepted update not yet applied, with an occupied flag
+hold register           one update of the instrument of a waiting execution, with its
+                        instrument and an occupied flag (shared by all instruments)
 window bases            applied base of each side, and a pending base with its flag
 tick shift              applied tick shift, 0 to 7, and a pending one with its flag
 start register          the burst selected last, with the old and new values of its
@@ -135,7 +139,9 @@ at-cap register         one bit per class, set while the class is at its cap
 
 The applied values (``ref_bid``, ``ref_offer``, their valid flags, ``win_base`` and ``tick_shift``) are exported to ingress and the level updater. They change at the edge at which a burst leaves the start register. An instrument is selected only while no lock of it is held and no burst of it is in flight, so the applied values never change under a lock.
 
-An update on ``bbo_data`` is written straight into the pending slot of its instrument at the transfer edge, with no input register, and replaces any update pending there. ``bbo_ready`` is high while ``engine_ready`` is high and the synchronized ``rst_n`` is released, except while ``xlock_req`` is high and not yet granted. All of these are register outputs.
+An update on ``bbo_data`` is written straight into the pending slot of its instrument at the transfer edge, with no input register, and replaces any update pending there. An update of the instrument whose execution waits for its lock (``xlock_req`` high and not yet granted) is written into the hold register instead, and replaces any update held there. It can then neither be applied ahead of the execution nor be conflated with an update that the execution waits for. In the first cycle in which that execution holds its lock or has dropped its request, the held update is moved into the pending slot of its instrument through the same path as a port update.
+
+``bbo_ready`` is high while ``engine_ready`` is high and the synchronized ``rst_n`` is released, except in the cycle in which a held update is moved. It is decoded from register outputs only.
 
 Class shift has the first claim on ``u_class_key`` and on both bitmaps. The side port of ingress is granted in a cycle when class shift does not use that macro. During initialization class shift clears the 256 class keys and the 64 words of each bitmap. The parts of the price function (``peg_midpoint``, ``peg_unclamped`` and ``peg_level``) are split over two stages of the class pipeline, and ingress has a ``peg_price`` of its own.
 
@@ -407,7 +413,7 @@ Each instrument has one lock in class shift. A lock is held while its request st
      - Held for
      - Granted when
    * - Ingress (``ing_lock_req``)
-     - a whole add or cancel, or a class release
+     - an add or cancel from its pricing to its response, or the check and bitmap write of a class release
      - no one holds the lock and no burst of the instrument is in flight. After an ingress grant, pending work of the instrument is selected for a burst before ingress is granted the instrument again.
    * - Execution path (``xlock_req``)
      - a whole execution, up to its execution delta or reject
@@ -420,7 +426,7 @@ Executions
 
 The execution register is loaded when it is empty. ``exe_ready`` is high while the register is empty, ``engine_ready`` and ``rst_n`` are high and the merging buffer has a free entry.
 
-1. ``xlock_req`` is registered at the edge of the transfer, so it is high from the next cycle, and it stays high until the execution delta or reject is placed. While it is high and not granted, ``bbo_ready`` is low for every instrument (Riser-PRE design review, R3-1). An update accepted after the execution can then neither be applied ahead of it nor be conflated with an update that the execution waits for.
+1. ``xlock_req`` is registered at the edge of the transfer, so it is high from the next cycle, and it stays high until the execution delta or reject is placed. While it is high and not granted, updates of its instrument go into the hold register of class shift, and updates of other instruments are accepted and applied as usual (Riser-PRE design review, R3-1). An update accepted after the execution can then neither be applied ahead of it nor be conflated with an update that the execution waits for.
 2. An execution of quantity 0 is rejected with reason 2 (source 1) without waiting for the lock.
 3. The lock is granted as the table above states.
 4. With the lock, the execution waits until no class of the instrument has a relink pending or in flight, and no move of the instrument is on ``mv_valid`` or in the move register of the level updater. The level lists then match the deltas. While it waits, the relink scan takes the classes of its instrument first (Dispatch and the list lock table).
@@ -513,11 +519,11 @@ A class is idle and empty (``class_idle_empty``) when it is live and zero and ha
 
 1. Read the key of class c. When it is not valid, go on with the next class. Otherwise request the lock of its instrument. A packet that arrives during the wait for the lock ends the wait, and the class is tried again later.
 2. Check that c is still idle and empty, and give up otherwise.
-3. Clear bit c in its bitmap word by read-modify-write.
+3. Clear bit c in its bitmap word by read-modify-write, and release the lock.
 4. Read slot c + 1 (mod 256). When it is empty, write slot c as empty, and read backwards to turn the run of tombstones directly before c into empty slots. Otherwise write slot c as a tombstone.
-5. Pulse ``release_valid`` with c, which clears ``live``, and release the lock.
+5. Pulse ``release_valid`` with c, which clears ``live``.
 
-A class number is also the index of its orders' class field, its bitmap bit, its totals and its relink state, and a live class is not moved to another slot. The lock ensures that no burst of the instrument is reading the bitmap word when the bit is cleared, and the number can be reused at once.
+A class number is also the index of its orders' class field, its bitmap bit, its totals and its relink state, and a live class is not moved to another slot. The lock ensures that no burst of the instrument is reading the bitmap word when the bit is cleared, and the number can be reused at once. Once the bit is clear no burst reaches the class, and only ingress changes the class table, so steps 4 and 5 need no lock. They use the key port, and the lock is released before them for the reason given under Ingress.
 
 Reset and initialization
 ------------------------
@@ -669,16 +675,25 @@ Merging buffer and other traffic
 
 An entry holds 8 bits of class, 4 of instrument, 12 of count change, 24 of quantity change, 22 of parked head and tail with a flag, and a valid bit, 72 bits in all and 1,152 flops for 16 entries.
 
-Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. While bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs wait for the class state port. Executions go on only until their changes fill the merging buffer. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
+Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. Repricing has the first claim on both memories, so while bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs wait for the class state port. Executions use neither memory and go on until their changes fill the merging buffer. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
 
-Over an interval of N cycles in which bursts reprice R classes, F = N − R cycles are free on both class memories. The other traffic of the interval needs K cycles of the class key port and 2W cycles of the class state port, where
+One class a cycle therefore holds at any rate of other traffic, as long as updates wait for at least one instrument that no lock holds. Two rules keep other traffic from holding updates back. Ingress takes no instrument lock while it waits for the key port (Ingress), and an execution that waits for its lock holds back only the updates of its own instrument (Class shift). Without them an add that held its lock through that wait stalled the execution of its instrument, ``bbo_ready`` fell for every instrument until the execution had its lock, and the burst queue drained. In the workload run below this cost 87 of 99 lost cycles (969 classes per 1,000 cycles), and 12 more were lost to bursts that restarted from an empty queue.
+
+The other traffic is served in the cycles that bursts leave free. Over an interval of N cycles in which bursts reprice R classes, F = N − R cycles are free on both class memories. The other traffic of the interval needs K cycles of the class key port and 2W cycles of the class state port, where
 
 * K is the sum over adds of their probes (1 to 256) plus 1 for a new class, plus 1 for each cancel, plus about 3 for each release (its key, slot c + 1 and the write of slot c) and 2 for each tombstone it turns empty, and
 * W is the number of write-backs, at most one per class changed in the interval.
 
-The two memories are separate macros and can use the same free cycle. One class a cycle holds for all bursts, with the other traffic served within the interval, when max(K, 2W) ≤ F and the changes buffered during each run of back-to-back bursts concern at most 16 classes. The repricing rate is then at most 1,000 x (1 − max(K, 2W) / N) classes per 1,000 cycles. For example, one add to an existing class (one probe) and one execution filling one order of another class in each 20 cycles need max(1, 4) = 4 cycles, which leaves 800 classes per 1,000 cycles. The bitmaps are read only at burst starts, at most three words per side, and their read-modify-writes are not a limit. This rate is an estimate.
+The two memories are separate macros and can use the same free cycle. The other traffic is served within the interval when max(K, 2W) ≤ F, and executions are not held up when the changes buffered during each run of back-to-back bursts concern at most 16 classes. To serve the other traffic within the interval, repricing can therefore take at most 1,000 x (1 − max(K, 2W) / N) classes per 1,000 cycles. At one class a cycle, adds, cancels, releases and write-backs wait until the bursts pause, and the input FIFO takes 64 words before ``ord_ready`` falls. For example, one add to an existing class (one probe) and one execution filling one order of another class in each 20 cycles need max(1, 4) = 4 cycles, which leaves 800 classes per 1,000 cycles if that traffic is to be served as it arrives. The bitmaps are read only at burst starts, at most three words per side, and their read-modify-writes are not a limit. This rate is an estimate.
 
-The workload run of the top-level testbench (``+test=workload``, commit 525ce2b) keeps updates of all 16 instruments coming for 3,000 cycles, with one add or cancel every 64 cycles and one execution every 256 cycles beside them. It measured 3,120 moves in 3,219 cycles, which reports as ``FIGURE classes_per_kcycle 969``. The goal of one class a cycle (1,000 per 1,000 cycles) is not met. In that run ``bbo_ready`` held an update back in 1,128 of the 3,000 cycles, while executions waited for their instrument lock.
+The workload run of the top-level testbench (``+test=workload``) keeps updates of all 16 instruments coming for 3,000 cycles, with one add or cancel every 64 cycles and one execution every 256 cycles beside them. It measured 3,180 moves in 3,180 cycles, which reports as ``FIGURE classes_per_kcycle 1000``, and ``bbo_ready`` held no update back. Ten executions completed between the first and the last move. The 41 adds and cancels waited for the key port and completed after the last move, using K = 242 cycles of the key port (probes included) and 2W = 100 cycles of the class state port. Served between the moves, they would have brought the figure to about 3,180 / (3,180 + 242), 929 classes per 1,000 cycles.
+
+Relink time
+~~~~~~~~~~~
+
+A relink reads every record of its source list, because the orders of its class may lie anywhere in a shared level, and reads the target list from its head up to the place of its last moved record. Each read takes about 2 cycles (Merge engines). Relinks that share a level run one after the other, and an execution waits for every relink of its instrument (Executions), with ``exe_ready`` low for every instrument meanwhile.
+
+When classes that share one level move together, their relinks therefore take time that grows with the square of the class count. For n classes of one order each moving from one level to one new level, in an order of class numbers that is unrelated to the stamps, the reads are about n\ :sup:`2` / 2 from the source and n\ :sup:`2` / 4 from the target. For n = 256 that is about 49,000 reads, or 98,000 cycles. The bench case ``+test=wide_level`` builds that level and then sends an execution there. Run with its last wait raised from 60,000 to 400,000 cycles, it measured 101,845 cycles from the first to the last of the 256 relinks and 101,335 cycles between the acceptance of the execution and the start of its consume, after which the execution completed with the expected fills and execution delta. With the wait at 60,000 cycles the case fails.
 
 Resting age
 ~~~~~~~~~~~

@@ -116,13 +116,48 @@ module class_shift (
 
     reg x_granted;
 
-    // an execution waiting for its lock holds off every update, so none can overtake it
-    assign bbo_ready = rst_n & engine_ready & ~(xlock_req & ~x_granted);
+    // An update of the instrument whose execution waits for its lock is kept in the hold register
+    // until the lock is granted, so that it can neither overtake the execution nor be conflated with
+    // an update accepted before it. Updates in the hold register are conflated with each other.
+    reg        hold_valid;
+    reg  [3:0] hold_inst;
+    reg [33:0] hold_word;
+    wire       hold_clk;
+
+    wire hold_route = xlock_req & ~x_granted;
+    wire hold_release = hold_valid & ~(hold_route & (hold_inst == xlock_inst));
+
+    // the held update takes the port's path into the pending slots, so the port waits that cycle
+    assign bbo_ready = rst_n & engine_ready & ~hold_release;
     assign cfg_ready = rst_n & engine_ready;
 
     wire       bbo_take = bbo_valid & bbo_ready;
     wire [3:0] bbo_inst = bbo_data[39:36];
     wire       cfg_take = cfg_valid & cfg_ready;
+    wire       hold_take = bbo_take & hold_route & (bbo_inst == xlock_inst);
+
+    wire        pending_load = (bbo_take & ~hold_take) | hold_release;
+    wire [3:0]  pending_load_inst = hold_release ? hold_inst : bbo_inst;
+    wire [33:0] pending_load_word = hold_release ? hold_word : bbo_data[33:0];
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            hold_valid <= 1'b0;
+        else
+            hold_valid <= hold_take | (hold_valid & ~hold_release);
+    end
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_take),
+        .test_enable (scan_en),
+        .gclk        (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_inst <= bbo_inst;
+        hold_word <= bbo_data[33:0];
+    end
 
     // selection and start of a burst
 
@@ -154,7 +189,7 @@ module class_shift (
 
     generate
         for (instrument = 0; instrument < 16; instrument = instrument + 1) begin : g_instrument
-            wire update_hit = bbo_take & (bbo_inst == instrument);
+            wire update_hit = pending_load & (pending_load_inst == instrument);
             wire base_hit_buy = cfg_take & ~cfg_item & ~cfg_side & (cfg_inst == instrument);
             wire base_hit_sell = cfg_take & ~cfg_item & cfg_side & (cfg_inst == instrument);
             wire tick_hit = cfg_take & cfg_item & (cfg_inst == instrument);
@@ -198,7 +233,7 @@ module class_shift (
             );
 
             always @(posedge update_clk) begin
-                update_word <= bbo_data[33:0];
+                update_word <= pending_load_word;
             end
 
             assign pending_bid_bus[16 * instrument +: 16] = update_word[15:0];

@@ -324,14 +324,15 @@ module ingress (
                                 reject_reason <= REJECT_DISABLED;
                                 state <= S_REQUEST;
                             end else begin
-                                lock_request <= 1'b1;
-                                lock_instrument <= packet_instrument;
-                                state <= S_LOCK;
+                                key_address <= key_hash;
+                                probe_issuing <= 1'b1;
+                                tombstone_seen <= 1'b0;
+                                probe_count <= 8'd0;
+                                state <= S_PROBE;
                             end
                         end else if (packet_is_cancel) begin
-                            lock_request <= 1'b1;
-                            lock_instrument <= packet_instrument;
-                            state <= S_LOCK;
+                            key_address <= packet_byte2;
+                            state <= S_CANCEL_READ;
                         end else if (packet_is_config && packet_item == 4'd0) begin
                             state <= S_CONFIG;
                         end else if (packet_is_config && packet_item == 4'd1) begin
@@ -354,16 +355,7 @@ module ingress (
 
                 S_LOCK: begin
                     if (lock_gnt) begin
-                        if (packet_is_add) begin
-                            key_address <= key_hash;
-                            probe_issuing <= 1'b1;
-                            tombstone_seen <= 1'b0;
-                            probe_count <= 8'd0;
-                            state <= S_PROBE;
-                        end else begin
-                            key_address <= packet_byte2;
-                            state <= S_CANCEL_READ;
-                        end
+                        state <= S_PRICE;
                     end
                 end
 
@@ -376,7 +368,9 @@ module ingress (
                             probe_issuing <= 1'b0;
                             new_class_flag <= 1'b0;
                             request_kind <= KIND_ADD;
-                            state <= S_REQUEST;
+                            lock_request <= 1'b1;
+                            lock_instrument <= packet_instrument;
+                            state <= S_LOCK;
                         end else if (result_empty || (probe_last && (tombstone_seen || result_tombstone))) begin
                             probe_issuing <= 1'b0;
                             new_class_flag <= 1'b1;
@@ -397,10 +391,10 @@ module ingress (
 
                 S_KEY_WRITE: begin
                     if (key_gnt) begin
-                        bitmap_set <= 1'b1;
-                        bitmap_side <= packet_side;
-                        bitmap_address <= {packet_instrument, packet_reference};
-                        state <= S_BITMAP_READ;
+                        request_kind <= KIND_ADD;
+                        lock_request <= 1'b1;
+                        lock_instrument <= packet_instrument;
+                        state <= S_LOCK;
                     end
                 end
 
@@ -421,6 +415,9 @@ module ingress (
                             request_kind <= KIND_ADD;
                             state <= S_REQUEST;
                         end else begin
+                            // with its bit clear no burst reaches the class, so the key table is
+                            // finished without the lock, which must not wait on the key port
+                            lock_request <= 1'b0;
                             key_address <= class_after;
                             state <= S_NEXT_READ;
                         end
@@ -452,12 +449,21 @@ module ingress (
                 end
 
                 S_CANCEL_KEY: begin
-                    state <= S_PRICE;
+                    request_kind <= KIND_CANCEL;
+                    lock_request <= 1'b1;
+                    lock_instrument <= packet_instrument;
+                    state <= S_LOCK;
                 end
 
                 S_PRICE: begin
-                    request_kind <= KIND_CANCEL;
-                    state <= S_REQUEST;
+                    if (new_class_flag) begin
+                        bitmap_set <= 1'b1;
+                        bitmap_side <= packet_side;
+                        bitmap_address <= {packet_instrument, packet_reference};
+                        state <= S_BITMAP_READ;
+                    end else begin
+                        state <= S_REQUEST;
+                    end
                 end
 
                 S_CONFIG: begin
@@ -788,7 +794,7 @@ module ingress (
         if (!rst_n) begin
             price_load <= 1'b0;
         end else begin
-            price_load <= price_key_load;
+            price_load <= lock_granted;
         end
     end
 

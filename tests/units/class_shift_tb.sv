@@ -254,6 +254,14 @@ module class_shift_tb;
     logic [63:0] bbo_queue [$];
     logic [21:0] cfg_queue [$];
 
+    // an update of the instrument of a waiting execution, kept out of the pending slot until the grant
+    bit          held_valid = 1'b0;
+    logic [63:0] held_word;
+    int          held_takes = 0;
+    bit          waited_before = 1'b0;
+    logic [3:0]  waited_inst;
+    bit          waited_pending;
+
     function automatic peg_result_t price_of(input int cls, input book_t book);
         return model_price(class_side[cls], class_reference[cls], class_offset[cls], class_cap[cls],
                            book.bid, book.offer, book.bid_valid, book.offer_valid,
@@ -416,15 +424,34 @@ module class_shift_tb;
             rule(!(ing_lock_gnt && dut.select_now && dut.select_inst == ing_lock_inst), "no selection under an ingress lock");
             rule(!(xlock_gnt && dut.select_now && dut.select_inst == xlock_inst), "no selection under an execution lock");
             rule(!(ing_key_gnt && st_req), "ingress key port only in free cycles");
-            rule(!(xlock_req && !xlock_gnt && bbo_ready), "bbo_ready low while an execution waits");
+            rule(!(waited_before && !waited_pending && dut.pending_update[waited_inst]),
+                 "no update enters the pending slot of a waiting execution's instrument");
+        end
+        waited_before = xlock_req && !xlock_gnt;
+        waited_inst = xlock_inst;
+        waited_pending = dut.pending_update[xlock_inst];
+        if (held_valid && !(xlock_req && !xlock_gnt && held_word[39:36] == xlock_inst)) begin
+            book = target[held_word[39:36]];
+            book.bid = int'(held_word[15:0]);
+            book.offer = int'(held_word[31:16]);
+            book.bid_valid = held_word[32];
+            book.offer_valid = held_word[33];
+            target[held_word[39:36]] = book;
+            held_valid = 1'b0;
         end
         if (bbo_valid && bbo_ready) begin
-            book = target[bbo_data[39:36]];
-            book.bid = int'(bbo_data[15:0]);
-            book.offer = int'(bbo_data[31:16]);
-            book.bid_valid = bbo_data[32];
-            book.offer_valid = bbo_data[33];
-            target[bbo_data[39:36]] = book;
+            if (xlock_req && !xlock_gnt && bbo_data[39:36] == xlock_inst) begin
+                held_valid = 1'b1;
+                held_word = bbo_data;
+                held_takes++;
+            end else begin
+                book = target[bbo_data[39:36]];
+                book.bid = int'(bbo_data[15:0]);
+                book.offer = int'(bbo_data[31:16]);
+                book.bid_valid = bbo_data[32];
+                book.offer_valid = bbo_data[33];
+                target[bbo_data[39:36]] = book;
+            end
             last_bbo_edge = edge_number;
             void'(bbo_queue.pop_front());
         end
@@ -677,7 +704,7 @@ module class_shift_tb;
     initial begin
         int cycles;
         int latency;
-        int grant_edge;
+        int held_count;
         int burst_count;
         int lookups_before;
         int moves;
@@ -780,7 +807,7 @@ module class_shift_tb;
         // the execution lock against updates
         xlock_inst = 4'd8;
         xlock_req = 1'b1;
-        #1 check(!bbo_ready, "bbo_ready low while an execution waits");
+        #1 check(bbo_ready, "bbo_ready stays high while an execution waits");
         cycles = 0;
         do begin
             @(posedge clk);
@@ -801,20 +828,23 @@ module class_shift_tb;
         xlock_inst = 4'd8;
         xlock_req = 1'b1;
         send(9, 100, 200);
+        send(8, 716, 720);
+        send(8, 717, 720);
         repeat (10) step();
-        check(bbo_queue.size() == 1 && !xlock_gnt, "barrier holds updates while the execution waits");
+        check(bbo_queue.size() == 0 && !xlock_gnt, "updates accepted while the execution waits");
+        check(held_valid && held_word[15:0] == 16'd717 && target[8].bid == 715 && target[9].bid == 100,
+              "updates of the waiting instrument held apart and conflated");
         unlock();
         do @(posedge clk); while (!xlock_gnt);
-        grant_edge = edge_number;
         check(applied[8].bid == 715, "pending update applied before the execution");
         repeat (3) step();
-        check(bbo_queue.size() == 0 && last_bbo_edge >= grant_edge, "updates resume once the execution holds its lock");
-        send(8, 716, 720);
+        check(!held_valid && target[8].bid == 717, "held update pending once the execution holds its lock");
+        send(8, 718, 720);
         repeat (20) step();
         check(applied[8].bid == 715 && burst_busy[8] == 1'b0, "no burst of a locked instrument");
         xlock_req = 1'b0;
         wait_quiet();
-        check(applied[8].bid == 716, "update after the execution applied after its release");
+        check(applied[8].bid == 718, "update after the execution applied after its release");
 
         // an update and an execution of one instrument in one cycle: the update first
         send(8, 717, 720);
@@ -1168,18 +1198,20 @@ module class_shift_tb;
         @(negedge clk);
         xlock_inst = 4'd11;
         xlock_req = 1'b1;
+        held_count = held_takes;
         send(11, 1013, 0, 1'b1, 1'b0);
-        #1 check(!bbo_ready, "bbo_ready low in the cycle after the execution is accepted");
+        #1 check(bbo_ready, "bbo_ready high in the cycle after the execution is accepted");
         do @(posedge clk); while (!xlock_gnt);
-        grant_edge = edge_number;
-        check(applied[11].bid == 1012 && target[11].bid == 1012, "execution granted after the first update, before the second");
+        check(applied[11].bid == 1012, "execution granted after the first update, before the second");
         repeat (20) step();
-        check(target[11].bid == 1013 && last_bbo_edge >= grant_edge, "second update accepted once the execution holds its lock");
+        check(held_takes == held_count + 1 && target[11].bid == 1013 && !held_valid,
+              "second update held, then pending once the execution holds its lock");
         check(applied[11].bid == 1012 && burst_busy[11] == 1'b0, "no burst while the execution holds the lock");
         xlock_req = 1'b0;
         wait_quiet();
         check(applied[11].bid == 1013, "second update applied after the execution");
         check(rule_failures == 0, "cycle rules held in the later cases");
+        $display("class_shift: %0d updates held for a waiting execution", held_takes);
 
         $display("%0d passed, %0d failed", passed, failed + rule_failures);
         $finish;
