@@ -199,7 +199,7 @@ $(ROUTE_DONE): $(CTS_DONE)
 
 # fill, the final database and extraction
 FINAL_DIR = $(BUILD)/final
-FINAL_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/finish.tcl $(FUNC_SDC),$(ROUTE_KEY))
+FINAL_KEY := $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/finish.tcl $(FUNC_SDC),$(ROUTE_KEY))
 FINAL_DONE = $(FINAL_DIR)/done.$(FINAL_KEY)
 
 finish: $(FINAL_DONE)
@@ -207,7 +207,7 @@ finish: $(FINAL_DONE)
 $(FINAL_DONE): $(ROUTE_DONE)
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	START_DB=$(ROUTE_DIR)/routed.odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(FINAL_DIR) \
+	START_DB=$(ROUTE_DIR)/routed.odb SDC_FILE=$(FUNC_SDC) SETUP_MARGIN=10 HOLD_MARGIN=5 STAGE_DIR=$(FINAL_DIR) \
 	  $(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
 	touch $@
 
@@ -232,7 +232,7 @@ $(GDS_DONE): $(FINAL_DONE)
 ECO_BUILD = $(dir $(BUILD))riser_pre_b
 ECO_DIR = $(ECO_BUILD)/eco
 ECO_PERIOD_PS = 1176
-ECO_KEY := $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/eco.tcl $(FUNC_SDC),$(FINAL_KEY) $(ECO_PERIOD_PS))
+ECO_KEY := $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/finish.tcl $(FUNC_SDC),$(FINAL_KEY) $(ECO_PERIOD_PS))
 ECO_DONE = $(ECO_DIR)/done.$(ECO_KEY)
 
 eco: $(ECO_DONE)
@@ -241,8 +241,8 @@ $(ECO_DONE): $(FINAL_DONE)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
 	START_DB=$(FINAL_DIR)/riser_pre.odb START_SPEF=$(FINAL_DIR)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
-	  CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 STAGE_DIR=$(ECO_DIR) \
-	  $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	  CLK_PERIOD_PS=$(ECO_PERIOD_PS) SETUP_MARGIN=10 HOLD_MARGIN=5 STAGE_DIR=$(ECO_DIR) \
+	  $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/finish.tcl > /dev/null || (tail -20 $(ECO_DIR)/eco.log; exit 1)
 	touch $@
 
 ECO_GDS_DONE = $(ECO_DIR)/gds.$(call key,scripts/merge_gds.py,$(ECO_KEY))

@@ -103,6 +103,7 @@ set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
 set_propagated_clock [all_clocks]
+free_scan_controls
 estimate_parasitics -placement
 stage_figures tree
 
@@ -111,7 +112,7 @@ stage_figures tree
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set repair_args {}
 if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
-repair_design {*}$repair_args
+repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin 20 -hold_margin 10
 detailed_placement
 global_connect

@@ -1,9 +1,89 @@
 source [file dirname [info script]]/setup.tcl
 
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
 set_propagated_clock [all_clocks]
+free_scan_controls
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.15
+
+# start
+# Fillers come out of a filled start database, so that resized and new cells find room.
+remove_fillers
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(START_SPEF)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(START_SPEF)
+  }
+} else {
+  extract_parasitics -ext_model_file $rules
+}
+stage_figures start
+
+set start_masters {}
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair on the extracted wires
+# The logic and the clock tree stay as routed, so repair only sizes cells, swaps threshold voltages,
+# clones gates and adds buffers. Sign-off read up to 8% more slew than the flow on a few nets, so the
+# limits keep a margin.
+set repair_args {}
+if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
+set eco_args {}
+if {[info exists ::env(ECO_REPAIR_ARGS)]} { set eco_args $::env(ECO_REPAIR_ARGS) }
+global_route -start_incremental
+repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp {*}$eco_args
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$eco_args
+
+# legalize
+# Only resized and new cells may move, so every other cell is locked for the legalizer.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set removed 0
+dict for {name master} $start_masters {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "finish: [llength $changed] cells changed or added, $removed removed"
+
+# reroute
+# Each net of a changed cell loses its wires and is routed again.
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "finish: [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+global_connect
+if {[dict size $rerouted]} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
+}
 
 # fill
 # Plain fillers close every row around the taps, each gap with those of the threshold voltage beside
@@ -23,11 +103,13 @@ write_verilog $::env(STAGE_DIR)/riser_pre.v
 write_verilog -include_pwr_gnd $::env(STAGE_DIR)/riser_pre_pg.v
 
 # extraction
-# The kit has one set of extraction rules, which both corners read.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The kit has one set of extraction rules, which both corners read. The figures are those of the
+# functional mode, with the scan controls held low again.
+extract_parasitics -ext_model_file $rules
 write_spef $::env(STAGE_DIR)/riser_pre.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(STAGE_DIR)/riser_pre.spef
 }
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 stage_figures final
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

@@ -238,7 +238,9 @@ foreach strap $straps {
     -offset [format %.3f [expr {$x + $strap_width / 2 - $core_x0}]]
 }
 # Vias at a pitch under 0.114 um on V8 break the deck's rules, and the pitch serves the lower cuts.
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+# Six columns of cuts under a strap made the M7 pieces of the stacks 0.72 um wide, over the deck's
+# 0.64 um for that vertical layer, so the stacks take five.
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins, joined to the M9 straps that cross them

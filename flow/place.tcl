@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 
+free_scan_controls
 set_routing_layers -signal M2-M7
 set density 0.60
 
@@ -11,6 +12,9 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 
 write_db $::env(STAGE_DIR)/global.odb
 write_def $::env(STAGE_DIR)/global.def
+
+# port buffers
+buffer_ports -inputs -outputs
 
 # repair and legal places
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
 set_propagated_clock [all_clocks]
+free_scan_controls
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # layers
@@ -28,9 +29,9 @@ if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DES
 global_route -start_incremental
 repair_design {*}$repair_args
 repair_timing -setup -hold -setup_margin 10 -hold_margin 10
-# A hold buffer on a long wire came 4 ps over its slew limit once extracted, so the limits are
+# Sign-off read 8% more slew than these estimates on a weak driver with ten loads, so the limits are
 # checked again behind hold repair, with a margin for the extracted wires.
-repair_design {*}$repair_args -slew_margin 10 -cap_margin 10
+repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
 global_connect

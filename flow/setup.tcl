@@ -32,6 +32,13 @@ if {[info exists ::env(START_DB)]} {
 with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
 
+# The functional constraints hold the scan controls low, which leaves the scan enable tree and the
+# shift paths untimed. Repair runs with them free, so that the enable is buffered by its slew and the
+# shift paths get their hold, as sign-off checks both in the shift mode.
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
 # wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform's clock wire is an average of thin layers, and the tree is routed on M5 and above.
