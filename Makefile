@@ -316,3 +316,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# the project's own checks of the routed design
+include scripts/checks.mk

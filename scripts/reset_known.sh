@@ -12,6 +12,10 @@ CELL_MODELS=$(ls "$platform"/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v) \
   tools/simulate.sh riser_pre_reset_tb models/*.v $rtl scripts/reset_known_tb.sv > "$work/run.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|[0-9]+ passed, [0-9]+ failed)' "$work/run.log"
+# a run that ends before its summary has checked nothing
+if [ $status -eq 0 ] && ! grep -Eq '^[1-9][0-9]* passed, 0 failed$' "$work/run.log"; then
+  status=1
+fi
 if [ $status -ne 0 ]; then
   tail -15 "$work/run.log"
 fi

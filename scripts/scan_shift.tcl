@@ -22,9 +22,11 @@ foreach line [lrange $lines 1 end] {
 if {[lsort -integer [dict keys $lengths]] ne {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}} {
   error "$::env(SCAN_CHAINS) does not list chains 0 to 15"
 }
+set clocks [lmap chain [lsort -integer [dict keys $lengths]] { set clock_of($chain) }]
+if {$clocks ne [concat [lrepeat 15 clk] gw_clk]} { error "chains 0 to 14 must shift on clk and chain 15 on gw_clk, not $clocks" }
 
-# stitched netlist, written from the placed DEF unless one is given
-if {[info exists ::env(NETLIST)]} {
+# stitched netlist, written from the DEF unless one is given
+if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
   set netlist $::env(NETLIST)
 } else {
   read_lef $::env(TECH_LEF)
@@ -36,11 +38,29 @@ if {[info exists ::env(NETLIST)]} {
   write_verilog $netlist
 }
 
+set handle [open $netlist]
+set text [read $handle]
+close $handle
+
+# every scan flop of the netlist in exactly one chain
+set listed {}
+foreach line [lrange $lines 1 end] {
+  dict set listed [lindex [split $line \t] 4] 1
+}
+set found 0
+set missing {}
+foreach {match name} [regexp -all -inline {\mSDF[HL]x[0-9]+_ASAP7_75t_(?:R|L|SL)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $text] {
+  set name [string trimleft $name \\]
+  incr found
+  if {![dict exists $listed $name]} { lappend missing $name }
+}
+if {[llength $missing] || $found != [dict size $listed] || $found != [llength $lines] - 1} {
+  error "$netlist has $found scan flops, $::env(SCAN_CHAINS) lists [expr {[llength $lines] - 1}] ([dict size $listed] names), [llength $missing] not listed [lrange $missing 0 4]"
+}
+
 # The kit's simulation models cover the RVT cells only, and the other flavors have the same
 # function, so every instance is mapped to its RVT twin.
-set handle [open $netlist]
-set text [regsub -all {_ASAP7_75t_(L|SL)\M} [read $handle] {_ASAP7_75t_R}]
-close $handle
+set text [regsub -all {_ASAP7_75t_(L|SL)\M} $text {_ASAP7_75t_R}]
 
 # The models have no delay, and a clock gate or buffer puts its flops a few delta cycles behind the
 # others, so a bit would race through two flops in one edge. Each scan flop is therefore wrapped
@@ -172,23 +192,18 @@ set handle [open $work/scan_shift_tb.sv w]
 puts -nonewline $handle $testbench
 close $handle
 
-# build
+# simulation
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set cell_models [concat [glob $platform/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v] $platform/verilog/stdcell/empty.v]
-set macro_models [glob $project/models/*.v]
-puts "scan shift: building the testbench for 16 chains of up to $longest flops"
-if {[catch {exec verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-    --x-initial unique --x-assign unique --top-module scan_shift_tb -j $threads --Mdir $work/obj \
-    $work/scan_shift_tb.sv $work/netlist.v {*}$cell_models {*}$macro_models >& $work/build.log}]} {
-  puts [exec tail -20 $work/build.log]
-  error "the testbench did not build, see $work/build.log"
-}
-
-# run
-set status [catch {exec $work/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 >& $work/run.log}]
+set ::env(CELL_MODELS) [concat [glob $platform/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v] $platform/verilog/stdcell/empty.v]
+set ::env(THREADS) $threads
+puts "scan shift: $found flops in 16 chains of up to $longest"
+set status [catch {exec sh $project/tools/simulate.sh scan_shift_tb $work/scan_shift_tb.sv $work/netlist.v \
+  {*}[glob $project/models/*.v] >& $work/run.log}]
 set handle [open $work/run.log]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(chain |[0-9]+ passed|.*(Fatal|Error))} $line]} { puts $line }
-}
+set log [read $handle]
 close $handle
-exit $status
+foreach line [split $log \n] {
+  if {[regexp -nocase {^(chain |[0-9]+ passed|.*(fatal|error))} $line]} { puts $line }
+}
+if {![regexp -line {^[0-9]+ passed, [0-9]+ failed$} $log]} { puts [exec tail -20 $work/run.log] }
+if {$status || ![regexp -line {^16 passed, 0 failed$} $log]} { error "scan shift failed, see $work/run.log" }
