@@ -23,6 +23,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Instantiated clock gates stay, also where synthesis finds an enable that never changes.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# So does the reset bypass gate, which keeps the raw reset out of the logic in functional mode.
+set_dont_touch [get_cells -hierarchical *u_reset_bypass]
 
 synthesize -stages $out/stages
 
