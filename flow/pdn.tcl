@@ -74,9 +74,9 @@ for {set x [expr {$core_x0 + 3.0}]} {$x <= $last_place} {set x [expr {$x + $stra
 # The first place that lacks a strap of a net, as the net, the span that a new strap must cross and
 # how far. Each macro needs a strap of each net over its pins. A strap joins a rail where it
 # overlaps it by 0.6 um, which leaves room for vias, and a row piece no longer than the pitch needs
-# one of each net. On a longer piece a rail may run at most 25% over the pitch between two straps,
+# one of each net. On a longer piece a rail may run at most 30% over the pitch between two straps,
 # and past the last one at most half the pitch, because a rail fed from one side drops four times
-# as much over a run.
+# as much over a run. With 25% over the pitch, one core width left the straps going round in circles.
 proc first_need {} {
   global straps pieces macro_spans strap_width strap_pitch
   foreach net {VDD VSS} {
@@ -108,7 +108,7 @@ proc first_need {} {
         return [list $net [expr {$right - $strap_pitch / 2}] $right 0.6]
       }
       foreach first [lrange $centres 0 end-1] next [lrange $centres 1 end] {
-        if {$next - $first > 1.25 * $strap_pitch} { return [list $net $first $next $strap_width] }
+        if {$next - $first > 1.3 * $strap_pitch} { return [list $net $first $next $strap_width] }
       }
     }
   }

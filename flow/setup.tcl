@@ -46,6 +46,9 @@ set_wire_rc -clock -layer M5
 
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 
+# The reset bypass gates stay as they are, so that case analysis on scan_mode cuts the raw reset.
+set_dont_touch [get_cells -hierarchical *u_reset_bypass]
+
 # stage figures
 # Slack at each corner, the clock trees and the cells, printed after a stage under its name.
 proc stage_figures {stage} {

@@ -18,7 +18,17 @@ module reset_sync (
         end
     end
 
-    // scan_mode hands the reset pin straight to the domain so that the tester controls it
-    assign rst_n_out = scan_mode ? rst_n_in : reset_stage2;
+    // Scan mode hands the reset pin straight to the domain, so that the tester controls it. The
+    // bypass is a kit gate that synthesis keeps, because a bypass merged into the logic behind it
+    // left a path from the raw reset to every register even with scan_mode held low.
+    wire bypass;
+
+    AND2x2_ASAP7_75t_R u_reset_bypass (
+        .A (rst_n_in),
+        .B (scan_mode),
+        .Y (bypass)
+    );
+
+    assign rst_n_out = bypass | (reset_stage2 & ~scan_mode);
 
 endmodule
