@@ -68,6 +68,7 @@
       "+test=backpressure",
       "+test=cases",
       "+test=directed",
+      "+test=instruments",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -856,3 +856,167 @@
   task automatic test_wide_level();
     case_full_scan(0, 1);
   endtask
+
+  // rst_n after every instrument was configured, priced and given a class
+  task automatic case_reset_every_instrument();
+    int tag;
+    int rejects[16];
+    class_spec_t s;
+    pre_class c;
+    for (int i = 0; i < 16; i++)
+      setup_instrument(i, 1 + i % 3, 3000 + 64 * i, 3040 + 64 * i);
+    wait_quiet("every instrument configured");
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, (3008 + 64 * i) & ~7, (3056 + 64 * i) & ~7);
+    wait_quiet("every instrument priced");
+    for (int i = 0; i < 16; i++)
+      void'(add_spec(spec(i, i % 2, 0, 0), 3 + i));
+    wait_quiet("a class on every instrument");
+
+    assert_clk_reset(14);
+    clear_bench_view();
+    wait_ord_ready();
+    wait_quiet("rst_n after every instrument was set up");
+
+    // every instrument disabled
+    for (int i = 0; i < 16; i++)
+      rejects[i] = send_add(i, i % 2, 0, 0, i % 2 ? 0 : 65535, 4);
+    for (int i = 0; i < 16; i++)
+      expect_response(rejects[i], KIND_REJECT, REASON_DISABLED);
+    for (int i = 0; i < 16; i++)
+      void'(send_config(i, 2, 1, 0));
+    wait_quiet("every instrument enabled again");
+
+    // no valid best price, so every new class is parked at price 0
+    for (int i = 0; i < 16; i++)
+      for (int side = 0; side < 2; side++) begin
+        specs.push_back(spec(i, side, i % 3, 1));
+        tag = add_spec(specs[specs.size() - 1], 6);
+        expect_response(tag, KIND_ADD);
+        if (model.responded(tag) && model.response_kind[tag] == KIND_ADD &&
+            (model.response[tag][83] != 0 || model.response[tag][82:67] != 0))
+          model.fail($sformatf("i%0d side %0d: class added after rst_n must be parked at 0: %s",
+                               i, side, delta_text(model.response[tag])));
+      end
+    wait_quiet("classes after rst_n");
+
+    // window base 0 and a tick of one unit, so bid 10 and offer 14 put every class in the book
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, 10, 14);
+    wait_quiet("first prices after rst_n");
+    foreach (specs[n]) begin
+      int price;
+      s = specs[n];
+      case (s.reference)
+        0: price = s.side ? 14 : 10;
+        1: price = s.side ? 10 : 14;
+        default: price = 12;
+      endcase
+      price += s.offset;
+      c = class_of_spec(s);
+      if (count_of(c) == 0)
+        model.fail($sformatf("i%0d side %0d: class missing after rst_n", s.instrument, s.side));
+      else if (!c.pub_in || c.pub_price != price)
+        model.fail($sformatf("i%0d side %0d reference %0d: published in %0d price %0d after rst_n, expected in 1 price %0d",
+                             s.instrument, s.side, s.reference, c.pub_in, c.pub_price, price));
+    end
+  endtask
+
+  // execution right behind an update whose burst scans parked classes before the moving ones (DR-6, R2-2)
+  task automatic case_execution_behind_long_burst(int instrument, int parked);
+    int bid;
+    longint fills;
+    bid = 1000 + 40 * instrument;
+    setup_instrument(instrument, 0, bid - 12, bid - 12);
+    wait_quiet("long burst configuration");
+    move_bbo(instrument, bid, bid + 2);
+    wait_quiet("long burst prices");
+
+    // classes off their cap are scanned first, and these stay below the window
+    for (int k = 0; k < parked; k++)
+      void'(add_spec(spec(instrument, 0, 0, -20 - k), 5));
+    // at the cap at the bid, so the classes below offset 6 leave the level when the bid falls 6 ticks
+    for (int j = 1; j < 10; j++) begin
+      void'(add_spec(spec(instrument, 0, 0, j, bid), 10 + j));
+      void'(add_spec(spec(instrument, 0, 0, j, bid), 20 + j));
+    end
+    wait_quiet("long burst book");
+
+    for (int delay = 0; delay < 2; delay++) begin
+      fills = model.fills_seen;
+      move_bbo(instrument, bid - 6, bid - 4);
+      wait_cycles(delay);
+      send_exe(instrument, 0, bid, 25);
+      wait_quiet($sformatf("i%0d execution %0d cycles behind a long burst", instrument, delay));
+      if (model.fills_seen == fills)
+        model.fail($sformatf("i%0d execution at %0d behind a long burst filled nothing", instrument, bid));
+      move_bbo(instrument, bid, bid + 2);
+      void'(add_spec(spec(instrument, 0, 0, 6 + delay, bid), 30));
+      wait_quiet($sformatf("i%0d long burst back %0d", instrument, delay));
+    end
+  endtask
+
+  // every class number in use at prices near the top of the range, moved and then executed level by level
+  task automatic case_full_table_high();
+    int bid;
+    int levels[$];
+    class_spec_t s;
+    class_view_t v;
+    // window bases differ by instrument, so that most instruments hold their classes at slots of their own
+    for (int i = 0; i < 16; i++) begin
+      bid = 65000 + 30 * i;
+      setup_instrument(i, 0, bid - 12 - i % 8, bid - 17 + i % 8);
+    end
+    wait_quiet("full table configuration");
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, 65000 + 30 * i, 65003 + 30 * i);
+    wait_quiet("full table prices");
+    for (int n = 0; n < 16; n++)
+      for (int i = 0; i < 16; i++) begin
+        s = spec(i, n / 8, n % 3, n % 8 - 3);
+        specs.push_back(s);
+        void'(add_spec(s, 5 + n));
+      end
+    wait_quiet("full table book", 60000);
+    expect_count("classes of the full table", model.active_classes(), 256);
+
+    // two moves fold into one relink of each class
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, inst_bid[i] + 1 + i % 3, inst_offer[i] + 1 + i % 3);
+    wait_cycles(20);
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, inst_bid[i] + 1, inst_offer[i] + 2);
+    // the classes of i0 on the bid park while the relinks of the others still queue, then return
+    move_bbo(0, inst_bid[0], inst_offer[0], 0, 1);
+    wait_quiet("full table moved");
+    move_bbo(0, inst_bid[0], inst_offer[0]);
+    wait_quiet("full table i0 back");
+
+    // each level is emptied by one execution
+    for (int i = 0; i < 16; i++)
+      for (int side = 0; side < 2; side++) begin
+        levels.delete();
+        foreach (specs[n])
+          if (specs[n].instrument == i && specs[n].side == side) begin
+            v = view_now(specs[n]);
+            if (v.in_book && !(v.price inside {levels}))
+              levels.push_back(v.price);
+          end
+        foreach (levels[k])
+          send_exe(i, side, levels[k], 8191);
+      end
+    wait_quiet("full table executed", 60000);
+    expect_count("orders left after the full table executions", model.order_count(), 0);
+  endtask
+
+  task automatic test_instruments();
+    for (int i = 0; i < 16; i++) begin
+      if (i % 6 == 0)
+        fresh_book($sformatf("before the long bursts from i%0d", i));
+      case_execution_behind_long_burst(i, 20);
+    end
+    fresh_book("before the full table");
+    case_full_table_high();
+    fresh_book("before the reset of every instrument");
+    case_reset_every_instrument();
+  endtask

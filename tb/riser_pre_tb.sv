@@ -513,6 +513,7 @@ module riser_pre_tb;
       "backpressure": test_backpressure();
       "cases": test_cases();
       "directed": test_directed();
+      "instruments": test_instruments();
       "wide_level": test_wide_level();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
