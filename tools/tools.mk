@@ -16,7 +16,8 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 export REPAIR_DESIGN_ARGS = -case_ports
 
 # Sign-off holds clock pins to 60 ps of slew at the typical corner and port registers to 5% of the
-# period around the mean arrival. The tree is built at the slow corner, so its sink slew aims lower.
-export CTS_ARGS = -max_sink_slew 75 -max_skew 40
+# period around the mean arrival. The tree is built at the slow corner, and one built for 75 ps there
+# still left 59 pins at 71 ps, so its sink slew aims lower.
+export CTS_ARGS = -max_sink_slew 55 -max_skew 40
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version)
