@@ -9,7 +9,7 @@ BUILD ?= build/riser_pre
 # checkout is laid anew each session and file dates say nothing.
 key = $(shell (cat $(1); printf '%s' '$(2)') | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan placement report place cts route finish gds eco gds-b eco-budget signoff signoff-b signoff-timing netlist equiv check-floorplan picture picture-routed signoff-ci signoff-early ci clean
+.PHONY: synth floorplan placement report place cts route finish views gds eco gds-b eco-budget signoff signoff-b signoff-timing netlist equiv check-floorplan picture picture-routed signoff-ci signoff-early ci clean
 
 # design
 design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)' 2> /dev/null)
@@ -159,16 +159,6 @@ $(PICTURE_DONE): $(PLACE_DONE)
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || (tail -20 $(PLACE_DIR)/picture.log; exit 1)
 	touch $@
 
-# routed layout picture, every layer shown
-ROUTED_PICTURE_DONE = $(FINAL_DIR)/picture.$(call key,flow/picture.tcl,$(FINAL_KEY))
-
-picture-routed: $(ROUTED_PICTURE_DONE)
-
-$(ROUTED_PICTURE_DONE): $(FINAL_DONE)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/riser_pre.def PICTURE=$(FINAL_DIR)/routed.png \
-	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
-	touch $@
-
 # clock tree, with timing and hold repair at both corners
 CTS_DIR = $(BUILD)/cts
 CTS_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/cts.tcl $(FUNC_SDC),$(PLACE_KEY))
@@ -204,11 +194,42 @@ FINAL_DONE = $(FINAL_DIR)/done.$(FINAL_KEY)
 
 finish: $(FINAL_DONE)
 
+# A full repair with both corners loaded, then hold at each corner alone; the last session fills.
+# $(1) stage folder, $(2) start database, $(3) start parasitics or nothing, $(4) main clock period
+finish_sessions = \
+	START_DB=$(2) $(if $(3),START_SPEF=$(3)) SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(4) SETUP_MARGIN=10 HOLD_MARGIN=5 \
+	  REPAIR=full FILL=0 OUTPUT=repaired STAGE_DIR=$(1) \
+	  $(PNR_RUN) -log $(1)/repair.log flow/finish.tcl > /dev/null || { tail -20 $(1)/repair.log; exit 1; }; \
+	START_DB=$(1)/repaired.odb START_SPEF=$(1)/repaired.spef SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(4) HOLD_MARGIN=5 \
+	  CORNERS=fast REPAIR=hold FILL=0 OUTPUT=hold_fast STAGE_DIR=$(1) \
+	  $(PNR_RUN) -log $(1)/hold_fast.log flow/finish.tcl > /dev/null || { tail -20 $(1)/hold_fast.log; exit 1; }; \
+	START_DB=$(1)/hold_fast.odb START_SPEF=$(1)/hold_fast.spef SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(4) HOLD_MARGIN=5 \
+	  CORNERS=slow REPAIR=hold FILL=1 OUTPUT=riser_pre STAGE_DIR=$(1) \
+	  $(PNR_RUN) -log $(1)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(1)/finish.log; exit 1; }
+
 $(FINAL_DONE): $(ROUTE_DONE)
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	START_DB=$(ROUTE_DIR)/routed.odb SDC_FILE=$(FUNC_SDC) SETUP_MARGIN=10 HOLD_MARGIN=5 STAGE_DIR=$(FINAL_DIR) \
-	  $(PNR_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(FINAL_DIR)/finish.log; exit 1)
+	$(call finish_sessions,$(FINAL_DIR),$(ROUTE_DIR)/routed.odb,,$(CLK_PERIOD_PS))
+	touch $@
+
+# hand-off views of the final layout: an abstract and a timing model a corner
+# The models come from the functional constraints without the ports' driving cell, which the
+# integration's own drivers replace, because a model counts that cell into every arc.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_DONE = $(VIEWS_DIR)/done.$(call key,flow/views.tcl $(FUNC_SDC),$(FINAL_KEY))
+
+views: $(VIEWS_DONE)
+
+$(VIEWS_DONE): $(FINAL_DONE)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
+	for corner in slow fast typical; do \
+	  CORNERS=$$corner START_DB=$(FINAL_DIR)/riser_pre.odb SPEF_FILE=$(FINAL_DIR)/riser_pre.spef SDC_FILE=$(VIEWS_DIR)/views.sdc \
+	    STAGE_DIR=$(VIEWS_DIR) $(PNR_RUN) -log $(VIEWS_DIR)/$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
 	touch $@
 
 # GDS, streamed from the final DEF with the kit's cell layouts; the kit has no layout of its SRAM and
@@ -240,9 +261,7 @@ eco: $(ECO_DONE)
 $(ECO_DONE): $(FINAL_DONE)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
-	START_DB=$(FINAL_DIR)/riser_pre.odb START_SPEF=$(FINAL_DIR)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
-	  CLK_PERIOD_PS=$(ECO_PERIOD_PS) SETUP_MARGIN=10 HOLD_MARGIN=5 STAGE_DIR=$(ECO_DIR) \
-	  $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/finish.tcl > /dev/null || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	$(call finish_sessions,$(ECO_DIR),$(FINAL_DIR)/riser_pre.odb,$(FINAL_DIR)/riser_pre.spef,$(ECO_PERIOD_PS))
 	touch $@
 
 ECO_GDS_DONE = $(ECO_DIR)/gds.$(call key,scripts/merge_gds.py,$(ECO_KEY))
@@ -268,13 +287,15 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/riser_pre.ci
 
 # the whole sign-off of the final layout, one run at a time
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: $(GDS_DONE)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riser_pre
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre
 
 signoff-b: $(ECO_GDS_DONE)
-	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/riser_pre_b
+	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre_b
 
 # timing and electrical checks alone, between layouts
 signoff-timing: $(FINAL_DONE)

@@ -82,10 +82,6 @@ set_input_delay {*}$gw_clk_at 0 [get_ports gw_rst_n]
 set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n gw_rst_n}]
 # the second flop of reset_sync takes up the release, so the raw reset has no removal check
 set_false_path -hold -from [get_ports {rst_n gw_rst_n}]
-# The raw resets reach the readies only through the scan_mode bypass of reset_sync, which never
-# conducts in this mode. Synthesis may build that bypass as a glitch-free gate whose dead input the
-# case analysis cannot see, and the bound would then hold these paths to less than the output budget.
-set_false_path -from [get_ports {rst_n gw_rst_n}] -to [all_outputs]
 
 # synchronizers
 set sync_inputs [get_pins {*_sync/stage1*/D}]

@@ -26,9 +26,10 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off the clock nets"
 
 # tree
-# The root and trunk are the larger LVT buffers, like the flops. The layout tool's own limits on skew
-# and slew come in CTS_ARGS.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The root and trunk are the larger LVT buffers, like the flops. A BUFx4 leaf gave 71 ps of slew at
+# the typical corner, over sign-off's 60 ps, so the leaves are BUFx6f and up. The layout tool's own
+# limits on skew and slew come in CTS_ARGS.
+set tree_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} { set cts_args $::env(CTS_ARGS) }
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$cts_args

@@ -1,6 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
+# A full repair fixes slew, setup and hold with both corners loaded. Hold is then repaired again in a
+# session of one corner each, because the port budgets count from a register picked at the mean
+# clock arrival, and with two corners loaded that pick suits neither: sign-off found 40 port paths
+# 14 ps short of hold at the fast corner that the two-corner session read as met.
+set repair [expr {[info exists ::env(REPAIR)] ? $::env(REPAIR) : "full"}]
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "riser_pre"}]
+set fill [expr {[info exists ::env(FILL)] ? $::env(FILL) : 1}]
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
@@ -39,9 +46,13 @@ if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DES
 set eco_args {}
 if {[info exists ::env(ECO_REPAIR_ARGS)]} { set eco_args $::env(ECO_REPAIR_ARGS) }
 global_route -start_incremental
-repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp {*}$eco_args
+if {$repair eq "full"} {
+  repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp {*}$eco_args
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$eco_args
+# A hold cell on a long wire came out at 0.42 ns of slew, so the limits are checked behind it.
+repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
 
 # legalize
 # Only resized and new cells may move, so every other cell is locked for the legalizer.
@@ -88,28 +99,30 @@ if {[dict size $rerouted]} {
 # fill
 # Plain fillers close every row around the taps, each gap with those of the threshold voltage beside
 # it. Decap cells laid after routing can break the spacing to the wires over them, so none is used.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
+if {$fill} {
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+}
 check_placement -verbose
 
 # checks
 puts "finish: [check_antennas] antenna violations"
-drt::check_drc -output_file $::env(STAGE_DIR)/drc.rpt
+drt::check_drc -output_file $::env(STAGE_DIR)/$output.drc.rpt
 
 # The layout is written before extraction, which drops the router's patches.
-write_db $::env(STAGE_DIR)/riser_pre.odb
-write_def $::env(STAGE_DIR)/riser_pre.def
-write_verilog $::env(STAGE_DIR)/riser_pre.v
-write_verilog -include_pwr_gnd $::env(STAGE_DIR)/riser_pre_pg.v
+write_db $::env(STAGE_DIR)/$output.odb
+write_def $::env(STAGE_DIR)/$output.def
+write_verilog $::env(STAGE_DIR)/$output.v
+write_verilog -include_pwr_gnd $::env(STAGE_DIR)/${output}_pg.v
 
 # extraction
 # The kit has one set of extraction rules, which both corners read. The figures are those of the
 # functional mode, with the scan controls held low again.
 extract_parasitics -ext_model_file $rules
-write_spef $::env(STAGE_DIR)/riser_pre.spef
+write_spef $::env(STAGE_DIR)/$output.spef
 foreach corner $corners {
-  read_spef -corner $corner $::env(STAGE_DIR)/riser_pre.spef
+  read_spef -corner $corner $::env(STAGE_DIR)/$output.spef
 }
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-stage_figures final
+set_case_analysis 0 [get_ports scan_en]
+stage_figures $output
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1

@@ -225,7 +225,10 @@ puts "pdn: [llength $straps] M9 straps, [llength $m8_straps] M8 straps"
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+# M2 rails lie over the M1 rails, as in the kit's own grid, so that every V1 of a rail has an M2
+# end cap. With the stacks rising from M1 alone, signal vias at their ends broke the V1 corner rule.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # offsets give the centre of a strap
 foreach strap $m8_straps {
   lassign $strap y net
@@ -238,13 +241,15 @@ foreach strap $straps {
     -offset [format %.3f [expr {$x + $strap_width / 2 - $core_x0}]]
 }
 # Vias at a pitch under 0.114 um on V8 break the deck's rules, and the pitch serves the lower cuts.
-# Six columns of cuts under a strap made the M7 pieces of the stacks 0.72 um wide, over the deck's
-# 0.64 um for that vertical layer, so the stacks take five.
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 5
+# The vertical layers of a stack take the width of its cut columns, and the deck bars widths over
+# 0.48 um on M5 and 0.64 um on M7 and even multiples of their minimum width. Six columns gave M7
+# 0.716 um and five gave M5 0.480 um, so the stacks take four (M5 0.366 um, M7 0.488 um).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins, joined to the M9 straps that cross them
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen

@@ -14,7 +14,10 @@ write_db $::env(STAGE_DIR)/global.odb
 write_def $::env(STAGE_DIR)/global.def
 
 # port buffers
+# A reset pin that reaches a kept bypass gate got no buffer, so the gates are released meanwhile.
+unset_dont_touch [get_cells -hierarchical *u_reset_bypass]
 buffer_ports -inputs -outputs
+set_dont_touch [get_cells -hierarchical *u_reset_bypass]
 
 # repair and legal places
 estimate_parasitics -placement

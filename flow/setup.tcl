@@ -33,10 +33,12 @@ with_output_to_variable sdc_messages { read_sdc $::env(SDC_FILE) }
 puts -nonewline $sdc_messages
 
 # The functional constraints hold the scan controls low, which leaves the scan enable tree and the
-# shift paths untimed. Repair runs with them free, so that the enable is buffered by its slew and the
-# shift paths get their hold, as sign-off checks both in the shift mode.
+# shift paths untimed. Repair runs with scan_en free, so that its tree is buffered by its slew and the
+# shift paths get their hold, as sign-off checks both in the shift mode. scan_mode stays low, since
+# it opens the reset bypass, and the raw reset would then be held to its 1.1 ns bound on every
+# register.
 proc free_scan_controls {} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_case_analysis [get_ports scan_en]
 }
 
 # wires
