@@ -1,7 +1,7 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7 for each stepping, with the same pins, floorplan, macros and clock tree in both. It holds about 60,000 cells and 21 SRAM macros. The A stepping is signed off with ``clk`` at 1219 ps and the B stepping at 1176 ps. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7 for each stepping, with the same pins, floorplan, macros and clock tree in both. It holds about 85,000 standard cells after layout (69,800 after synthesis) and 21 SRAM macros. The A stepping is signed off with ``clk`` at 1219 ps and the B stepping at 1176 ps. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
 Clocks
 ------
@@ -92,4 +92,4 @@ What the chip provides
 Hand-off
 --------
 
-Each stepping is handed over as its routed database with GDS, LEF, Liberty for the SS, TT and FF corners, the netlist, SPEF and the constraints by mode. The B stepping has the same LEF as the A stepping and differs only in its cells and timing. The die is sized from the synthesized netlist. With the netlist of commit c5da609 it is 255.42 x 171.72 µm around a core of 251.1 x 167.4 µm (Riser-PRE specification, Macro area and core).
+Each stepping is handed over as its routed database with GDS, LEF, Liberty for the SS, TT and FF corners, the netlist, SPEF and the constraints by mode. The B stepping has the same LEF as the A stepping and differs only in its cells and timing. ``make views`` writes the abstract and the three timing models into ``build/riser_pre/views``, each model in a session of its own corner, because with several corners loaded one model took the delays of another. The models come from the functional constraints without the ports' driving cell, which the chip's own drivers replace. The die is sized from the synthesized netlist. With the frozen RTL it is 262.33 x 176.31 µm around a core of 258.01 x 171.99 µm (Riser-PRE specification, Macro area and core).

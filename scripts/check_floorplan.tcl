@@ -286,7 +286,7 @@ if {[string range $lowest 1 end] < 1 || [string range $highest 1 end] > 7} { lap
 result [expr {![llength $high]}] signal_layers [expr {[llength $high] ? [join [lrange [lsort -unique $high] 0 9] ", "] : "pins and $routed routed nets on M1 to M7, flow $signal_layers"}]
 
 # supply nets and straps
-# The M1 rails follow the rows, and only vias and their landing patches lie between M1 and M8.
+# The M1 and M2 rails follow the rows, and only vias and their landing patches lie between M2 and M8.
 set supply {}
 set strap_counts {}
 foreach name {VDD VSS} {
@@ -309,7 +309,7 @@ foreach name {VDD VSS} {
       if {[$box isVia]} continue
       set layer [[$box getTechLayer] getName]
       set shape [$box getWireShapeType]
-      if {$shape eq "FOLLOWPIN" ? $layer ne "M1" : ($shape ne "DRCFILL" && $layer ni {M8 M9})} {
+      if {$shape eq "FOLLOWPIN" ? $layer ni {M1 M2} : ($shape ne "DRCFILL" && $layer ni {M8 M9})} {
         lappend supply "$name $shape on $layer"
       } elseif {$shape eq "STRIPE"} {
         dict incr straps $layer
