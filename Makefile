@@ -213,6 +213,16 @@ $(FINAL_DONE): $(ROUTE_DONE)
 	$(call finish_sessions,$(FINAL_DIR),$(ROUTE_DIR)/routed.odb,,$(CLK_PERIOD_PS))
 	touch $@
 
+# routed layout picture
+ROUTED_PICTURE_DONE = $(FINAL_DIR)/picture.$(call key,flow/picture.tcl,$(FINAL_KEY))
+
+picture-routed: $(ROUTED_PICTURE_DONE)
+
+$(ROUTED_PICTURE_DONE): $(FINAL_DONE)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/riser_pre.def PICTURE=$(FINAL_DIR)/routed.png \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	touch $@
+
 # hand-off views of the final layout: an abstract and a timing model a corner
 # The models come from the functional constraints without the ports' driving cell, which the
 # integration's own drivers replace, because a model counts that cell into every arc.
