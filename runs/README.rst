@@ -97,7 +97,52 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 0
      - 0
      - 13,097
+   * - first-signoff
+     - 9ea668c
+     - sign-off
+     - 1219
+     - +14.2
+     - 0
+     - +2.6
+     - 156
+     - 4,262
+     - 13,097
+   * - second-signoff
+     - 62f8a5c
+     - sign-off
+     - 1219
+     - +51.9
+     - 0
+     - -13.9
+     - 54
+     - 7,925
+     - 13,240
+   * - third-signoff
+     - 5148460
+     - sign-off
+     - 1219
+     - +46.7
+     - 0
+     - +10.8
+     - 67
+     - 0
+     - 13,273
+   * - third-signoff, B
+     - 5148460
+     - sign-off
+     - 1176
+     - +20.9
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 13,280
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
 In the first-route row, hold is at the fast corner, and the slacks are the flow's own after its extraction, not the sign-off's. DRC is the router's marker count.
+
+From the first sign-off on, the slacks are the sign-off's own, at SS for setup and at the worst
+corner for hold; DRC counts the deck's markers outside the classes that stock blocks also have. In
+the B row the start database is the routed A database of the row above. Overflow is counted
+against the global router's reduced capacities, with no gcell edge short of real tracks.
