@@ -93,6 +93,16 @@ dict for {key iterms} $macro_pins {
   }
   puts [format "cts: %s on %s, %.1f um from its nearest load" [$inst getName] [$net getName] \
     [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+
+  # A delta FIFO's clock pins, hung 50 um from the leaf buffer, slowed the edges of that net's
+  # registers to 87 ps at the typical corner, over the 60 ps allowed. Each macro therefore gets a
+  # buffer of its own beside the leaf buffer, which drives the long wire.
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set pins [lmap iterm $iterms { get_pins "[$inst getName]/[[$iterm getMTerm] getName]" }]
+  set index [llength $taken]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name macro_clock_$index -net_name macro_clock_$index
 }
 
 write_db $::env(STAGE_DIR)/tree.odb
