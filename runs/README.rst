@@ -137,6 +137,26 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 13,280
+   * - fourth-signoff
+     - 534cea2
+     - sign-off
+     - 1219
+     - +61.9
+     - 0
+     - +11.3
+     - 76
+     - 0
+     - 13,288
+   * - fourth-signoff, B
+     - 534cea2
+     - sign-off
+     - 1176
+     - +23.0
+     - 0
+     - +11.3
+     - n/a
+     - 0
+     - 13,295
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
