@@ -57,3 +57,7 @@ same register files, with the power of the faster clock.
 
 ``runs/signoff.csv`` holds the figures that the two runs' ``--record`` wrote.
 
+
+``scripts/eco_budget.py`` was seen to fail on bad inputs against this ECO: with the cell budget
+set to 100 it printed ``added 125 (at most 100)`` and ``eco budget: FAIL`` (exit 1), and on a DEF
+cut short it stopped with ``unparsed line`` (exit 1).
