@@ -40,7 +40,7 @@ Cells after synthesis       68,952         69,776
 ==========================  =============  =============
 
 A whole run before it, on commit 3792808 (the class-rate RTL with the first flow fixes), was stopped
-after 19 checks, once the crossing check had failed: the reset pins reached clock gate enables and
+after 19 checks had reported, crossings failed among them: the reset pins reached clock gate enables and
 14,209 other points through the scan_mode bypass of reset_sync, which synthesis had merged into the
 logic behind it. Commit 62f8a5c made the bypass a kept gate, and this run passed crossings.
 
