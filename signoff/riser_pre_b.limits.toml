@@ -101,3 +101,8 @@ min = 1000
 [[goal]]
 figure = "bench_bbo_delta_latency"
 max = 14
+
+# outline fixed at RTL freeze: die 262.33 x 176.31 um around a 3:2 core at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46252
