@@ -8,6 +8,12 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # core size
+# The outline is frozen at the figures derived in the specification (Macro area and core): 637 rows
+# of 4,778 sites. A netlist that needs more than 57% of that core no longer fits the frozen die.
+set rows 637
+set sites 4778
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,13 +25,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.56
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area * 2 / 3) / $row_height)}]
-set sites [expr {round($rows * $row_height * 3 / 2 / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > 0.57} {
+  error [format "the netlist needs %.1f%% of the frozen core, over 57%%, so it no longer fits the frozen die" [expr {100 * $utilization}]]
+}
 
 # The margin is a whole number of rows, sites and M4 and M5 tracks.
 set margin 2.16

@@ -248,8 +248,85 @@ add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# register file supply pins
+# A register file draws about 5 mW through 18 VDD and 18 VSS pin stripes on M4, 0.096 um wide and
+# 8.2 um long, and one M9 strap of a net over it fed them at one point each through stacks with a
+# single V5 cut. The drop split about evenly between the stacks and the stripes, 15 mV in all. An M8
+# strap over each stripe, joined to every M9 strap of its net that crosses it and down to the stripe
+# by three stacks along its length, gives each stripe three feeds in parallel. pdngen makes the
+# stack in the middle of the overlap, and copies of it stand 2 um to either side.
+set regfile [[ord::get_db] findMaster fakeregfile_64x64]
+set regfile_height [expr {double([$regfile getHeight]) / $dbu}]
+set regfile_strap 0.36
+define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+foreach net {VDD VSS} {
+  foreach mpin [[$regfile findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      # pdngen wants the strap and a spacing of 0.04 um above the centre inside the macro
+      set width [expr {min($regfile_strap, floor(($regfile_height - $centre - 0.04) / 0.08) * 0.08 + 0.04)}]
+      add_pdn_stripe -grid regfiles -layer M8 -nets $net -width [format %.2f $width] -pitch 1.536 -number_of_straps 1 \
+        -offset [format %.3f $centre]
+    }
+  }
+}
+add_pdn_connect -grid regfiles -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch 0.114
+
 # SRAM supply pins, joined to the M9 straps that cross them
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
+
+# stacks along the register file straps
+# The stack that pdngen made in the middle of each strap is copied with its M5 and M6 pads, all but
+# the V8 array, which only the M9 crossings have.
+set stack_offsets {-2.0 2.0}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $regfile} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach net {VDD VSS} {
+    set swires [[$block findNet $net] getSWires]
+    set tops {}
+    foreach swire $swires {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || ![string match via7_8_* [[$sbox getBlockVia] getName]]} continue
+        lassign [$sbox getViaXY] x y
+        if {abs($x - $middle) <= 1 && $y > [$box yMin] && $y < [$box yMax]} { lappend tops [list $x $y] }
+      }
+    }
+    foreach top $tops {
+      lassign $top x y
+      foreach swire $swires {
+        set shapes {}
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [string match via8_9_* [$via getName]]} continue
+            lassign [$sbox getViaXY] via_x via_y
+            if {$via_x == $x && abs($via_y - $y) < 100} { lappend shapes [list via $via $via_x $via_y] }
+          } elseif {[[$sbox getTechLayer] getName] in {M5 M6}} {
+            if {[$sbox xMin] + [$sbox xMax] == 2 * $x && abs(([$sbox yMin] + [$sbox yMax]) / 2 - $y) < 100} {
+              lappend shapes [list wire [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+          }
+        }
+        foreach offset $stack_offsets {
+          set dx [expr {round($offset * $dbu)}]
+          foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+              lassign $shape kind via via_x via_y
+              odb::dbSBox_create $swire $via [expr {$via_x + $dx}] $via_y STRIPE
+            } else {
+              lassign $shape kind layer x0 y0 x1 y1
+              odb::dbSBox_create $swire $layer [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1 STRIPE
+            }
+          }
+        }
+      }
+    }
+    if {[llength $tops] < 17} { error "[$inst getName] has [llength $tops] $net stacks to its M8 straps" }
+  }
+}
