@@ -280,8 +280,8 @@ add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 pdngen
 
 # stacks along the register file straps
-# The stack that pdngen made in the middle of each strap is copied with its M5 and M6 pads, all but
-# the V8 array, which only the M9 crossings have.
+# The stack that pdngen made in the middle of each strap is copied with its M5 and M6 pads and their
+# shape types, all but the V8 array, which only the M9 crossings have.
 set stack_offsets {-2.0 2.0}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $regfile} continue
@@ -306,10 +306,10 @@ foreach inst [$block getInsts] {
             set via [$sbox getBlockVia]
             if {$via eq "NULL" || [string match via8_9_* [$via getName]]} continue
             lassign [$sbox getViaXY] via_x via_y
-            if {$via_x == $x && abs($via_y - $y) < 100} { lappend shapes [list via $via $via_x $via_y] }
+            if {$via_x == $x && abs($via_y - $y) < 100} { lappend shapes [list via $via $via_x $via_y [$sbox getWireShapeType]] }
           } elseif {[[$sbox getTechLayer] getName] in {M5 M6}} {
             if {[$sbox xMin] + [$sbox xMax] == 2 * $x && abs(([$sbox yMin] + [$sbox yMax]) / 2 - $y) < 100} {
-              lappend shapes [list wire [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+              lappend shapes [list wire [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]]
             }
           }
         }
@@ -317,11 +317,11 @@ foreach inst [$block getInsts] {
           set dx [expr {round($offset * $dbu)}]
           foreach shape $shapes {
             if {[lindex $shape 0] eq "via"} {
-              lassign $shape kind via via_x via_y
-              odb::dbSBox_create $swire $via [expr {$via_x + $dx}] $via_y STRIPE
+              lassign $shape kind via via_x via_y type
+              odb::dbSBox_create $swire $via [expr {$via_x + $dx}] $via_y $type
             } else {
-              lassign $shape kind layer x0 y0 x1 y1
-              odb::dbSBox_create $swire $layer [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1 STRIPE
+              lassign $shape kind layer x0 y0 x1 y1 type
+              odb::dbSBox_create $swire $layer [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1 $type
             }
           }
         }

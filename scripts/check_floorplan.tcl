@@ -18,7 +18,8 @@ proc setting {file pattern} {
   return $value
 }
 set flow [file normalize [file join [file dirname [info script]] .. flow]]
-set utilization [setting $flow/floorplan.tcl {^set utilization ([0-9.]+)$}]
+set rows [setting $flow/floorplan.tcl {^set rows ([0-9]+)$}]
+set sites [setting $flow/floorplan.tcl {^set sites ([0-9]+)$}]
 set halo [setting $flow/floorplan.tcl {^set halo ([0-9.]+)$}]
 set channel [setting $flow/floorplan.tcl {^set pin_channel ([0-9.]+)$}]
 set signal_layers [setting $flow/place.tcl {set_routing_layers -signal (M[0-9]-M[0-9])}]
@@ -70,15 +71,18 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# The core is sized from the synthesized netlist, so the taps, the growth of the scan swap and the
-# cells of placement repair (source TIMING) are taken off before the figure is held to the target.
-# The rounding of the core to whole rows and sites then leaves it within 0.5 points of it.
+# The frozen core was sized once from the synthesized netlist at 56%, so the taps, the growth of the
+# scan swap and the cells of placement repair (source TIMING) are taken off before the figure is held
+# to it. The rounding of the core to whole rows and sites leaves it within 0.5 points.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed [expr {100 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]
 set sized [expr {100 * ([dict get $area cells] - [dict get $area scan_swap] - [dict get $area repair] + [dict get $area macros]) / $core_area}]
-set target [expr {100 * $utilization}]
-result [expr {abs($target - 56) < 0.01 && abs($sized - $target) <= 0.5}] utilization \
-  [format "%.2f%% as sized (flow %.0f%%, target 56 +-0.5), %.1f%% placed with taps, scan swap and repair" $sized $target $placed]
+result [expr {abs($sized - 56) <= 0.5}] utilization \
+  [format "%.2f%% as sized (target 56 +-0.5), %.1f%% placed with taps, scan swap and repair" $sized $placed]
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set frozen [expr {[$core dx] == $sites * [$site getWidth] && [$core dy] == $rows * [$site getHeight]}]
+result $frozen outline [format "core %.3f x %.3f um, frozen at %d rows of %d sites" [um [$core dx]] [um [$core dy]] $rows $sites]
 
 # macros by group
 set groups {
