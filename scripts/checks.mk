@@ -1,39 +1,95 @@
-.PHONY: scan-shift reset-known layout-figures
+.PHONY: scan-shift reset-known layout-figures checks-a scan-shift-b reset-known-b layout-figures-b checks-b
 
+# The A stepping is checked on the final layout at its own period, the B stepping on the layout of
+# the last ECO round at 1176 ps. The ECO keeps the scan chains of the A placement.
 CHECKS_DIR = $(BUILD)/checks
-FINAL_DEF = $(FINAL_DIR)/riser_pre.def
-FINAL_SPEF = $(FINAL_DIR)/riser_pre.spef
+ECO_CHECKS_DIR = $(ECO_BUILD)/checks
 SCAN_CHAINS = $(PLACE_DIR)/scan_chains.txt
+LAYOUT_FILES = riser_pre.def riser_pre.spef riser_pre.v
 
 # The checks read the layout as the flow left it and never start the flow themselves.
-$(FINAL_DEF) $(FINAL_SPEF) $(SCAN_CHAINS):
+$(addprefix $(FINAL_DIR)/,$(LAYOUT_FILES)) $(SCAN_CHAINS):
 	@echo "$@ does not exist, so the check cannot run (make finish builds it)"; exit 1
 
-# scan shift through every chain of the routed netlist
-# The final netlist is simulated where the flow has written one, and otherwise a netlist written
-# from the routed DEF.
-scan-shift: $(FINAL_DEF) $(SCAN_CHAINS)
-	@mkdir -p $(CHECKS_DIR)
-	WORK_DIR=$(CHECKS_DIR)/scan_shift SCAN_CHAINS=$(SCAN_CHAINS) DEF_FILE=$(FINAL_DEF) NETLIST=$(wildcard $(FINAL_DIR)/riser_pre.v) \
-	  THREADS=$(THREADS) $(PNR_RUN) scripts/scan_shift.tcl > $(CHECKS_DIR)/scan_shift.log 2>&1 \
-	  || { grep -E '^(chain |[0-9]+ passed)|rror' $(CHECKS_DIR)/scan_shift.log | tail -40; exit 1; }
-	@grep -E '^(scan shift:|[0-9]+ passed)' $(CHECKS_DIR)/scan_shift.log
+$(addprefix $(ECO_DIR)/,$(LAYOUT_FILES)):
+	@echo "$@ does not exist, so the check cannot run (make eco builds it)"; exit 1
 
-# four-state reset simulation of the RTL
-reset-known:
-	@mkdir -p $(CHECKS_DIR)
-	WORK_DIR=$(CHECKS_DIR)/reset_known THREADS=$(THREADS) scripts/reset_known.sh
+# scan shift through every chain
+# $(1) layout folder, $(2) checks folder
+# The netlist of the layout is simulated where the flow has written one, and otherwise a netlist
+# written from its DEF.
+define scan_shift
+	@mkdir -p $(2)
+	WORK_DIR=$(2)/scan_shift SCAN_CHAINS=$(SCAN_CHAINS) DEF_FILE=$(1)/riser_pre.def NETLIST=$(wildcard $(1)/riser_pre.v) \
+	  THREADS=$(THREADS) $(PNR_RUN) scripts/scan_shift.tcl > $(2)/scan_shift.log 2>&1 \
+	  || { grep -E '^(chain |[0-9]+ passed)|rror' $(2)/scan_shift.log | tail -40; exit 1; }
+	@grep -E '^(scan shift:|[0-9]+ passed)' $(2)/scan_shift.log
+endef
 
-# utilization, SLVT share, clock insertion delay and skew of the routed design, one corner a run
+scan-shift: $(FINAL_DIR)/riser_pre.def $(SCAN_CHAINS)
+	$(call scan_shift,$(FINAL_DIR),$(CHECKS_DIR))
+
+scan-shift-b: $(ECO_DIR)/riser_pre.def $(SCAN_CHAINS)
+	$(call scan_shift,$(ECO_DIR),$(ECO_CHECKS_DIR))
+
+# four-state reset simulation of the RTL and of the netlist
+# $(1) netlist, $(2) checks folder
+define reset_known
+	@mkdir -p $(2)
+	@failed=0; \
+	WORK_DIR=$(2)/reset_known_rtl THREADS=$(THREADS) scripts/reset_known.sh || failed=1; \
+	WORK_DIR=$(2)/reset_known_netlist NETLIST=$(1) THREADS=$(THREADS) scripts/reset_known.sh || failed=1; \
+	exit $$failed
+endef
+
+reset-known: $(FINAL_DIR)/riser_pre.v
+	$(call reset_known,$<,$(CHECKS_DIR))
+
+reset-known-b: $(ECO_DIR)/riser_pre.v
+	$(call reset_known,$<,$(ECO_CHECKS_DIR))
+
+# utilization, SLVT share, clock insertion delay and skew, one corner a run
+# $(1) layout folder, $(2) checks folder, $(3) main clock period
 FIGURE_CORNERS = slow fast
 
-layout-figures: $(FINAL_DEF) $(FINAL_SPEF)
-	@mkdir -p $(CHECKS_DIR)
+define layout_figures
+	@mkdir -p $(2)
 	@failed=; \
 	for corner in $(FIGURE_CORNERS); do \
-	  CORNER=$$corner DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(FUNC_SDC) \
-	    $(PNR_RUN) scripts/layout_figures.tcl > $(CHECKS_DIR)/layout_figures_$$corner.log 2>&1 \
-	    || { grep -E '^FAIL|rror' $(CHECKS_DIR)/layout_figures_$$corner.log | head -20; failed="$$failed $$corner"; }; \
+	  CORNER=$$corner DEF_FILE=$(1)/riser_pre.def SPEF_FILE=$(1)/riser_pre.spef SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(3) \
+	    $(PNR_RUN) scripts/layout_figures.tcl > $(2)/layout_figures_$$corner.log 2>&1 \
+	    || { grep -E '^FAIL|rror' $(2)/layout_figures_$$corner.log | head -20; failed="$$failed $$corner"; }; \
 	done; \
-	cat $(foreach corner,$(FIGURE_CORNERS),$(CHECKS_DIR)/layout_figures_$(corner).log) | awk '/^(FIGURE|layout figures:) / && !seen[$$0]++'; \
+	cat $(foreach corner,$(FIGURE_CORNERS),$(2)/layout_figures_$(corner).log) | awk '/^(periods:|FIGURE|layout figures:) / && !seen[$$0]++'; \
 	test -z "$$failed" || { echo "layout figures failed at the corners:$$failed"; exit 1; }
+endef
+
+layout-figures: $(FINAL_DIR)/riser_pre.def $(FINAL_DIR)/riser_pre.spef
+	$(call layout_figures,$(FINAL_DIR),$(CHECKS_DIR),$(CLK_PERIOD_PS))
+
+layout-figures-b: $(ECO_DIR)/riser_pre.def $(ECO_DIR)/riser_pre.spef
+	$(call layout_figures,$(ECO_DIR),$(ECO_CHECKS_DIR),$(ECO_PERIOD_PS))
+
+# every check of a stepping, each to the end, with one line a check
+# $(1) stepping, $(2) target suffix, $(3) checks folder
+define stepping_checks
+	@mkdir -p $(3)
+	@passed=0; failed=0; \
+	for check in scan-shift reset-known layout-figures; do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check$(2) > $(3)/$$check.out 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=failed; \
+	  fi; \
+	  echo "checks-$(1): $$check$(2) $$result in $$(($$(date +%s) - start)) s, see $(3)/$$check.out"; \
+	done; \
+	echo "checks-$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+checks-a:
+	$(call stepping_checks,a,,$(CHECKS_DIR))
+
+checks-b:
+	$(call stepping_checks,b,-b,$(ECO_CHECKS_DIR))

@@ -88,6 +88,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-18} { error "the time unit of the $corner views is not 1 ps" }
+puts "periods: [join [lmap clock [all_clocks] { format "%s %.0f ps" [get_name $clock] [get_property $clock period] }] {, }]"
 
 # annotation
 # A net without extracted parasitics would be timed as a bare pin load. Outputs that drive nothing
