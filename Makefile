@@ -9,7 +9,7 @@ BUILD ?= build/riser_pre
 # checkout is laid anew each session and file dates say nothing.
 key = $(shell (cat $(1); printf '%s' '$(2)') | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan placement report place cts route finish views gds eco gds-b eco-budget signoff signoff-b signoff-timing netlist equiv check-floorplan picture picture-routed signoff-ci signoff-early ci clean
+.PHONY: synth floorplan placement report place cts route finish views gds eco gds-b eco-budget signoff signoff-a signoff-b signoff-timing netlist equiv check-floorplan picture picture-routed signoff-ci signoff-early ci clean
 
 # design
 design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)' 2> /dev/null)
@@ -259,19 +259,43 @@ $(GDS_DONE): $(FINAL_DONE)
 	$(call merge_gds,$(FINAL_DIR))
 	touch $@
 
-# B stepping: timing ECO on the routed A database at the faster main clock
+# B stepping: timing ECO rounds on the routed A database at the faster main clock
+# Round N runs flow/eco_roundN.tcl on the layout of the round before it, the first on the A database.
+# The last round's layout is linked into the ECO folder under the names that the GDS merge, the
+# sign-off and the hand-off read.
 ECO_BUILD = $(dir $(BUILD))riser_pre_b
 ECO_DIR = $(ECO_BUILD)/eco
 ECO_PERIOD_PS = 1176
-ECO_KEY := $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/finish.tcl $(FUNC_SDC),$(FINAL_KEY) $(ECO_PERIOD_PS))
+ECO_ROUNDS = 1
+ECO_MARGINS = SETUP_MARGIN=10 HOLD_MARGIN=5
+
+# $(1) round, $(2) folder of the layout it starts from, $(3) key of that stage
+define eco_round
+ECO_KEY_$(1) := $$(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/eco_round$(1).tcl $$(FUNC_SDC),$(3) $$(ECO_PERIOD_PS) $$(ECO_MARGINS))
+
+$$(ECO_DIR)/round$(1)/done.$$(ECO_KEY_$(1)): $(2)/done.$(3)
+	rm -rf $$(ECO_DIR)/round$(1)
+	mkdir -p $$(ECO_DIR)/round$(1)
+	START_DB=$(2)/riser_pre.odb START_SPEF=$(2)/riser_pre.spef SDC_FILE=$$(FUNC_SDC) CLK_PERIOD_PS=$$(ECO_PERIOD_PS) \
+	  $$(ECO_MARGINS) STAGE_DIR=$$(ECO_DIR)/round$(1) $$(PNR_RUN) -log $$(ECO_DIR)/round$(1)/eco.log flow/eco_round$(1).tcl > /dev/null \
+	  || { tail -20 $$(ECO_DIR)/round$(1)/eco.log; exit 1; }
+	touch $$@
+endef
+
+# each round of the list, on the folder and key of the one before
+eco_rounds = $(if $(1),$(eval $(call eco_round,$(firstword $(1)),$(2),$(3)))$(call eco_rounds,$(wordlist 2,$(words $(1)),$(1)),$(ECO_DIR)/round$(firstword $(1)),$(ECO_KEY_$(firstword $(1)))))
+$(call eco_rounds,$(ECO_ROUNDS),$(FINAL_DIR),$(FINAL_KEY))
+
+ECO_LAST = $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
+ECO_KEY := $(ECO_KEY_$(lastword $(ECO_ROUNDS)))
 ECO_DONE = $(ECO_DIR)/done.$(ECO_KEY)
+ECO_OUTPUTS = riser_pre.odb riser_pre.def riser_pre.spef riser_pre.v riser_pre_pg.v
 
 eco: $(ECO_DONE)
 
-$(ECO_DONE): $(FINAL_DONE)
-	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)
-	$(call finish_sessions,$(ECO_DIR),$(FINAL_DIR)/riser_pre.odb,$(FINAL_DIR)/riser_pre.spef,$(ECO_PERIOD_PS))
+$(ECO_DONE): $(ECO_LAST)/done.$(ECO_KEY)
+	rm -f $(ECO_DIR)/done.* $(addprefix $(ECO_DIR)/,$(ECO_OUTPUTS))
+	ln $(addprefix $(ECO_LAST)/,$(ECO_OUTPUTS)) $(ECO_DIR)
 	touch $@
 
 ECO_GDS_DONE = $(ECO_DIR)/gds.$(call key,scripts/merge_gds.py,$(ECO_KEY))
@@ -282,9 +306,23 @@ $(ECO_GDS_DONE): $(ECO_DONE)
 	$(call merge_gds,$(ECO_DIR))
 	touch $@
 
-# the ECO's budget: 3% of the instances resized or swapped, 800 cells added
+# each round's netlist against the frozen A netlist
+.PHONY: eco-equiv
+ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
+
+eco-equiv: $(ECO_DONE)
+	rm -rf $(ECO_EQUIV_DIR)
+	@for round in $(ECO_ROUNDS); do \
+	  echo "round $$round"; \
+	  EQUIV_DIR=$(ECO_EQUIV_DIR)/round$$round REFERENCE=$(FINAL_DIR)/riser_pre.v NETLIST=$(ECO_DIR)/round$$round/riser_pre.v \
+	    BUDGET_S=$(EQUIV_BUDGET_S) THREADS=$(THREADS) $(EQUIV_RUN) || exit 1; \
+	done
+
+# the ECO's budget over all rounds: 3% of the instances resized or swapped, 800 cells added, and
+# SLVT at most 28% of the cells
 eco-budget: $(ECO_DONE)
-	python3 scripts/eco_budget.py $(FINAL_DIR)/riser_pre.def $(ECO_DIR)/riser_pre.def --changed-pct 3 --added 800
+	python3 scripts/eco_budget.py $(FINAL_DIR)/riser_pre.def $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/riser_pre.def) \
+	  --changed-pct 3 --added 800 --slvt-pct 28
 
 # sign-off checks at every landing
 # The bench run and a full sign-off would empty one folder, so the bench run has its own.
@@ -296,16 +334,47 @@ CI_SIGNOFF_JOBS = 4
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/riser_pre.ci
 
-# the whole sign-off of the final layout, one run at a time
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
-SIGNOFF_JOBS ?= 4
+# the whole sign-off of each stepping's final layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with. The B
+# stepping's rounds are proved equivalent to the A netlist before its sign-off.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS_DONE)
+signoff-a: $(GDS_DONE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre
 
-signoff-b: $(ECO_GDS_DONE)
+signoff-b: $(ECO_GDS_DONE) eco-equiv
 	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre_b
+
+# both steppings from the RTL to GDS, their whole sign-off side by side, and the project's own
+# checks of each, which all run whatever failed before them
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+SIGNOFF_STEPS = checks-a checks-b eco-budget
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@begin=$$(date +%s); \
+	echo "signoff: layouts of both steppings"; \
+	$(MAKE) --no-print-directory gds gds-b > $(SIGNOFF_LOGS)/layouts.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/layouts.log; echo "signoff: the layouts did not build"; exit 1; }; \
+	echo "signoff: layouts built in $$(($$(date +%s) - begin)) s"; \
+	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_LOGS)/signoff-a.log 2>&1 & a_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-b > $(SIGNOFF_LOGS)/signoff-b.log 2>&1; b_status=$$?; \
+	wait $$a_pid; a_status=$$?; \
+	failed=0; \
+	for stepping in a b; do \
+	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-$$stepping.log || tail -3 $(SIGNOFF_LOGS)/signoff-$$stepping.log; \
+	  eval status=\$$$${stepping}_status; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-$$stepping.log && test $$status -eq 0 || failed=$$((failed + 1)); \
+	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  grep -E '^(checks-[ab]:|round |all rounds|changed |added |SLVT |eco budget)' $(SIGNOFF_LOGS)/$$step.log; \
+	  echo "signoff: $$step $$result"; \
+	done; \
+	echo "signoff: $$(($$(date +%s) - begin)) s in all, $$failed failed"; \
+	test $$failed -eq 0
 
 # timing and electrical checks alone, between layouts
 signoff-timing: $(FINAL_DONE)
@@ -348,5 +417,6 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
-# the project's own checks of the routed design
+# the project's own checks of the routed design, and the hand-off views
 include scripts/checks.mk
+include scripts/handoff.mk

@@ -1,95 +1,234 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7 for each stepping, with the same pins, floorplan, macros and clock tree in both. It holds about 85,000 standard cells after layout (69,800 after synthesis) and 21 SRAM macros. The A stepping is signed off with ``clk`` at 1219 ps and the B stepping at 1176 ps. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in two steppings with the same outline, pins, floorplan, macros, logic and clock tree. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is a timing ECO of the routed A database, which only resizes cells and adds buffers. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Clocks
-------
+Unless a figure names another source, it comes from the layout of the fourth whole sign-off (commit 534cea2, run record Fourth whole sign-off, A and B steppings) or from the hand-off views built from that layout.
 
-===========  ====================================  ===========  ==========================================
-Clock        Functional period                     Shift        Relation
-===========  ====================================  ===========  ==========================================
-``clk``      1219 ps (A stepping), 1176 ps (B)     10 ns        main clock of the engine and its west and
-                                                                east ports
-``gw_clk``   2560 ps (390.625 MHz)                 10 ns        asynchronous to ``clk``, south port only
-===========  ====================================  ===========  ==========================================
+Steppings
+---------
 
-The two clocks need no phase or frequency relation, because the only path between them is the input FIFO with its synchronizers. Each clock enters on its pin undivided, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
+=================================  ===========================  ===========================
+Item                               A                            B
+=================================  ===========================  ===========================
+``clk`` period                     1219 ps                      1176 ps
+Made by                            the flow from the frozen     timing ECO of the routed A
+                                   RTL                          database
+Standard cells after layout        85,183                       85,308 (2 resized, 125
+                                                                added)
+Setup slack at SS, hold at FF      +61.9 ps, +11.3 ps           +23.0 ps, +11.3 ps
+Hand-off folder                    ``build/riser_pre/handoff``  ``build/riser_pre_b/handoff``
+=================================  ===========================  ===========================
 
-Resets
-------
-
-``rst_n`` resets the ``clk`` domain and ``gw_rst_n`` the ``gw_clk`` domain. Both are active low and may be asserted and released asynchronously, since each is synchronized inside the block. Each must be held low for at least 4 cycles of both clocks, which is 10.24 ns with the functional clocks, so that the synchronizer of the other domain sees it. Either reset may be asserted alone in mid-traffic. ``rst_n`` alone clears the engine, and ``gw_rst_n`` alone discards only the order stream in transit. The ready of a port falls at the assertion of a reset that stops the logic behind it, as the Riser-PRE interface states under Resets.
-
-After ``rst_n`` is released the engine initializes for about 300 ``clk`` cycles with ``bbo_ready`` and ``exe_ready`` low. ``ord_ready`` rises about 20 cycles later. A transfer in the first cycle after a ready rises is accepted.
-
-Port budgets
-------------
-
-The chip side of each path may take the share of the period below. Each input is driven by a BUFx2_ASAP7_75t_R and every output sees 4 fF.
-
-============================================  ==========  ============================  ===========================
-Ports                                         Clock       Outside the block             At 1219 ps / 1176 ps
-============================================  ==========  ============================  ===========================
-``bbo_valid``, ``bbo_data``, ``bbo_ready``    ``clk``     40% of the period, in and     487.6 / 470.4 ps
-                                                          out
-``exe_valid``, ``exe_data``, ``exe_ready``    ``clk``     40%                           487.6 / 470.4 ps
-``delta_valid``, ``delta_data``,              ``clk``     45%                           548.6 / 529.2 ps
-``delta_ready``
-``ord_valid``, ``ord_data``, ``ord_ready``    ``gw_clk``  50% of 2560 ps                1280 ps
-every port in shift mode                      own clock   40% of 10 ns                  4 ns
-============================================  ==========  ============================  ===========================
-
-The budgets count from the mean clock arrival at the port registers of the block.
+Neither stepping is signed off yet, because both miss the drop limit on VDD (Supply). The abstracts of the two steppings are identical, and a chip floorplan made for one serves the other. Only the timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ.
 
 Pins
 ----
 
-=========  ==============================================================================
-Edge       Pins
-=========  ==============================================================================
-West       ``clk``, ``rst_n``, ``bbo_valid``, ``bbo_ready``, ``bbo_data[63:0]``, ``exe_valid``,
-           ``exe_ready``, ``exe_data[63:0]``
-South      ``gw_clk``, ``gw_rst_n``, ``ord_valid``, ``ord_ready``, ``ord_data[63:0]``
-East       ``delta_valid``, ``delta_ready``, ``delta_data[255:0]``
-North      ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-=========  ==============================================================================
+Every signal pin lies on the outline. The pins of each interface are on the edge that faces its partner: the book partition on the west, the gateway on the south and market data on the east. Positions are pin centres in µm from the lower left corner of the die. The bits of a bus are not in index order along the edge, and the abstract gives each one.
 
-The west edge faces the book partition and the east edge the market data path.
+============================  =====  =====  ===============================
+Pins                          Edge   Layer  Position along the edge (µm)
+============================  =====  =====  ===============================
+``clk``                       West   M6     y 101.008
+``rst_n``                     West   M6     y 49.936
+``bbo_valid``, ``bbo_ready``  West   M6     y 79.504, 79.760
+``bbo_data[63:0]``            West   M6     y 4.880 to 175.248
+``exe_valid``, ``exe_ready``  West   M6     y 82.576, 82.832
+``exe_data[63:0]``            West   M6     y 1.040 to 83.600
+``gw_clk``                    South  M5     x 62.508
+``gw_rst_n``                  South  M5     x 65.580
+``ord_valid``, ``ord_ready``  South  M5     x 61.644, 62.412
+``ord_data[63:0]``            South  M5     x 56.172 to 62.316
+``delta_valid``,              East   M6     y 90.768, 90.896
+``delta_ready``
+``delta_data[255:0]``         East   M6     y 41.104 to 90.128
+``scan_en``, ``scan_mode``    North  M5     x 143.436, 66.444
+``scan_in``, ``scan_out``     North  M5     x 7.788 to 254.508 (Scan)
+``VDD``, ``VSS``              top    M9     32 and 31 vertical straps (Supply)
+============================  =====  =====  ===============================
 
-Power
------
+The west and east pins are 0.069 x 0.032 µm on M6, and the north and south pins 0.024 x 0.084 µm on M5. The block has 494 signal pins. The abstract blocks every layer from M1 to M9 over the whole outline, so no chip wire may cross the block.
 
-VDD and VSS are block pins on M9. They are the vertical straps of the block grid, 0.8 µm wide and 9 µm apart per net. Inside the block the grid also has horizontal M8 straps of 0.08 µm, 27 µm apart per net, over the M1 rails, and no track on M8 or M9 over the block is free for chip signals. The macros have their supply pins on M4, joined to the M9 straps above them.
+Clocks
+------
 
-The block is signed off for a static drop of at most 2% of the 0.7 V typical supply (14 mV) on each net, measured from its M9 pins at the power of the workload run. The drop in the chip grid up to those pins is not included and must be budgeted by the chip, because the two drops add. The macros draw 22.2 mW per block. At placement the flow's own analysis estimated a worst drop of 1.49% on VDD and 1.63% on VSS with default activity, which is an estimate and not the sign-off figure. The total power of the block is given in the run records.
+===========  ===============================  =========
+Clock        Functional period                Shift
+===========  ===============================  =========
+``clk``      1219 ps (A), 1176 ps (B)         10 ns
+``gw_clk``   2560 ps (390.625 MHz)            10 ns
+===========  ===============================  =========
+
+The two clocks are asynchronous and need no phase or frequency relation, because the only path between them is the input FIFO with its synchronizers. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
+
+The clock tree inside the block is the same in both steppings. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
+
+======  ======================  ======================
+Corner  ``clk``                 ``gw_clk``
+======  ======================  ======================
+SS      216 to 351 ps           67 to 74 ps
+TT      166 to 260 ps           51 to 56 ps
+FF      138 to 210 ps           42 to 46 ps
+======  ======================  ======================
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``gw_rst_n`` the ``gw_clk`` domain. Both are active low and may be asserted and released asynchronously, because each is synchronized inside the block in both domains. Each must be held low for at least 4 cycles of both clocks, 10.24 ns with the functional clocks. A ready falls when a reset that stops the logic behind it is asserted, and stays low until that logic has initialized. A transfer in the first cycle after a ready rises is accepted like any other.
+
+=====================  ===============================================================================
+Reset asserted alone   Effect
+=====================  ===============================================================================
+``rst_n``              Clears the whole book: classes, orders, best prices, window bases, tick shifts,
+                       enables and the deltas not yet transferred. ``bbo_ready``, ``exe_ready`` and
+                       ``delta_valid`` fall at the assertion, and ``ord_ready`` within 3 ``gw_clk``
+                       cycles. Packets still in the input FIFO or accepted after the assertion are
+                       discarded without a response, and the gateway must restart with the first word
+                       of a packet. After the release the engine initializes for about 300 ``clk``
+                       cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` about
+                       20 cycles later.
+``gw_rst_n``           Leaves the book and every delta as they are, and the west and east ports go on.
+                       ``ord_ready`` falls at the assertion. The packet being read when the reset is
+                       seen on the ``clk`` side is completed if its last word has been read and dropped
+                       otherwise, and every later packet is discarded without a response, so the
+                       packets that took effect are a prefix of those accepted. ``ord_ready`` rises
+                       within about 20 cycles of either clock after the release.
+=====================  ===============================================================================
+
+When both resets are asserted together, as at power-up, the input FIFO pointers are cleared as well. In functional mode the raw resets reach only the flops of the reset synchronizers and the first flop of a synchronizer in the other domain, within the 1.1 ns that the constraints allow inside the block. The timing models nevertheless give ``rst_n`` and ``gw_rst_n`` setup arcs to both clocks, and the chip should treat them as asynchronous inputs rather than hold them to these arcs.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the chip side of a path may take. It counts from the clock edge as it arrives at the registers of the block, at the mean insertion delay, not at the clock pin, and the hand-off constraints give it against the register nearest that mean. The smallest external delay is 0 in every case. The block is signed off with each input driven by a BUFx2_ASAP7_75t_R and with 4 fF on each output.
+
+Functional mode:
+
+==============================================  ==========  =======  ==========  ==========
+Ports                                           Clock       Share    A           B
+==============================================  ==========  =======  ==========  ==========
+``bbo_valid``, ``bbo_data``, ``exe_valid``,     ``clk``     40%      487.6 ps    470.4 ps
+``exe_data`` in, ``bbo_ready``, ``exe_ready``
+out
+``delta_ready`` in, ``delta_valid``,            ``clk``     45%      548.55 ps   529.2 ps
+``delta_data`` out
+``ord_valid``, ``ord_data`` in, ``ord_ready``   ``gw_clk``  50%      1280 ps     1280 ps
+out
+``scan_in[14:0]``, ``scan_out[14:0]``           ``clk``     40%      487.6 ps    470.4 ps
+``scan_in[15]``, ``scan_out[15]``               ``gw_clk``  40%      1024 ps     1024 ps
+==============================================  ==========  =======  ==========  ==========
+
+The scan data ports carry nothing in functional mode and are timed only so that no port is left unconstrained. ``scan_en`` and ``scan_mode`` are held low by case analysis, and the resets and clocks have no budget.
+
+Shift mode runs both clocks at 10 ns with ``scan_en``, ``scan_mode``, ``rst_n`` and ``gw_rst_n`` held high. Every data and scan port then has 40% of the period outside the block, 4 ns, against the clock of its logic: ``ord_``, ``scan_in[15]`` and ``scan_out[15]`` against ``gw_clk`` and every other port against ``clk``.
+
+Executions
+----------
+
+``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book is about 1,260,000 cycles, 1.54 ms at 1219 ps and 1.48 ms at 1176 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
 
 Scan
 ----
 
-The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a clock domain.
+The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 shift on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a clock domain. The scan flops pass their bit on inverted, and a chain of odd length gives the complement of the bit shifted in.
+
+=======  ===============  ================  ==========  ======  ===============
+Chain    ``scan_in``,     ``scan_out``,     Clock       Flops   At ``scan_out``
+         x (µm)           x (µm)
+=======  ===============  ================  ==========  ======  ===============
+0        23.916           28.764            ``clk``     1,158   bit shifted in
+1        40.044           44.892            ``clk``     1,158   bit shifted in
+2        56.172           61.020            ``clk``     1,158   bit shifted in
+3        72.300           77.148            ``clk``     1,156   bit shifted in
+4        88.428           93.276            ``clk``     1,158   bit shifted in
+5        104.556          109.404           ``clk``     1,158   bit shifted in
+6        120.684          125.532           ``clk``     1,158   bit shifted in
+7        136.812          141.660           ``clk``     1,158   bit shifted in
+8        152.940          157.788           ``clk``     1,158   bit shifted in
+9        169.068          173.916           ``clk``     1,156   bit shifted in
+10       185.196          190.044           ``clk``     1,158   bit shifted in
+11       201.324          206.172           ``clk``     1,158   bit shifted in
+12       217.452          222.300           ``clk``     1,158   bit shifted in
+13       233.580          238.380           ``clk``     1,158   bit shifted in
+14       249.708          254.508           ``clk``     1,157   complement
+15       7.788            12.636            ``gw_clk``  115     complement
+=======  ===============  ================  ==========  ======  ===============
+
+The chains hold 17,480 flops. At 100 MHz a full load of the longest chain takes 1,158 cycles, 11.58 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B stepping has the same chains.
 
 =============  =====================================================================
 Signal         Use
 =============  =====================================================================
-``scan_en``    high to shift. It is also the test enable of every clock gate.
+``scan_en``    high to shift, and the test enable of every clock gate
 ``scan_mode``  high in every test mode. It bypasses the reset synchronizers, so the
                tester drives ``rst_n`` and ``gw_rst_n`` directly.
 =============  =====================================================================
 
-Shift runs at 100 MHz on both clocks. In functional mode both ``scan_en`` and ``scan_mode`` must be held low. The flops of the reset synchronizers are not on a chain. The chain order is given by the stitched netlist of the hand-off.
+In functional mode both ``scan_en`` and ``scan_mode`` must be held low. The flops of the reset synchronizers are not on a chain.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are block pins on M9: 32 vertical straps of VDD and 31 of VSS, each 0.8 µm wide and running from y 2.1 to 174.2 µm, 9 µm apart per net except where a strap is moved to lie over the supply pins of a macro. The abstract gives every strap. Inside the block, horizontal M8 straps of 0.08 µm join the M9 straps, and the macros have their supply pins on M4.
+
+The block is judged at TT, 0.7 V and 25 C, against a static drop of at most 2% (14 mV) on each net, computed with every M9 strap held at the supply over its whole length and with the power of the workload run. The drop of the chip grid up to the straps is not included, and it adds to the block's own. The block's 2% is the whole of its limit, so against a rail budget of 2% from the chip's bumps to the cells it leaves nothing for the chip's grid. The chip's budget for each rail must therefore be the block's 14 mV plus the drop of its own grid up to the straps. The chip must feed every strap, since the figures below assume all of them.
+
+=========  ===========  ===========  ===================  ===================
+Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
+=========  ===========  ===========  ===================  ===================
+A          88.5 mW      126 mA       15.3 mV (2.19%)      8.03 mV (1.15%)
+B          90.9 mW      130 mA       15.8 mV (2.26%)      8.2 mV (1.17%)
+=========  ===========  ===========  ===================  ===================
+
+The worst VDD drop lies at the delta FIFO register files on the east edge and the worst VSS drop at the input FIFO. Both VDD figures are over the block's limit, which is an open item, so the block alone already takes more than 2% there. The macro power in these figures rests on the kit's fake SRAM models and is an estimate (Riser-PRE specification, Power grid).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both steppings, ``make handoff-a`` and ``make handoff-b`` one each, after the GDS of that stepping. The A views go to ``build/riser_pre/handoff`` and the B views to ``build/riser_pre_b/handoff``, with the log of every session in ``logs``. None of them is committed. The routed databases and their DEF stay in ``build/riser_pre/final`` and ``build/riser_pre_b/eco``.
+
+=========================  ===========================================  ==========================================
+File                       Contents                                     Built from
+=========================  ===========================================  ==========================================
+``riser_pre.gds``          layout                                       final DEF and the kit's cell layouts
+``riser_pre.lef``          abstract: outline, pins, supply straps,      final database
+                           every layer blocked
+``riser_pre_slow.lib``     timing model at SS, 0.63 V, 100 C            final database and SPEF, functional
+                           (estimate)                                   constraints without the driving cell
+``riser_pre_typical.lib``  timing model at TT, 0.7 V, 25 C (estimate)   as above
+``riser_pre_fast.lib``     timing model at FF, 0.77 V, 0 C (estimate)   as above
+``riser_pre.v``            netlist without supply pins                  final database
+``riser_pre_pg.v``         netlist with ``VDD`` and ``VSS``             final database
+``riser_pre.spef``         parasitics of the one extraction corner      final database, the kit's extraction
+                                                                        rules
+``riser_pre_func.sdc``     functional constraints at the stepping's     ``constraints/func.sdc`` and the final
+                           period                                       database
+``riser_pre_shift.sdc``    shift constraints                            ``constraints/shift.sdc`` and the final
+                                                                        database
+``scan_chains.txt``        chain order and polarity                     scan stitching after global placement
+=========================  ===========================================  ==========================================
+
+The final database is that of ``build/riser_pre/final`` for the A stepping and ``build/riser_pre_b/eco`` for B, and each timing model and constraint file is written at that stepping's period.
+
+The kit's extraction rules hold a single model, so there is one SPEF, and timing at SS, TT and FF reads the same parasitics, as the sign-off does. The spread of the wiring over process corners is therefore not in the views.
+
+The three timing models are estimates, because the kit gives its SRAM and register file views at the typical corner only, and every corner reads them with a 10% derate. The port arcs begin and end at flops, since in this layout no path from or to a port reaches a macro, so of the models' figures only the internal ones, such as the minimum period of ``clk``, rest on the SRAM views. Each model is written in a session that loads its corner alone, because with several corners loaded the fast model took the slow clock-to-output delays. The models leave out the driving cell of the functional constraints, which the chip's own drivers replace.
+
+The constraint files are written by the layout tool from the mode's constraints, read once the extracted clock tree is in, so they are flat, hold every period and budget as a number and name the reference register of the port budgets. Their derates name the kit's macro libraries, which must be loaded under their own names.
+
+The SRAMs and register files have no layout in the kit, so they are empty cells in the GDS, and the chip must bring their layouts. The netlists hold the fill and tap cells, which have no timing view.
+
+``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. Built from the layout of commit 534cea2, both folders passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
 
 What the chip provides
 ----------------------
 
-* ``clk`` and ``gw_clk`` at their pins with the periods above, running through every reset.
+* ``clk`` and ``gw_clk`` at their pins with the periods above, running through every reset, with a tree that allows for the block's own insertion delay.
 * ``rst_n`` and ``gw_rst_n`` held low for at least 4 cycles of both clocks.
 * Port timing within the budgets above, with the stated drive and load.
 * ``scan_en`` and ``scan_mode`` low in functional mode, and their control by the tester in test.
-* VDD and VSS to the M9 pins, with its own share of the IR drop.
+* VDD and VSS to every M9 strap, with the grid's drop budgeted on top of the block's own.
+* A book partition that can hold back executions while ``exe_ready`` is low for the times above.
 * A gateway that sends adds in stamp order and cancels and re-adds any order that would rest longer than 21.47 s, as the Riser-PRE interface states under Arrival stamps.
-
-Hand-off
---------
-
-Each stepping is handed over as its routed database with GDS, LEF, Liberty for the SS, TT and FF corners, the netlist, SPEF and the constraints by mode. The B stepping has the same LEF as the A stepping and differs only in its cells and timing. ``make views`` writes the abstract and the three timing models into ``build/riser_pre/views``, each model in a session of its own corner, because with several corners loaded one model took the delays of another. The models come from the functional constraints without the ports' driving cell, which the chip's own drivers replace. The die is sized from the synthesized netlist. With the frozen RTL it is 262.33 x 176.31 µm around a core of 258.01 x 171.99 µm (Riser-PRE specification, Macro area and core).
+* Routing around the block, whose outline is blocked on every metal layer.
