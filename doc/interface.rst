@@ -19,7 +19,7 @@ Port              Dir    Width      Clock    Use
 ``bbo_ready``     out    1          clk
 ``bbo_data``      in     64         clk
 ``exe_valid``     in     1          clk      execution against one pegged level
-``exe_ready``     out    1          clk
+``exe_ready``     out    1          clk      low while an execution is held (Executions)
 ``exe_data``      in     64         clk
 ``ord_valid``     in     1          gw_clk   order and configuration stream
 ``ord_ready``     out    1          gw_clk
@@ -96,6 +96,37 @@ other        ignored
 ===========  =====================================
 
 An execution fills the orders at the level of its price and side, from the head of the queue, each order by the smaller of its quantity and what remains of the execution. Each filled order gives a fill delta; an order filled completely leaves the book. The execution ends with an execution delta that gives the executed and the unfilled quantity. An execution at an empty level gives only the execution delta, with nothing executed. An execution whose price lies outside the window, or whose quantity is 0, is rejected.
+
+The engine holds one execution at a time. ``exe_ready`` is low for every instrument from the cycle after an execution is accepted until its execution delta or reject is placed, and also while the 16 entries that hold class total changes for write-back are all in use. Before its fills, an execution waits until every relink of its instrument has finished (Order of events), and this wait sets how long ``exe_ready`` can stay low. It depends on:
+
+- the classes of the instrument with a relink pending or running, 256 at most,
+- the orders that each relink reads at about 2 cycles each, which are every order of the level that its class leaves and the orders of its new level up to the place of its last order, at most the 2,048 orders of the engine,
+- whether the relinks share a level, because relinks of one level run one after the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Relinks waited for
+     - ``exe_ready`` low, cycles
+     - At 1219 ps (A)
+     - At 1176 ps (B)
+   * - 256 classes of one order each, moved together from one level (bench case ``+test=wide_level``, measured)
+     - 101,472
+     - 123.7 µs
+     - 119.3 µs
+   * - 256 classes of 8 orders each, all 2,048 orders of the engine, on one level and moved together, each class with stamps later than those of the classes relinked before it
+     - about 1,080,000
+     - 1.32 ms
+     - 1.27 ms
+   * - Bound, every read slowed to 2.4 cycles by relinks of other instruments
+     - about 1,260,000
+     - 1.54 ms
+     - 1.48 ms
+
+The second row is 524,288 relink reads at the 2.06 cycles a read that the bench case measured. The relinks of other instruments on the other merge engines can slow each read to about 2.4 cycles, but they need orders outside the level, so the level then holds fewer, and the last row bounds every case. The derivation is in the Riser-PRE specification (Relink time). The wait for the instrument lock before the relinks and the fills after them add a few thousand cycles at most. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
+
+These times hold while repricing pauses now and then. Write-backs of class total changes, and relinks that move a class into or out of its parked list, use the class state memory, which bursts of other instruments take in every cycle while they run back to back. An execution whose fills need a new entry when all 16 are in use, or whose relinks include such a relink, then waits until the bursts pause.
 
 Gateway packets
 ---------------
@@ -240,4 +271,4 @@ Without contention, the first move delta of an update is valid on ``delta_data``
 
 Repricing has the first claim on the class memories. While bursts run back to back, adds, cancels and class releases wait, and the input FIFO holds up to 64 words before ``ord_ready`` falls. Executions go on meanwhile until the class total changes waiting to be written back concern 16 classes. The rate of other traffic that can be served beside repricing is given in the Riser-PRE specification.
 
-When many classes that share one level move together, their relinks take long, and an execution of their instrument waits for them (Order of events) with ``exe_ready`` low. The relinks of 256 classes of one order each, moving from one level to another, take about 100,000 cycles (Riser-PRE specification, Relink time).
+When many classes that share one level move together, their relinks take long, and an execution of their instrument waits for them with ``exe_ready`` low for every instrument, for the times given under Executions.

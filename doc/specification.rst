@@ -693,7 +693,11 @@ Relink time
 
 A relink reads every record of its source list, because the orders of its class may lie anywhere in a shared level, and reads the target list from its head up to the place of its last moved record. Each read takes about 2 cycles (Merge engines). Relinks that share a level run one after the other, and an execution waits for every relink of its instrument (Executions), with ``exe_ready`` low for every instrument meanwhile.
 
-When classes that share one level move together, their relinks therefore take time that grows with the square of the class count. For n classes of one order each moving from one level to one new level, in an order of class numbers that is unrelated to the stamps, the reads are about n\ :sup:`2` / 2 from the source and n\ :sup:`2` / 4 from the target. For n = 256 that is about 49,000 reads, or 98,000 cycles. The bench case ``+test=wide_level`` builds that level and then sends an execution there. Run with its last wait raised from 60,000 to 400,000 cycles, it measured 101,845 cycles from the first to the last of the 256 relinks and 101,335 cycles between the acceptance of the execution and the start of its consume, after which the execution completed with the expected fills and execution delta. With the wait at 60,000 cycles the case fails.
+When n classes of m orders each share one level and move together to one new level, relink k finds m(n − k + 1) records in the source and m(k − 1) in the target. The source reads add up to m n(n + 1) / 2. The target reads add up to m n(n − 1) / 2 when the orders of each class are later than those of the classes relinked before it, and to about half of that for one order a class in an order of class numbers that is unrelated to the stamps. The time therefore grows with the square of the class count, and a relink reads at most the 2,048 orders of the engine.
+
+For n = 256 classes of one order, in an order unrelated to the stamps, that is 32,896 source reads and about 16,320 target reads, 49,216 in all, or about 98,400 cycles. The bench case ``+test=wide_level`` builds that level, moves it four times, and then sends an execution there. Run with its last wait raised from 60,000 to 400,000 cycles, it measured 101,845 cycles from the first to the last of the 256 relinks and 101,335 cycles between the acceptance of the execution and the start of its consume, about 2.06 cycles a read, after which the execution completed with the expected fills and execution delta. With the wait at 60,000 cycles the case fails.
+
+The worst case puts all 2,048 orders on one level, 8 for each of 256 classes, with the orders of each class later than those of the classes relinked before it. Every relink then reads 2,048 records, 524,288 reads in all, or 1,048,576 cycles at 2 cycles a read. The Riser-PRE interface gives the resulting time for which ``exe_ready`` stays low (Executions).
 
 Resting age
 ~~~~~~~~~~~
@@ -719,14 +723,16 @@ fakeregfile_64x64      5      8.36 x 28.0           1,170
 Total                  21                           14,114
 =====================  =====  ====================  ===========
 
-The first synthesis with four merge engines gave 9,103 µm² of cells (run record Merge engine count at the first synthesis). The floorplan sizes the core from the cell outlines of the netlist it reads, 9,404 µm² for that netlist, at 56% utilization of cells and macros, which gives (9,404 + 14,114) / 0.56 = 41,996 µm². In the 3:2 ratio, rounded to whole rows of 0.27 µm and sites of 0.054 µm, the core is 620 rows of 4,650 sites, 251.1 x 167.4 µm (42,034 µm²). With a margin of 2.16 µm on each side the die is 255.42 x 171.72 µm.
+The outline was derived once, from the netlist of the RTL freeze (commit 62f8a5c), and is frozen. The floorplan read 10,702.9 µm² of cell outlines in the synthesized netlist, before the scan flops and tap cells are added, and 14,114.0 µm² of macros. At 56% utilization of cells and macros the core needs (10,702.9 + 14,114.0) / 0.56 = 44,316 µm². In the 3:2 ratio, rounded to whole rows of 0.27 µm and sites of 0.054 µm, the core is 637 rows of 4,778 sites, 258.012 x 171.990 µm (44,375.5 µm²). The margin of 2.16 µm on each side is a whole number of rows, sites and M4 and M5 tracks, and gives a die of 262.332 x 176.310 µm. The die area must not exceed 46,252 µm², and the frozen die has 46,251.8 µm².
 
-After placement with tap cells, scan flops and timing repair, cells and macros fill 60.2% of the core (Riser-PRE runs, run grid-m8m9 at commit c5da609).
+The floorplan takes these figures as fixed. It reports the utilization that the netlist it reads needs in the frozen core, and stops when that is over 57%. The netlist of the RTL freeze needs 55.9%, which leaves 477 µm² of cell outlines (4.5%) below the stop.
+
+After routing, cells, taps and macros cover 62.2% of the core at commit 534cea2 (run record Fourth whole sign-off, A and B steppings). Most of the rise from 55.9% comes from the scan flops (SDFHx1 of 0.3645 µm² in place of DFFHQNx1 of 0.2916 µm², about 1,270 µm² for 17,480 flops), the taps and the buffers of timing and hold repair.
 
 Floorplan
 ---------
 
-The core is a 3:2 rectangle of 251.1 x 167.4 µm, sized at 56% utilization of cells and macros (Macro area and core). Each macro has its pins on its left edge on M4, with the read data at the lower end. Each macro is placed with its pin edge facing logic or a channel, never another macro.
+The core is a 3:2 rectangle of 258.012 x 171.990 µm in a die of 262.332 x 176.310 µm, sized at 56% utilization of cells and macros (Macro area and core). Each macro has its pins on its left edge on M4, with the read data at the lower end. Each macro is placed with its pin edge facing logic or a channel, never another macro.
 
 ====================  ==============================================================================
 Region                Contents
@@ -737,23 +743,34 @@ South-west            Input FIFO and the gateway port beside the ``ord_`` pins
 Centre                Order banks in two rows of two facing pairs, north and south. The south row is
                       mirrored so that its read-data pins lie toward the merge engines and the
                       crossbar between the rows.
-East-centre           Level banks as two facing pairs with the level updater between them
+East-centre           Level banks as a north and a south facing pair with the level updater between
+                      them
 East strip            Delta FIFOs in a column with their pins west, and the delta emitter beside them
 ====================  ==============================================================================
+
+The two macros of a facing pair have a pin channel of 10 µm between them, where placement is held to 50% density to leave room for the read and write buses and the hold buffers on the SRAM inputs. Macros back to back stand 4 µm apart, two halos of 2 µm. In the frozen core the west strip is 43.44 µm wide (the class key and class state with their channel), the order banks span 90.88 µm and the level banks 43.44 µm. The three logic gaps, west of the order banks, between the order and level banks, and west of the delta FIFOs, share the rest equally, 19.84 µm each. The order bank rows leave a band of 87.99 µm between them for the merge engines and the crossbar, and the west strip leaves 32.39 µm between the bitmaps and the class memories. The floorplan stops when a gap is under 8 µm.
+
+The pins of each interface lie on the edge of its data flow: ``clk``, ``rst_n``, ``bbo_`` and ``exe_`` on the west edge, ``gw_clk``, ``gw_rst_n`` and ``ord_`` on the south edge, ``delta_`` on the east edge, and the scan pins on the north edge, each chain's pair above the strip of its chain. The west and east pins are on M6, which crosses the macros along those edges, and the north and south pins on M5.
 
 Signals use M1 to M7 and may cross macros on M5 to M7, since the macros block M1 to M4. M8 and M9 carry the power grid.
 
 Power grid
 ----------
 
-The standard-cell rows are powered by M1 rails. VDD and VSS straps run vertically on M9, 0.8 µm wide and 9 µm apart per net, and via stacks join every rail to the M9 straps of its net that cross it. A rail runs at most half a pitch past the last strap of its net, and at most 25% over the pitch between two. Straps of opposite nets stand at least 2.2 µm apart. The block pins are the M9 straps.
+The standard-cell rows are powered by M1 rails, with M2 rails over them. VDD and VSS straps run vertically on M9, 0.8 µm wide and 9 µm apart per net, and via stacks join every rail to the M9 straps of its net that cross it. A rail runs at most half a pitch past the last strap of its net, and at most 30% over the pitch between two. Straps of opposite nets stand at least 2.2 µm apart. The block pins are the M9 straps.
 
-M8 carries horizontal straps of 0.08 µm, 27 µm apart per net. Each lies midway between a rail of its own net and the next rail of the other net, clear of the via stacks of both, and is joined only to M9. An M8 strap over a rail would cut the via stacks of that rail and of the rails beside it from the M9 straps, and the power grid generator cannot repair the channel that this leaves. Every connection uses a cut pitch of 0.114 µm, because V8 vias at a smaller pitch break the rules of the deck.
+Over the rows, M8 carries horizontal straps of 0.08 µm, 27 µm apart per net. Each lies midway between a rail of its own net and the next rail of the other net, clear of the via stacks of both, and is joined only to M9. An M8 strap over a rail would cut the via stacks of that rail and of the rails beside it from the M9 straps, and the power grid generator cannot repair the channel that this leaves. Every connection uses a cut pitch of 0.114 µm, because V8 vias at a smaller pitch break the rules of the deck. The via stacks from the rails and from the macro pins take at most four columns of cuts, because wider stacks break the width rules of the deck on M5 and M7.
 
 The macros have their VDD and VSS pins as horizontal M4 stripes across their width. A strap of each net lies wholly over the pins of every macro, and a strap that would cross the side of a macro is moved until it does. Via stacks join the M4 pins to the M9 straps above them.
 
+A register file draws about 5 mW through 18 stripes of each net, 0.096 µm wide and 8.2 µm long. Fed from the M9 straps over it at one point a stripe, through stacks with a single V5 cut, its drop split about evenly between the stacks and the stripes. An M8 strap therefore lies over each stripe of a register file, joined to every M9 strap of its net that crosses it and down to the stripe by three stacks 2 µm apart, so that each stripe is fed at three points.
+
 In the dense logic between the order bank rows, M9 straps of each net 27 µm apart left an estimated 50 mV of drop, and 13.5 µm about 20 mV, which sets the 9 µm pitch.
 
-Static IR drop must stay within 2% on each net. The sign-off judges power and IR drop at the typical corner, TT, 0.7 V and 25 C, so the limit is 14 mV, against 12.6 mV if it were taken at the SS supply of 0.63 V. The macros draw 1.2 mW for each fakeram_256x64 and fakeram7_64x256 and 0.6 mW for each fakeregfile_64x64, 22.2 mW in all (31.7 mA at 0.7 V). The power of the cells comes from the workload run of the routed netlist. The block has no level below it, and the whole 2% is its own, measured from its M9 pins.
+Static IR drop must stay within 2% on each net. The sign-off judges power and IR drop at the typical corner, TT, 0.7 V and 25 C, so the limit is 14 mV, against 12.6 mV if it were taken at the SS supply of 0.63 V. The block has no level below it, and the whole 2% is its own, measured from its M9 pins.
 
-At placement the flow's own analysis estimated a worst static drop of 1.49% on VDD and 1.63% on VSS, at the typical corner with default activity and 22.2 mW for the macros, fed from the M9 pins (run record Power grid and placement repair). It is an estimate, not the sign-off's ir check, which that run did not include.
+The sign-off computes the drop from the power of each instance that its power check finds on the workload run of the routed netlist. The power of a macro there has two parts. The first is the Liberty power of the macro at the activity of the run. The kit's fake SRAM models charge 1.345 pJ at each edge of every clock pin, whether the macro is accessed or not, so this part hardly varies: 2.34 mW for each fakeram_256x64 and fakeram7_64x256, 4.54 mW for each delta FIFO regfile, which has both its clock pins on ``clk``, and 3.39 mW for the input FIFO, whose write clock is ``gw_clk``, with 0.13 mW of leakage in each. The second part is the planning figure, 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all, which the sign-off limits add to every instance. At 1219 ps the block draws 88.5 mW on the workload, of which the macros draw 81.1 mW (58.9 mW from Liberty and 22.2 mW planned), and the drop is computed with 3.54 mW for each order bank and 5.14 mW for each delta FIFO regfile. At 1176 ps the block draws 90.9 mW, of which the macros draw 83.2 mW. The macro figures rest on the fake models and are estimates.
+
+The sign-off of commit 534cea2, before the register file straps were added, found 2.19% (15.3 mV) on VDD at the delta FIFO regfiles and 1.15% on VSS at 1219 ps, and 2.26% on VDD at 1176 ps (run record Fourth whole sign-off, A and B steppings).
+
+At placement the flow's own analysis estimated a worst static drop of 1.49% on VDD and 1.63% on VSS, at the typical corner with default activity, fed from the M9 pins (run record Power grid and placement repair). It gives each macro only the planned part of its power, 22.2 mW in all, without the 58.9 mW from Liberty, so it reads less drop at the macros than the sign-off. It is an estimate, not the sign-off's ir check, which that run did not include.
