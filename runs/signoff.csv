@@ -1,31 +1,31 @@
 name,figure,value
 riser_pre,bench_bbo_delta_latency,14
 riser_pre,bench_classes_per_kcycle,1000
-riser_pre,cell_area_um2,13288.1
+riser_pre,cell_area_um2,13276.8
 riser_pre,core_area_um2,44375.5
 riser_pre,die_area_um2,46251.8
 riser_pre,excepted_endpoints,80
 riser_pre,exceptions,9
-riser_pre,hold_slack_ns,0.011325
+riser_pre,hold_slack_ns,0.008655
 riser_pre,max_delays_ns,1.1
 riser_pre,period_ns,1.219
-riser_pre,power_mw,88.5415
-riser_pre,setup_slack_ns,0.061933
+riser_pre,power_mw,88.5613
+riser_pre,setup_slack_ns,0.025456
 riser_pre,synth_cells,69776
 riser_pre,timed_endpoints,75437
-riser_pre,wire_length_um,886836
+riser_pre,wire_length_um,896819
 riser_pre_b,bench_bbo_delta_latency,14
 riser_pre_b,bench_classes_per_kcycle,1000
-riser_pre_b,cell_area_um2,13295.3
+riser_pre_b,cell_area_um2,13276.8
 riser_pre_b,core_area_um2,44375.5
 riser_pre_b,die_area_um2,46251.8
 riser_pre_b,excepted_endpoints,80
 riser_pre_b,exceptions,9
-riser_pre_b,hold_slack_ns,0.011324
+riser_pre_b,hold_slack_ns,0.008655
 riser_pre_b,max_delays_ns,1.1
 riser_pre_b,period_ns,1.176
-riser_pre_b,power_mw,90.8809
-riser_pre_b,setup_slack_ns,0.023032
+riser_pre_b,power_mw,90.8989
+riser_pre_b,setup_slack_ns,0.01385
 riser_pre_b,synth_cells,69776
 riser_pre_b,timed_endpoints,75437
-riser_pre_b,wire_length_um,886916
+riser_pre_b,wire_length_um,896825
