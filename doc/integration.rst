@@ -1,9 +1,9 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7, in two steppings with the same outline, pins, floorplan, macros, logic and clock tree. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is a timing ECO of the routed A database, which only resizes cells and adds buffers. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in two steppings with the same outline, pins, floorplan, macros, logic and clock tree. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layout of the fourth whole sign-off (commit 534cea2, run record Fourth whole sign-off, A and B steppings) or from the hand-off views built from that layout.
+Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout.
 
 Steppings
 ---------
@@ -12,15 +12,16 @@ Steppings
 Item                               A                            B
 =================================  ===========================  ===========================
 ``clk`` period                     1219 ps                      1176 ps
-Made by                            the flow from the frozen     timing ECO of the routed A
-                                   RTL                          database
-Standard cells after layout        85,183                       85,308 (2 resized, 125
-                                                                added)
-Setup slack at SS, hold at FF      +61.9 ps, +11.3 ps           +23.0 ps, +11.3 ps
+Made by                            the flow from the frozen     ECO round 1
+                                   RTL                          (``flow/eco_round1.tcl``) on
+                                                                the routed A database
+Standard cells after layout        84,801                       84,801 (1 swapped to SLVT,
+                                                                none added)
+Setup slack at SS, hold at FF      +25.5 ps, +8.7 ps            +13.9 ps, +8.7 ps
 Hand-off folder                    ``build/riser_pre/handoff``  ``build/riser_pre_b/handoff``
 =================================  ===========================  ===========================
 
-Neither stepping is signed off yet, because both miss the drop limit on VDD (Supply). The abstracts of the two steppings are identical, and a chip floorplan made for one serves the other. Only the timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ.
+Both steppings pass the whole sign-off and the project's own checks, and the netlist of the B stepping is proved equivalent to that of A. The abstracts of the two steppings are identical, and a chip floorplan made for one serves the other. Only the timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ.
 
 Pins
 ----
@@ -67,9 +68,9 @@ The clock tree inside the block is the same in both steppings. The timing models
 ======  ======================  ======================
 Corner  ``clk``                 ``gw_clk``
 ======  ======================  ======================
-SS      216 to 351 ps           67 to 74 ps
-TT      166 to 260 ps           51 to 56 ps
-FF      138 to 210 ps           42 to 46 ps
+SS      159 to 308 ps           87 to 95 ps
+TT      121 to 232 ps           66 to 72 ps
+FF      100 to 190 ps           54 to 59 ps
 ======  ======================  ======================
 
 Resets
@@ -170,18 +171,18 @@ In functional mode both ``scan_en`` and ``scan_mode`` must be held low. The flop
 Supply
 ------
 
-``VDD`` and ``VSS`` are block pins on M9: 32 vertical straps of VDD and 31 of VSS, each 0.8 µm wide and running from y 2.1 to 174.2 µm, 9 µm apart per net except where a strap is moved to lie over the supply pins of a macro. The abstract gives every strap. Inside the block, horizontal M8 straps of 0.08 µm join the M9 straps, and the macros have their supply pins on M4.
+``VDD`` and ``VSS`` are block pins on M9: 32 vertical straps of VDD and 31 of VSS, each 0.8 µm wide and running from y 2.1 to 174.2 µm, 9 µm apart per net except where a strap is moved to lie over the supply pins of a macro. The abstract gives every strap. Inside the block, horizontal M8 straps of 0.08 µm join the M9 straps, and the macros have their supply pins on M4. Each M4 supply pin stripe of the five register files has an M8 strap of its own, 0.36 µm wide (0.20 µm on the top stripe), which joins the M9 straps of its net that cross it and feeds the stripe at three points.
 
 The block is judged at TT, 0.7 V and 25 C, against a static drop of at most 2% (14 mV) on each net, computed with every M9 strap held at the supply over its whole length and with the power of the workload run. The drop of the chip grid up to the straps is not included, and it adds to the block's own. The block's 2% is the whole of its limit, so against a rail budget of 2% from the chip's bumps to the cells it leaves nothing for the chip's grid. The chip's budget for each rail must therefore be the block's 14 mV plus the drop of its own grid up to the straps. The chip must feed every strap, since the figures below assume all of them.
 
 =========  ===========  ===========  ===================  ===================
 Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 =========  ===========  ===========  ===================  ===================
-A          88.5 mW      126 mA       15.3 mV (2.19%)      8.03 mV (1.15%)
-B          90.9 mW      130 mA       15.8 mV (2.26%)      8.2 mV (1.17%)
+A          88.6 mW      127 mA       4.46 mV (0.64%)      3.49 mV (0.50%)
+B          90.9 mW      130 mA       4.61 mV (0.66%)      3.62 mV (0.52%)
 =========  ===========  ===========  ===================  ===================
 
-The worst VDD drop lies at the delta FIFO register files on the east edge and the worst VSS drop at the input FIFO. Both VDD figures are over the block's limit, which is an open item, so the block alone already takes more than 2% there. The macro power in these figures rests on the kit's fake SRAM models and is an estimate (Riser-PRE specification, Power grid).
+Both steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The macros draw 81.1 mW of the 88.6 mW at A and 83.2 mW of the 90.9 mW at B. The sign-off takes the power of a macro as its Liberty power at the activity of the workload plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------
@@ -213,13 +214,13 @@ The final database is that of ``build/riser_pre/final`` for the A stepping and `
 
 The kit's extraction rules hold a single model, so there is one SPEF, and timing at SS, TT and FF reads the same parasitics, as the sign-off does. The spread of the wiring over process corners is therefore not in the views.
 
-The three timing models are estimates, because the kit gives its SRAM and register file views at the typical corner only, and every corner reads them with a 10% derate. The port arcs begin and end at flops, since in this layout no path from or to a port reaches a macro, so of the models' figures only the internal ones, such as the minimum period of ``clk``, rest on the SRAM views. Each model is written in a session that loads its corner alone, because with several corners loaded the fast model took the slow clock-to-output delays. The models leave out the driving cell of the functional constraints, which the chip's own drivers replace.
+The three timing models are estimates, because the kit gives its SRAM and register file views at the typical corner only, and every corner reads them with a 10% derate. The only port paths that reach a macro run from ``delta_ready`` to the read enable and read address of the four delta FIFO register files, and they set the setup arc of ``delta_ready``. That arc and the internal figures, such as the minimum period of ``clk``, rest on the SRAM views, and the other port arcs begin and end at flops. Each model is written in a session that loads its corner alone, because with several corners loaded the fast model took the slow clock-to-output delays. The models leave out the driving cell of the functional constraints, which the chip's own drivers replace.
 
 The constraint files are written by the layout tool from the mode's constraints, read once the extracted clock tree is in, so they are flat, hold every period and budget as a number and name the reference register of the port budgets. Their derates name the kit's macro libraries, which must be loaded under their own names.
 
 The SRAMs and register files have no layout in the kit, so they are empty cells in the GDS, and the chip must bring their layouts. The netlists hold the fill and tap cells, which have no timing view.
 
-``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. Built from the layout of commit 534cea2, both folders passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
+``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. Both folders, built from the layout that the figures here come from, passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
 
 What the chip provides
 ----------------------

@@ -771,6 +771,6 @@ Static IR drop must stay within 2% on each net. The sign-off judges power and IR
 
 The sign-off computes the drop from the power of each instance that its power check finds on the workload run of the routed netlist. The power of a macro there has two parts. The first is the Liberty power of the macro at the activity of the run. The kit's fake SRAM models charge 1.345 pJ at each edge of every clock pin, whether the macro is accessed or not, so this part hardly varies: 2.34 mW for each fakeram_256x64 and fakeram7_64x256, 4.54 mW for each delta FIFO regfile, which has both its clock pins on ``clk``, and 3.39 mW for the input FIFO, whose write clock is ``gw_clk``, with 0.13 mW of leakage in each. The second part is the planning figure, 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all, which the sign-off limits add to every instance. At 1219 ps the block draws 88.5 mW on the workload, of which the macros draw 81.1 mW (58.9 mW from Liberty and 22.2 mW planned), and the drop is computed with 3.54 mW for each order bank and 5.14 mW for each delta FIFO regfile. At 1176 ps the block draws 90.9 mW, of which the macros draw 83.2 mW. The macro figures rest on the fake models and are estimates.
 
-The sign-off of commit 534cea2, before the register file straps were added, found 2.19% (15.3 mV) on VDD at the delta FIFO regfiles and 1.15% on VSS at 1219 ps, and 2.26% on VDD at 1176 ps (run record Fourth whole sign-off, A and B steppings).
+The sign-off of commit 534cea2, before the register file straps were added, found 2.19% (15.3 mV) on VDD at the delta FIFO regfiles and 1.15% on VSS at 1219 ps, and 2.26% on VDD at 1176 ps (run record Fourth whole sign-off, A and B steppings). With the straps, the sign-off of commit 0704c18 found 0.64% (4.46 mV) on VDD at the same regfiles and 0.50% on VSS at 1219 ps, and 0.66% and 0.52% at 1176 ps (run record Fifth whole sign-off, register file grid, A and B steppings).
 
 At placement the flow's own analysis estimated a worst static drop of 1.49% on VDD and 1.63% on VSS, at the typical corner with default activity, fed from the M9 pins (run record Power grid and placement repair). It gives each macro only the planned part of its power, 22.2 mW in all, without the 58.9 mW from Liberty, so it reads less drop at the macros than the sign-off. It is an estimate, not the sign-off's ir check, which that run did not include.
