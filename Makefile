@@ -347,9 +347,9 @@ signoff-b: $(ECO_GDS_DONE) eco-equiv
 	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre_b
 
 # both steppings from the RTL to GDS, their whole sign-off side by side, and the project's own
-# checks of each, which all run whatever failed before them
+# checks of each, the ECO budget and the hand-off views, which all run whatever failed before them
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
-SIGNOFF_STEPS = checks-a checks-b eco-budget
+SIGNOFF_STEPS = checks-a checks-b eco-budget handoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
