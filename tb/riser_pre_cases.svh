@@ -90,6 +90,88 @@
     wait_quiet("i4 both valid");
   endtask
 
+  // response of an add or cancel against the price function at the prices last sent
+  task automatic expect_priced(int tag, int kind, class_spec_t s, string what);
+    class_view_t v;
+    v = view_now(s);
+    expect_response(tag, kind);
+    if (model.responded(tag) && model.response_kind[tag] == kind &&
+        (model.response[tag][83] != v.in_book || model.response[tag][82:67] != v.price))
+      model.fail($sformatf("%s: reported in %0d at %0d, expected in %0d at %0d", what,
+                           model.response[tag][83], model.response[tag][82:67], v.in_book, v.price));
+  endtask
+
+  task automatic expect_published(class_spec_t s, bit in_book, string what);
+    class_view_t v;
+    pre_class c;
+    v = view_now(s);
+    c = class_of_spec(s);
+    if (v.in_book != in_book)
+      model.fail($sformatf("%s: the case expects in %0d, the price function gives in %0d at %0d", what, in_book, v.in_book, v.price));
+    if (count_of(c) == 0)
+      model.fail($sformatf("%s: class missing", what));
+    else if (c.pub_in != v.in_book || (v.in_book && c.pub_price != v.price))
+      model.fail($sformatf("%s: published in %0d at %0d, expected in %0d at %0d", what, c.pub_in, c.pub_price, v.in_book, v.price));
+  endtask
+
+  // sell classes that need the bid, while the bid is invalid: parked, never at their cap (R2-4)
+  task automatic case_sell_without_bid();
+    class_spec_t pegs[3];
+    int tags[3];
+    int tag;
+    longint fills;
+    // market and midpoint with caps in the window, and market with no cap
+    pegs[0] = spec(4, 1, 1, 2, 212);
+    pegs[1] = spec(4, 1, 2, 1, 214);
+    pegs[2] = spec(4, 1, 1, 3);
+
+    // the bid field carries a price, which must not count while its flag is clear
+    move_bbo(4, 215, 229, 0, 1);
+    wait_quiet("i4 bid invalid for the sell pegs");
+    foreach (pegs[n])
+      tags[n] = add_spec(pegs[n], 30 + n);
+    wait_quiet("i4 sell pegs added without a bid");
+    foreach (pegs[n]) begin
+      expect_priced(tags[n], KIND_ADD, pegs[n], $sformatf("sell peg %0d added without a bid", n));
+      expect_published(pegs[n], 0, $sformatf("sell peg %0d without a bid", n));
+    end
+
+    // nothing rests at the caps or at the prices of the last bid
+    fills = model.fills_seen;
+    send_exe(4, 1, 212, 5);
+    send_exe(4, 1, 214, 5);
+    send_exe(4, 1, 217, 5);
+    send_exe(4, 1, 218, 5);
+    wait_quiet("i4 sell executions without a bid");
+    expect_count("fills of sell pegs without a bid", model.fills_seen - fills, 0);
+
+    // a valid bid brings every peg into the book, above its cap
+    move_bbo(4, 216, 229, 1, 1);
+    wait_quiet("i4 bid valid for the sell pegs");
+    foreach (pegs[n])
+      expect_published(pegs[n], 1, $sformatf("sell peg %0d with a bid", n));
+    fills = model.fills_seen;
+    send_exe(4, 1, 218, 5);
+    wait_quiet("i4 sell execution on the bid");
+    expect_count("fills of the sell peg on the bid at 218", model.fills_seen - fills, 1);
+
+    // the bid turns invalid again under a new price
+    move_bbo(4, 226, 229, 0, 1);
+    wait_quiet("i4 bid invalid again");
+    foreach (pegs[n])
+      expect_published(pegs[n], 0, $sformatf("sell peg %0d after the bid turned invalid", n));
+    for (int n = 0; n < 2; n++) begin
+      if (count_of(class_of_spec(pegs[n])) == 0)
+        continue;
+      cancel_order(class_of_spec(pegs[n]).orders[0]);
+      tag = last_tag;
+      wait_quiet($sformatf("i4 cancel of sell peg %0d without a bid", n));
+      expect_priced(tag, KIND_CANCEL, pegs[n], $sformatf("sell peg %0d cancelled without a bid", n));
+    end
+    move_bbo(4, 221, 229, 1, 1);
+    wait_quiet("i4 both valid after the sell pegs");
+  endtask
+
   // window base change with resting classes in both class orders (DR-11)
   task automatic case_window_base();
     setup_instrument(5, 1, 400, 400);
@@ -498,6 +580,7 @@
     case_stamp_wrap();
     case_execution_after_update();
     case_invalid_reference();
+    case_sell_without_bid();
     case_window_base();
     case_tick_change();
     case_midpoint_and_cap();
