@@ -101,7 +101,7 @@ The architecture was reviewed before design work by readers who had no part in i
      - A sell class pegged to the bid while the bid is invalid (after reset, or with an empty side) reads a bid of 0. The clamp then gives its cap, and its orders are offered at the cap.
      - serious
      - Each best price has a valid flag. A class whose reference uses an invalid price is parked with no price, and returns when the price is valid again (Riser-PRE specification, Price function).
-     - ``+test=cases``, a reference made invalid and then valid again
+     - ``+test=cases``, a reference made invalid and then valid again, and sell classes pegged to the bid and to the midpoint, with and without a cap, added, executed against and cancelled while the bid is invalid
    * - R2-5
      - A window base change moves classes one by one, and each move delta carries the totals of its old and new levels. A level that still holds a class not yet moved under the old mapping is published with both classes, for example 30 instead of 20 at price 105.
      - serious
