@@ -91,10 +91,10 @@ Figure                       534cea2      534cea2      53a0585      53a0585
 Setup, slow, clk             +8.0         +11.3        +4.0         +12.0
 Hold, fast, clk              +11.4        +11.4        +8.3         +8.3
 Hold, slow, clk              +33.7        +33.7        +28.3        +28.3
-Cells resized                            0                         0
-Threshold voltage swaps                  1                         1
-Cells added                              0                         0
-Cells removed                            0                         0
+Cells resized                             0                         0
+Threshold voltage swaps                   1                         1
+Cells added                               0                         0
+Cells removed                             0                         0
 SLVT share                   2.0%         2.0%         6.1%         6.1%
 ===========================  ===========  ===========  ===========  ===========
 
