@@ -337,7 +337,7 @@ signoff-ci:
 # the whole sign-off of each stepping's final layout
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with. The B
 # stepping's rounds are proved equivalent to the A netlist before its sign-off.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 
 signoff-a: $(GDS_DONE)
@@ -346,8 +346,10 @@ signoff-a: $(GDS_DONE)
 signoff-b: $(ECO_GDS_DONE) eco-equiv
 	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre_b
 
-# both steppings from the RTL to GDS, their whole sign-off side by side, and the project's own
-# checks of each, the ECO budget and the hand-off views, which all run whatever failed before them
+# both steppings from the RTL to GDS, their whole sign-off one after the other, and the project's
+# own checks of each, the ECO budget and the hand-off views, which all run whatever failed before
+# them. Two whole sign-offs side by side once ran out of the machine's 47 GB, when both equivalence
+# proofs ran at the same time.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_STEPS = checks-a checks-b eco-budget handoff
 
@@ -358,9 +360,10 @@ signoff:
 	$(MAKE) --no-print-directory gds gds-b > $(SIGNOFF_LOGS)/layouts.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_LOGS)/layouts.log; echo "signoff: the layouts did not build"; exit 1; }; \
 	echo "signoff: layouts built in $$(($$(date +%s) - begin)) s"; \
-	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_LOGS)/signoff-a.log 2>&1 & a_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_LOGS)/signoff-a.log 2>&1; a_status=$$?; \
+	echo "signoff: signoff-a ended at $$(($$(date +%s) - begin)) s"; \
 	$(MAKE) --no-print-directory signoff-b > $(SIGNOFF_LOGS)/signoff-b.log 2>&1; b_status=$$?; \
-	wait $$a_pid; a_status=$$?; \
+	echo "signoff: signoff-b ended at $$(($$(date +%s) - begin)) s"; \
 	failed=0; \
 	for stepping in a b; do \
 	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-$$stepping.log || tail -3 $(SIGNOFF_LOGS)/signoff-$$stepping.log; \
