@@ -575,6 +575,76 @@
     expect_response(tag, KIND_CONFIG);
   endtask
 
+  // release of an empty class while a burst of its instrument waits for delta space, after a lock
+  // of another instrument. The held burst has read the bitmap word of the class, and a new key
+  // that starts its probe at the same slot is added meanwhile.
+  task automatic case_release_beside_held_burst();
+    class_spec_t a;
+    class_spec_t b;
+    class_spec_t z;
+    class_spec_t y;
+    pre_class c;
+    int cancel_tag;
+    longint held_until;
+    // a and z both start their probe at slot 5, b rests at the level of a
+    a = spec(5, 0, 0, 0);
+    z = spec(5, 0, 0, -1, 65280);
+    b = spec(5, 0, 1, -2);
+    y = spec(8, 0, 0, 0);
+    setup_instrument(5, 0, 984, 984);
+    setup_instrument(6, 0, 1970, 1970);
+    setup_instrument(8, 0, 2984, 2984);
+    wait_quiet("held burst configuration");
+    move_bbo(5, 1000, 1002);
+    move_bbo(6, 2000, 2002);
+    move_bbo(8, 3000, 3002);
+    wait_quiet("held burst prices");
+    void'(add_spec(a, 7));
+    wait_quiet("held burst class a");
+    for (int n = 0; n < 80; n++)
+      void'(add_spec(b, 1 + n % 9));
+    // more classes than the delta space holds, a few to each level of instrument 6
+    for (int n = 0; n < 110; n++)
+      void'(add_spec(spec(6, 0, 0, -(n % 28), 40000 + n), 3));
+    void'(add_spec(y, 5));
+    wait_quiet("held burst book", 60000);
+
+    // a empties under a lock of instrument 5, then instrument 8 takes the last lock. The update
+    // moves a off the level of b, and its relink walks the 80 orders of b.
+    c = class_of_spec(a);
+    if (count_of(c) != 1) begin
+      model.fail("held burst: class a must hold one order");
+      return;
+    end
+    cancel_order(c.orders[0]);
+    cancel_tag = last_tag;
+    for (int n = 0; n < 3; n++)
+      void'(add_spec(y, 4));
+    wait_response(cancel_tag);
+    move_bbo(5, 1001, 1002);
+    wait_response(last_tag);
+
+    // the burst of instrument 6 fills the delta space, and the burst of instrument 5 waits behind it
+    ready_mode = 2;
+    ready_low_until = cycle + 700;
+    held_until = ready_low_until;
+    move_bbo(6, 2001, 2002);
+    wait_cycles(4);
+    move_bbo(5, 1000, 1002);
+
+    // a is idle once its relink ends, and z is sent after that
+    wait_cycles(350);
+    void'(add_spec(z, 9));
+    while (cycle <= held_until)
+      @(posedge clk);
+    wait_quiet("held burst released", 60000);
+    if (count_of(class_of_spec(z)) != 1)
+      model.fail("held burst: class z must hold one order");
+    send_exe(5, 0, 999, 9);
+    send_exe(5, 0, 1000, 100);
+    wait_quiet("held burst executions");
+  endtask
+
   task automatic test_cases();
     next_stamp = 32'hffff_ff00;
     case_stamp_wrap();
@@ -595,6 +665,8 @@
     case_class_table();
     fresh_book("before the large level");
     case_large_level(1030);
+    fresh_book("before the release beside a held burst");
+    case_release_beside_held_burst();
   endtask
 
   // constrained random mix, checked at quiet points
@@ -922,6 +994,42 @@
     end
   endtask
 
+  // relinks between levels change no class total, so they take no entry for write-back and
+  // exe_ready stays high while bursts keep the class state memory busy
+  task automatic case_relinks_beside_bursts();
+    longint start;
+    longint low;
+    for (int i = 1; i < 3; i++)
+      setup_instrument(i, 0, 972, 972);
+    wait_quiet("relinks beside bursts configuration");
+    for (int i = 1; i < 3; i++)
+      move_bbo(i, 1000, 1002);
+    wait_quiet("relinks beside bursts prices");
+    for (int i = 1; i < 3; i++)
+      for (int n = 0; n < 24; n++)
+        void'(add_spec(spec(i, 0, 0, -n), 5 + n));
+    wait_quiet("relinks beside bursts book");
+    // write-backs of the adds end while no burst runs
+    wait_cycles(200);
+
+    // every update moves all 24 classes of its instrument by one level, inside the window
+    low = 0;
+    start = cycle;
+    while (cycle - start < 600) begin
+      @(posedge clk);
+      if (exe_ready !== 1'b1)
+        low++;
+      for (int i = 1; i < 3; i++)
+        if (model.caught_up(i) && !bbo_queued(i))
+          move_bbo(i, inst_bid[i] == 1000 ? 1001 : 1000, 1002);
+    end
+    expect_count("cycles of exe_ready low with only relinks between levels", low, 0);
+    wait_quiet("relinks beside bursts");
+    send_exe(1, 0, inst_bid[1], 12);
+    send_exe(2, 0, inst_bid[2] - 5, 40);
+    wait_quiet("relinks beside bursts executions");
+  endtask
+
   task automatic test_directed();
     case_reference_validity();
     case_single_class_burst(3);
@@ -933,6 +1041,8 @@
     fresh_book("before one bank relinks");
     case_one_bank(3);
     case_one_bank(6);
+    fresh_book("before relinks beside bursts");
+    case_relinks_beside_bursts();
   endtask
 
   // execution on one level that holds an order of each of 256 classes
