@@ -347,11 +347,11 @@ signoff-b: $(ECO_GDS_DONE) eco-equiv
 	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre_b
 
 # both steppings from the RTL to GDS, their whole sign-off one after the other, and the project's
-# own checks of each, the ECO budget and the hand-off views, which all run whatever failed before
-# them. Two whole sign-offs side by side once ran out of the machine's 47 GB, when both equivalence
+# own checks of each, the ECO budget, the hand-off views and the mutant proofs, which all run
+# whatever failed before them. Two whole sign-offs side by side once ran out of the machine's 47 GB, when both equivalence
 # proofs ran at the same time.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
-SIGNOFF_STEPS = checks-a checks-b eco-budget handoff
+SIGNOFF_STEPS = checks-a checks-b eco-budget handoff mutant-proofs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -373,7 +373,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
 	  else result=failed; failed=$$((failed + 1)); fi; \
-	  grep -E '^(checks-[ab]:|round |all rounds|changed |added |SLVT |eco budget)' $(SIGNOFF_LOGS)/$$step.log; \
+	  grep -E '^(checks-[ab]:|round |all rounds|changed |added |SLVT |eco budget|mutant-proofs:)' $(SIGNOFF_LOGS)/$$step.log; \
 	  echo "signoff: $$step $$result"; \
 	done; \
 	echo "signoff: $$(($$(date +%s) - begin)) s in all, $$failed failed"; \
@@ -389,7 +389,7 @@ signoff-early: $(PLACE_DONE)
 
 # The sign-off checks of the RTL run beside the flow, on their own cores. Every flow step runs, and
 # a step behind a failed flow stage counts as failed. The last line counts the steps.
-CI_STEPS = synth floorplan placement report equiv signoff-early check-floorplan
+CI_STEPS = synth floorplan placement report equiv signoff-early check-floorplan mutant-proofs
 
 ci:
 	@mkdir -p $(dir $(BUILD))

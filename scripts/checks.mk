@@ -93,3 +93,31 @@ checks-a:
 
 checks-b:
 	$(call stepping_checks,b,-b,$(ECO_CHECKS_DIR))
+
+# proofs that surviving mutants equal the RTL, and their controls
+# Each case under formal/ lays out the RTL twice, applies its mutation and runs its proof
+# (formal/prove.py). A mutant case passes only on a proof, a control only when the solver shows
+# the copies to differ. The cases run side by side, one core each.
+FORMAL_DIR = $(dir $(BUILD))formal
+MUTANT_PROOFS = reference_valid delta_fifo_write
+MUTANT_PROOF_CONTROLS = reference_valid_control delta_fifo_write_control delta_fifo_write_enable_low
+
+mutant-proofs:
+	@mkdir -p $(FORMAL_DIR)
+	@begin=$$(date +%s); \
+	for case in $(MUTANT_PROOFS) $(MUTANT_PROOF_CONTROLS); do \
+	  rm -f $(FORMAL_DIR)/$$case.status; \
+	  { python3 formal/prove.py $$case $(FORMAL_DIR)/$$case > $(FORMAL_DIR)/$$case.log 2>&1; \
+	    echo $$? > $(FORMAL_DIR)/$$case.status; } & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for case in $(MUTANT_PROOFS) $(MUTANT_PROOF_CONTROLS); do \
+	  if [ "$$(cat $(FORMAL_DIR)/$$case.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "mutant-proofs: $$case failed, see $(FORMAL_DIR)/$$case.log"; fi; \
+	  tail -1 $(FORMAL_DIR)/$$case.log; \
+	done; \
+	echo "mutant-proofs: $$passed passed, $$failed failed in $$(($$(date +%s) - begin)) s"; \
+	test $$failed -eq 0
+
+.PHONY: mutant-proofs
