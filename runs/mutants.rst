@@ -1,10 +1,15 @@
 Surviving mutants of the last sign-off
 ======================================
 
-The mutants check of the last sign-off drew 30 mutants over all modules and 20 in control logic,
-on the RTL and bench of commit 11c04bc. Four of the first draw survived the eleven bench runs, so
-that draw passed at its bar of 26 caught. Each survivor was traced from the mutated expression to
-the behaviour it implements, and then to what it can change at the ports.
+The mutants check of the sign-off draws 30 mutants over all modules and 20 in control logic. On the
+RTL and bench of commit 1a2d182 it catches 26 of the first draw (86.7%, at least 85% asked) and 18
+of the control draw (90%, at least 70% asked); the control draw caught 16 before that commit. Each
+survivor was traced from the mutated expression to the behaviour it implements, and then to what it
+can change at the ports. Where a mutant can change nothing at the ports, a proof of the mutated
+unit against the RTL stands beside it (Proofs, below, and ``make mutant-proofs``).
+
+Main draw
+---------
 
 .. list-table::
    :header-rows: 1
@@ -18,29 +23,32 @@ the behaviour it implements, and then to what it can change at the ports.
      - ``busy_delayed[writeback_inst]`` stuck at 0 in ``writeback_blocked`` of the merging buffer
      - the cycle in which some write-backs complete, so only the timing of ``exe_ready`` and of
        later deltas
-     - none from the specification, which leaves that timing free
+     - none from the specification, which leaves that timing free; stays a survivor
    * - 7
      - bit 2 of the scan pointer of the relink scan stuck at 1
      - the order in which pending relinks are dispatched, so only the timing of relinks and of
        the deltas behind them
-     - none from the specification, which leaves the order free
+     - none from the specification, which leaves the order free; stays a survivor
    * - 16
-     - the write enable of ``u_delta_fifo_0`` stuck at 1
-     - nothing that can be seen
-     - a proof was tried and gave no answer
+     - the write enable of the macro of ``u_delta_fifo_0`` stuck at 1 (the sign-off names it as
+       ``u_delta_emitter.u_even_gate.enable`` stuck at 1 at pin ``wen_in`` of
+       ``u_delta_fifo_0.u_macro``)
+     - nothing, while the senders keep the bound of the specification
+     - proved equal to the RTL, ``formal/delta_fifo_write``
    * - 17
      - the match of the first case item in the reference validity of the ingress price function
        stuck at 1
-     - nothing that can be seen
-     - a proof was tried and gave no answer. The R2-4 case now covers sell classes that need the
-       bid.
+     - nothing
+     - proved equal to the RTL, ``formal/reference_valid``. The R2-4 case now covers sell classes
+       that need the bid.
 
 Port record
 -----------
 
-Every survivor was simulated in all eleven bench runs beside the unmutated RTL, with the mutated
-netlist that the check builds and a private copy of the bench that prints every change of
-``bbo_ready``, ``exe_ready``, ``delta_valid``, ``delta_data`` and ``ord_ready`` with its cycle.
+Every survivor of the main draw was simulated in all eleven bench runs beside the unmutated RTL,
+with the mutated netlist that the check builds and a private copy of the bench that prints every
+change of ``bbo_ready``, ``exe_ready``, ``delta_valid``, ``delta_data`` and ``ord_ready`` with its
+cycle. This was done on the bench of commit 11c04bc and not repeated on the later bench.
 
 =======  =================================================================
 Mutant   Runs whose port record differs from the unmutated RTL
@@ -121,7 +129,9 @@ always the next even position to be written, which holds no stored delta, becaus
 the 128 positions are in use (specification, Delta port and FIFO). The position is written again
 with its own delta before a read of it is used: a read of a position written at the last edge
 takes the copy in ``forward_even``, and the output register uses ``even_view`` only for a stored
-delta. The mutant thus changes only the contents of free positions.
+delta. The mutant thus changes only the contents of free positions. The proof below checks this
+argument; it holds only while the senders keep the bound, and its control shows that the mutant is
+seen at ``delta_data`` once they do not.
 
 Mutants 4 and 7
 ---------------
@@ -142,10 +152,87 @@ equal, where the order within a level is free too. The port record shows the oth
 deltas at other cycles in 8 runs, and every check of the model passed in all of them.
 
 Both stay survivors. A test that killed them would have to predict the cycle of a write-back or
-the order of two relinks, which only the RTL gives.
+the order of two relinks, which only the RTL gives, and since both can change the ports, neither
+can be proved equal to the RTL either.
 
-Equivalence proofs
-------------------
+Proofs
+------
+
+``make mutant-proofs`` runs ``formal/prove.py`` on each case under ``formal/``, five side by side,
+and fails unless every mutant case ends in a proof and every control in a trace in which the copies
+differ. The script lays the RTL out twice, applies the mutation of the case to one copy, and gives
+that copy's modules their own names so that one miter holds both. It stops if a line that a harness
+copies from the RTL no longer stands there word for word. Each miter starts both copies from one
+reset and then asserts, in every cycle, that every output of the unit is equal, together with the
+invariants that make the claim inductive. SymbiYosys runs the proof, by k-induction with Yices.
+
+The equivalence checker was tried first on both mutants and gave no answer (below), so the
+open tools stand in for this step. Because the argument for each mutant rests on memory contents,
+the harness keeps the memories as models and states the facts that tie them to the unit's
+registers as invariants, which the checker had to find by itself.
+
+================================  ============================================  ==============  =========
+Case                              Claim                                         Result          Wall time
+================================  ============================================  ==============  =========
+``reference_valid``               mutant 17 equals the RTL at every output of   proved, base    3.1 min
+                                  ingress                                       34, step 1
+``delta_fifo_write``              mutant 16 equals the RTL at every output of   proved, base    2.6 min
+                                  the delta emitter                             4, step 1
+``reference_valid_control``       the change of h1, with initialization         differs at      5.7 min
+                                  shortened                                     cycle 31
+``delta_fifo_write_control``      mutant 16 with the senders unbounded          differs at      0.5 min
+                                                                                cycle 88
+``delta_fifo_write_enable_low``   the write enable of regfile 0 stuck at 0      differs at      0.1 min
+                                                                                cycle 9
+================================  ============================================  ==============  =========
+
+The figures are those of ``make mutant-proofs`` on the files of this record; the control of the
+delta emitter needs cycle 88 because it first fills the FIFO. A mutant case whose harness no
+longer matched the RTL was seen to stop (a write enable of ``rtl/riser_pre.v`` changed in a copy of
+the repository: "rtl/riser_pre.v no longer has: .we (df_we[0]),"), and a run without the solver on
+the path ends with exit 1.
+
+``formal/reference_valid`` holds ingress with the class key memory, whose port and initialization
+are those of class shift, taken from ``rtl/class_shift.v`` line for line; every other input of
+ingress is free, and lookups of class shift come at free times once initialization is over. One
+memory serves both copies, and the mutant copy's key port is proved equal to the golden copy's in
+every cycle. The invariants say that the price key never holds reference 3, that an add reaches
+its probe only with a reference of 0 to 2 and a cancel reads only keys of such adds, and that every
+word of the key memory that initialization has passed holds a reference other than 3. The control
+makes ingress price a sell class on the market reference without a valid bid, the change of h1,
+and starts initialization at word 254 from a cleared memory, so that the trace is short; it
+differs at ``req_price``.
+
+``formal/delta_fifo_write`` holds the delta emitter with its four regfiles, wired as in
+``rtl/riser_pre.v``, and models its senders under the bound of the specification (Level updater;
+Delta port and FIFO): class shift takes a class only while ``delta_space`` is high and its move
+reaches the beat register six edges later or never, the level updater places an event delta only
+while ``delta_space`` is high, and a beat carries the move in its lower and the event in its upper
+slot. The data is compared at one bit of every 64-bit lane, a free bit held from the first cycle,
+and the regfile models keep only that bit of each word and give free values at the others. The
+invariants bound the deltas stored and in flight to 105, tie a set of held positions to the
+pointers, require the two positions from the write pointer on to be free, and require the held
+words of every regfile, and the read data that the output register can take, to be equal in both
+copies. The first control removes the bound: until 128 deltas are stored both senders send in
+every cycle and no delta is taken, and the mutant's extra write then overwrites the oldest stored
+delta. The second holds the enable of regfile 0 at 0 instead, which loses even deltas.
+
+Weaknesses of the proofs:
+
+- The senders of the delta emitter are modelled from the specification, not taken from the RTL of
+  class shift and the level updater, so the bound is assumed, not proved on the block. The
+  bench's checks of ``delta_space`` test it in simulation only.
+- Both copies start from the same reset; the state before the first reset is not covered, and
+  neither is scan mode (``scan_en`` is held at 0).
+- The memories are the project's behavioural models of the kit's macros, and the clock gates a
+  latch model that the proof turns into enables.
+- In ``reference_valid``, reads of the key memory during initialization are not proved to be
+  unused; class shift makes none, as the copied lines show, and ingress waits for
+  ``engine_ready``. The control's shortened initialization and cleared memory are a change to
+  both copies and hold only for the control.
+
+Attempts with the equivalence checker
+-------------------------------------
 
 ``tools/mutant_equiv.sh`` proves a mutant against the RTL with the equivalence checker, from a
 reset of ``rst_n`` and for any inputs. Because both arguments above rest on memory contents, each
@@ -157,7 +244,7 @@ class only while ``delta_space`` is high and its move reaches the beat register 
 and the level updater places an event delta only while ``delta_space`` is high. The script stops
 if the copied lines no longer stand in the RTL.
 
-Neither proof closed.
+Neither proof closed, and the script stays as the record of these attempts.
 
 =========================  ==========================================  ==========  ================
 Run                        Scope                                       Wall time   Outcome
@@ -172,8 +259,8 @@ Run                        Scope                                       Wall time
 
 In each run the checker found no relation between the registers of the two designs from which
 the equality follows, and it found no run in which an output differs. The invariants needed here
-tie 256 and 64 memory words to the ingress states and to the FIFO pointers. The two mutants are
-therefore recorded as unproved survivors with the reasoning above, not as equivalent.
+tie 256 and 64 memory words to the ingress states and to the FIFO pointers, which the proofs above
+state in their harnesses.
 
 The two runs of mutant 17 were set up by hand before the script held them, the ingress run with
 the script's harness and settings. The whole-block run boxed the units that the mutant cannot
@@ -188,11 +275,55 @@ Control                         Change                                      Wall
                                 so that the FIFO can overflow
 ==============================  ==========================================  =========  ==================
 
-Sign-off run
+Control draw
 ------------
 
-``signoff run signoff/riser_pre.toml -j 4 --only bench,mutants,coverage`` on the bench with the new
-case, as commit 07dc40c holds it, in 14 minutes:
+Four mutants of the control draw survived the bench of commit 11c04bc. Two cases of commit 1a2d182
+kill two of them; the other two were traced by reading the RTL and have neither a case nor a proof.
+
+=======  ===============================================  ================================================
+Mutant   Change                                           Answer
+=======  ===============================================  ================================================
+93       ``state == S_BITMAP_READ`` stuck at 1 in         survives. Ingress then asks for the bitmap port
+         ``bm_req`` of ingress                            in every cycle. Class shift keeps its priority,
+                                                          the extra reads write nothing, and ingress takes
+                                                          the data of each read it needs in the cycle
+                                                          after its grant, before a later read replaces
+                                                          it. That the extra reads leave the read data of
+                                                          class shift alone was not traced.
+99       ``completion_kind != RELINK`` inverted in        killed by ``case_relinks_beside_bursts``
+         ``completion_event`` of the level updater        (``+test=directed``)
+100      ``stored_valid`` stuck at 0 as the condition of  killed by ``case_release_beside_held_burst``
+         its branch, in ``lock_instrument`` of ingress    (``+test=cases``)
+110      ``|group_any`` stuck at 0 as the condition of    survives. The relink scan starts from class 0
+         the scan pointer update                          every time, so only the order of relinks
+                                                          changes, as with mutant 7
+=======  ===============================================  ================================================
+
+``case_relinks_beside_bursts`` reprices two instruments back to back and requires ``exe_ready``
+high throughout, because relinks between levels change no class total (interface, Executions).
+``case_release_beside_held_burst`` releases an empty class while a burst of its instrument waits for
+delta space, right after a lock of another instrument, and adds a key that probes the same slot;
+every move must start from the last published state of its class. The first lines of the failures
+with the mutants:
+
+.. code-block:: text
+
+   99:  BENCH FAIL cycle 59672: cycles of exe_ready low with only relinks between levels: 505 seen,
+        0 expected
+   100: BENCH FAIL cycle 82361: move does not start from the last published state (in 1 price
+        1001): move i5 s0 class 5 old 1/1000 new 1/999 count 0 qty 0
+
+Weaknesses of the two cases: ``case_release_beside_held_burst`` cannot see from the ports that the
+slot it aims at was reused (a sweep over 160 orders and delays of 150 to 250 cycles missed), and
+``case_relinks_beside_bursts`` takes 200 idle cycles to be enough for every entry of the merging
+buffer to be written back.
+
+Sign-off run of the R2-4 case
+-----------------------------
+
+``signoff run signoff/riser_pre.toml -j 4 --only bench,mutants,coverage`` on the bench with the
+R2-4 case, as commit 07dc40c holds it, in 14 minutes:
 
 .. code-block:: text
 
@@ -221,10 +352,25 @@ The new case was also run in the four-state simulator through ``tools/simulate.s
 at the same cycle, 74,528, with ``BENCH PASS``. Two runs of ``+test=cases`` with other simulator
 seeds and random start values printed the same lines.
 
+Sign-off run of commit 1a2d182
+------------------------------
+
+``make ci`` on a clean clone of commit 1a2d182 with an empty HOME ran the mutants check with the
+two new cases, in 14 minutes:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  mutants      2 of 2 items passed, 847 s
+     all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+     control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+           note: survivor 93 (control): rtl/ingress.v:853: 'state == S_BITMAP_READ' stuck at 1 ...
+           note: survivor 110 (control): rtl/relink_state.v:188: '|group_any' stuck at 0 ...
+
 Not checked
 -----------
 
-The four survivors of the control draw (93, 99, 100 and 110) were not looked at. Mutant 110, on
-the same scan pointer as mutant 7, is likely to change only the relink order as well. Neither
-proof gave an answer, so mutants 16 and 17 rest on the reasoning above and on the port record of
-the eleven runs.
+Mutants 93 and 110 of the control draw rest on the reading above, with no port record and no
+proof. Mutants 4 and 7 of the main draw change the ports and stay survivors. The proofs of mutants
+16 and 17 hold under the assumptions listed with them.
