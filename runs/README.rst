@@ -197,6 +197,26 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 13,277
+   * - release-1.1
+     - c0030ae
+     - sign-off
+     - 1219
+     - +25.5
+     - 0
+     - +8.7
+     - 105
+     - 0
+     - 13,277
+   * - release-1.1, B
+     - c0030ae
+     - sign-off
+     - 1176
+     - +13.9
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 13,277
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
