@@ -174,20 +174,21 @@ registers as invariants, which the checker had to find by itself.
 ================================  ============================================  ==============  =========
 Case                              Claim                                         Result          Wall time
 ================================  ============================================  ==============  =========
-``reference_valid``               mutant 17 equals the RTL at every output of   proved, base    3.1 min
+``reference_valid``               mutant 17 equals the RTL at every output of   proved, base    3.3 min
                                   ingress                                       34, step 1
 ``delta_fifo_write``              mutant 16 equals the RTL at every output of   proved, base    2.6 min
                                   the delta emitter                             4, step 1
-``reference_valid_control``       the change of h1, with initialization         differs at      5.7 min
+``reference_valid_control``       the change of h1, with initialization         differs at      5.8 min
                                   shortened                                     cycle 31
-``delta_fifo_write_control``      mutant 16 with the senders unbounded          differs at      0.5 min
+``delta_fifo_write_control``      mutant 16 with the senders unbounded          differs at      0.6 min
                                                                                 cycle 88
 ``delta_fifo_write_enable_low``   the write enable of regfile 0 stuck at 0      differs at      0.1 min
                                                                                 cycle 9
 ================================  ============================================  ==============  =========
 
-The figures are those of ``make mutant-proofs`` on the files of this record; the control of the
-delta emitter needs cycle 88 because it first fills the FIFO. A mutant case whose harness no
+The figures are those of ``make mutant-proofs`` in the release run of commit c0030ae
+(runs/release-1.1.rst), 347 s for all five side by side; the control of the delta emitter needs
+cycle 88 because it first fills the FIFO. A mutant case whose harness no
 longer matched the RTL was seen to stop (a write enable of ``rtl/riser_pre.v`` changed in a copy of
 the repository: "rtl/riser_pre.v no longer has: .we (df_we[0]),"), and a run without the solver on
 the path ends with exit 1.
@@ -222,6 +223,11 @@ Weaknesses of the proofs:
 - The senders of the delta emitter are modelled from the specification, not taken from the RTL of
   class shift and the level updater, so the bound is assumed, not proved on the block. The
   bench's checks of ``delta_space`` test it in simulation only.
+- Only the lines named in each case's ``copied`` list are checked against the RTL: the key port
+  and initialization of class shift, and the regfile instances and FIFO wires of
+  ``rtl/riser_pre.v``. The rest of each harness, such as the port list of the ingress instance,
+  was written by hand to match the RTL of this commit, and repeats the harnesses that
+  ``tools/mutant_equiv.sh`` writes for the first attempts.
 - Both copies start from the same reset; the state before the first reset is not covered, and
   neither is scan mode (``scan_en`` is held at 0).
 - The memories are the project's behavioural models of the kit's macros, and the clock gates a
