@@ -90,11 +90,12 @@ dict for {name net} $rerouted {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "finish: [dict size $rerouted] nets rerouted"
+# The incremental global route takes the wires off the nets that it routes again, changed or not,
+# so the detailed route runs even when repair changed nothing: a session without changes once left
+# 1,575 nets open.
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 global_connect
-if {[dict size $rerouted]} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
-}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
 
 # fill
 # Plain fillers close every row around the taps, each gap with those of the threshold voltage beside
