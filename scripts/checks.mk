@@ -121,3 +121,20 @@ mutant-proofs:
 	test $$failed -eq 0
 
 .PHONY: mutant-proofs
+
+# clock arrivals by unit and at every macro clock pin, hold buffers by what they serve, and the worst
+# slack by unit, one corner a run, for the clock section of the specification
+# CLOCK_LAYOUT folder of the layout, CLOCK_PERIOD_PS its main clock period
+CLOCK_LAYOUT ?= $(FINAL_DIR)
+CLOCK_PERIOD_PS ?= $(CLK_PERIOD_PS)
+.PHONY: clock-arrivals
+
+clock-arrivals: $(CLOCK_LAYOUT)/riser_pre.def $(CLOCK_LAYOUT)/riser_pre.spef
+	@for corner in slow fast; do \
+	  CORNER=$$corner DEF_FILE=$(CLOCK_LAYOUT)/riser_pre.def SPEF_FILE=$(CLOCK_LAYOUT)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
+	    CLK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(PNR_RUN) scripts/clock_arrivals.tcl > $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log 2>&1 & \
+	done; wait; \
+	for corner in slow fast; do \
+	  grep -qE '^slack ' $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log || { tail -5 $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log; exit 1; }; \
+	  grep -E '^(periods|registers|macro|cells|slack) ' $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log; \
+	done
