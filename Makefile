@@ -420,6 +420,7 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
-# the project's own checks of the routed design, and the hand-off views
+# the project's own checks of the routed design, the hand-off views and the C stepping
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/stepping_c.mk
