@@ -21,3 +21,7 @@ export REPAIR_DESIGN_ARGS = -case_ports
 export CTS_ARGS = -max_sink_slew 55 -max_skew 40
 
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version)
+
+# The C stepping's repair keeps the logic of the A layout, which the frozen logic check compares
+# with, so the layout tool's timing repair rebuilds no logic cones there.
+C_REPAIR_TIMING_ARGS = -skip_remap
