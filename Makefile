@@ -346,26 +346,28 @@ signoff-a: $(GDS_DONE)
 signoff-b: $(ECO_GDS_DONE) eco-equiv
 	signoff run signoff/riser_pre_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/riser_pre_b
 
-# both steppings from the RTL to GDS, their whole sign-off one after the other, and the project's
+# the three steppings from the RTL to GDS, their whole sign-off one after the other, and the project's
 # own checks of each, the ECO budget, the hand-off views and the mutant proofs, which all run
 # whatever failed before them. Two whole sign-offs side by side once ran out of the machine's 47 GB, when both equivalence
 # proofs ran at the same time.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
-SIGNOFF_STEPS = checks-a checks-b eco-budget handoff mutant-proofs
+SIGNOFF_STEPS = checks-a checks-b checks-c eco-budget handoff mutant-proofs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@begin=$$(date +%s); \
-	echo "signoff: layouts of both steppings"; \
-	$(MAKE) --no-print-directory gds gds-b > $(SIGNOFF_LOGS)/layouts.log 2>&1 \
+	echo "signoff: layouts of the three steppings"; \
+	$(MAKE) --no-print-directory gds gds-b gds-c > $(SIGNOFF_LOGS)/layouts.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_LOGS)/layouts.log; echo "signoff: the layouts did not build"; exit 1; }; \
 	echo "signoff: layouts built in $$(($$(date +%s) - begin)) s"; \
 	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_LOGS)/signoff-a.log 2>&1; a_status=$$?; \
 	echo "signoff: signoff-a ended at $$(($$(date +%s) - begin)) s"; \
 	$(MAKE) --no-print-directory signoff-b > $(SIGNOFF_LOGS)/signoff-b.log 2>&1; b_status=$$?; \
 	echo "signoff: signoff-b ended at $$(($$(date +%s) - begin)) s"; \
+	$(MAKE) --no-print-directory signoff-c > $(SIGNOFF_LOGS)/signoff-c.log 2>&1; c_status=$$?; \
+	echo "signoff: signoff-c ended at $$(($$(date +%s) - begin)) s"; \
 	failed=0; \
-	for stepping in a b; do \
+	for stepping in a b c; do \
 	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-$$stepping.log || tail -3 $(SIGNOFF_LOGS)/signoff-$$stepping.log; \
 	  eval status=\$$$${stepping}_status; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-$$stepping.log && test $$status -eq 0 || failed=$$((failed + 1)); \
@@ -373,7 +375,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
 	  else result=failed; failed=$$((failed + 1)); fi; \
-	  grep -E '^(checks-[ab]:|round |all rounds|changed |added |SLVT |eco budget|mutant-proofs:)' $(SIGNOFF_LOGS)/$$step.log; \
+	  grep -E '^(checks-[abc]:|round |all rounds|changed |added |SLVT |eco budget|mutant-proofs:)' $(SIGNOFF_LOGS)/$$step.log; \
 	  echo "signoff: $$step $$result"; \
 	done; \
 	echo "signoff: $$(($$(date +%s) - begin)) s in all, $$failed failed"; \
@@ -388,13 +390,17 @@ signoff-early: $(PLACE_DONE)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/placed.def --out $(SIGNOFF_OUT)/riser_pre.early
 
 # The sign-off checks of the RTL run beside the flow, on their own cores. Every flow step runs, and
-# a step behind a failed flow stage counts as failed. The last line counts the steps.
+# a step behind a failed flow stage counts as failed. The C stepping's steps start beside the rest
+# once the A placement, whose chains C keeps, stands. The last line counts the steps.
 CI_STEPS = synth floorplan placement report equiv signoff-early check-floorplan mutant-proofs
+CI_C_STEPS = placement-c equiv-c signoff-early-c check-floorplan-c
+CI_C_LOG = $(dir $(BUILD))ci-c.log
 
 ci:
 	@mkdir -p $(dir $(BUILD))
 	@begin=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-ci > $(dir $(BUILD))signoff-ci.log 2>&1 & signoff_pid=$$!; \
+	c_pid=; rm -f $(CI_C_LOG); \
 	passed=0; failed=0; broken=; \
 	for step in $(CI_STEPS); do \
 	  if [ -n "$$broken" ]; then \
@@ -409,7 +415,25 @@ ci:
 	    case $$step in synth|floorplan|placement) broken=$$step;; esac; \
 	  fi; \
 	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	  if [ $$step = placement ] && [ $$result = passed ]; then \
+	    { c_broken=; \
+	      for c_step in $(CI_C_STEPS); do \
+	        if [ -n "$$c_broken" ]; then echo "ci: $$c_step not run, because $$c_broken failed"; echo "ci: $$c_step failed"; continue; fi; \
+	        c_start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$c_step; then c_result=passed; \
+	        else c_result=failed; [ $$c_step = placement-c ] && c_broken=$$c_step; fi; \
+	        echo "ci: $$c_step $$c_result in $$(($$(date +%s) - c_start)) s"; \
+	      done; } > $(CI_C_LOG) 2>&1 & c_pid=$$!; \
+	  fi; \
 	done; \
+	if [ -n "$$c_pid" ]; then \
+	  wait $$c_pid; \
+	  cat $(CI_C_LOG); \
+	  c_passed=$$(grep -cE '^ci: [a-z-]+-c passed' $(CI_C_LOG)); \
+	  passed=$$((passed + c_passed)); failed=$$((failed + $(words $(CI_C_STEPS)) - c_passed)); \
+	else \
+	  echo "ci: $(CI_C_STEPS) not run, because the A placement failed"; failed=$$((failed + $(words $(CI_C_STEPS)))); \
+	fi; \
 	if wait $$signoff_pid; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=failed; fi; \
 	cat $(dir $(BUILD))signoff-ci.log; \
 	echo "ci: signoff-ci $$result"; \

@@ -208,8 +208,10 @@ stage_figures tree
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set repair_args {}
 if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
+set timing_args {}
+if {[info exists ::env(REPAIR_TIMING_ARGS)]} { set timing_args $::env(REPAIR_TIMING_ARGS) }
 repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 20 -hold_margin 10
+repair_timing -setup -hold -setup_margin 20 -hold_margin 10 {*}$timing_args
 detailed_placement
 global_connect
 check_placement -verbose

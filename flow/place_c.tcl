@@ -1,15 +1,21 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/scan.tcl
-source [file dirname [info script]]/scan_order.tcl
 
 free_scan_controls
 set_routing_layers -signal M2-M7
 set density 0.60
 
-# chains in the A stepping's order
-# The frozen logic check compares every flop's scan input with the A database, so the chains are
-# joined before placement and the placer keeps their flops together.
-scan::restitch $::env(STAGE_DIR)/scan_chains.txt $::env(SCAN_ORDER)
+# start: the A netlist without its buffers
+# The frozen logic check allows only sizes, buffers, inverter pairs, cloned gates and swapped pins
+# against the A layout, and the A repair rebuilt 1,617 gates, so the C stepping starts from the
+# final A netlist rather than its synthesis. Its clock tree, hold, repair and port buffers are taken
+# out, and the scan chains stay in the A order. Macros, pins, taps and the power grid stay in place.
+remove_fillers
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+unset_dont_touch [get_cells -hierarchical *u_reset_bypass]
+remove_buffers
+set_dont_touch [get_cells -hierarchical *u_reset_bypass]
+puts "place: [expr {$before - [llength [$block getInsts]]}] buffers of the A layout removed"
 
 global_placement -timing_driven -routability_driven -density $density
 
@@ -26,11 +32,13 @@ set_dont_touch [get_cells -hierarchical *u_reset_bypass]
 estimate_parasitics -placement
 set repair_args {}
 if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
+set timing_args {}
+if {[info exists ::env(REPAIR_TIMING_ARGS)]} { set timing_args $::env(REPAIR_TIMING_ARGS) }
 repair_design {*}$repair_args
 detailed_placement
 estimate_parasitics -placement
 puts "place: setup repair on [thread_count] threads"
-repair_timing -setup
+repair_timing -setup {*}$timing_args
 detailed_placement
 global_connect
 check_placement -verbose

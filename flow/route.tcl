@@ -28,7 +28,9 @@ set repair_args {}
 if {[info exists ::env(REPAIR_DESIGN_ARGS)]} { set repair_args $::env(REPAIR_DESIGN_ARGS) }
 global_route -start_incremental
 repair_design {*}$repair_args
-repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+set timing_args {}
+if {[info exists ::env(REPAIR_TIMING_ARGS)]} { set timing_args $::env(REPAIR_TIMING_ARGS) }
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 {*}$timing_args
 # Sign-off read 8% more slew than these estimates on a weak driver with ten loads, so the limits are
 # checked again behind hold repair, with a margin for the extracted wires.
 repair_design {*}$repair_args -slew_margin 20 -cap_margin 20

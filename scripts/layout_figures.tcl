@@ -193,6 +193,23 @@ foreach clock {clk gw_clk} {
   figure ${clock}_${corner}_insertion_mean_ps $mean
   figure ${clock}_${corner}_insertion_max_ps $high
   figure ${clock}_${corner}_skew_ps [expr {$high - $low}]
+
+  # mean register insertion, against that of the layout whose slot this one takes
+  lassign [spread [dict get $late flop]] flop_low flop_mean flop_high
+  figure ${clock}_${corner}_register_mean_ps $flop_mean
+  if {[info exists ::env(INSERTION_REFERENCE)]} {
+    set reference_file [string map [list CORNER $corner] $::env(INSERTION_REFERENCE)]
+    if {![file readable $reference_file]} { error "$reference_file cannot be read" }
+    set handle [open $reference_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp "FIGURE ${clock}_${corner}_register_mean_ps (\\S+)" $text -> reference]} {
+      error "$reference_file gives no mean register insertion of $clock"
+    }
+    set limit 10.0
+    result [expr {abs($flop_mean - $reference) <= $limit}] ${clock}_insertion_match \
+      [format "mean register insertion %.2f ps against %.2f ps in the reference, %+.2f ps (at most %.0f), %s corner" $flop_mean $reference [expr {$flop_mean - $reference}] $limit $corner]
+  }
 }
 
 # every macro clock pin is on one of the clocks
