@@ -143,7 +143,7 @@ reset-known-c: $(C_FINAL_DIR)/riser_pre.v
 
 layout-figures-c: export INSERTION_REFERENCE = $(CHECKS_DIR)/layout_figures_CORNER.log
 layout-figures-c: $(C_FINAL_DIR)/riser_pre.def $(C_FINAL_DIR)/riser_pre.spef
-	@$(MAKE) --no-print-directory layout-figures > /dev/null || { echo "the A layout figures, which C is held to, failed"; exit 1; }
+	@env -u INSERTION_REFERENCE $(MAKE) --no-print-directory layout-figures > /dev/null || { echo "the A layout figures, which C is held to, failed"; exit 1; }
 	$(call layout_figures,$(C_FINAL_DIR),$(C_CHECKS_DIR),$(C_PERIOD_PS))
 
 checks-c:
