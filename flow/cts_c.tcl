@@ -59,6 +59,42 @@ foreach clock {clk gw_clk} {
   puts [format "cts: %s registers at %.1f ps (late, mean of %d)" $clock $register_mean($clock) [llength $arrivals]]
 }
 
+# root delay
+# Buffers between the clock pin and the root buffer bring the mean register arrival of a clock up to
+# its aim, one at a time, while that brings it nearer.
+dict for {clock aim} $register_insertion_aims {
+  set port_net [[$block findBTerm $clock] getNet]
+  for {set step 0} {$step < 4 && $register_mean($clock) < $aim - 4.0} {incr step} {
+    set loads [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } else continue }]
+    lassign [[$block findBTerm $clock] getFirstPinLocation] found x y
+    set name ${clock}_root_delay_$step
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+      lappend arrivals [late_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+    if {abs($mean - $aim) > abs($register_mean($clock) - $aim)} {
+      # the buffer overshot by more than it gained, so it comes out again
+      set buffer [$block findInst $name]
+      set net [$block findNet $name]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $port_net }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    set register_mean($clock) $mean
+    puts [format "cts: %s root delay %d, registers at %.1f ps for an aim of %.1f" $clock [expr {$step + 1}] $mean $aim]
+  }
+}
+
 # taps of each clock tree
 # Every net that a tree buffer drives, down from the clock port through buffers only, so never
 # behind a clock gate, with the late arrival at its driver.

@@ -17,6 +17,17 @@ remove_buffers
 set_dont_touch [get_cells -hierarchical *u_reset_bypass]
 puts "place: [expr {$before - [llength [$block getInsts]]}] buffers of the A layout removed"
 
+# The taps of the A layout are marked placed, and a placement that starts from placed cells moves
+# them off their rows as well, so they are fixed where they stand.
+set taps 0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr taps
+  }
+}
+puts "place: $taps taps fixed in place"
+
 global_placement -timing_driven -routability_driven -density $density
 
 write_db $::env(STAGE_DIR)/global.odb
