@@ -138,4 +138,69 @@ The architecture was reviewed before design work by readers who had no part in i
      - Each word is ORed into the work mask as it arrives and the scan starts on the first word, since every class lies in exactly one word and the order of moves within a burst is free. A reference counts as changed only when its validity changed, or it stayed valid and its value changed.
      - ``+test=latency``, updates of both sides
 
+C stepping
+----------
+
+The plan of the C stepping, a 1111 ps grade of the frozen netlist in the A slot, was reviewed before its layout (DR-C1 to DR-C5). Its clock plan in the Riser-PRE specification (Clock tree) was then reviewed by a reader given only the requirements, the plan's C stepping section and that clock section, who worked concrete cases through it (R4-1 to R4-5). Run record C stepping covers the layouts named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-C1
+     - C is placed again, and placement stitches the chains by location, so most flops' scan inputs would come from another flop than in the A database, and the frozen logic check, which compares each flop's scan input, fails on thousands of flops. Building C through the same make variables at 1111 ps would also synthesize it again.
+     - serious
+     - C reads the A netlist and keeps the A chains. The first C layout, placed from the synthesized netlist with the chains joined in the A order, still failed the logic check on 12,962 registers, because the repair of A and of C had rebuilt gates. C therefore starts from the final A database without its buffers and keeps its logic in every repair (Riser-PRE specification, How the C tree is built).
+     - frozen check of ``riser_pre_c``, ``make scan-shift-c`` with the A chain file, ``make check-floorplan-c``
+   * - DR-C2
+     - The two halves of the merge loop share the order banks' clock, so an order bank clocked 100 ps early, as the tool's macro tree gives, takes the address half to about −77 ps, while the delta FIFO read side needs the opposite. One rule for all macros cannot work.
+     - serious
+     - Each macro group has its own derived arrival, hung on the register tree by the flow (Riser-PRE specification, Plan of the C stepping).
+     - sign-off timing of C at SS and FF, and the table of C's macro arrivals
+   * - DR-C3
+     - ``runs/signoff.csv`` has no row for ``riser_pre_c``, so C's record check cannot run, and recording in the release run would renew the rows of A and B too.
+     - moderate
+     - C is recorded alone on its final layout and committed before the release run, which records nothing.
+     - the record checks of A, B and C in the release run
+   * - DR-C4
+     - CI took 896 s, and C's placement, early check and equivalence in series add about 7.5 minutes.
+     - moderate
+     - C's CI steps run beside the A steps once the A layout stands.
+     - CI time in the README
+   * - DR-C5
+     - A drop-in whose insertion was designed anew leaves the chip's tree balanced for the wrong latency, and a block 40 ps off costs the level above its hold margin.
+     - moderate
+     - C's mean register insertion at SS and FF stays within 10 ps of A's.
+     - ``make layout-figures-c`` (``clk_insertion_match``)
+   * - R4-1
+     - With the A figures moved to 1111 ps, the order banks at an offset of 0 leave the read half of the merge loop +40 ps and the address half −17 ps. The halves share about 23 ps whatever the offset and balance near +30 ps.
+     - serious
+     - None in the aim. The A figures carry a repair fitted to bank arrivals from −101 to +45 ps. With banks and registers at one arrival, the C layout keeps +61.3 ps on the read half and +25.7 ps on the address half.
+     - sign-off timing of C at SS
+   * - R4-2
+     - The level bank inputs have −52 ps at an offset of 0 and 1111 ps, and the plan names no fix.
+     - serious
+     - None in the aim. The −52 ps comes from hold delay on bank 2's address in A. Clocked at the register mean, the C level bank inputs keep over +200 ps.
+     - sign-off timing of C at SS, ``make clock-arrivals``
+   * - R4-3
+     - Ingress register paths go from +72.6 ps to −32.2 ps at 1111 ps, and class shift and level updater paths about −25 ps. No macro arrival reaches them, so the merge loop does not set the ceiling.
+     - moderate
+     - The plan names these paths, closed by sizing and threshold voltage within the SLVT limit. They are the worst paths of C.
+     - sign-off timing and SLVT share of C
+   * - R4-4
+     - Port paths were moved to 1111 ps as if they lay inside the block. An east edge path loses 56 ps and a west edge path 62 ps, not 105 ps, so A's ``delta_ready`` path has about −24 ps at an offset of 0, not −85 ps.
+     - minor
+     - The figures were corrected. The aim of the delta FIFO read side stands.
+     - sign-off timing of C at SS
+   * - R4-5
+     - The drop-in bound covers only ``clk``, while the ``gw_clk`` tree is built anew too and can come out a level off.
+     - minor
+     - ``gw_clk`` has the same bound. On the third C placement its tree came out 20 ps early, and a root delay now brings it to A's.
+     - ``make layout-figures-c`` (``gw_clk_insertion_match``)
+
 Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.

@@ -217,6 +217,46 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 13,277
+   * - c-first
+     - 31f242f
+     - sign-off, stopped
+     - 1111
+     - +29.7
+     - 0
+     - n/a
+     - 49
+     - n/a
+     - n/a
+   * - c-second
+     - 4b50787
+     - sign-off, stopped
+     - 1111
+     - +28.6
+     - 0
+     - n/a
+     - 44
+     - n/a
+     - n/a
+   * - c-third
+     - none
+     - finish
+     - 1111
+     - +18.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - c-fourth
+     - e63a2d6
+     - sign-off
+     - 1111
+     - +30.2
+     - 0
+     - +10.6
+     - 70
+     - 0
+     - 13,182
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -226,3 +266,7 @@ From the first sign-off on, the slacks are the sign-off's own, at SS for setup a
 corner for hold; DRC counts the deck's markers outside the classes that stock blocks also have. In
 the B row the start database is the routed A database of the row above. Overflow is counted
 against the global router's reduced capacities, with no gcell edge short of real tracks.
+
+The C rows (run record C stepping) are C layouts at 1111 ps. In c-first, c-second and c-third WNS is the
+flow's own after its extraction, because their sign-offs stopped at the frozen and taps failures or
+were not run; c-fourth is the sign-off's.

@@ -29,3 +29,18 @@ riser_pre_b,setup_slack_ns,0.01385
 riser_pre_b,synth_cells,69776
 riser_pre_b,timed_endpoints,75437
 riser_pre_b,wire_length_um,896825
+riser_pre_c,bench_bbo_delta_latency,14
+riser_pre_c,bench_classes_per_kcycle,1000
+riser_pre_c,cell_area_um2,13181.9
+riser_pre_c,core_area_um2,44375.5
+riser_pre_c,die_area_um2,46251.8
+riser_pre_c,excepted_endpoints,80
+riser_pre_c,exceptions,9
+riser_pre_c,hold_slack_ns,0.010572
+riser_pre_c,max_delays_ns,1.1
+riser_pre_c,period_ns,1.111
+riser_pre_c,power_mw,94.8184
+riser_pre_c,setup_slack_ns,0.030185
+riser_pre_c,synth_cells,69776
+riser_pre_c,timed_endpoints,75437
+riser_pre_c,wire_length_um,890657
