@@ -1,27 +1,28 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7, in two steppings with the same outline, pins, floorplan, macros, logic and clock tree. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in three steppings with the same outline, pins, macro places, logic and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists.
+Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists. The C figures come from the layout of commit e63a2d6, its sign-off (run record C stepping) and the hand-off views built from it.
 
 Steppings
 ---------
 
-=================================  ===========================  ===========================
-Item                               A                            B
-=================================  ===========================  ===========================
-``clk`` period                     1219 ps                      1176 ps
-Made by                            the flow from the frozen     ECO round 1
-                                   RTL                          (``flow/eco_round1.tcl``) on
-                                                                the routed A database
-Standard cells after layout        84,801                       84,801 (1 swapped to SLVT,
-                                                                none added)
-Setup slack at SS, hold at FF      +25.5 ps, +8.7 ps            +13.9 ps, +8.7 ps
-Hand-off folder                    ``build/riser_pre/handoff``  ``build/riser_pre_b/handoff``
-=================================  ===========================  ===========================
+=================================  =============================  =============================  =============================
+Item                               A                              B                              C
+=================================  =============================  =============================  =============================
+``clk`` period                     1219 ps                        1176 ps                        1111 ps
+Made by                            the flow from the frozen       ECO round 1                    the C flow from the final A
+                                   RTL                            (``eco_round1.tcl``) on the    database without its
+                                                                  routed A database              buffers
+Standard cells after layout        84,801                         84,801 (1 swapped to           84,413
+                                                                  SLVT, none added)
+Setup slack at SS, hold at FF      +25.5 ps, +8.7 ps              +13.9 ps, +8.7 ps              +30.2 ps, +10.6 ps
+Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_pre_b/``         ``build/riser_pre_c/``
+                                                                  ``handoff``                    ``handoff``
+=================================  =============================  =============================  =============================
 
-Both steppings pass the whole sign-off and the project's own checks, and the netlist of the B stepping is proved equivalent to that of A. The abstracts of the two steppings are identical, and a chip floorplan made for one serves the other. Only the timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ.
+The three steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the three steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
 Pins
 ----
@@ -54,24 +55,26 @@ The west and east pins are 0.069 x 0.032 µm on M6, and the north and south pins
 Clocks
 ------
 
-===========  ===============================  =========
-Clock        Functional period                Shift
-===========  ===============================  =========
-``clk``      1219 ps (A), 1176 ps (B)         10 ns
-``gw_clk``   2560 ps (390.625 MHz)            10 ns
-===========  ===============================  =========
+===========  =====================================  =========
+Clock        Functional period                      Shift
+===========  =====================================  =========
+``clk``      1219 ps (A), 1176 ps (B), 1111 ps (C)  10 ns
+``gw_clk``   2560 ps (390.625 MHz)                  10 ns
+===========  =====================================  =========
 
 The two clocks are asynchronous and need no phase or frequency relation, because the only path between them is the input FIFO with its synchronizers. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
 
-The clock tree inside the block is the same in both steppings. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
+The clock tree inside the block is the same in the A and B steppings, and C has its own. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
 
-======  ======================  ======================
-Corner  ``clk``                 ``gw_clk``
-======  ======================  ======================
-SS      159 to 308 ps           87 to 95 ps
-TT      121 to 232 ps           66 to 72 ps
-FF      100 to 190 ps           54 to 59 ps
-======  ======================  ======================
+======  ================  ================  ================  ================
+Corner  ``clk``, A and B  ``clk``, C        ``gw_clk``, A, B  ``gw_clk``, C
+======  ================  ================  ================  ================
+SS      159 to 307 ps     210 to 284 ps     87 to 95 ps       102 to 111 ps
+TT      121 to 232 ps     161 to 222 ps     66 to 72 ps       76 to 82 ps
+FF      100 to 190 ps     134 to 188 ps     54 to 59 ps       62 to 66 ps
+======  ================  ================  ================  ================
+
+The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. The C tree spreads less than the A tree, but its mean at the registers lies within 10 ps of A's at SS and FF on both clocks (302.7 ps against 308.0 ps on ``clk`` at SS with the derate, 185.5 ps against 180.1 ps at FF, and 126.4 ps and 73.9 ps against 122.4 ps and 70.5 ps on ``gw_clk``), so a chip tree balanced for the A slot serves C without change. The specification gives the C tree and its macro clock arrivals (Clock tree).
 
 Resets
 ------
@@ -106,19 +109,19 @@ Each budget is the share of the period that the chip side of a path may take. It
 
 Functional mode:
 
-==============================================  ==========  =======  ==========  ==========
-Ports                                           Clock       Share    A           B
-==============================================  ==========  =======  ==========  ==========
-``bbo_valid``, ``bbo_data``, ``exe_valid``,     ``clk``     40%      487.6 ps    470.4 ps
+==============================================  ==========  =======  ==========  ==========  ==========
+Ports                                           Clock       Share    A           B           C
+==============================================  ==========  =======  ==========  ==========  ==========
+``bbo_valid``, ``bbo_data``, ``exe_valid``,     ``clk``     40%      487.6 ps    470.4 ps    444.44 ps
 ``exe_data`` in, ``bbo_ready``, ``exe_ready``
 out
-``delta_ready`` in, ``delta_valid``,            ``clk``     45%      548.55 ps   529.2 ps
+``delta_ready`` in, ``delta_valid``,            ``clk``     45%      548.55 ps   529.2 ps    499.95 ps
 ``delta_data`` out
-``ord_valid``, ``ord_data`` in, ``ord_ready``   ``gw_clk``  50%      1280 ps     1280 ps
+``ord_valid``, ``ord_data`` in, ``ord_ready``   ``gw_clk``  50%      1280 ps     1280 ps     1280 ps
 out
-``scan_in[14:0]``, ``scan_out[14:0]``           ``clk``     40%      487.6 ps    470.4 ps
-``scan_in[15]``, ``scan_out[15]``               ``gw_clk``  40%      1024 ps     1024 ps
-==============================================  ==========  =======  ==========  ==========
+``scan_in[14:0]``, ``scan_out[14:0]``           ``clk``     40%      487.6 ps    470.4 ps    444.44 ps
+``scan_in[15]``, ``scan_out[15]``               ``gw_clk``  40%      1024 ps     1024 ps     1024 ps
+==============================================  ==========  =======  ==========  ==========  ==========
 
 The scan data ports carry nothing in functional mode and are timed only so that no port is left unconstrained. ``scan_en`` and ``scan_mode`` are held low by case analysis, and the resets and clocks have no budget.
 
@@ -127,7 +130,7 @@ Shift mode runs both clocks at 10 ns with ``scan_en``, ``scan_mode``, ``rst_n`` 
 Executions
 ----------
 
-``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book is about 1,260,000 cycles, 1.54 ms at 1219 ps and 1.48 ms at 1176 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
+``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book is about 1,260,000 cycles, 1.54 ms at 1219 ps, 1.48 ms at 1176 ps and 1.40 ms at 1111 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
 
 Scan
 ----
@@ -156,7 +159,7 @@ Chain    ``scan_in``,     ``scan_out``,     Clock       Flops   At ``scan_out``
 15       7.788            12.636            ``gw_clk``  115     complement
 =======  ===============  ================  ==========  ======  ===============
 
-The chains hold 17,480 flops. At 100 MHz a full load of the longest chain takes 1,158 cycles, 11.58 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B stepping has the same chains.
+The chains hold 17,480 flops. At 100 MHz a full load of the longest chain takes 1,158 cycles, 11.58 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B and C steppings have the same chains, and C's scan shift is checked with the A chain file.
 
 =============  =====================================================================
 Signal         Use
@@ -180,14 +183,15 @@ Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 =========  ===========  ===========  ===================  ===================
 A          88.6 mW      127 mA       4.46 mV (0.64%)      3.49 mV (0.50%)
 B          90.9 mW      130 mA       4.61 mV (0.66%)      3.62 mV (0.52%)
+C          94.8 mW      135 mA       4.84 mV (0.69%)      4.04 mV (0.58%)
 =========  ===========  ===========  ===================  ===================
 
-Both steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The macros draw 81.1 mW of the 88.6 mW at A and 83.2 mW of the 90.9 mW at B. The sign-off takes the power of a macro as its Liberty power at the activity of the workload plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
+The three steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The macros draw 81.1 mW of the 88.6 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In C the worst drop on VSS lies at the buffer beside the clock pins of ``u_delta_fifo_3``. The sign-off takes the power of a macro as its Liberty power at the activity of the workload plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both steppings, ``make handoff-a`` and ``make handoff-b`` one each, after the GDS of that stepping. The A views go to ``build/riser_pre/handoff`` and the B views to ``build/riser_pre_b/handoff``, with the log of every session in ``logs``. None of them is committed. The routed databases and their DEF stay in ``build/riser_pre/final`` and ``build/riser_pre_b/eco``.
+``make handoff`` builds the views of the three steppings, ``make handoff-a``, ``make handoff-b`` and ``make handoff-c`` one each, after the GDS of that stepping. The views go to ``build/riser_pre/handoff``, ``build/riser_pre_b/handoff`` and ``build/riser_pre_c/handoff``, with the log of every session in ``logs``. None of them is committed. The routed databases and their DEF stay in ``build/riser_pre/final``, ``build/riser_pre_b/eco`` and ``build/riser_pre_c/final``.
 
 =========================  ===========================================  ==========================================
 File                       Contents                                     Built from
@@ -207,10 +211,10 @@ File                       Contents                                     Built fr
                            period                                       database
 ``riser_pre_shift.sdc``    shift constraints                            ``constraints/shift.sdc`` and the final
                                                                         database
-``scan_chains.txt``        chain order and polarity                     scan stitching after global placement
+``scan_chains.txt``        chain order and polarity                     scan stitching after global placement of A
 =========================  ===========================================  ==========================================
 
-The final database is that of ``build/riser_pre/final`` for the A stepping and ``build/riser_pre_b/eco`` for B, and each timing model and constraint file is written at that stepping's period.
+The final database is that of ``build/riser_pre/final`` for the A stepping, ``build/riser_pre_b/eco`` for B and ``build/riser_pre_c/final`` for C, and each timing model and constraint file is written at that stepping's period.
 
 The kit's extraction rules hold a single model, so there is one SPEF, and timing at SS, TT and FF reads the same parasitics, as the sign-off does. The spread of the wiring over process corners is therefore not in the views.
 
@@ -220,7 +224,7 @@ The constraint files are written by the layout tool from the mode's constraints,
 
 The SRAMs and register files have no layout in the kit, so they are empty cells in the GDS, and the chip must bring their layouts. The netlists hold the fill and tap cells, which have no timing view.
 
-``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. Both folders, built from the layout that the figures here come from, passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
+``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. The three folders, built from the layouts that the figures here come from, passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
 
 What the chip provides
 ----------------------
