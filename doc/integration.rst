@@ -3,7 +3,7 @@ Riser-PRE integration notes
 
 ``riser_pre`` is delivered as a hardened block in ASAP7, in three steppings with the same outline, pins, macro places, logic and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists. The C figures come from the layout of commit e63a2d6, its sign-off (run record C stepping) and the hand-off views built from it.
+Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists. The C figures come from the layout of commit e63a2d6, its sign-off (run record C stepping) and the hand-off views built from it. The release run of release 1.2 (commit 56a875a, run record Release 1.2) built the same A and B layouts again and the same C layout, byte for byte in its DEF.
 
 Steppings
 ---------
