@@ -856,7 +856,7 @@ The C stepping starts from the final A database. The frozen logic check allows o
 
 The register tree is built with the A stepping's settings and BUFx16f added to its buffers. On the first C placement the buffers of A alone, up to BUFx12f, gave a tree of 8 to 10 levels with 26 ps more insertion than A's 7 to 8 levels, and BUFx16f brought the builder's own estimate back to 312 to 334 ps against A's 315 to 335 ps. The ``gw_clk`` tree of 117 flops comes out a level longer or shorter with the placement. Its estimate on placement parasitics came within 2 ps of the extracted figure in both layouts, so buffers between the ``gw_clk`` pin and its root buffer bring its mean to that of the A tree at the same stage, 123.7 ps. The estimate of the ``clk`` tree lay 35 ps over the extracted figure in A and 10 ps in C, so ``clk`` is left as the builder makes it and is held to A on the extracted layout.
 
-Each macro group is then hung on the tree at its aim. The candidates are the nets driven by tree buffers down from the clock pin through buffers only, so never behind a gate, within 100 µm of the macro's clock pins, or 160 µm when none reaches the aim. Each macro gets two BUFx6f of its own, one beside the driver of the chosen net, which drives the long wire, and one beside the macro's pin edge, which drives its clock pins. A single buffer at the tap gave 134 ps of slew and 90 ps of wire delay at a delta FIFO 54 µm away. The two clocks of a register file share the pair when they share an aim. The nets are tried in the order of their expected arrival at the pins, which adds to the arrival at the net's driver a delay for the pair that is fitted to the distance over the hangs made so far, with 0.1 ps per µm added against long wires. Up to four nets are tried, and the first within 10 ps of the aim, or else the nearest to it, is kept. Timing repair follows, as in A.
+Each macro group is then hung on the tree at its aim. The candidates are the nets driven by tree buffers down from the clock pin through buffers only, so never behind a gate, within 100 µm of the macro's clock pins, or 160 µm when none reaches the aim. Each macro gets two BUFx6f of its own, one beside the driver of the chosen net, which drives the long wire, and one beside the macro's pin edge, which drives its clock pins. A single buffer at the tap gave 134 ps of slew and 90 ps of wire delay on placement parasitics at a delta FIFO 54 µm away. The two clocks of a register file share the pair when they share an aim. The nets are tried in the order of their expected arrival at the pins, which adds to the arrival at the net's driver a delay for the pair that is fitted to the distance over the hangs made so far, with 0.1 ps per µm added against long wires. Up to four nets are tried, and the first within 10 ps of the aim, or else the nearest to it, is kept. Timing repair follows, as in A.
 
 Every aim was met within 10 ps at the tree stage, on placement parasitics. On the extracted layout of commit e63a2d6 the offsets are these.
 
@@ -873,7 +873,7 @@ Delta FIFOs 0 to 3, both clocks   290.2 to 312.5  −12.5 to +9.8    0
 ``u_in_fifo`` ``wclk``            111.8           −14.5            −20
 ================================  ==============  ===============  ======
 
-The registers on ``clk`` arrive at 286.4, 302.7 and 327.8 ps (minimum, mean, maximum) at SS and at 175.0, 185.5 and 209.4 ps at FF, 5.3 ps before and 5.4 ps after A's means. Those on ``gw_clk`` arrive at 126.4 ps at SS and 73.9 ps at FF on average, 4.0 ps and 3.4 ps after A's. The C layout holds 6,269 hold buffers (5,652 on scan inputs, 198 on macro inputs, 390 on logic, 29 on more than one) against 6,526 in A, in 84,413 cells against 84,801. The hold buffers on macro inputs fell from 715 to 198. Those on scan inputs did not fall, because the chains keep the A order on a new placement. The worst setup slack at SS and 1111 ps by unit is +20.4 ps in ingress, +23.2 in the level updater, +25.7 at the order bank inputs, +29.5 in the merge engines, +33.9 in class shift, +57.9 in the delta emitter and +84.9 at the delta FIFO read pins, whose worst path no longer carries hold buffers. The sign-off figures of C are in the README and in run record C stepping.
+The registers on ``clk`` arrive at 286.4, 302.7 and 327.8 ps (minimum, mean, maximum) at SS and at 175.0, 185.5 and 209.4 ps at FF, 5.3 ps before and 5.4 ps after A's means. Those on ``gw_clk`` arrive at 126.4 ps at SS and 73.9 ps at FF on average, 4.0 ps and 3.4 ps after A's. The C layout holds 6,269 hold buffers (5,652 on scan inputs, 198 on macro inputs, 390 on logic, 29 on more than one) against 6,526 in A, in 84,413 cells against 84,801. The hold buffers on macro inputs fell from 715 to 198. Those on scan inputs did not fall, because the chains keep the A order on a new placement. The worst setup slack at SS and 1111 ps by unit, as ``make clock-arrivals`` gives it, is +20.4 ps in ingress, +23.2 in the level updater, +25.7 at the order bank inputs, +29.5 in the merge engines, +33.9 in class shift, +57.9 in the delta emitter and +84.9 at the delta FIFO read pins, whose worst path no longer carries hold buffers. The sign-off reads +30.2 ps at the same ingress endpoint, about 10 ps more than that report on this layout, while the two agreed within 0.4 ps on the A layout. The cause of the difference was not traced. The sign-off figures of C are in the README and in run record C stepping.
 
 Power grid
 ----------

@@ -7,12 +7,20 @@ e63a2d6, passed the whole sign-off alone, and that run wrote the C rows of ``run
 Figures without a sign-off source come from ``make clock-arrivals`` and ``make checks-c`` on the
 same layout. All four layouts were built with 8 threads.
 
+.. image:: ../doc/images/routed_c.png
+   :width: 600
+
+The routed C layout of commit e63a2d6, M3 and up, drawn by ``make picture-routed-c`` and reduced
+for the repository. The release run of release 1.2 built the same DEF byte for byte.
+
 First layout, synthesized netlist (commit 31f242f)
 --------------------------------------------------
 
 The first layout started from the A floorplan, joined the chains in the order of the A chain file
 before placement, and built the tree with the A settings. On that placement the tree came out at 8
-to 10 levels and 26 ps over A, so BUFx16f was added to the tree's buffers. Every macro aim was then
+to 10 levels and 26 ps over A. A trial of the tree alone on the same placement, outside the flow,
+gave 312 to 334 ps with BUFx16f among the buffers, against 342 to 360 ps without it and A's 315 to
+335 ps, so BUFx16f was added to the tree's buffers. Every macro aim was then
 met within 10 ps at the tree stage, and the flow's own extraction gave +29.7 ps of setup at SS.
 
 The sign-off was stopped after the frozen check failed on the logic:
@@ -109,7 +117,13 @@ Utilization of the core             62.1%                       61.9%
 
 The register arrivals are the minimum, mean and maximum of the late arrivals, and the skew is taken
 over registers and macro clock pins together, as the layout figures give them. The worst path into
-the delta FIFO read pins keeps +84.9 ps by the flow's figures and carries no hold buffer.
+the delta FIFO read pins keeps +84.9 ps by ``make clock-arrivals`` and carries no hold buffer.
+
+That report reads the worst setup of C lower than the sign-off does: +20.4 ps at the same ingress
+endpoint (``result_in_book``) against the sign-off's +30.2 ps, and +23.2 ps in the level updater. On
+the A layout the two agreed within 0.4 ps (+25.9 against +25.5 ps). The cause was not traced, so the
+report's slack figures for C in this record and in the specification are lower bounds of that
+report's own, not sign-off figures.
 
 Not mended, and listed:
 

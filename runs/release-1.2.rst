@@ -41,6 +41,8 @@ proofs, and ended with exit 0 after 6,436 s (107 minutes). The run recorded noth
    signoff: mutant-proofs passed
    signoff: 6436 s in all, 0 failed
 
+The layouts are those of the pictures ``doc/images/routed.png`` (A, whose DEF is unchanged since release 1.0) and ``doc/images/routed_c.png`` (C, run record C stepping).
+
 The record check passed for A, B and C (17 of 17 items each). The C layout is byte-identical in its
 DEF to the one that was recorded alone at commit e63a2d6, and the figures of A and B equal those of
 release 1.1.
