@@ -1,0 +1,18 @@
+module ICGx4_ASAP7_75t_L (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    // the statetable of the kit's Liberty: IQ follows ENA | SE while CLK is low
+    reg latched;
+
+    always_latch begin
+        if (!CLK)
+            latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & latched;
+
+endmodule
