@@ -448,3 +448,6 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/stepping_c.mk
+include scripts/stepping_d.mk
+include scripts/gate_proofs.mk
+include scripts/macro_enables.mk

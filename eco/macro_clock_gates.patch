@@ -15,14 +15,14 @@ diff -ru a/rtl/regfile_64x64.v b/rtl/regfile_64x64.v
 +    wire gwclk;
 +    wire grclk;
 +
-+    ICGx4_ASAP7_75t_L u_wclk_gate (
++    ICGx4_ASAP7_75t_R u_wclk_gate (
 +        .CLK  (wclk),
 +        .ENA  (we),
 +        .SE   (test_enable),
 +        .GCLK (gwclk)
 +    );
 +
-+    ICGx4_ASAP7_75t_L u_rclk_gate (
++    ICGx4_ASAP7_75t_R u_rclk_gate (
 +        .CLK  (rclk),
 +        .ENA  (re),
 +        .SE   (test_enable),
@@ -232,7 +232,7 @@ diff -ru a/rtl/sram_256x64.v b/rtl/sram_256x64.v
 +    // of the frozen wrapper.
 +    wire gclk;
 +
-+    ICGx4_ASAP7_75t_L u_clock_gate (
++    ICGx4_ASAP7_75t_R u_clock_gate (
 +        .CLK  (clk),
 +        .ENA  (ce),
 +        .SE   (test_enable),
@@ -264,7 +264,7 @@ diff -ru a/rtl/sram_64x256.v b/rtl/sram_64x256.v
 +    // of the frozen wrapper.
 +    wire gclk;
 +
-+    ICGx4_ASAP7_75t_L u_clock_gate (
++    ICGx4_ASAP7_75t_R u_clock_gate (
 +        .CLK  (clk),
 +        .ENA  (ce),
 +        .SE   (test_enable),

@@ -1,4 +1,4 @@
-module ICGx4_ASAP7_75t_L (
+module ICGx4_ASAP7_75t_R (
     input  CLK,
     input  ENA,
     input  SE,
