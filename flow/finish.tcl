@@ -56,12 +56,19 @@ repair_design {*}$repair_args -slew_margin 20 -cap_margin 20
 
 # legalize
 # Only resized and new cells may move, so every other cell is locked for the legalizer.
+# With KEEP_PLACEMENT set, resized cells stay where they are too, and a start cell that moves stops
+# the session.
+set keep_placement [expr {[info exists ::env(KEEP_PLACEMENT)] && $::env(KEEP_PLACEMENT)}]
 set changed {}
+set start_places {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
+  set kept [dict exists $start_masters $name]
+  if {$kept} { dict set start_places $name [$inst getLocation] }
+  if {$kept && [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   } else {
+    if {$kept && $keep_placement && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     lappend changed $inst
   }
 }
@@ -74,6 +81,13 @@ dict for {name master} $start_masters {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 puts "finish: [llength $changed] cells changed or added, $removed removed"
+if {$keep_placement} {
+  set moved 0
+  dict for {name place} $start_places {
+    if {[[$block findInst $name] getLocation] ne $place} { incr moved }
+  }
+  if {$moved || $removed} { error "finish: $moved start cells moved and $removed removed" }
+}
 
 # reroute
 # Each net of a changed cell loses its wires and is routed again.
