@@ -348,38 +348,32 @@ signoff-b: $(ECO_GDS_DONE) eco-equiv
 
 # the three steppings from the RTL to GDS, their whole sign-off one after the other, and the project's
 # own checks of each, the ECO budget, the hand-off views and the mutant proofs, which all run
-# whatever failed before them. Two whole sign-offs side by side once ran out of the machine's 47 GB, when both equivalence
-# proofs ran at the same time.
+# whatever failed before them. Two whole sign-offs side by side once ran out of the machine's 47 GB,
+# when both equivalence proofs ran at the same time, so they share one group.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
-SIGNOFF_STEPS = checks-a checks-b checks-c eco-budget handoff mutant-proofs
 
+# A step list has one line a step: the group, the step, which is also the make target unless "make"
+# names others, and options. The first group runs in front. Every other group runs beside it with its
+# output in a log, which is printed when the group ends, and starts at once or, where one of its lines
+# says "after STEP", once that step has passed. A failed "stops" step ends the rest of its group, a
+# "verdict" step passes only on a SIGNOFF PASS line, and "show" ends a line with the pattern of the
+# lines that a logged step shows. make -n prints the groups and steps and runs none of them.
+define SIGNOFF_STEPS
+release  layouts        make gds gds-b gds-c  stops
+release  signoff-a      verdict
+release  signoff-b      verdict
+release  signoff-c      verdict
+release  checks-a
+release  checks-b
+release  checks-c
+release  eco-budget     show ^(round |all rounds|changed |added |SLVT |eco budget)
+release  handoff
+release  mutant-proofs
+endef
+
+signoff: export STEP_LIST = $(SIGNOFF_STEPS)
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@begin=$$(date +%s); \
-	echo "signoff: layouts of the three steppings"; \
-	$(MAKE) --no-print-directory gds gds-b gds-c > $(SIGNOFF_LOGS)/layouts.log 2>&1 \
-	  || { tail -20 $(SIGNOFF_LOGS)/layouts.log; echo "signoff: the layouts did not build"; exit 1; }; \
-	echo "signoff: layouts built in $$(($$(date +%s) - begin)) s"; \
-	$(MAKE) --no-print-directory signoff-a > $(SIGNOFF_LOGS)/signoff-a.log 2>&1; a_status=$$?; \
-	echo "signoff: signoff-a ended at $$(($$(date +%s) - begin)) s"; \
-	$(MAKE) --no-print-directory signoff-b > $(SIGNOFF_LOGS)/signoff-b.log 2>&1; b_status=$$?; \
-	echo "signoff: signoff-b ended at $$(($$(date +%s) - begin)) s"; \
-	$(MAKE) --no-print-directory signoff-c > $(SIGNOFF_LOGS)/signoff-c.log 2>&1; c_status=$$?; \
-	echo "signoff: signoff-c ended at $$(($$(date +%s) - begin)) s"; \
-	failed=0; \
-	for stepping in a b c; do \
-	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-$$stepping.log || tail -3 $(SIGNOFF_LOGS)/signoff-$$stepping.log; \
-	  eval status=\$$$${stepping}_status; \
-	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-$$stepping.log && test $$status -eq 0 || failed=$$((failed + 1)); \
-	done; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
-	  else result=failed; failed=$$((failed + 1)); fi; \
-	  grep -E '^(checks-[abc]:|round |all rounds|changed |added |SLVT |eco budget|mutant-proofs:)' $(SIGNOFF_LOGS)/$$step.log; \
-	  echo "signoff: $$step $$result"; \
-	done; \
-	echo "signoff: $$(($$(date +%s) - begin)) s in all, $$failed failed"; \
-	test $$failed -eq 0
+	@python3 scripts/steps.py signoff --make '$(MAKE)' --logs $(SIGNOFF_LOGS) --quiet
 
 # timing and electrical checks alone, between layouts
 signoff-timing: $(FINAL_DONE)
@@ -392,54 +386,25 @@ signoff-early: $(PLACE_DONE)
 # The sign-off checks of the RTL run beside the flow, on their own cores. Every flow step runs, and
 # a step behind a failed flow stage counts as failed. The C stepping's steps start beside the rest
 # once the A placement, whose chains C keeps, stands. The last line counts the steps.
-CI_STEPS = synth floorplan placement report equiv signoff-early check-floorplan mutant-proofs
-CI_C_STEPS = placement-c equiv-c signoff-early-c check-floorplan-c
-CI_C_LOG = $(dir $(BUILD))ci-c.log
+define CI_STEPS
+a    synth              stops
+a    floorplan          stops
+a    placement          stops
+a    report
+a    equiv
+a    signoff-early
+a    check-floorplan
+a    mutant-proofs
+rtl  signoff-ci
+c    placement-c        after placement  stops
+c    equiv-c
+c    signoff-early-c
+c    check-floorplan-c
+endef
 
+ci: export STEP_LIST = $(CI_STEPS)
 ci:
-	@mkdir -p $(dir $(BUILD))
-	@begin=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-ci > $(dir $(BUILD))signoff-ci.log 2>&1 & signoff_pid=$$!; \
-	c_pid=; rm -f $(CI_C_LOG); \
-	passed=0; failed=0; broken=; \
-	for step in $(CI_STEPS); do \
-	  if [ -n "$$broken" ]; then \
-	    echo "ci: $$step not run, because $$broken failed"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); result=passed; \
-	  else \
-	    failed=$$((failed + 1)); result=failed; \
-	    case $$step in synth|floorplan|placement) broken=$$step;; esac; \
-	  fi; \
-	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
-	  if [ $$step = placement ] && [ $$result = passed ]; then \
-	    { c_broken=; \
-	      for c_step in $(CI_C_STEPS); do \
-	        if [ -n "$$c_broken" ]; then echo "ci: $$c_step not run, because $$c_broken failed"; echo "ci: $$c_step failed"; continue; fi; \
-	        c_start=$$(date +%s); \
-	        if $(MAKE) --no-print-directory $$c_step; then c_result=passed; \
-	        else c_result=failed; [ $$c_step = placement-c ] && c_broken=$$c_step; fi; \
-	        echo "ci: $$c_step $$c_result in $$(($$(date +%s) - c_start)) s"; \
-	      done; } > $(CI_C_LOG) 2>&1 & c_pid=$$!; \
-	  fi; \
-	done; \
-	if [ -n "$$c_pid" ]; then \
-	  wait $$c_pid; \
-	  cat $(CI_C_LOG); \
-	  c_passed=$$(grep -cE '^ci: [a-z-]+-c passed' $(CI_C_LOG)); \
-	  passed=$$((passed + c_passed)); failed=$$((failed + $(words $(CI_C_STEPS)) - c_passed)); \
-	else \
-	  echo "ci: $(CI_C_STEPS) not run, because the A placement failed"; failed=$$((failed + $(words $(CI_C_STEPS)))); \
-	fi; \
-	if wait $$signoff_pid; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=failed; fi; \
-	cat $(dir $(BUILD))signoff-ci.log; \
-	echo "ci: signoff-ci $$result"; \
-	echo "ci: $$(($$(date +%s) - begin)) s in all"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@python3 scripts/steps.py ci --make '$(MAKE)' --logs $(dir $(BUILD))
 
 clean:
 	rm -rf $(BUILD)
