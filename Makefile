@@ -359,16 +359,20 @@ SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 # "verdict" step passes only on a SIGNOFF PASS line, and "show" ends a line with the pattern of the
 # lines that a logged step shows. make -n prints the groups and steps and runs none of them.
 define SIGNOFF_STEPS
-release  layouts        make gds gds-b gds-c  stops
+release  layouts        make gds gds-b gds-c gds-d  stops
 release  signoff-a      verdict
 release  signoff-b      verdict
 release  signoff-c      verdict
+release  signoff-d      verdict
 release  checks-a
 release  checks-b
 release  checks-c
+release  checks-d
 release  eco-budget     show ^(round |all rounds|changed |added |SLVT |eco budget)
+release  eco-budget-d   show ^(round |all rounds|changed |added |SLVT |eco budget)
 release  handoff
 release  mutant-proofs
+release  gate-proofs
 endef
 
 signoff: export STEP_LIST = $(SIGNOFF_STEPS)
@@ -400,6 +404,11 @@ c    placement-c        after placement  stops
 c    equiv-c
 c    signoff-early-c
 c    check-floorplan-c
+d    rtl-d              stops
+d    gate-proofs
+d    signoff-ci-d
+d    synth-d            stops
+d    signoff-early-d
 endef
 
 ci: export STEP_LIST = $(CI_STEPS)
