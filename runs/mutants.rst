@@ -374,6 +374,88 @@ two new cases, in 14 minutes:
            note: survivor 93 (control): rtl/ingress.v:853: 'state == S_BITMAP_READ' stuck at 1 ...
            note: survivor 110 (control): rtl/relink_state.v:188: '|group_any' stuck at 0 ...
 
+Mutant 106 at the two periods
+-----------------------------
+
+The control draw of the A stepping catches 18 of 20 mutants and that of the C stepping 17, with
+the same RTL and bench. The mutants check alone was run for each, one after the other, on the RTL
+and bench of commit 08bc267 (``signoff run signoff/riser_pre.toml -j 4 --only mutants``, and the
+same with ``signoff/riser_pre_c.toml``). The draws were the same, and only the verdict on mutant 106
+differs:
+
+.. code-block:: text
+
+   A, 1219 ps:
+     control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+     106,control,caught,"test=random,seed=1",rtl/merge_engine.v:562: g_engine[1].u_merge_engine.found inverted
+     BENCH FAIL cycle 6593: cancel of an unknown order (tag 279) must be rejected with reason 6:
+       cancel i7 s0 class 15 rec 18 tag 279 in 0 price 0 qty 0
+     BENCH FAIL cycle 6675: move totals wrong, expected count 0 qty 0: move i7 s0 class 15 old 0/0
+       new 1/3304 count 4095 qty 0
+   C, 1111 ps:
+     control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+     note: survivor 106 (control): rtl/merge_engine.v:562: g_engine[1].u_merge_engine.found inverted
+
+The check inverts the output of the ``found`` register of merge engine 1, and the inverted value
+also feeds the register's hold path. The stored flag therefore toggles at every edge of the
+engine's list clock that neither clears nor sets it. For a cancel, that clock runs at the accept,
+at each record read and in the cycle after a match. A cancel that finds its record still reports
+it found, because the flag is set at the match and toggled once after it. A cancel that misses
+reads the class list to its end, and reports the order found whenever it read an even number of
+records, a class with no orders included. The mutant is thus seen only when a cancel of an unknown
+order on a list of even length is served by engine 1. The bench model then gets a cancel delta
+where reject reason 6 is due, and the class count wraps to 4095. The level updater gives each job
+to the lowest idle engine, so engine 1 serves a job only while engine 0 is busy.
+
+The clock ratio changes the stimulus, not the checks. Every random number of the bench comes from
+one generator (``random32``). The test thread draws from it in every ``clk`` cycle of the random
+traffic loop (``chance(35)`` and the bound ``pick(300, 500)``), the ``clk`` port process after each
+accepted update or execution, and the ``gw_clk`` port process after every accepted word of the
+order stream (``ord_gap``). The draws therefore follow the order of the ``clk`` and ``gw_clk``
+edges, at 2.10 ``clk`` cycles per ``gw_clk`` cycle at 1219 ps and 2.30 at 1111 ps, and the random
+runs and the backpressure run send other traffic at each period. In ``+test=random +seed=1`` the
+packets of tags 1 to 43 are the same at both periods. Tag 44, the first packet drawn after an
+order-stream draw of the traffic phase, is an add on instrument 6 at 1219 ps and on instrument 9 at
+1111 ps, and from there on the two are different random tests. The check's own bench logs show it:
+
+.. code-block:: text
+
+   A: bench: test random seed 1 ended at cycle 11757: 242 moves, 30 fills, 123 adds, 55 cancels, 152 rejects
+   C: bench: test random seed 1 ended at cycle 12302: 270 moves, 31 fills, 141 adds, 63 cancels, 132 rejects
+
+To trace the cancels, a copy of the RTL was built with the unchanged bench in a build folder
+outside the repository, with the flag of engine 1 written as the check's mutated netlist has it and
+a line printed for every engine job. The unmutated copy ended every run at the cycle of the check's
+own bench logs at both periods. The mutated copy failed three runs at 1219 ps, seed 1 with the lines
+above at the same cycles, and passed every run at 1111 ps. A first copy that inverted the output
+alone, without the hold path, was caught at both periods, because every found cancel on engine 1
+then reports a miss. The cancels that miss their order in the eleven runs, and how many of them
+engine 1 served on a list of even length:
+
+==============  =======  ========  ====  ======  =======  ========  ====  ======
+Run             1219 ps                          1111 ps
+--------------  -------------------------------  -------------------------------
+\               Missing  Engine 1  Even  Caught  Missing  Engine 1  Even  Caught
+==============  =======  ========  ====  ======  =======  ========  ====  ======
+reset_gw        2        1         0     no      2        0         0     no
+backpressure    2        2         1     yes     0        0         0     no
+cases           2        0         0     no      2        0         0     no
+random, seed 1  40       1         1     yes     37       0         0     no
+random, seed 2  19       0         0     no      17       0         0     no
+random, seed 3  26       1         1     yes     16       0         0     no
+other five      0        0         0     no      0        0         0     no
+all             91       5         3             74       0         0
+==============  =======  ========  ====  ======  =======  ========  ====  ======
+
+In each of the three catches the class had no orders. The check names one catching run for each
+mutant, seed 1 for mutant 106 in A, and it names another run in A than in C for nine other caught
+mutants of the two draws. Across 40 seeds of ``+test=random`` the mutated copy was caught in 12 at
+1219 ps and in 15 at 1111 ps, so the faster clock does not hide the mutant. The listed traffic at
+1111 ps happens to send none of its 74 missing cancels to engine 1, and neither ``+test=cases`` nor
+``+test=directed`` sends a cancel of an unknown order while engine 0 is busy. The mutant stays a
+survivor of the C stepping's draw until the bench may change. The copy's clock gate and kit gate
+are its own behavioural models, and the run-by-run figures come from the copy, not from the check.
+
 Not checked
 -----------
 
