@@ -73,7 +73,9 @@ foreach gate $macro_gates {
 # enables
 # A gate takes its enable ahead of the buffers and inverters that serve only macro enable pins, which
 # hold the macros' inputs and would cost the gate's enable their delay. Where that chain inverts, the
-# gates of that source share a new inverter.
+# gates of that source share a new inverter, the smallest, because its input loads the worst A path
+# (delta_ready to the delta FIFO read enables): an INVx4 there took that path from +25.5 to +9.7 ps at
+# the slow corner, an INVx1 to +19.4 ps.
 proc enable_source {iterm} {
   set net [$iterm getNet]
   set inverted 0
@@ -131,7 +133,7 @@ foreach gate $macro_gates {
   if {$inverted} {
     if {![dict exists $inverters [$enable getName]]} {
       set source [[$enable getFirstOutput] getInst]
-      set inverter [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] [$enable getName]_enable_inv]
+      set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_SL] [$enable getName]_enable_inv]
       $inverter setLocation {*}[$source getLocation]
       $inverter setPlacementStatus PLACED
       set inverted_net [odb::dbNet_create $block [$enable getName]_enable]

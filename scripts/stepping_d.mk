@@ -161,3 +161,17 @@ $(D_ROUTED_PICTURE_DONE): $(D_ECO_DONE)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(D_ECO_DIR)/riser_pre.def PICTURE=$(D_ECO_DIR)/routed.png \
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(D_ECO_DIR)/picture.log 2>&1 || (tail -20 $(D_ECO_DIR)/picture.log; exit 1)
 	touch $@
+
+# each gate's cell, tap, enable source, delay and enable checks at both corners, for the
+# specification's table of enable slack
+.PHONY: gate-report
+
+gate-report: $(D_ECO_DIR)/riser_pre.def $(D_ECO_DIR)/riser_pre.spef
+	@for corner in slow fast; do \
+	  CORNER=$$corner DEF_FILE=$(D_ECO_DIR)/riser_pre.def SPEF_FILE=$(D_ECO_DIR)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
+	    GATE_LIST=$(D_GATES) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(PNR_RUN) scripts/gate_report.tcl > $(D_ECO_DIR)/gate_report_$$corner.log 2>&1 & \
+	done; wait; \
+	for corner in slow fast; do \
+	  grep -qE '^gate ' $(D_ECO_DIR)/gate_report_$$corner.log || { tail -5 $(D_ECO_DIR)/gate_report_$$corner.log; exit 1; }; \
+	  grep -E '^(gates|gate) ' $(D_ECO_DIR)/gate_report_$$corner.log; \
+	done
