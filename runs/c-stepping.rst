@@ -102,7 +102,7 @@ Standard cells                      84,801                      84,413
 ``gw_clk`` registers, SS / FF       122.4 / 70.5 ps (mean)      126.4 / 73.9 ps (mean)
 ``clk`` skew, macros included, SS   152 ps                      68 ps
 ``clk`` skew, macros included, FF   92 ps                       51 ps
-Macro clock offsets, SS             −100.7 to +51.2 ps          −42.5 to +14.1 ps
+Macro clock offsets, SS             −100.7 to +53.0 ps          −41.7 to +17.8 ps
 Worst setup, SS                     +25.5 ps, ``delta_ready``   +30.2 ps, ``operand_bid[0]``
                                     to ``u_delta_fifo_0``       to ``result_in_book``
                                     ``ren_in``                  (ingress)
@@ -116,14 +116,82 @@ Utilization of the core             62.1%                       61.9%
 ==================================  ==========================  ==========================
 
 The register arrivals are the minimum, mean and maximum of the late arrivals, and the skew is taken
-over registers and macro clock pins together, as the layout figures give them. The worst path into
-the delta FIFO read pins keeps +84.9 ps by ``make clock-arrivals`` and carries no hold buffer.
+over registers and macro clock pins together, as the layout figures give them. The macro clock
+offsets of both layouts are those of ``make clock-arrivals`` as mended below. The worst path into
+the delta FIFO read pins keeps +87.1 ps by that report and carries no hold buffer.
 
-That report reads the worst setup of C lower than the sign-off does: +20.4 ps at the same ingress
-endpoint (``result_in_book``) against the sign-off's +30.2 ps, and +23.2 ps in the level updater. On
-the A layout the two agreed within 0.4 ps (+25.9 against +25.5 ps). The cause was not traced, so the
-report's slack figures for C in this record and in the specification are lower bounds of that
-report's own, not sign-off figures.
+Clock arrivals report against the sign-off
+------------------------------------------
+
+Before the commit that adds this section, ``make clock-arrivals`` read the worst setup of C at SS as
++20.4 ps at ``result_in_book`` in ingress, where the sign-off reads +30.2 ps on the same path. The
+report timed the layout in the layout tool, on the parasitics that the flow's last session extracts
+(``riser_pre.spef``). The sign-off extracts the DEF again in OpenROAD with the kit's rules and via
+resistances, and times it there. The two extractions differ. The flow's gives the nets more
+capacitance, with another split between ground and coupling (16% more on the median signal net, 11%
+on the median clock net, 162.9 pF against 150.5 pF over all nets). The same path, in ps, from the
+report before the fix and from the sign-off's ``setup.rpt``:
+
+.. code-block:: text
+
+   report before the fix                        sign-off
+    305.5 ^ operand_bid[0]$_DFF_P_/CLK           308.1 ^ operand_bid[0]$_DFF_P_/CLK
+    994.1 v _111526_/Y, 15 loads, 10.06 fF        989.9 v _111526_/Y, 15 loads, 9.79 fF
+   1308.95  data arrival time                   1301.6   data arrival time
+   1371.0 ^ result_in_book$_DFF_P_/CLK          1373.2 ^ result_in_book$_DFF_P_/CLK
+     14.6   clock reconvergence pessimism         14.8   clock reconvergence pessimism
+   1329.35  data required time                  1331.7   data required time
+     20.40  slack (MET)                           30.2   slack (MET)
+
+The data arrived 7.4 ps later in the report and the capture clock 2.2 ps earlier. Each cause was
+taken alone on the same path:
+
+==========================  ====================  =======================
+Timer                       Flow's extraction     Sign-off's extraction
+==========================  ====================  =======================
+Layout tool                 +20.4 ps (report)     +28.6 ps
+OpenROAD                    +21.9 ps              +30.2 ps (sign-off)
+==========================  ====================  =======================
+
+The extraction accounts for 8.2 ps and the timer for 1.6 ps. A agreed only at its worst endpoint.
+That path runs from the ``delta_ready`` port into ``ren_in`` of ``u_delta_fifo_0``. Its data path is
+mostly the port's budget and four hold cells, and the port path has no clock reconvergence credit.
+Its launch (the budget's reference register) and its capture (the macro clock) both lie in the
+clock tree, which the report read earlier on both sides, at 308.0 and 1478.7 ps against 312.1 and
+1484.4 ps, so the errors cancelled (+25.9 against +25.5 ps). Most other units of A were read 5 to
+30 ps low, as on C. For example, ingress read +72.6 against +87.8 ps and the level bank inputs +53.7
+against +75.4 ps.
+
+The report's C slack figures were not lower bounds of the sign-off's. At SS it read the delta
+emitter at +57.9 ps against the sign-off's +56.2 ps. At FF it read the hold of the delta FIFO inputs
+at +22.9 against +20.5 ps, and that of the class key inputs at +30.9 against +28.9 ps.
+
+The report now extracts the DEF itself in OpenROAD, with the kit's rules and the via resistances of
+the platform's RC settings, and times it in OpenROAD. Its endpoints are the timer's own, which adds
+the clock gate enables that the sign-off times. Its SPEF equals the sign-off's apart from the
+header. Each layout was checked against ``signoff run --only slack`` of the same layout, with the C
+layout rebuilt by ``make gds-c`` (setup +0.030185 ns, hold +0.010572 ns, as in the run above). On
+A and C, at SS and at FF, the worst setup and hold slack of every unit (32 figures a corner) equals
+the sign-off's at the same endpoint to 0.1 ps. A run takes about 4 minutes where it took under
+10 s.
+
+==========================  ==================  ==================  ==================
+Worst setup at SS, C        Report before       Report after        Sign-off
+==========================  ==================  ==================  ==================
+Ingress                     +20.4 ps            +30.2 ps            +30.2 ps
+Level updater               +23.2 ps            +37.6 ps            +37.6 ps
+Order bank inputs           +25.7 ps            +41.0 ps            +41.0 ps
+Merge engines               +29.5 ps            +49.1 ps            +49.1 ps
+Class shift                 +33.9 ps            +45.7 ps            +45.7 ps
+Delta emitter               +57.9 ps            +56.2 ps            +56.2 ps
+Delta FIFO read pins        +84.9 ps            +87.1 ps            +87.1 ps
+==========================  ==================  ==================  ==================
+
+The arrivals moved with the extraction. The mean at the ``clk`` registers of C at SS is 305.6 ps by
+the report and 302.7 ps by the layout figures, and that of A 312.9 ps against 308.0 ps. The layout
+figures, with the insertion match of C against A, still read the flow's extraction in the layout
+tool. By the report C lies 7.3 ps before A at SS and 4.2 ps after it at FF, and by the layout
+figures in the table above 5.3 ps before and 5.4 ps after.
 
 Not mended, and listed:
 
@@ -133,3 +201,6 @@ Not mended, and listed:
   while the A run of release 1.1 caught it, which gives 17 of 20 against 18. The RTL and the
   testbench are the same, and the cause was not traced.
 - The sign-off's drc check ran the deck on 98 of the die's 486 windows, as for A and B.
+- The clock arrivals report leaves out the scan inputs as before, so the sign-off's worst hold of C
+  (+10.6 ps at a scan input) is not among its figures. Its arrivals were not compared with a
+  sign-off figure, since only the slack group was run beside it.

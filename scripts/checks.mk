@@ -125,14 +125,18 @@ mutant-proofs:
 # clock arrivals by unit and at every macro clock pin, hold buffers by what they serve, and the worst
 # slack by unit, one corner a run, for the clock section of the specification
 # CLOCK_LAYOUT folder of the layout, CLOCK_PERIOD_PS its main clock period
+# The report runs in OpenROAD, the sign-off's own timer and extractor, and writes the parasitics
+# that it extracts beside its log. The layout tool's timer read 1.6 ps less setup than the sign-off
+# on the same parasitics. The two corners share the threads.
 CLOCK_LAYOUT ?= $(FINAL_DIR)
 CLOCK_PERIOD_PS ?= $(CLK_PERIOD_PS)
 .PHONY: clock-arrivals
 
-clock-arrivals: $(CLOCK_LAYOUT)/riser_pre.def $(CLOCK_LAYOUT)/riser_pre.spef
+clock-arrivals: $(CLOCK_LAYOUT)/riser_pre.def
 	@for corner in slow fast; do \
-	  CORNER=$$corner DEF_FILE=$(CLOCK_LAYOUT)/riser_pre.def SPEF_FILE=$(CLOCK_LAYOUT)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
-	    CLK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(PNR_RUN) scripts/clock_arrivals.tcl > $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log 2>&1 & \
+	  CORNER=$$corner DEF_FILE=$(CLOCK_LAYOUT)/riser_pre.def SPEF_FILE=$(CLOCK_LAYOUT)/clock_arrivals_$$corner.spef SDC_FILE=$(FUNC_SDC) \
+	    CLK_PERIOD_PS=$(CLOCK_PERIOD_PS) openroad -threads $$(( ($(THREADS) + 1) / 2 )) -no_splash -exit scripts/clock_arrivals.tcl \
+	    > $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log 2>&1 & \
 	done; wait; \
 	for corner in slow fast; do \
 	  grep -qE '^slack ' $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log || { tail -5 $(CLOCK_LAYOUT)/clock_arrivals_$$corner.log; exit 1; }; \

@@ -3,7 +3,7 @@ if {![info exists ::env(CORNER)]} { error "CORNER is not set (slow or fast)" }
 set corner $::env(CORNER)
 if {![dict exists {slow LIB_SLOW fast LIB_FAST} $corner]} { error "unknown corner $corner" }
 set cell_libs $::env([dict get {slow LIB_SLOW fast LIB_FAST} $corner])
-foreach file [concat $cell_libs $::env(MACRO_LIB) $::env(DEF_FILE) $::env(SPEF_FILE) $::env(SDC_FILE)] {
+foreach file [concat $cell_libs $::env(MACRO_LIB) $::env(DEF_FILE) $::env(SDC_FILE)] {
   if {![file readable $file]} { error "$file cannot be read" }
 }
 
@@ -17,7 +17,17 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 }
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
+
+# parasitics
+# The wires are extracted again here with the kit's rules and via resistances, as the sign-off
+# extracts them. The layout tool's own extraction gives the median net 16% more capacitance, which
+# read the worst setup of the C stepping 8 ps under the sign-off's.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
 read_spef $::env(SPEF_FILE)
+
+# constraints
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -45,6 +55,8 @@ proc arrival {pin analysis} {
 }
 
 # register arrivals by unit
+# The timer finds arrivals only when a slack is asked for.
+worst_slack -max
 foreach clock {clk gw_clk} {
   set by_unit [dict create]
   set all {}
@@ -140,7 +152,8 @@ foreach inst [$block getInsts] {
 puts [format "cells %d, hold buffers %d (%s)" $cells $hold_total [join [lmap {kind count} $hold { format "%s %d" $kind $count }] {, }]]
 
 # worst slack by unit of the endpoint, setup and hold
-set endpoints [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input && !is_clock"] [all_outputs]]
+# The endpoints are the timer's own, so the clock gate enables count as they do in the sign-off.
+set endpoints [sta::endpoints]
 set worst [dict create]
 foreach pin $endpoints {
   set name [get_full_name $pin]
