@@ -144,10 +144,13 @@ foreach gate $macro_gates {
     set enable [dict get $inverters [$enable getName]]
   }
   lassign [$pin_iterm getAvgXY] found x y
-  set inst [odb::dbInst_create $block [$db findMaster $widest] $name]
+  # A slash in a name is escaped, as synthesis writes its flat names, or the sign-off's timer takes
+  # it for a level of hierarchy and reads no parasitics for the gate's nets.
+  set flat_name [string map {/ \\/} $name]
+  set inst [odb::dbInst_create $block [$db findMaster $widest] $flat_name]
   $inst setLocation [expr {$x - 3 * $dbu}] [expr {$y - $dbu / 4}]
   $inst setPlacementStatus PLACED
-  set gated [odb::dbNet_create $block ${name}_gclk]
+  set gated [odb::dbNet_create $block ${flat_name}_gclk]
   $gated setSigType CLOCK
   $pin_iterm disconnect
   $pin_iterm connect $gated

@@ -7,8 +7,8 @@ Both folders hold the clock arrivals report of each corner (clock_arrivals_slow.
 clock_arrivals_fast.log, from make clock-arrivals). A pin keeps its arrival when its late arrival at
 the slow corner is within 10 ps of the reference's, and its early arrival at the fast corner is no
 later than the reference's and at most 10 ps earlier, or, where it is later, the hold slack of the
-macro inputs that it captures is not negative at the fast corner. A miss that has a row
-NAME:arrival_window:PIN in the pending file is printed as a listed miss and does not fail the check.
+macro inputs that it captures is not negative at the fast corner. A miss that has a row NAME:PIN,
+with its reason, in the pending file is printed as a listed miss and does not fail the check.
 """
 import argparse
 import pathlib
@@ -45,7 +45,7 @@ listed = set()
 if args.pending:
     for line in pathlib.Path(args.pending).read_text().splitlines():
         key = line.split()[0] if line.split() else ''
-        prefix = f'{args.name}:arrival_window:'
+        prefix = f'{args.name}:'
         if key.startswith(prefix) and len(line.split()) > 1:
             listed.add(key[len(prefix):])
 

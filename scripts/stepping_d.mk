@@ -119,7 +119,7 @@ layout-figures-d: $(D_ECO_DIR)/riser_pre.def $(D_ECO_DIR)/riser_pre.spef
 arrival-window-d: $(D_ECO_DIR)/riser_pre.def $(D_ECO_DIR)/riser_pre.spef $(FINAL_DIR)/riser_pre.def
 	@$(MAKE) --no-print-directory clock-arrivals > /dev/null || { echo "the A clock arrivals report failed"; exit 1; }
 	@$(MAKE) --no-print-directory clock-arrivals CLOCK_LAYOUT=$(D_ECO_DIR) > /dev/null || { echo "the D clock arrivals report failed"; exit 1; }
-	python3 scripts/arrival_window.py $(FINAL_DIR) $(D_ECO_DIR) --pending signoff/pending --name riser_pre_d
+	python3 scripts/arrival_window.py $(FINAL_DIR) $(D_ECO_DIR) --pending signoff/pending --name arrival_window_d
 
 checks-d:
 	@mkdir -p $(D_CHECKS_DIR)
