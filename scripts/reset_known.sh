@@ -21,8 +21,9 @@ summary() {
 # RTL
 # the clock gates and reset bypass gates are kit cells, the macros have models of their own
 if [ -z "$netlist" ]; then
-  echo "reset known: RTL"
   rtl=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("designs/riser_pre.json"))["files"]))')}
+  set -- $rtl
+  echo "reset known: RTL, $# files from $(dirname "$1")"
   CELL_MODELS=$(ls "$platform"/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v "$platform"/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v) \
     tools/simulate.sh riser_pre_reset_tb models/*.v $rtl scripts/reset_known_tb.sv > "$work/run.log" 2>&1
   summary "$work/run.log" '^(PASS|FAIL|[0-9]+ passed, [0-9]+ failed)' $? '^[1-9][0-9]* passed, 0 failed$'
