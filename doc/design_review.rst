@@ -180,7 +180,7 @@ The plan of the C stepping, a 1111 ps grade of the frozen netlist in the A slot,
    * - R4-1
      - With the A figures moved to 1111 ps, the order banks at an offset of 0 leave the read half of the merge loop +40 ps and the address half −17 ps. The halves share about 23 ps whatever the offset and balance near +30 ps.
      - serious
-     - None in the aim. The A figures carry a repair fitted to bank arrivals from −101 to +45 ps. With banks and registers at one arrival, the C layout keeps +61.3 ps on the read half and +25.7 ps on the address half.
+     - None in the aim. The A figures carry a repair fitted to bank arrivals from −101 to +45 ps. With banks and registers at one arrival, the C layout keeps +71.8 ps on the read half and +41.0 ps on the address half.
      - sign-off timing of C at SS
    * - R4-2
      - The level bank inputs have −52 ps at an offset of 0 and 1111 ps, and the plan names no fix.

@@ -764,62 +764,62 @@ All figures in this section are late arrivals of the rising edge with the derate
 A and B steppings as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The B stepping keeps the A tree, and its arrivals differ from those of A by less than 0.2 ps. The figures are those of the A layout of release 1.1 (commit c0030ae), rebuilt at commit 490f5f4.
+The B stepping keeps the A tree, and its arrivals differ from those of A by less than 0.2 ps. That figure comes from the earlier report, before commit ef84c24, on the layout tool's own extraction. The other figures are those of ``make clock-arrivals`` at commit ef84c24 on the A layout of release 1.1 (commit c0030ae), as that commit builds it.
 
 =====================  ========  ==========================  ==========================
 Register group         Flops     SS min / mean / max (ps)    FF min / mean / max (ps)
 =====================  ========  ==========================  ==========================
-All on ``clk``         17,367    290.9 / 308.0 / 326.6       169.8 / 180.1 / 191.1
-Level updater          8,765     290.9 / 307.4 / 321.5       169.8 / 179.9 / 190.2
-Class shift            5,205     294.1 / 307.4 / 326.6       170.9 / 179.4 / 191.1
-Merge engines          2,132     298.9 / 311.2 / 325.7       175.5 / 182.3 / 190.8
-Ingress                648       295.1 / 308.3 / 321.2       172.2 / 179.3 / 185.3
-Delta emitter          539       299.8 / 308.4 / 314.3       176.3 / 181.7 / 185.8
-Order crossbar         74        303.4 / 314.6 / 323.9       180.3 / 184.8 / 188.9
-All on ``gw_clk``      117       121.0 / 122.4 / 123.6       69.0 / 70.5 / 71.7
+All on ``clk``         17,367    298.5 / 312.9 / 331.1       174.0 / 183.6 / 194.4
+Level updater          8,765     298.5 / 312.5 / 325.9       174.4 / 183.5 / 193.3
+Class shift            5,205     299.4 / 312.1 / 331.1       174.0 / 182.8 / 194.4
+Merge engines          2,132     304.9 / 315.6 / 329.3       179.1 / 185.5 / 193.6
+Ingress                648       300.4 / 313.1 / 325.9       175.6 / 182.7 / 188.8
+Delta emitter          539       306.3 / 314.3 / 321.3       181.0 / 185.9 / 190.8
+Order crossbar         74        307.4 / 318.5 / 327.4       184.1 / 187.6 / 191.5
+All on ``gw_clk``      117       120.3 / 121.5 / 122.6       68.5 / 70.1 / 71.3
 =====================  ========  ==========================  ==========================
 
-The registers lie within 35.7 ps at SS, a spread that the builder's skew bound of 40 ps allows. The macro clock pins spread from 100.7 ps before the register mean to 51.2 ps after it.
+The registers lie within 32.6 ps at SS, a spread that the builder's skew bound of 40 ps allows. The macro clock pins spread from 100.7 ps before the register mean to 53.0 ps after it. A delta FIFO's write clock arrives within 0.1 ps of its read clock, which the table gives.
 
 ===============================  ==========  ==========  ==============================
 Macro clock pin                  SS (ps)     Offset      Tap in the A tree
 ===============================  ==========  ==========  ==============================
-``u_order_bank_0`` ``clk``       294.5       −13.5       level 5 net, 48 µm away
-``u_order_bank_1``               329.7       +21.7       leaf, 48 µm
-``u_order_bank_2``               335.1       +27.1       leaf, 44 µm
-``u_order_bank_3``               328.1       +20.1       leaf, 35 µm
-``u_order_bank_4``               259.0       −48.9       leaf on a short branch, 47 µm
-``u_order_bank_5``               207.3       −100.7      leaf on a short branch, 44 µm
-``u_order_bank_6``               248.3       −59.6       leaf on a short branch, 61 µm
-``u_order_bank_7``               353.0       +45.1       leaf, 58 µm
-``u_level_bank_0``               330.3       +22.4       leaf, 34 µm
-``u_level_bank_1``               328.3       +20.4       leaf, 44 µm
-``u_level_bank_2``               308.5       +0.5        leaf, 56 µm
-``u_level_bank_3``               276.6       −31.3       leaf, 56 µm
-``u_class_key``                  296.8       −11.1       leaf, 13 µm
-``u_class_state``                295.8       −12.2       leaf, 22 µm
-``u_ref_bitmap_0``               331.3       +23.4       leaf, 49 µm
-``u_ref_bitmap_1``               262.2       −45.7       leaf, 4 µm
-``u_delta_fifo_0`` both clocks   301.3       −6.7        leaf, 20 µm
-``u_delta_fifo_1`` both clocks   316.6       +8.6        leaf, 13 µm
-``u_delta_fifo_2`` both clocks   349.1       +41.2       leaf, 7 µm
-``u_delta_fifo_3`` both clocks   359.2       +51.2       leaf, 43 µm
-``u_in_fifo`` ``rclk``           353.1       +45.1       leaf, 8 µm
-``u_in_fifo`` ``wclk``           140.8       +18.5       ``gw_clk`` level 2 net, 6 µm
+``u_order_bank_0`` ``clk``       300.5       −12.4       level 5 net, 48 µm away
+``u_order_bank_1``               334.2       +21.4       leaf, 48 µm
+``u_order_bank_2``               342.0       +29.1       leaf, 44 µm
+``u_order_bank_3``               334.5       +21.7       leaf, 35 µm
+``u_order_bank_4``               263.9       −49.0       leaf on a short branch, 47 µm
+``u_order_bank_5``               212.1       −100.7      leaf on a short branch, 44 µm
+``u_order_bank_6``               253.4       −59.4       leaf on a short branch, 61 µm
+``u_order_bank_7``               358.3       +45.4       leaf, 58 µm
+``u_level_bank_0``               336.6       +23.7       leaf, 34 µm
+``u_level_bank_1``               335.2       +22.3       leaf, 44 µm
+``u_level_bank_2``               314.1       +1.3        leaf, 56 µm
+``u_level_bank_3``               283.0       −29.8       leaf, 56 µm
+``u_class_key``                  302.2       −10.7       leaf, 13 µm
+``u_class_state``                300.9       −11.9       leaf, 22 µm
+``u_ref_bitmap_0``               336.5       +23.7       leaf, 49 µm
+``u_ref_bitmap_1``               267.0       −45.9       leaf, 4 µm
+``u_delta_fifo_0`` both clocks   307.4       −5.5        leaf, 20 µm
+``u_delta_fifo_1`` both clocks   322.5       +9.6        leaf, 13 µm
+``u_delta_fifo_2`` both clocks   355.7       +42.8       leaf, 7 µm
+``u_delta_fifo_3`` both clocks   365.9       +53.0       leaf, 43 µm
+``u_in_fifo`` ``rclk``           358.2       +45.3       leaf, 8 µm
+``u_in_fifo`` ``wclk``           140.1       +18.6       ``gw_clk`` level 2 net, 6 µm
 ===============================  ==========  ==========  ==============================
 
-No rule set these arrivals. Each macro was hung on the nearest net of the tree, through one BUFx6f beside that net's driver, which drove the wire to the macro. Two causes make the spread. The nearest net was a leaf of a branch one or two levels shorter than the rest for order banks 4 to 6 and bitmap 1, which put them 46 to 101 ps early. The buffer then drove up to 61 µm of wire and two or one clock pins of 25 fF, which added 20 to 60 ps with the distance and put the far ones (order bank 7, delta FIFOs 2 and 3, the input FIFO's read clock) 41 to 51 ps late.
+No rule set these arrivals. Each macro was hung on the nearest net of the tree, through one BUFx6f beside that net's driver, which drove the wire to the macro. Two causes make the spread. The nearest net was a leaf of a branch one or two levels shorter than the rest for order banks 4 to 6 and bitmap 1, which put them 46 to 101 ps early. The buffer then drove up to 61 µm of wire and two or one clock pins of 25 fF, which added 20 to 60 ps with the distance and put the far ones (order bank 7, delta FIFOs 2 and 3, the input FIFO's read clock) 43 to 53 ps late.
 
-Every late macro input needed hold delay at FF, since a macro input needs 50 ps of hold and the registers that drive it are clocked earlier. The A layout holds 6,526 hold buffers, 7.7% of its 84,801 cells. Traced forward through buffers to the first pin that is not a buffer input, 5,305 of them serve scan inputs, 715 macro inputs, 423 logic, and 83 more than one of these. On the worst path of both steppings, from ``delta_ready`` to ``ren_in`` of ``u_delta_fifo_0``, hold repair put two HB cells (209 ps at SS) on the net that the port shares with the emitter's registers and two more buffers (86 ps) behind the input buffer, because the port's earliest arrival counts from the register mean. That path arrives at 1,366 ps against a required time of 1,392 ps at 1219 ps.
+Every late macro input needed hold delay at FF, since a macro input needs 50 ps of hold and the registers that drive it are clocked earlier. The A layout holds 6,526 hold buffers, 7.7% of its 84,801 cells. Traced forward through buffers to the first pin that is not a buffer input, 5,305 of them serve scan inputs, 715 macro inputs, 423 logic, and 83 more than one of these. On the worst path of both steppings, from ``delta_ready`` to ``ren_in`` of ``u_delta_fifo_0``, hold repair put two HB cells (208 ps at SS) on the net that the port shares with the emitter's registers and two more buffers (86 ps) behind the input buffer, because the port's earliest arrival counts from the register mean. That path arrives at 1,372 ps against a required time of 1,398 ps at 1219 ps.
 
-Worst setup slack at SS by the unit of the endpoint, A at 1219 ps: delta FIFO read pins +25.9 ps, level bank inputs +53.7, ingress +72.6, level updater +79.4, class shift +82.2, delta emitter +101.7, merge engines +107.4, order bank inputs +113.0.
+Worst setup slack at SS by the unit of the endpoint, A at 1219 ps: delta FIFO read pins +25.5 ps, level bank inputs +75.4, ingress +87.8, class shift +88.6, level updater +94.1, delta emitter +109.1, order bank inputs +122.7, merge engines +125.2.
 
 Plan of the C stepping
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The C stepping takes the A slot, so its register trees keep the A insertion: the mean register arrival must lie within 10 ps of A's at SS and at FF, 308.0 ps and 180.1 ps on ``clk`` and 122.4 ps and 70.5 ps on ``gw_clk``. The chip then clocks the slot without rebalancing. The skew bound of the tree stays at 40 ps, which the sign-off's port skew limit of 5% of the period (55.6 ps at 1111 ps) covers. The root and the gates stand as in A.
+The C stepping takes the A slot, so its register trees keep the A insertion: the mean register arrival must lie within 10 ps of A's at SS and at FF, 312.9 ps and 183.6 ps on ``clk`` and 121.5 ps and 70.1 ps on ``gw_clk``. The chip then clocks the slot without rebalancing. The skew bound of the tree stays at 40 ps, which the sign-off's port skew limit of 5% of the period (55.6 ps at 1111 ps) covers. The root and the gates stand as in A.
 
-Each macro clock pin then gets its own arrival. Moving a pin's clock later by d at SS adds d to the setup slack of the paths that it captures, and takes d from the setup slack of the paths that it launches and from the hold slack of the paths that it captures, about 0.6 d at FF. The table gives the worst slack of each macro group in the A layout, moved to an offset of 0 and to 1111 ps, with the aim that follows. A path inside the block loses 105 ps at 1111 ps (108 ps of period, less 3 ps of uncertainty). A path from a port loses only the part of the period that its budget leaves, 56 ps on the east edge and 62 ps on the west edge.
+Each macro clock pin then gets its own arrival. Moving a pin's clock later by d at SS adds d to the setup slack of the paths that it captures, and takes d from the setup slack of the paths that it launches and from the hold slack of the paths that it captures, about 0.6 d at FF. The table gives the worst slack of each macro group in the A layout, moved to an offset of 0 and to 1111 ps, with the aim that follows. These moved figures come from the earlier report on the layout tool's own extraction. A path inside the block loses 105 ps at 1111 ps (108 ps of period, less 3 ps of uncertainty). A path from a port loses only the part of the period that its budget leaves, 56 ps on the east edge and 62 ps on the west edge.
 
 ======================  ================  ================  ======  =================================================
 Macro group             Launch at 0       Capture at 0      Aim     Reason
@@ -835,13 +835,13 @@ Input FIFO read clock   +531              +200              −30     FF hold 8 
 Input FIFO write clock  none              +2,070            −20     FF hold 5 ps short at 0, on ``gw_clk``
 ======================  ================  ================  ======  =================================================
 
-The order banks take part in the merge loop. The first half runs from the bank's read data to the pointer register and the second from that register through the bank arbiter to the address pins, so the bank clock is launch for one half and capture for the other. In the A layout at an offset of 0 the halves would keep +40 ps and −17 ps at 1111 ps, about 23 ps between them, and they would balance at about +30 ps. Those figures carry the A repair, which had fitted each bank's paths to its own arrival, from −101 to +45 ps. With the registers and the banks at one arrival the repair of C fits both halves to it, so the banks are clocked at the register mean. The C layout keeps +61.3 ps on the read half and +25.7 ps on the address half, over bank offsets of −17.8 to +14.1 ps.
+The order banks take part in the merge loop. The first half runs from the bank's read data to the pointer register and the second from that register through the bank arbiter to the address pins, so the bank clock is launch for one half and capture for the other. In the A layout at an offset of 0 the halves would keep +40 ps and −17 ps at 1111 ps, about 23 ps between them, and they would balance at about +30 ps. Those figures carry the A repair, which had fitted each bank's paths to its own arrival, from −101 to +45 ps. With the registers and the banks at one arrival the repair of C fits both halves to it, so the banks are clocked at the register mean. The C layout keeps +71.8 ps on the read half and +41.0 ps on the address half, over bank offsets of −17.5 to +17.8 ps.
 
 The level banks' read data has over 500 ps to spare, and their address comes from level updater registers. The capture figure of −52 ps comes from bank 2, whose address in A carried hold delay that its late neighbours had made necessary. At FF the address pins of C keep +24 to +42 ps of hold at an offset of 0 before repair, so a later clock would soon need hold delay on the same pins. They are clocked at the register mean, and in the C layout their inputs keep over +200 ps.
 
 The class key is read in every cycle of a burst, and its read data feeds the add and clamp of class shift, which has about −31 ps at 1111 ps with the key at the register mean. Its inputs, written by ingress, have over 350 ps. Clocked 40 ps early, both sides keep room, and the hold of its inputs improves.
 
-The delta FIFO read side is set by its hold deficit. Its read pins are driven by the ``delta_ready`` port and by the emitter's registers, whose earliest arrival counts from the register mean. Clocked near the register mean, the read pins keep +19 to +62 ps of hold at FF before repair, so they need no hold delay up to about +10 ps, and a later arrival puts hold buffers onto the port path as in A. An earlier one costs the port path setup. The read side is therefore clocked at the register mean, which takes the 295 ps of hold buffers off the worst path of A. The write side has over 100 ps of setup on its inputs and shares the read side's buffers.
+The delta FIFO read side is set by its hold deficit. Its read pins are driven by the ``delta_ready`` port and by the emitter's registers, whose earliest arrival counts from the register mean. Clocked near the register mean, the read pins keep +19 to +62 ps of hold at FF before repair, so they need no hold delay up to about +10 ps, and a later arrival puts hold buffers onto the port path as in A. An earlier one costs the port path setup. The read side is therefore clocked at the register mean, which takes the 294 ps of hold buffers off the worst path of A. The write side has over 100 ps of setup on its inputs and shares the read side's buffers.
 
 The input FIFO's read side has 200 ps of setup on its inputs and missed hold by 8 ps at FF with its clock at the register mean, so it is clocked 30 ps early at SS, about 18 ps at FF. Its write side on ``gw_clk`` missed hold by 5 ps and is clocked 20 ps early.
 
@@ -858,22 +858,22 @@ The register tree is built with the A stepping's settings and BUFx16f added to i
 
 Each macro group is then hung on the tree at its aim. The candidates are the nets driven by tree buffers down from the clock pin through buffers only, so never behind a gate, within 100 µm of the macro's clock pins, or 160 µm when none reaches the aim. Each macro gets two BUFx6f of its own, one beside the driver of the chosen net, which drives the long wire, and one beside the macro's pin edge, which drives its clock pins. A single buffer at the tap gave 134 ps of slew and 90 ps of wire delay on placement parasitics at a delta FIFO 54 µm away. The two clocks of a register file share the pair when they share an aim. The nets are tried in the order of their expected arrival at the pins, which adds to the arrival at the net's driver a delay for the pair that is fitted to the distance over the hangs made so far, with 0.1 ps per µm added against long wires. Up to four nets are tried, and the first within 10 ps of the aim, or else the nearest to it, is kept. Timing repair follows, as in A.
 
-Every aim was met within 10 ps at the tree stage, on placement parasitics. On the extracted layout of commit e63a2d6 the offsets are these.
+Every aim was met within 10 ps at the tree stage, on placement parasitics. On the C layout of commit e63a2d6, ``make clock-arrivals`` at commit ef84c24 gives these offsets.
 
 ================================  ==============  ===============  ======
 Macro clock pin, C                SS (ps)         Offset (ps)      Aim
 ================================  ==============  ===============  ======
-Order banks 0 to 7                284.8 to 316.8  −17.8 to +14.1   0
-Level banks 0 to 3                292.0 to 310.3  −10.7 to +7.6    0
-``u_class_key``                   263.9           −38.7            −40
-``u_class_state``                 301.7           −0.9             0
-Reference bitmaps 0 and 1         283.5, 301.5    −19.2, −1.2      0
-Delta FIFOs 0 to 3, both clocks   290.2 to 312.5  −12.5 to +9.8    0
-``u_in_fifo`` ``rclk``            260.1           −42.5            −30
-``u_in_fifo`` ``wclk``            111.8           −14.5            −20
+Order banks 0 to 7                288.2 to 323.5  −17.5 to +17.8   0
+Level banks 0 to 3                297.0 to 314.5  −8.6 to +8.9     0
+``u_class_key``                   268.4           −37.2            −40
+``u_class_state``                 305.3           −0.4             0
+Reference bitmaps 0 and 1         288.5, 305.6    −17.2, 0.0       0
+Delta FIFOs 0 to 3, both clocks   294.3 to 316.7  −11.3 to +11.0   0
+``u_in_fifo`` ``rclk``            263.9           −41.7            −30
+``u_in_fifo`` ``wclk``            112.2           −13.4            −20
 ================================  ==============  ===============  ======
 
-The registers on ``clk`` arrive at 286.4, 302.7 and 327.8 ps (minimum, mean, maximum) at SS and at 175.0, 185.5 and 209.4 ps at FF, 5.3 ps before and 5.4 ps after A's means. Those on ``gw_clk`` arrive at 126.4 ps at SS and 73.9 ps at FF on average, 4.0 ps and 3.4 ps after A's. The C layout holds 6,269 hold buffers (5,652 on scan inputs, 198 on macro inputs, 390 on logic, 29 on more than one) against 6,526 in A, in 84,413 cells against 84,801. The hold buffers on macro inputs fell from 715 to 198. Those on scan inputs did not fall, because the chains keep the A order on a new placement. The worst setup slack at SS and 1111 ps by unit, as ``make clock-arrivals`` gives it, is +20.4 ps in ingress, +23.2 in the level updater, +25.7 at the order bank inputs, +29.5 in the merge engines, +33.9 in class shift, +57.9 in the delta emitter and +84.9 at the delta FIFO read pins, whose worst path no longer carries hold buffers. The sign-off reads +30.2 ps at the same ingress endpoint, about 10 ps more than that report on this layout, while the two agreed within 0.4 ps on the A layout. The cause of the difference was not traced. The sign-off figures of C are in the README and in run record C stepping.
+The registers on ``clk`` arrive at 289.3, 305.6 and 331.8 ps (minimum, mean, maximum) at SS and at 176.8, 187.8 and 212.6 ps at FF, 7.3 ps before and 4.2 ps after A's means. Those on ``gw_clk`` arrive at 125.7 ps at SS and 73.6 ps at FF on average, 4.2 ps and 3.5 ps after A's. The C layout holds 6,269 hold buffers (5,652 on scan inputs, 198 on macro inputs, 390 on logic, 29 on more than one) against 6,526 in A, in 84,413 cells against 84,801. The hold buffers on macro inputs fell from 715 to 198. Those on scan inputs did not fall, because the chains keep the A order on a new placement. The worst setup slack at SS and 1111 ps by unit, as ``make clock-arrivals`` gives it, is +30.2 ps in ingress, +37.6 in the level updater, +41.0 at the order bank inputs, +45.7 in class shift, +49.1 in the merge engines, +56.2 in the delta emitter and +87.1 at the delta FIFO read pins, whose worst path no longer carries hold buffers. The report extracts and times the layout as the sign-off does, and it equals the sign-off at the same endpoints. The sign-off figures of C are in the README and in run record C stepping.
 
 Power grid
 ----------
