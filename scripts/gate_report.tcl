@@ -3,7 +3,7 @@ if {![info exists ::env(CORNER)]} { error "CORNER is not set (slow or fast)" }
 set corner $::env(CORNER)
 if {![dict exists {slow LIB_SLOW fast LIB_FAST} $corner]} { error "unknown corner $corner" }
 set cell_libs $::env([dict get {slow LIB_SLOW fast LIB_FAST} $corner])
-foreach file [concat $cell_libs $::env(MACRO_LIB) $::env(DEF_FILE) $::env(SPEF_FILE) $::env(SDC_FILE) $::env(GATE_LIST)] {
+foreach file [concat $cell_libs $::env(MACRO_LIB) $::env(DEF_FILE) $::env(SDC_FILE) $::env(GATE_LIST)] {
   if {![file readable $file]} { error "$file cannot be read" }
 }
 
@@ -17,12 +17,24 @@ foreach lef [concat $::env(CELL_LEF) $::env(MACRO_LEF)] {
 }
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
+
+# The wires are extracted here as the sign-off extracts them, with the kit's rules and via
+# resistances.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(GATE_LIST)
 set min_max [expr {$corner eq "slow" ? "max" : "min"}]
+worst_slack -max
+
+# flat names hold their hierarchy behind escaped slashes
+proc flat {name} {
+  string map {/ \\/} $name
+}
 
 proc arrival {pin min_max} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise $min_max]
@@ -43,14 +55,16 @@ proc check {pin min_max} {
 puts "gates: $corner corner, [expr {$min_max eq "max" ? "setup" : "hold"}] checks"
 foreach gate $macro_gates {
   lassign $gate name master macro clock_pin enable_pin clock
-  set inst [$block findInst $name]
+  set inst [$block findInst [flat $name]]
   if {$inst eq "NULL"} { error "$name is not in the layout" }
   set source [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] findITerm A]
   set tap [[$source getNet] getName]
   set enable [[[$inst findITerm ENA] getNet] getName]
-  set delay [expr {[arrival $macro/$clock_pin $min_max] - [arrival $name/CLK $min_max]}]
-  lassign [check $name/ENA $min_max] gate_slack gate_margin
-  lassign [check $macro/$enable_pin $min_max] macro_slack macro_margin
+  set gate_pin [flat $name]
+  set macro_pin [flat $macro]
+  set delay [expr {[arrival $macro_pin/$clock_pin $min_max] - [arrival $gate_pin/CLK $min_max]}]
+  lassign [check $gate_pin/ENA $min_max] gate_slack gate_margin
+  lassign [check $macro_pin/$enable_pin $min_max] macro_slack macro_margin
   puts [format "gate %s %s tap %s enable %s delay %.1f gate_check %.1f slack %.1f macro_check %.1f slack %.1f" \
     $name [[$inst getMaster] getName] $tap $enable $delay $gate_margin $gate_slack $macro_margin $macro_slack]
 }

@@ -163,13 +163,14 @@ $(D_ROUTED_PICTURE_DONE): $(D_ECO_DONE)
 	touch $@
 
 # each gate's cell, tap, enable source, delay and enable checks at both corners, for the
-# specification's table of enable slack
+# specification's table of enable slack, on the wires extracted and timed as the sign-off does
 .PHONY: gate-report
 
-gate-report: $(D_ECO_DIR)/riser_pre.def $(D_ECO_DIR)/riser_pre.spef
+gate-report: $(D_ECO_DIR)/riser_pre.def
 	@for corner in slow fast; do \
-	  CORNER=$$corner DEF_FILE=$(D_ECO_DIR)/riser_pre.def SPEF_FILE=$(D_ECO_DIR)/riser_pre.spef SDC_FILE=$(FUNC_SDC) \
-	    GATE_LIST=$(D_GATES) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(PNR_RUN) scripts/gate_report.tcl > $(D_ECO_DIR)/gate_report_$$corner.log 2>&1 & \
+	  CORNER=$$corner DEF_FILE=$(D_ECO_DIR)/riser_pre.def SPEF_FILE=$(D_ECO_DIR)/gate_report_$$corner.spef SDC_FILE=$(FUNC_SDC) \
+	    GATE_LIST=$(D_GATES) CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
+	    openroad -threads $$(($(THREADS) / 2)) -no_splash -exit scripts/gate_report.tcl > $(D_ECO_DIR)/gate_report_$$corner.log 2>&1 & \
 	done; wait; \
 	for corner in slow fast; do \
 	  grep -qE '^gate ' $(D_ECO_DIR)/gate_report_$$corner.log || { tail -5 $(D_ECO_DIR)/gate_report_$$corner.log; exit 1; }; \
