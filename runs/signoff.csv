@@ -44,3 +44,18 @@ riser_pre_c,setup_slack_ns,0.030185
 riser_pre_c,synth_cells,69776
 riser_pre_c,timed_endpoints,75437
 riser_pre_c,wire_length_um,890657
+riser_pre_d,bench_bbo_delta_latency,14
+riser_pre_d,bench_classes_per_kcycle,1000
+riser_pre_d,cell_area_um2,13292.9
+riser_pre_d,core_area_um2,44375.5
+riser_pre_d,die_area_um2,46251.8
+riser_pre_d,excepted_endpoints,80
+riser_pre_d,exceptions,9
+riser_pre_d,hold_slack_ns,0.008663
+riser_pre_d,max_delays_ns,1.1
+riser_pre_d,period_ns,1.219
+riser_pre_d,power_mw,36.054
+riser_pre_d,setup_slack_ns,0.018579
+riser_pre_d,synth_cells,69852
+riser_pre_d,timed_endpoints,75489
+riser_pre_d,wire_length_um,899065
