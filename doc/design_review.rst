@@ -203,4 +203,39 @@ The plan of the C stepping, a 1111 ps grade of the frozen netlist in the A slot,
      - ``gw_clk`` has the same bound. On the third C placement its tree came out 20 ps early, and a root delay now brings it to A's.
      - ``make layout-figures-c`` (``gw_clk_insertion_match``)
 
+D stepping
+----------
+
+The plan of the D stepping, the routed A database with a clock gate in front of each macro clock pin, was reviewed before its layout (DR-D1 to DR-D4). The review also checked and found sound that the project's own macro models hold their read data when idle, so simulated reads are the same in A and D, that the delta emitter and the input FIFO use read data only in the cycle after a read, that scan shift keeps the macros clocked through the test enable, that the input FIFO write gate's enable is a ``gw_clk`` register, so no crossing is added, and that about 26 gates lie far inside the budget of 800 added cells. Run record D stepping covers the layout named below, the final D layout of commit 70ffc85, signed off alone at commit 1214896.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-D1
+     - The plan's gate is an ICGx1, which beside its macro drives about 27 fF and gives about 385 ps of transition at SS against the macro's 227 ps, with about 192 ps of delay. Every gated pin fails the electrical check, and keeping the pin's arrival would need a tap before the root. The enable cost of about 200 ps also exceeds the slack of the order and level bank inputs.
+     - serious
+     - Each gate is sized for its pin, ICGx4 to ICGx8DC, and placed beside it. The gates' delay is 31 to 52 ps at SS, and the enable cost, the gate's delay plus its setup less the macro's setup, is 53 to 65 ps (Riser-PRE specification, The D gates as built).
+     - electrical and slack checks of ``riser_pre_d``, ``make gate-report``
+   * - DR-D2
+     - The write clock of a delta FIFO is gated and its read clock, which carries A's worst path, is not. Both pins share one BUFx6f in A, so taking the write pin off cuts that buffer's load and brings the read clock 26 ps earlier, which takes ``delta_ready`` to ``ren_in`` from +25.5 ps to about 0.
+     - serious
+     - Every macro clock pin keeps its A arrival, gated or not. Both clocks of each register file are gated behind their shared buffer, and the read clocks, whose enable is taken ahead of the hold cells, keep +180 ps or more at the gate. The delta FIFO clocks keep their arrival within 3.6 ps at SS, and the worst path is +18.6 ps. Order bank 5 (+16.5 ps) and level bank 1 (+10.7 ps) stay late at SS and are listed in ``signoff/pending``.
+     - ``make arrival-window-d``, sign-off timing of D at SS
+   * - DR-D3
+     - A's last hold repair left a margin of 5 ps at FF, and 715 hold buffers serve macro inputs. A gated pin that lands 9 ps later at FF takes such an input to about −4 ps, and a gate hung from an earlier tap loses up to about 5 ps more of common path under the derates.
+     - moderate
+     - Where a pin comes later at FF, hold repair of the macro inputs runs again, a corner a session, inside the ECO budget. Seventeen pins are up to 12.7 ps later at FF, their inputs keep at least +12.8 ps of hold, and the repair added no hold buffer.
+     - hold at FF in the sign-off of D, ``make eco-budget-d``, ``make arrival-window-d``
+   * - DR-D4
+     - The plan's target of 75 mW is loose. Lower bounds on the saving add up to about 27 mW, so a D that skipped the hard gates would still pass.
+     - moderate
+     - The goal is 65 mW in D's configuration, and the specification derives each group's saving from its enabled cycles in the workload (52.4 mW in all). D draws 36.1 mW against the derived 36.2 mW.
+     - goals and power checks of ``riser_pre_d``, ``make macro-enables``
+
 Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.

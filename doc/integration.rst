@@ -1,9 +1,9 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7, in three steppings with the same outline, pins, macro places, logic and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 36.1 mW on the workload against A's 88.6 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists. The C figures come from the layout of commit e63a2d6, its sign-off (run record C stepping) and the hand-off views built from it. The release run of release 1.2 (commit 56a875a, run record Release 1.2) built the same A and B layouts again and the same C layout, byte for byte in its DEF.
+Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists. The C figures come from the layout of commit e63a2d6, its sign-off (run record C stepping) and the hand-off views built from it. The release run of release 1.2 (commit 56a875a, run record Release 1.2) built the same A and B layouts again and the same C layout, byte for byte in its DEF. The D figures come from the layout of commit 70ffc85, signed off alone at commit 1214896 (run record D stepping).
 
 Steppings
 ---------
@@ -22,7 +22,9 @@ Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_
                                                                   ``handoff``                    ``handoff``
 =================================  =============================  =============================  =============================
 
-The three steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the three steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
+The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 84,841 standard cells (26 gates, 2 inverters and 12 slew buffers added), +18.6 ps of setup at SS and +8.7 ps of hold at FF, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves, and its frozen check holds its ports, placement, pins, pin order and outline to the A layout.
+
+The four steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
 Pins
 ----
@@ -58,13 +60,13 @@ Clocks
 ===========  =====================================  =========
 Clock        Functional period                      Shift
 ===========  =====================================  =========
-``clk``      1219 ps (A), 1176 ps (B), 1111 ps (C)  10 ns
+``clk``      1219 ps (A, D), 1176 ps (B), 1111 ps (C)  10 ns
 ``gw_clk``   2560 ps (390.625 MHz)                  10 ns
 ===========  =====================================  =========
 
 The two clocks are asynchronous and need no phase or frequency relation, because the only path between them is the input FIFO with its synchronizers. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
 
-The clock tree inside the block is the same in the A and B steppings, and C has its own. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
+The clock tree inside the block is the same in the A and B steppings, and C has its own. D keeps the A tree, with a clock gate before each macro clock pin, and six macro clock buffers hung from other nets of the tree within 10 µm of their leaf. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
 
 ======  ================  ================  ================  ================
 Corner  ``clk``, A and B  ``clk``, C        ``gw_clk``, A, B  ``gw_clk``, C
@@ -74,7 +76,7 @@ TT      121 to 232 ps     161 to 222 ps     66 to 72 ps       76 to 82 ps
 FF      100 to 190 ps     134 to 188 ps     54 to 59 ps       62 to 66 ps
 ======  ================  ================  ================  ================
 
-The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. The C tree spreads less than the A tree, but its mean at the registers lies within 10 ps of A's at SS and FF on both clocks (302.7 ps against 308.0 ps on ``clk`` at SS with the derate, 185.5 ps against 180.1 ps at FF, and 126.4 ps and 73.9 ps against 122.4 ps and 70.5 ps on ``gw_clk``), so a chip tree balanced for the A slot serves C without change. The specification gives the C tree and its macro clock arrivals (Clock tree).
+The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. The C tree spreads less than the A tree, but its mean at the registers lies within 10 ps of A's at SS and FF on both clocks (305.6 ps against 312.9 ps on ``clk`` at SS with the derate, 187.8 ps against 183.6 ps at FF, and 125.7 ps and 73.6 ps against 121.5 ps and 70.1 ps on ``gw_clk``, as the clock arrivals report of commit ef84c24 gives them), so a chip tree balanced for the A slot serves C without change. D's mean on ``clk`` is 314.1 ps at SS and 184.4 ps at FF, and on ``gw_clk`` that of A, and its macro clock pins keep their A arrival within 10 ps at SS except order bank 5 (16.5 ps late) and level bank 1 (10.7 ps late), which face no port. The specification gives the C tree and its macro clock arrivals (Clock tree).
 
 Resets
 ------
@@ -123,7 +125,7 @@ out
 ``scan_in[15]``, ``scan_out[15]``               ``gw_clk``  40%      1024 ps     1024 ps     1024 ps
 ==============================================  ==========  =======  ==========  ==========  ==========
 
-The scan data ports carry nothing in functional mode and are timed only so that no port is left unconstrained. ``scan_en`` and ``scan_mode`` are held low by case analysis, and the resets and clocks have no budget.
+The D stepping has the budgets of A. The scan data ports carry nothing in functional mode and are timed only so that no port is left unconstrained. ``scan_en`` and ``scan_mode`` are held low by case analysis, and the resets and clocks have no budget.
 
 Shift mode runs both clocks at 10 ns with ``scan_en``, ``scan_mode``, ``rst_n`` and ``gw_rst_n`` held high. Every data and scan port then has 40% of the period outside the block, 4 ns, against the clock of its logic: ``ord_``, ``scan_in[15]`` and ``scan_out[15]`` against ``gw_clk`` and every other port against ``clk``.
 
@@ -184,14 +186,15 @@ Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 A          88.6 mW      127 mA       4.46 mV (0.64%)      3.49 mV (0.50%)
 B          90.9 mW      130 mA       4.61 mV (0.66%)      3.62 mV (0.52%)
 C          94.8 mW      135 mA       4.84 mV (0.69%)      4.04 mV (0.58%)
+D          36.1 mW      52 mA        3.04 mV (0.43%)      2.45 mV (0.35%)
 =========  ===========  ===========  ===================  ===================
 
-The three steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The macros draw 81.1 mW of the 88.6 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In C the worst drop on VSS lies at the buffer beside the clock pins of ``u_delta_fifo_3``. The sign-off takes the power of a macro as its Liberty power at the activity of the workload plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
+The four steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The macros draw 81.1 mW of the 88.6 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In D an idle macro is not clocked, so its macros draw 28.8 mW of the 36.1 mW, of which 22.2 mW is the planned figure, and the power now follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. In C the worst drop on VSS lies at the buffer beside the clock pins of ``u_delta_fifo_3``. The sign-off takes the power of a macro as its Liberty power at the activity of the workload plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three steppings, ``make handoff-a``, ``make handoff-b`` and ``make handoff-c`` one each, after the GDS of that stepping. The views go to ``build/riser_pre/handoff``, ``build/riser_pre_b/handoff`` and ``build/riser_pre_c/handoff``, with the log of every session in ``logs``. None of them is committed. The routed databases and their DEF stay in ``build/riser_pre/final``, ``build/riser_pre_b/eco`` and ``build/riser_pre_c/final``.
+``make handoff`` builds the views of the four steppings, ``make handoff-a``, ``make handoff-b``, ``make handoff-c`` and ``make handoff-d`` one each, after the GDS of that stepping. The views go to ``build/riser_pre/handoff``, ``build/riser_pre_b/handoff``, ``build/riser_pre_c/handoff`` and ``build/riser_pre_d/handoff``, with the log of every session in ``logs``. None of them is committed. The routed databases and their DEF stay in ``build/riser_pre/final``, ``build/riser_pre_b/eco``, ``build/riser_pre_c/final`` and ``build/riser_pre_d/eco``.
 
 =========================  ===========================================  ==========================================
 File                       Contents                                     Built from
@@ -214,7 +217,7 @@ File                       Contents                                     Built fr
 ``scan_chains.txt``        chain order and polarity                     scan stitching after global placement of A
 =========================  ===========================================  ==========================================
 
-The final database is that of ``build/riser_pre/final`` for the A stepping, ``build/riser_pre_b/eco`` for B and ``build/riser_pre_c/final`` for C, and each timing model and constraint file is written at that stepping's period.
+The final database is that of ``build/riser_pre/final`` for the A stepping, ``build/riser_pre_b/eco`` for B, ``build/riser_pre_c/final`` for C and ``build/riser_pre_d/eco`` for D, and each timing model and constraint file is written at that stepping's period.
 
 The kit's extraction rules hold a single model, so there is one SPEF, and timing at SS, TT and FF reads the same parasitics, as the sign-off does. The spread of the wiring over process corners is therefore not in the views.
 
@@ -224,7 +227,7 @@ The constraint files are written by the layout tool from the mode's constraints,
 
 The SRAMs and register files have no layout in the kit, so they are empty cells in the GDS, and the chip must bring their layouts. The netlists hold the fill and tap cells, which have no timing view.
 
-``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. The three folders, built from the layouts that the figures here come from, passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
+``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. The A, B and C folders, built from the layouts that the figures here come from, passed these checks, and the D folder in the release run of release 1.3. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
 
 What the chip provides
 ----------------------

@@ -3,7 +3,7 @@ Riser-PRE specification
 
 Riser-PRE reprices the pegged orders of 16 instruments when the best bid or offer of an instrument moves. A pegged order follows the same-side best, the opposite best or the midpoint of its instrument, with an offset in ticks and a limit cap. Orders that share instrument, side, reference, offset and cap form a class, and a class is repriced as a whole. The block ``riser_pre`` holds up to 256 classes and 2,048 orders, keeps a window of 32 levels per side per instrument, and reports each change of the book as a 128-bit delta.
 
-The block is hardened as one flat level in ASAP7, with 21 SRAM macros and about 60,000 cells. The A stepping runs ``clk`` at 820 MHz (1219 ps). The B stepping runs it at 850 MHz (1176 ps) and is made from the routed A database by timing ECO alone. The pipeline is therefore designed for 1176 ps. The C stepping runs it at 900 MHz (1111 ps). It is the A netlist laid out again in the A outline, with the same pins and macro places and a designed clock tree (Clock tree). The ports, the field layouts and the responses to requests are given in the Riser-PRE interface.
+The block is hardened as one flat level in ASAP7, with 21 SRAM macros and about 60,000 cells. The A stepping runs ``clk`` at 820 MHz (1219 ps). The B stepping runs it at 850 MHz (1176 ps) and is made from the routed A database by timing ECO alone. The pipeline is therefore designed for 1176 ps. The C stepping runs it at 900 MHz (1111 ps). It is the A netlist laid out again in the A outline, with the same pins and macro places and a designed clock tree (Clock tree). The D stepping runs it at 1219 ps like A. It is the routed A database with a clock gate in front of each macro clock pin, added by a functional ECO, so that an idle macro is not clocked (Clock tree, Power grid). The ports, the field layouts and the responses to requests are given in the Riser-PRE interface.
 
 Data flow
 ---------
@@ -875,6 +875,115 @@ Delta FIFOs 0 to 3, both clocks   294.3 to 316.7  −11.3 to +11.0   0
 
 The registers on ``clk`` arrive at 289.3, 305.6 and 331.8 ps (minimum, mean, maximum) at SS and at 176.8, 187.8 and 212.6 ps at FF, 7.3 ps before and 4.2 ps after A's means. Those on ``gw_clk`` arrive at 125.7 ps at SS and 73.6 ps at FF on average, 4.2 ps and 3.5 ps after A's. The C layout holds 6,269 hold buffers (5,652 on scan inputs, 198 on macro inputs, 390 on logic, 29 on more than one) against 6,526 in A, in 84,413 cells against 84,801. The hold buffers on macro inputs fell from 715 to 198. Those on scan inputs did not fall, because the chains keep the A order on a new placement. The worst setup slack at SS and 1111 ps by unit, as ``make clock-arrivals`` gives it, is +30.2 ps in ingress, +37.6 in the level updater, +41.0 at the order bank inputs, +45.7 in class shift, +49.1 in the merge engines, +56.2 in the delta emitter and +87.1 at the delta FIFO read pins, whose worst path no longer carries hold buffers. The report extracts and times the layout as the sign-off does, and it equals the sign-off at the same endpoints. The sign-off figures of C are in the README and in run record C stepping.
 
+Plan of the D stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The D stepping clocks each macro only in the cycles where it is accessed. Each of the 26 macro clock
+pins gets an integrated clock gate, enabled by the pin's own access enable (``ce`` of a 256x64 or
+64x256 macro, ``we`` for a register file's write clock, ``re`` for its read clock) and with
+``scan_en`` on its test enable, so that scan shift clocks every macro as in A. The macro keeps its own
+enable pin, so its read and write rules are those of the frozen wrapper. The change is a patch to the
+three wrappers and to the top, which make applies to a copy of the frozen RTL (``make rtl-d``).
+
+A gate drives its macro pin of 25 fF. An ICGx1 there would give about 385 ps of transition at SS
+against the macro's 227 ps, so each gate is sized for its pin, from ICGx4 to ICGx8DC, and placed
+beside it. The gate's own delay, 31 to 52 ps at SS, is then partly made up by the A clock buffer of
+the macro, which keeps its place and footprint and now drives the wire to the gate instead of the
+pin, about 13 ps faster. Each pin must keep its A arrival, within 10 ps at SS, and at FF no later than
+in A and at most 10 ps earlier, because A's hold repair left the macro inputs only a few ps. Where a
+pin is later at FF, FF hold repair of the macro inputs runs again within the ECO budget. The gates
+and the buffer are therefore sized and given a threshold voltage on the routed wires, and a macro
+still more than 8 ps late at SS has its buffer moved to an earlier net of its own clock's tree within
+10 µm, or grown to BUFx12f in place. The three top levels of the tree are never touched, because
+routing one of them again made every other macro on ``clk`` 3 to 5 ps later. A register file whose
+two clock pins share one buffer gets a gate on each pin behind that buffer, so that both keep their
+arrival.
+
+An integrated clock gate checks its enable against its own clock pin, which the clock reaches
+earlier than the macro pin by the gate's delay. Each enable path therefore costs the gate's delay
+plus its setup less the macro's own setup of 50 ps, 53 to 65 ps with these cells. The enable is taken
+ahead of the buffers and inverters that serve only macro enable pins, which are the hold repair of
+the macro inputs. On the worst A path, from ``delta_ready`` to ``ren_in`` of the four delta FIFOs,
+two hold cells of 208 ps at SS feed the inverter that drives the read enables, so the read gates take
+the net ahead of the hold cells through an INVx1 of their own. Taken at the macro pin, that enable
+had −55 ps on placement parasitics. A macro is gated only where its enable path keeps positive slack, and all 26
+do.
+
+The saving of each group follows from the enabled edges of its pins in the sign-off's power
+workload (``+test=workload``, 22,333 ``clk`` cycles, counted on the frozen RTL by ``make
+macro-enables``) and from the kit's models, which charge 1.345 pJ at each edge of a clock pin,
+2.205 mW a pin on ``clk`` and 1.051 mW on ``gw_clk``. The workload never reads the delta FIFOs,
+because ``delta_ready`` stays high and every delta leaves through the output register.
+
+===================================  ==========  =============  ============  ==========  ==========
+Macro group                          Clock pins  Enabled edges  Ungated (mW)  Gated (mW)  Saved (mW)
+===================================  ==========  =============  ============  ==========  ==========
+Order banks 0 to 7                   8           4.3 to 4.9%    17.64         0.79        16.85
+Level banks 0 to 3                   4           5.3 to 6.1%    8.82          0.49        8.33
+``u_class_key``                      1           41.0%          2.21          0.90        1.30
+``u_class_state``                    1           19.5%          2.21          0.43        1.78
+Reference bitmaps 0 and 1            2           5.8%           4.41          0.25        4.16
+Delta FIFO write clocks              4           8.3%           8.82          0.73        8.09
+Delta FIFO read clocks               4           0              8.82          0.00        8.82
+``u_in_fifo`` ``rclk`` and ``wclk``  2           4.0%, 8.4%     3.26          0.18        3.08
+All                                  26                         56.17         3.77        52.40
+===================================  ==========  =============  ============  ==========  ==========
+
+The sign-off gives the 26 gates 0.05 mW, so the derived saving is 52.35 mW, and D should draw about
+36.2 mW on the workload against A's 88.6 mW. D's configuration holds its power to 65 mW, a saving of
+at least 23.6 mW.
+
+The D gates as built
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives each gate as ``make gate-report`` reads the D layout of commit 70ffc85, extracted and
+timed as the sign-off does, at SS with the enable hold at FF (ps). The tap is the net that the
+macro's buffer hangs from. An inverted enable is taken through the new INVx1 (class key and the delta
+FIFO read clocks), the others directly from the net ahead of the macro's hold buffers. The cost is
+the gate's delay plus its setup less the macro's setup, the enable setup is the slack at the gate,
+and the macro enable setup is that at the macro's own enable pin.
+
+===============================  =======================  ====================  ========  =====  ====  =======  =======  =======
+Gate                             Cell                     Tap                   Enable    Delay  Cost  Enable   Macro    Enable
+                                                                                                       setup    enable   hold FF
+===============================  =======================  ====================  ========  =====  ====  =======  =======  =======
+``u_class_key/u_clock_gate``     ICGx8DC_ASAP7_75t_SL     clknet_leaf_22_clk    inverted  31.4   53.3  +446.7   +510.2   +145.8
+``u_class_state/u_clock_gate``   ICGx8DC_ASAP7_75t_SL     clknet_leaf_23_clk    direct    32.4   64.6  +222.2   +267.7   +220.2
+``u_delta_fifo_0/u_rclk_gate``   ICGx5_ASAP7_75t_SL       clknet_leaf_16_clk    inverted  50.5   54.0  +179.9   +18.6    +129.1
+``u_delta_fifo_0/u_wclk_gate``   ICGx5_ASAP7_75t_SL       clknet_leaf_16_clk    direct    51.6   59.2  +605.0   +650.3   +165.2
+``u_delta_fifo_1/u_rclk_gate``   ICGx5_ASAP7_75t_SL       clknet_leaf_38_clk    inverted  49.7   53.2  +196.4   +36.8    +117.1
+``u_delta_fifo_1/u_wclk_gate``   ICGx5_ASAP7_75t_SL       clknet_leaf_38_clk    direct    47.8   54.9  +621.5   +669.0   +149.9
+``u_delta_fifo_2/u_rclk_gate``   ICGx4_ASAP7_75t_SL       clknet_leaf_133_clk   inverted  49.9   54.9  +218.7   +63.6    +105.5
+``u_delta_fifo_2/u_wclk_gate``   ICGx4_ASAP7_75t_SL       clknet_leaf_133_clk   direct    49.7   59.4  +638.2   +571.0   +132.1
+``u_delta_fifo_3/u_rclk_gate``   ICGx5_ASAP7_75t_SL       clknet_leaf_135_clk   inverted  47.1   50.7  +225.9   +65.1    +103.4
+``u_delta_fifo_3/u_wclk_gate``   ICGx5_ASAP7_75t_SL       clknet_leaf_135_clk   direct    47.1   54.5  +647.2   +567.1   +129.3
+``u_in_fifo/u_rclk_gate``        ICGx8DC_ASAP7_75t_SL     clknet_leaf_157_clk   direct    33.0   54.5  +430.5   +338.4   +72.0
+``u_in_fifo/u_wclk_gate``        ICGx8DC_ASAP7_75t_SL     clknet_2_0__f_gw_clk  direct    30.8   50.1  +2246.2  +2170.6  +60.0
+``u_level_bank_0/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_116_clk   direct    33.1   57.3  +208.7   +73.7    +98.0
+``u_level_bank_1/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_131_clk   direct    34.7   63.0  +263.4   +129.3   +99.6
+``u_level_bank_2/u_clock_gate``  ICGx6p67DC_ASAP7_75t_L   clknet_leaf_15_clk    direct    48.3   78.6  +231.0   +173.8   +124.7
+``u_level_bank_3/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_15_clk    direct    36.9   66.3  +159.4   +112.3   +151.8
+``u_order_bank_0/u_clock_gate``  ICGx8DC_ASAP7_75t_L      clknet_leaf_10_clk    direct    42.7   90.8  +357.9   +444.2   +240.6
+``u_order_bank_1/u_clock_gate``  ICGx8DC_ASAP7_75t_L      clknet_5_8__f_clk     direct    45.5   91.8  +401.3   +508.9   +201.0
+``u_order_bank_2/u_clock_gate``  ICGx6p67DC_ASAP7_75t_SL  clknet_leaf_115_clk   direct    39.6   56.6  +492.2   +544.2   +182.2
+``u_order_bank_3/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_117_clk   direct    33.5   51.6  +589.1   +524.9   +129.8
+``u_order_bank_4/u_clock_gate``  ICGx6p67DC_ASAP7_75t_SL  clknet_leaf_5_clk     direct    38.2   66.8  +502.3   +450.3   +195.0
+``u_order_bank_5/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_0_clk     direct    39.9   67.4  +347.5   +411.9   +247.2
+``u_order_bank_6/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_0_clk     direct    41.3   71.2  +498.1   +564.8   +178.0
+``u_order_bank_7/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_28_clk    direct    39.4   75.0  +635.5   +561.4   +114.8
+``u_ref_bitmap_0/u_clock_gate``  ICGx6p67DC_ASAP7_75t_SL  clknet_leaf_45_clk    direct    33.8   56.9  +541.0   +467.5   +81.3
+``u_ref_bitmap_1/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_8_clk     direct    32.2   52.2  +482.5   +530.2   +123.3
+===============================  =======================  ====================  ========  =====  ====  =======  =======  =======
+
+Against A, 24 of the 26 pins keep their arrival within the window. Order bank 5 arrives 16.5 ps late
+at SS and level bank 1 10.7 ps late, and both are listed in ``signoff/pending``: order bank 5's
+buffer hangs from a leaf right under the first level of the tree, so no earlier net within reach is
+allowed, and level bank 1's buffer has no room to grow. At FF seventeen pins arrive up to 12.7 ps
+later than in A, and their inputs keep at least +12.8 ps of hold, so the hold repair added nothing.
+The mean register arrival is 314.1 ps at SS and 184.4 ps at FF, 1.2 ps and 0.8 ps after A's, because
+the leaf nets of moved buffers were routed again. The sign-off of D reads +18.6 ps of setup at SS on
+A's worst path and +8.7 ps of hold at FF (run record D stepping).
+
 Power grid
 ----------
 
@@ -891,6 +1000,8 @@ In the dense logic between the order bank rows, M9 straps of each net 27 µm apa
 Static IR drop must stay within 2% on each net. The sign-off judges power and IR drop at the typical corner, TT, 0.7 V and 25 C, so the limit is 14 mV, against 12.6 mV if it were taken at the SS supply of 0.63 V. The block has no level below it, and the whole 2% is its own, measured from its M9 pins.
 
 The sign-off computes the drop from the power of each instance that its power check finds on the workload run of the routed netlist. The power of a macro there has two parts. The first is the Liberty power of the macro at the activity of the run. The kit's fake SRAM models charge 1.345 pJ at each edge of every clock pin, whether the macro is accessed or not, so this part hardly varies: 2.34 mW for each fakeram_256x64 and fakeram7_64x256, 4.54 mW for each delta FIFO regfile, which has both its clock pins on ``clk``, and 3.39 mW for the input FIFO, whose write clock is ``gw_clk``, with 0.13 mW of leakage in each. The second part is the planning figure, 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all, which the sign-off limits add to every instance. At 1219 ps the block draws 88.5 mW on the workload, of which the macros draw 81.1 mW (58.9 mW from Liberty and 22.2 mW planned), and the drop is computed with 3.54 mW for each order bank and 5.14 mW for each delta FIFO regfile. At 1176 ps the block draws 90.9 mW, of which the macros draw 83.2 mW. The macro figures rest on the fake models and are estimates.
+
+The D stepping clocks each macro only when it is accessed (Clock tree, Plan of the D stepping). Its sign-off (run record D stepping) finds 36.1 mW on the workload at 1219 ps, of which the macros draw 28.8 mW (6.6 mW from Liberty and the 22.2 mW planned), against the derived 36.2 mW. The drop is then 0.43% (3.04 mV) on VDD and 0.35% on VSS.
 
 The sign-off of commit 534cea2, before the register file straps were added, found 2.19% (15.3 mV) on VDD at the delta FIFO regfiles and 1.15% on VSS at 1219 ps, and 2.26% on VDD at 1176 ps (run record Fourth whole sign-off, A and B steppings). With the straps, the sign-off of commit 0704c18 found 0.64% (4.46 mV) on VDD at the same regfiles and 0.50% on VSS at 1219 ps, and 0.66% and 0.52% at 1176 ps (run record Fifth whole sign-off, register file grid, A and B steppings).
 
