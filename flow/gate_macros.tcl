@@ -329,7 +329,7 @@ set chosen [tune_routed routed]
 # slow corner, even with the fastest cells. Such a macro's buffer moves to an earlier net of its own
 # clock's tree within 10 um, a leaf net or one low in the tree, the one that brings the pin nearest
 # its A arrival. The three top levels of the tree are not touched, because routing one of them again
-# moved half the registers by 3 ps. Where no net serves, the buffer grows to BUFx12f if the sites
+# made every other macro on clk 3 to 5 ps later. Where no net serves, the buffer grows to BUFx12f if the sites
 # beside it are free. The nets of a moved or grown buffer are routed again.
 proc fits {inst master} {
   global block
