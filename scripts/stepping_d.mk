@@ -33,7 +33,8 @@ gates-d: synth-d
 	if cmp -s $(D_GATES).new $(D_GATES); then rm $(D_GATES).new; else mv $(D_GATES).new $(D_GATES); fi
 
 # The stages below key on the gate list, which exists only once synthesis has run, so each public
-# target first brings the list up to date and then makes its stage in a new make.
+# target first brings the list up to date and then makes its stage in a new make. Until then the
+# list is left out of the key, which the new make computes again.
 D_STAGES = gated-d eco-d gds-d handoff-d picture-routed-d
 .PHONY: gates-d $(D_STAGES)
 
@@ -43,7 +44,7 @@ $(D_STAGES): gates-d
 # gates and their enables on the routed A database, each macro clock sized and tapped for its A
 # arrival, and legalized with A's cells in place
 D_GATED_DIR = $(D_BUILD)/gated
-D_GATED_KEY = $(call key,$(D_GATES) tools/tools.mk flow/setup.tcl flow/gate_macros.tcl $(FUNC_SDC),$(FINAL_KEY))
+D_GATED_KEY = $(call key,$(wildcard $(D_GATES)) tools/tools.mk flow/setup.tcl flow/gate_macros.tcl $(FUNC_SDC),$(FINAL_KEY))
 D_GATED_DONE = $(D_GATED_DIR)/done.$(D_GATED_KEY)
 
 gated-d-stage: $(D_GATED_DONE)
