@@ -57,12 +57,12 @@ The west and east pins are 0.069 x 0.032 µm on M6, and the north and south pins
 Clocks
 ------
 
-===========  =====================================  =========
-Clock        Functional period                      Shift
-===========  =====================================  =========
+===========  ========================================  =========
+Clock        Functional period                         Shift
+===========  ========================================  =========
 ``clk``      1219 ps (A, D), 1176 ps (B), 1111 ps (C)  10 ns
-``gw_clk``   2560 ps (390.625 MHz)                  10 ns
-===========  =====================================  =========
+``gw_clk``   2560 ps (390.625 MHz)                     10 ns
+===========  ========================================  =========
 
 The two clocks are asynchronous and need no phase or frequency relation, because the only path between them is the input FIFO with its synchronizers. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
 

@@ -287,6 +287,26 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 70
      - 0
      - 13,182
+   * - d-first
+     - 3bd9dcc
+     - sign-off
+     - 1219
+     - +10.7
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 13,293
+   * - d-record
+     - 1214896
+     - sign-off
+     - 1219
+     - +18.6
+     - 0
+     - +8.7
+     - 10
+     - 0
+     - 13,293
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -300,3 +320,10 @@ against the global router's reduced capacities, with no gcell edge short of real
 The C rows (run record C stepping) are C layouts at 1111 ps. In c-first, c-second and c-third WNS is the
 flow's own after its extraction, because their sign-offs stopped at the frozen and taps failures or
 were not run; c-fourth is the sign-off's.
+
+The D rows (run record D stepping) are D layouts at 1219 ps, the routed A database with the macro
+clock gates. d-first is the layout with an INVx4 on the delta FIFO read enable and gate names that
+OpenROAD's timer could not match to their parasitics, whose sign-off failed only its record check;
+d-record is the final layout, signed off alone. Overflow is that of the incremental global routes of
+the gate nets (10 tracks over the reduced capacity on 5 gcell edges, all with free tracks); d-first's
+was not kept.
