@@ -307,6 +307,46 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 10
      - 0
      - 13,293
+   * - release-1.3
+     - 1214896
+     - sign-off
+     - 1219
+     - +25.5
+     - 0
+     - +8.7
+     - 105
+     - 0
+     - 13,277
+   * - release-1.3, B
+     - 1214896
+     - sign-off
+     - 1176
+     - +13.9
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 13,277
+   * - release-1.3, C
+     - 1214896
+     - sign-off
+     - 1111
+     - +30.2
+     - 0
+     - +10.6
+     - 70
+     - 0
+     - 13,182
+   * - release-1.3, D
+     - 1214896
+     - sign-off
+     - 1219
+     - +18.6
+     - 0
+     - +8.7
+     - 10
+     - 0
+     - 13,293
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
