@@ -10,8 +10,10 @@ the count of macro enables in the workload, and the run that recorded D alone (r
 stepping). It also brings the mended clock arrivals report (commit ef84c24) and the step lists of
 ``make ci`` and ``make signoff`` (``scripts/steps.py``). The RTL and the testbench are those of
 release 1.2, and the testbench equals the locked copy. The A, B and C scripts changed only in the
-finish stage's option to keep every start cell in place, which is off for them; the A DEF built by
-this run is byte-identical to that of release 1.2, and so is the D DEF to the one recorded alone.
+finish stage's option to keep every start cell in place, which is off for them; the A and C DEFs built by
+this run are byte-identical to those built from commit 08bc267 (the release 1.2 layouts), and the
+D DEF to that of the flow that recorded D alone. The B DEF was not compared byte for byte; its
+figures equal release 1.2's.
 
 The release run cloned the repository at 1214896 into a fresh folder, linked ``build/`` to an empty
 folder, and ran ``make signoff`` once, with an empty HOME, on the 15 cores of the build machine. It
