@@ -220,7 +220,7 @@ The plan of the D stepping, the routed A database with a clock gate in front of 
    * - DR-D1
      - The plan's gate is an ICGx1, which beside its macro drives about 27 fF and gives about 385 ps of transition at SS against the macro's 227 ps, with about 192 ps of delay. Every gated pin fails the electrical check, and keeping the pin's arrival would need a tap before the root. The enable cost of about 200 ps also exceeds the slack of the order and level bank inputs.
      - serious
-     - Each gate is sized for its pin, ICGx4 to ICGx8DC, and placed beside it. The gates' delay is 31 to 52 ps at SS, and the enable cost, the gate's delay plus its setup less the macro's setup, is 53 to 65 ps (Riser-PRE specification, The D gates as built).
+     - Each gate is sized for its pin, ICGx4 to ICGx8DC, and placed beside it. The gates' delay is 31 to 52 ps at SS, and the enable cost, the gate's delay plus its setup less the macro's setup, is 50 to 92 ps (Riser-PRE specification, The D gates as built).
      - electrical and slack checks of ``riser_pre_d``, ``make gate-report``
    * - DR-D2
      - The write clock of a delta FIFO is gated and its read clock, which carries A's worst path, is not. Both pins share one BUFx6f in A, so taking the write pin off cuts that buffer's load and brings the read clock 26 ps earlier, which takes ``delta_ready`` to ``ren_in`` from +25.5 ps to about 0.

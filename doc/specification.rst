@@ -901,7 +901,8 @@ arrival.
 
 An integrated clock gate checks its enable against its own clock pin, which the clock reaches
 earlier than the macro pin by the gate's delay. Each enable path therefore costs the gate's delay
-plus its setup less the macro's own setup of 50 ps, 53 to 65 ps with these cells. The enable is taken
+plus its setup less the macro's own setup of 50 ps, 50 to 92 ps with these cells, whose setup at the
+enable reaches 98 ps on the larger DC gates. The enable is taken
 ahead of the buffers and inverters that serve only macro enable pins, which are the hold repair of
 the macro inputs. On the worst A path, from ``delta_ready`` to ``ren_in`` of the four delta FIFOs,
 two hold cells of 208 ps at SS feed the inverter that drives the read enables, so the read gates take

@@ -53,8 +53,8 @@ measured in that trial.
 Nets of the three top levels are no longer offered.
 
 Earlier nets nearby. Nets of the same clock within 40 µm of the buffer were then offered, each
-predicted by the arrival at its nearest sink. The predictions missed by up to 19 ps (order bank 5's
-neighbour, predicted 2 ps early, came out 16.5 ps late), because the new wire to a far net is long.
+predicted by the arrival at its nearest sink. The predictions missed by up to 19 ps (level bank 2's new
+net, predicted 2.1 ps early, came out 16.5 ps late), because the new wire to a far net is long.
 Within 10 µm they came nearer (level bank 1 was predicted at +7.4 ps and came out at +11.7 ps), and
 the final flow uses that distance, with BUFx12f in the
 buffer's place where no net serves and the sites beside it are free (order bank 5).
@@ -103,7 +103,7 @@ Figure                            A                D
 ================================  ===============  ======================================
 Power at the workload             88.6 mW          36.1 mW
 Macros, with 22.2 mW planned      81.1 mW          28.8 mW
-Standard cells                    7.5 mW           7.3 mW (gates 0.05 mW)
+Standard cells                    7.4 mW           7.3 mW (gates 0.05 mW)
 Static drop, VDD and VSS          0.64%, 0.50%     0.43%, 0.35%
 Setup slack, func, SS             +25.5 ps         +18.6 ps
 Hold slack, FF                    +8.7 ps          +8.7 ps
