@@ -62,6 +62,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
+      "+test=power",
       "+test=latency",
       "+test=reset_clk",
       "+test=reset_gw",

@@ -711,6 +711,8 @@ A beat from the level updater carries at most one move, so one class a cycle fil
 
 Class shift checks ``delta_space`` when it takes a class from the work mask, and the level updater when it places an event delta. ``delta_space`` falls at the edge after which more than 96 deltas are stored, at most 98. Up to that edge class shift can have taken six classes that are not yet written, between the class number register and the beat register (edges 5 to 10 in the latency table), and the level updater one event delta. At most 98 + 7 = 105 of the 128 places are then used, and 23 are left as margin. With ``delta_ready`` held low from an empty FIFO, repricing stops once more than 96 deltas are stored, with two more in the output register.
 
+Market data may pause the east port. At one class a cycle the port is busy in half of the cycles, so it can be paused in up to half of them without slowing repricing, provided each pause fits in the FIFO. A pause of p cycles from an empty FIFO stores p deltas while bursts add one a cycle, and 96 is the most stored before repricing stops. After the pause the backlog drains at one delta a cycle, two sent and one added, so it is gone p cycles later. The power workload therefore pauses the port for 64 cycles in every 256 while the updates run, 25% of the cycles. A pause then fills 64 of the 96 places, which leaves 32 for the event deltas of adds, cancels and fills, and the FIFO is empty again 128 cycles before the next pause. The deltas written during a pause are read from the FIFO, so this run is the one whose activity gives the power of the read side.
+
 Macro area and core
 ~~~~~~~~~~~~~~~~~~~
 

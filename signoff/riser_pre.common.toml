@@ -72,3 +72,8 @@ scheme = "reset"
 from = ["rst_n", "gw_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asserted asynchronously and released through two flops in every domain that it resets"
+
+# The workload with market-data pauses on the east port, so that the delta FIFOs are read. The
+# throughput figure still comes from the workload run, which holds delta_ready high.
+[power]
+workload = "test=power"

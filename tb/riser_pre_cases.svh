@@ -645,6 +645,62 @@
     wait_quiet("held burst executions");
   endtask
 
+  // a cancel of an unknown order while 0 to 3 relinks run (List jobs, Dispatch)
+  task automatic case_unknown_cancel_every_engine();
+    localparam int ENGINES = 4;
+    localparam int ORDERS = 64;
+    pre_class target;
+    pre_class other;
+    longint moves;
+    longint moved;
+    longint start;
+    int tag;
+    int step;
+    for (int i = 0; i < ENGINES; i++)
+      setup_instrument(i, 0, 1992 + 100 * i, 1992 + 100 * i);
+    wait_quiet("engine lists configuration");
+    for (int i = 0; i < ENGINES; i++)
+      move_bbo(i, 2000 + 100 * i, 2004 + 100 * i);
+    wait_quiet("engine lists prices");
+    for (int n = 0; n < ORDERS; n++)
+      for (int i = 1; i < ENGINES; i++)
+        void'(add_spec(spec(i, 0, 0, 0), 1 + n));
+    for (int n = 0; n < 8; n++)
+      void'(add_spec(spec(0, 0, 0, 0), 1 + n));
+    wait_quiet("engine lists");
+    target = class_of_spec(spec(0, 0, 0, 0));
+    other = class_of_spec(spec(1, 0, 0, 0));
+    if (count_of(target) != 8 || count_of(other) != ORDERS) begin
+      model.fail("engine lists: a class does not hold the orders sent");
+      return;
+    end
+
+    // Round n moves n classes of 64 orders, and the cancel is sent once their moves are out, so
+    // n relinks hold n engines while it is dispatched. It names an order of another class, so it
+    // walks the whole list and is rejected. With the lowest idle engine taken, as the RTL does,
+    // round n reaches engine n.
+    for (int round = 0; round < ENGINES; round++) begin
+      step = round % 2 ? -1 : 1;
+      moves = model.deltas_seen[KIND_MOVE];
+      for (int i = 1; i <= round; i++)
+        move_bbo(i, inst_bid[i] + step, inst_offer[i] + step);
+      start = cycle;
+      while (model.deltas_seen[KIND_MOVE] < moves + round && cycle - start < 200)
+        @(posedge clk);
+      moved = cycle;
+      if (model.deltas_seen[KIND_MOVE] < moves + round)
+        model.fail($sformatf("engine round %0d: %0d moves seen, %0d expected", round, model.deltas_seen[KIND_MOVE] - moves, round));
+      tag = send_cancel(other.orders[0].record, target.number, 0);
+      expect_response(tag, KIND_REJECT, REASON_UNKNOWN_ORDER);
+
+      // a relink of 64 orders takes at least 128 cycles, so an answer within that time came
+      // while the relinks still held their engines
+      if (round > 0 && cycle - moved >= 2 * ORDERS)
+        model.fail($sformatf("engine round %0d: cancel answered %0d cycles after the moves", round, cycle - moved));
+      wait_quiet($sformatf("engine round %0d", round));
+    end
+  endtask
+
   task automatic test_cases();
     next_stamp = 32'hffff_ff00;
     case_stamp_wrap();
@@ -667,6 +723,8 @@
     case_large_level(1030);
     fresh_book("before the release beside a held burst");
     case_release_beside_held_burst();
+    fresh_book("before the unknown cancels on every engine");
+    case_unknown_cancel_every_engine();
   endtask
 
   // constrained random mix, checked at quiet points
@@ -709,6 +767,7 @@
     int unit;
     int what;
     class_spec_t s;
+    begin_step();
     i = pick(0, instruments - 1);
     unit = 1 << inst_tick[i];
     what = pick(0, 99);
@@ -771,6 +830,7 @@
     end else begin
       void'(add_spec(random_spec(pick(0, 15)), pick(1, 100)));
     end
+    end_step();
   endfunction
 
   task automatic test_random();

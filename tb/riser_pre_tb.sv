@@ -60,6 +60,7 @@ module riser_pre_tb;
   longint gw_cycle = 0;
   longint max_cycles = 200000;
   bit checking = 0;
+  bit trace = 0;
 
   // clocks
   initial begin
@@ -78,21 +79,51 @@ module riser_pre_tb;
   end
 
   // random numbers, independent of the simulator
-  longint unsigned rng = 64'h9e37_79b9_7f4a_7c15;
+  // Each stream has a generator of its own, so that the draws of the south port (on gw_clk) and of
+  // the clk processes never shift one another when a clock period changes. A random step draws its
+  // own generator from the stimulus stream, so the state of the book changes no later draw.
+  localparam int STIMULUS = 0;
+  localparam int WEST = 1;
+  localparam int EAST = 2;
+  localparam int SOUTH = 3;
+  localparam int STEP = 4;
+  longint unsigned rng[5];
+  int stream = STIMULUS;
 
-  function automatic int unsigned random32();
-    rng ^= rng << 13;
-    rng ^= rng >> 7;
-    rng ^= rng << 17;
-    return rng[47:16];
+  function automatic void seed_streams(int run_seed);
+    for (int s = 0; s < 5; s++) begin
+      rng[s] = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(run_seed) * 64'h2545_f491_4f6c_dd1d) ^ (longint'(s) * 64'hd6e8_feb8_6659_fd93);
+      void'(random32(s));
+    end
   endfunction
 
-  function automatic int pick(int low, int high);
-    return low + int'(random32() % (high - low + 1));
+  function automatic int unsigned random32(int source = -1);
+    longint unsigned state;
+    if (source < 0)
+      source = stream;
+    state = rng[source];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    rng[source] = state;
+    return state[47:16];
   endfunction
 
-  function automatic bit chance(int percent);
-    return pick(0, 99) < percent;
+  function automatic int pick(int low, int high, int source = -1);
+    return low + int'(random32(source) % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent, int source = -1);
+    return pick(0, 99, source) < percent;
+  endfunction
+
+  function automatic void begin_step();
+    rng[STEP] = {random32(STIMULUS), random32(STIMULUS)} | 64'h1;
+    stream = STEP;
+  endfunction
+
+  function automatic void end_step();
+    stream = STIMULUS;
   endfunction
 
   // west and east ports
@@ -103,6 +134,10 @@ module riser_pre_tb;
   int bbo_gap_max = 0;
   int exe_gap_max = 0;
   int ready_mode = 0;
+  int pause_cycles = 64;
+  int pause_period = 256;
+  longint pause_origin = 0;
+  longint paused_cycles = 0;
   int ready_percent = 50;
   longint ready_low_until = 0;
   bit delta_stalled = 0;
@@ -182,6 +217,8 @@ module riser_pre_tb;
 
       // west port, an update before an execution of the same cycle
       if (bbo_valid && bbo_ready === 1'b1) begin
+        if (trace)
+          $display("bench: transfer bbo %0d %016h", cycle, bbo_data);
         model.bbo_accepted(bbo_data);
         bbo_accepts++;
         last_accept = cycle;
@@ -193,16 +230,18 @@ module riser_pre_tb;
         end
         void'(bbo_queue.pop_front());
         bbo_valid <= 0;
-        bbo_gap = pick(0, bbo_gap_max);
+        bbo_gap = pick(0, bbo_gap_max, WEST);
       end
       if (exe_valid && exe_ready === 1'b1) begin
+        if (trace)
+          $display("bench: transfer exe %0d %016h", cycle, exe_data);
         model.exe_accepted(exe_data);
         last_accept = cycle;
         if (exe_first_accept < 0 && clk_reset_seen)
           exe_first_accept = cycle;
         void'(exe_queue.pop_front());
         exe_valid <= 0;
-        exe_gap = pick(0, exe_gap_max);
+        exe_gap = pick(0, exe_gap_max, WEST);
       end
       if (!bbo_valid || bbo_ready === 1'b1) begin
         if (bbo_gap > 0) begin
@@ -224,8 +263,9 @@ module riser_pre_tb;
 
     case (ready_mode)
       0: delta_ready <= 1;
-      1: delta_ready <= chance(ready_percent);
+      1: delta_ready <= chance(ready_percent, EAST);
       2: delta_ready <= cycle + 1 >= ready_low_until;
+      3: delta_ready <= (cycle + 1 - pause_origin) % pause_period >= pause_cycles;
       default: delta_ready <= 1;
     endcase
   end
@@ -253,6 +293,8 @@ module riser_pre_tb;
     gw_cycle++;
     if (checking) begin
       if (ord_valid && ord_ready === 1'b1) begin
+        if (trace)
+          $display("bench: transfer ord %0d %016h", gw_cycle, ord_data);
         if (!gw_rst_n)
           model.fail("ord transfer while gw_rst_n is asserted");
         if (!rst_n && clk_reset_gw_edges >= 3)
@@ -273,7 +315,7 @@ module riser_pre_tb;
           ord_word++;
         end
         ord_valid <= 0;
-        ord_gap = pick(0, ord_gap_max);
+        ord_gap = pick(0, ord_gap_max, SOUTH);
       end
       if (rst_n && gw_rst_n && ord_rise_gw_cycle < 0 && ord_ready === 1'b1 && (gw_reset_seen || clk_reset_seen)) begin
         ord_rise_gw_cycle = gw_cycle;
@@ -500,13 +542,14 @@ module riser_pre_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    rng ^= longint'(seed) * 64'h2545_f491_4f6c_dd1d;
-    void'(random32());
+    seed_streams(seed);
+    trace = $test$plusargs("trace");
     model.verbose = $test$plusargs("verbose");
     clear_bench_view();
     power_on();
     case (test_name)
-      "workload": test_workload();
+      "workload": test_workload(0);
+      "power": test_workload(1);
       "latency": test_latency();
       "reset_clk": test_reset_clk();
       "reset_gw": test_reset_gw();

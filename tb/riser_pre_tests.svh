@@ -190,7 +190,9 @@
     return 0;
   endfunction
 
-  task automatic test_workload();
+  // With pauses, delta_ready is low for the first pause_cycles of every pause_period while the
+  // updates run, as market data takes them (Sizes and margins).
+  task automatic test_workload(bit pauses);
     int updates;
     int other_period;
     int exe_period;
@@ -208,8 +210,15 @@
     updates = 0;
     measuring = 1;
     start = cycle;
+    paused_cycles = 0;
+    if (pauses) begin
+      ready_mode = 3;
+      pause_origin = cycle;
+    end
     while (cycle - start < 3000) begin
       @(posedge clk);
+      if (!delta_ready)
+        paused_cycles++;
       waiting_sum += model.updates_waiting();
       if (model.updates_waiting() == 0)
         starved++;
@@ -244,7 +253,11 @@
     $display("bench: %0d moves from cycle %0d to %0d", move_count, first_move, last_move);
     $display("bench: over 3000 cycles of updates, %0d.%0d updates waited on average, none waited in %0d cycles, bbo_ready held an update back in %0d cycles",
              waiting_sum / 3000, (waiting_sum % 3000) / 300, starved, bbo_blocked);
-    $display("FIGURE classes_per_kcycle %0d", figure);
+    if (pauses)
+      $display("bench: delta_ready low in %0d of 3000 cycles, in pauses of %0d cycles every %0d; %0d classes a kilocycle",
+               paused_cycles, pause_cycles, pause_period, figure);
+    else
+      $display("FIGURE classes_per_kcycle %0d", figure);
   endtask
 
   // one update at a time on a built book
