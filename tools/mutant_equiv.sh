@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tools/mutant_equiv.sh MUTANT DIR
-#   MUTANT: ingress_reference_valid or delta_fifo_write, which must prove equivalent (exit 0), or
-#   the controls ingress_sell_market and delta_fifo_write_unbounded, which must not (exit 1)
+#   MUTANT: ingress_reference_valid, delta_fifo_write or ingress_bitmap_request, which must prove
+#   equivalent (exit 0), or the controls ingress_sell_market, delta_fifo_write_unbounded and
+#   ingress_bitmap_request_late, which must not (exit 1)
 set -euo pipefail
 
 mutant=$1
@@ -70,6 +71,29 @@ module regfile_64x64_model (
     always @(posedge rclk) begin
         if (re)
             rdata <= mem[raddr];
+    end
+
+endmodule
+EOF
+
+cat > "$work/sources/sram_64x256_model.v" <<'EOF'
+module sram_64x256_model (
+    input              clk,
+    input              ce,
+    input              we,
+    input      [5:0]   addr,
+    input      [255:0] wdata,
+    output reg [255:0] rdata
+);
+
+    reg [255:0] mem [0:63];
+
+    always @(posedge clk) begin
+        if (ce) begin
+            rdata <= mem[addr];
+            if (we)
+                mem[addr] <= wdata;
+        end
     end
 
 endmodule
@@ -405,22 +429,290 @@ module delta_proof (
 endmodule
 EOF
 
+# ingress with the reference bitmaps
+# The bitmap ports, the initialization and the read pipeline are those of class shift, and the
+# side register of the read data is that of riser_pre. Class shift may read in any cycle (issue
+# is free), and takes a returned word only in the cycle that return_valid marks. The class key
+# port and every other input are free.
+cat > "$work/sources/bitmap_proof.v" <<'EOF'
+module bitmap_proof (
+    input          clk,
+    input          rst_n,
+    input          gw_rst_n,
+    input          engine_ready,
+    input  [1:0]   issue,
+    input  [11:0]  issue_addr,
+
+    output         fifo_re,
+    output [5:0]   fifo_raddr,
+    input  [63:0]  fifo_rdata,
+    input  [6:0]   wptr_gray,
+    input          gw_running,
+    output [6:0]   rptr_gray,
+    output         clk_up,
+
+    output         key_req,
+    output         key_we,
+    output [7:0]   key_addr,
+    output [63:0]  key_wdata,
+    input          key_gnt,
+    input  [63:0]  key_rdata,
+
+    output         ing_bm_we,
+    output         ing_bm_side,
+    output [5:0]   ing_bm_addr,
+    output [255:0] ing_bm_wdata,
+
+    output         lock_req,
+    output [3:0]   lock_inst,
+    input          lock_gnt,
+
+    input  [255:0] ref_bid,
+    input  [255:0] ref_offer,
+    input  [15:0]  ref_bid_valid,
+    input  [15:0]  ref_offer_valid,
+    input  [511:0] win_base,
+    input  [47:0]  tick_shift,
+
+    output         cfg_valid,
+    output         cfg_item,
+    output [3:0]   cfg_inst,
+    output         cfg_side,
+    output [15:0]  cfg_value,
+    input          cfg_ready,
+
+    output         new_class_valid,
+    output [7:0]   new_class,
+    output         new_class_at_cap,
+
+    output         req_valid,
+    output [1:0]   req_kind,
+    output [7:0]   req_class,
+    output         req_new_class,
+    output [3:0]   req_inst,
+    output         req_side,
+    output [10:0]  req_record,
+    output [15:0]  req_tag,
+    output [31:0]  req_stamp,
+    output [12:0]  req_qty,
+    output [15:0]  req_price,
+    output         req_in_book,
+    output [4:0]   req_slot,
+    output [127:0] req_delta,
+    input          req_ready,
+    input          req_done,
+
+    input  [255:0] class_idle_empty,
+    output         release_valid,
+    output [7:0]   release_class,
+
+    output [1:0]   shift_valid,
+    output [511:0] shift_words,
+    output [1:0]   bitmap_write,
+    output [11:0]  bitmap_write_addr,
+    output [511:0] bitmap_write_data
+);
+
+    // initialization of class shift
+    reg       init_done;
+
+    reg       init_busy;
+    reg [7:0] init_count;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            init_busy <= 1'b1;
+            init_count <= 8'd0;
+            init_done <= 1'b0;
+        end else if (init_busy) begin
+            init_count <= init_count + 8'd1;
+            if (&init_count) begin
+                init_busy <= 1'b0;
+                init_done <= 1'b1;
+            end
+        end
+    end
+
+    wire init_bitmap = init_busy & ~|init_count[7:6];
+
+    // bitmap reads of class shift
+    reg  [1:0]  read_valid;
+    reg  [11:0] read_addr;
+    reg  [1:0]  return_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_valid <= 2'd0;
+            return_valid <= 2'd0;
+        end else begin
+            read_valid <= issue;
+            return_valid <= read_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_addr <= issue_addr;
+    end
+
+    // bitmap macros
+    wire         bm0_ce;
+    wire         bm0_we;
+    wire [5:0]   bm0_addr;
+    wire [255:0] bm0_wdata;
+    wire [255:0] bm0_rdata;
+    wire         bm1_ce;
+    wire         bm1_we;
+    wire [5:0]   bm1_addr;
+    wire [255:0] bm1_wdata;
+    wire [255:0] bm1_rdata;
+
+    sram_64x256_model u_ref_bitmap_0 (
+        .clk   (clk),
+        .ce    (bm0_ce),
+        .we    (bm0_we),
+        .addr  (bm0_addr),
+        .wdata (bm0_wdata),
+        .rdata (bm0_rdata)
+    );
+
+    sram_64x256_model u_ref_bitmap_1 (
+        .clk   (clk),
+        .ce    (bm1_ce),
+        .we    (bm1_we),
+        .addr  (bm1_addr),
+        .wdata (bm1_wdata),
+        .rdata (bm1_rdata)
+    );
+
+    assign shift_valid = return_valid;
+    assign shift_words = {bm1_rdata & {256{return_valid[1]}}, bm0_rdata & {256{return_valid[0]}}};
+
+    assign bitmap_write = {bm1_ce & bm1_we, bm0_ce & bm0_we};
+    assign bitmap_write_addr = {bm1_addr & {6{bitmap_write[1]}}, bm0_addr & {6{bitmap_write[0]}}};
+    assign bitmap_write_data = {bm1_wdata & {256{bitmap_write[1]}}, bm0_wdata & {256{bitmap_write[0]}}};
+
+    // ingress
+    wire         ing_bm_req;
+    wire         ing_bm_gnt;
+    wire [255:0] ing_bm_rdata;
+    reg          ing_bm_side_q;
+
+    always @(posedge clk) begin
+        if (ing_bm_gnt)
+            ing_bm_side_q <= ing_bm_side;
+    end
+
+    assign ing_bm_rdata = ing_bm_side_q ? bm1_rdata : bm0_rdata;
+
+    ingress u_ingress (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .gw_rst_n         (gw_rst_n),
+        .engine_ready     (engine_ready),
+        .fifo_re          (fifo_re),
+        .fifo_raddr       (fifo_raddr),
+        .fifo_rdata       (fifo_rdata),
+        .wptr_gray        (wptr_gray),
+        .gw_running       (gw_running),
+        .rptr_gray        (rptr_gray),
+        .clk_up           (clk_up),
+        .key_req          (key_req),
+        .key_we           (key_we),
+        .key_addr         (key_addr),
+        .key_wdata        (key_wdata),
+        .key_gnt          (key_gnt),
+        .key_rdata        (key_rdata),
+        .bm_req           (ing_bm_req),
+        .bm_we            (ing_bm_we),
+        .bm_side          (ing_bm_side),
+        .bm_addr          (ing_bm_addr),
+        .bm_wdata         (ing_bm_wdata),
+        .bm_gnt           (ing_bm_gnt),
+        .bm_rdata         (ing_bm_rdata),
+        .lock_req         (lock_req),
+        .lock_inst        (lock_inst),
+        .lock_gnt         (lock_gnt),
+        .ref_bid          (ref_bid),
+        .ref_offer        (ref_offer),
+        .ref_bid_valid    (ref_bid_valid),
+        .ref_offer_valid  (ref_offer_valid),
+        .win_base         (win_base),
+        .tick_shift       (tick_shift),
+        .cfg_valid        (cfg_valid),
+        .cfg_item         (cfg_item),
+        .cfg_inst         (cfg_inst),
+        .cfg_side         (cfg_side),
+        .cfg_value        (cfg_value),
+        .cfg_ready        (cfg_ready),
+        .new_class_valid  (new_class_valid),
+        .new_class        (new_class),
+        .new_class_at_cap (new_class_at_cap),
+        .req_valid        (req_valid),
+        .req_kind         (req_kind),
+        .req_class        (req_class),
+        .req_new_class    (req_new_class),
+        .req_inst         (req_inst),
+        .req_side         (req_side),
+        .req_record       (req_record),
+        .req_tag          (req_tag),
+        .req_stamp        (req_stamp),
+        .req_qty          (req_qty),
+        .req_price        (req_price),
+        .req_in_book      (req_in_book),
+        .req_slot         (req_slot),
+        .req_delta        (req_delta),
+        .req_ready        (req_ready),
+        .req_done         (req_done),
+        .class_idle_empty (class_idle_empty),
+        .release_valid    (release_valid),
+        .release_class    (release_class)
+    );
+
+    // bitmap ports of class shift
+    wire ing_buy = ing_bm_req & ~ing_bm_side;
+    wire ing_sell = ing_bm_req & ing_bm_side;
+
+    assign bm0_ce = read_valid[0] | (init_busy ? init_bitmap : ing_buy);
+    assign bm0_we = ~read_valid[0] & (init_busy | ing_bm_we);
+    assign bm0_addr = read_valid[0] ? read_addr[5:0] : (init_busy ? init_count[5:0] : ing_bm_addr);
+    assign bm0_wdata = ing_bm_wdata & {256{~init_busy}};
+
+    assign bm1_ce = read_valid[1] | (init_busy ? init_bitmap : ing_sell);
+    assign bm1_we = ~read_valid[1] & (init_busy | ing_bm_we);
+    assign bm1_addr = read_valid[1] ? read_addr[11:6] : (init_busy ? init_count[5:0] : ing_bm_addr);
+    assign bm1_wdata = ing_bm_wdata & {256{~init_busy}};
+
+    assign ing_bm_gnt = ing_bm_req & ~init_busy & ~(ing_bm_side ? read_valid[1] : read_valid[0]);
+
+endmodule
+EOF
+
 # The lines that the proofs copy from the RTL must still stand there word for word.
 copied() {
-  local line
+  local line count=0
   while IFS= read -r line; do
     grep -qxF -- "$line" "$root/rtl/$1" || { echo "rtl/$1 no longer has: $line" >&2; exit 2; }
+    count=$((count + 1))
   done
+  [ $count -gt 0 ] || { echo "no line of the harness is checked against rtl/$1" >&2; exit 2; }
 }
 grep '^    assign key_\|^    assign ing_key_gnt' "$work/sources/ingress_proof.v" | copied class_shift.v
 grep -A3 '^    regfile_64x64_model u_delta_fifo_' "$work/sources/delta_proof.v" | grep -v '^--$' \
   | sed 's/regfile_64x64_model/regfile_64x64/' | copied riser_pre.v
+grep -A17 '^    reg       init_busy;$' "$work/sources/bitmap_proof.v" | copied class_shift.v
+grep -E '^    reg  \[(1|11):0\] +(read_valid|read_addr|return_valid);$|^            (read_valid|return_valid) <= |^        read_addr <= issue_addr;$' \
+  "$work/sources/bitmap_proof.v" | copied class_shift.v
+grep -E '^    wire ing_(buy|sell) = |^    assign (bm[01]_|ing_bm_gnt)' "$work/sources/bitmap_proof.v" | copied class_shift.v
+grep -E '^    reg +ing_bm_side_q;$|^        if \(ing_bm_gnt\)$|^            ing_bm_side_q <= |^    assign ing_bm_rdata = |^        \.bm_' \
+  "$work/sources/bitmap_proof.v" | copied riser_pre.v
+grep -A6 '^    sram_64x256_model u_ref_bitmap_' "$work/sources/bitmap_proof.v" | grep -v '^--$' \
+  | sed 's/sram_64x256_model/sram_64x256/' | copied riser_pre.v
 
 # the case
 # A mutant is one change in the mutant copy, matched exactly once. A control may also change
-# both copies.
-both_old=""
-both_new=""
+# both copies, with pairs of old and new text in both_changes.
+both_changes=()
 case $mutant in
   ingress_reference_valid|ingress_sell_market)
     top=ingress_proof
@@ -443,8 +735,29 @@ case $mutant in
     mutation_old="    regfile_64x64_model u_delta_fifo_0 (\n        .wclk  (clk),\n        .we    (df_we[0]),"
     mutation_new="    regfile_64x64_model u_delta_fifo_0 (\n        .wclk  (clk),\n        .we    (1'b1),"
     if [ "$mutant" = delta_fifo_write_unbounded ]; then
-      both_old="    wire take_now = take_request & delta_space;"
-      both_new="    wire take_now = take_request;"
+      both_file=delta_proof.v
+      both_changes=("    wire take_now = take_request & delta_space;" "    wire take_now = take_request;")
+    fi
+    ;;
+  ingress_bitmap_request|ingress_bitmap_request_late)
+    top=bitmap_proof
+    sources=(bitmap_proof.v sram_64x256_model.v)
+    units=(ingress in_fifo_read sync_2ff peg_price peg_midpoint peg_unclamped peg_level clock_gate)
+    mutation_file=ingress.v
+    mutation_old="    assign bm_req = state == S_BITMAP_READ || state == S_BITMAP_WRITE || state == S_TICK_READ;"
+    mutation_new="    assign bm_req = 1'b1 || state == S_BITMAP_WRITE || state == S_TICK_READ;"
+
+    # The control takes each returned word a cycle late, after an extra read of the mutant may
+    # have replaced it. Initialization starts at word 254, so that no word is cleared and the
+    # difference comes soon after the reset.
+    if [ "$mutant" = ingress_bitmap_request_late ]; then
+      both_file=bitmap_proof.v
+      both_changes=(
+        "    assign shift_valid = return_valid;\n    assign shift_words = {bm1_rdata & {256{return_valid[1]}}, bm0_rdata & {256{return_valid[0]}}};"
+        "    reg [1:0] late_valid;\n\n    always @(posedge clk)\n        late_valid <= return_valid & {2{rst_n}};\n\n    assign shift_valid = late_valid;\n    assign shift_words = {bm1_rdata & {256{late_valid[1]}}, bm0_rdata & {256{late_valid[0]}}};"
+        "            init_count <= 8'd0;"
+        "            init_count <= 8'd254;"
+      )
     fi
     ;;
   *)
@@ -466,7 +779,9 @@ EOF
 
 for source in "${sources[@]}"; do cp "$work/sources/$source" "$work/golden/"; done
 for unit in "${units[@]}"; do cp "$root/rtl/$unit.v" "$work/golden/"; done
-if [ -n "$both_old" ]; then substitute "$work/golden/$mutation_file" "$both_old" "$both_new"; fi
+for ((index = 0; index < ${#both_changes[@]}; index += 2)); do
+  substitute "$work/golden/$both_file" "${both_changes[index]}" "${both_changes[index + 1]}"
+done
 cp -r "$work/golden" "$work/mutant"
 substitute "$work/mutant/$mutation_file" "$mutation_old" "$mutation_new"
 diff -r "$work/golden" "$work/mutant" > "$work/mutation.diff" || true
@@ -476,7 +791,7 @@ cd "$work/proof"
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top $top "${lib_args[@]}" --findings in/findings.txt -o in/golden.v "$work"/golden/*.v \
-  > reference.log 2>&1 || { tail -20 reference.log; exit 1; }
+  > reference.log 2>&1 || { tail -20 reference.log; exit 5; }
 
 # candidate: the mutated RTL, synthesized with its registers kept
 cat > synth.tcl <<EOF
@@ -490,7 +805,7 @@ read_rtl -top $top $(ls "$work"/mutant/*.v | tr '\n' ' ')
 synthesize -effort 0 -stages in/stages
 write_netlist in/mutant.v
 EOF
-gatesyn synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+gatesyn synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 5; }
 
 # job
 # The claim is equality of every output in every cycle after a reset of rst_n, for any inputs.
