@@ -99,8 +99,8 @@ checks-b:
 # (formal/prove.py). A mutant case passes only on a proof, a control only when the solver shows
 # the copies to differ. The cases run side by side, one core each.
 FORMAL_DIR = $(dir $(BUILD))formal
-MUTANT_PROOFS = reference_valid delta_fifo_write
-MUTANT_PROOF_CONTROLS = reference_valid_control delta_fifo_write_control delta_fifo_write_enable_low
+MUTANT_PROOFS = reference_valid delta_fifo_write bitmap_request
+MUTANT_PROOF_CONTROLS = reference_valid_control delta_fifo_write_control delta_fifo_write_enable_low bitmap_request_control bitmap_request_read_low
 
 mutant-proofs:
 	@mkdir -p $(FORMAL_DIR)
