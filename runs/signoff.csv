@@ -9,7 +9,7 @@ riser_pre,exceptions,9
 riser_pre,hold_slack_ns,0.008655
 riser_pre,max_delays_ns,1.1
 riser_pre,period_ns,1.219
-riser_pre,power_mw,88.5613
+riser_pre,power_mw,88.5496
 riser_pre,setup_slack_ns,0.025456
 riser_pre,synth_cells,69776
 riser_pre,timed_endpoints,75437
@@ -24,7 +24,7 @@ riser_pre_b,exceptions,9
 riser_pre_b,hold_slack_ns,0.008655
 riser_pre_b,max_delays_ns,1.1
 riser_pre_b,period_ns,1.176
-riser_pre_b,power_mw,90.8989
+riser_pre_b,power_mw,90.8867
 riser_pre_b,setup_slack_ns,0.01385
 riser_pre_b,synth_cells,69776
 riser_pre_b,timed_endpoints,75437
@@ -39,7 +39,7 @@ riser_pre_c,exceptions,9
 riser_pre_c,hold_slack_ns,0.010572
 riser_pre_c,max_delays_ns,1.1
 riser_pre_c,period_ns,1.111
-riser_pre_c,power_mw,94.8184
+riser_pre_c,power_mw,94.8053
 riser_pre_c,setup_slack_ns,0.030185
 riser_pre_c,synth_cells,69776
 riser_pre_c,timed_endpoints,75437
@@ -54,7 +54,7 @@ riser_pre_d,exceptions,9
 riser_pre_d,hold_slack_ns,0.008663
 riser_pre_d,max_delays_ns,1.1
 riser_pre_d,period_ns,1.219
-riser_pre_d,power_mw,36.054
+riser_pre_d,power_mw,36.6216
 riser_pre_d,setup_slack_ns,0.018579
 riser_pre_d,synth_cells,69852
 riser_pre_d,timed_endpoints,75489
