@@ -912,29 +912,39 @@ the net ahead of the hold cells through an INVx1 of their own. Taken at the macr
 had −55 ps on placement parasitics. A macro is gated only where its enable path keeps positive slack, and all 26
 do.
 
-The saving of each group follows from the enabled edges of its pins in the sign-off's power
-workload (``+test=workload``, 22,333 ``clk`` cycles, counted on the frozen RTL by ``make
-macro-enables``) and from the kit's models, which charge 1.345 pJ at each edge of a clock pin,
-2.205 mW a pin on ``clk`` and 1.051 mW on ``gw_clk``. The workload never reads the delta FIFOs,
-because ``delta_ready`` stays high and every delta leaves through the output register.
+The saving of each group follows from the enabled edges of its pins in the sign-off's power run and
+from the kit's models, which charge 1.345 pJ at each edge of a clock pin, 2.205 mW a pin on ``clk``
+and 1.051 mW on ``gw_clk``. The edges are counted on the frozen RTL by ``make macro-enables``. The
+power run is the workload with the market-data pauses of Delta port and FIFO (``+test=power``,
+22,617 ``clk`` cycles), whose deltas are read back from the delta FIFOs after each pause. Release 1.3
+took the workload itself (``+test=workload``, 22,333 cycles), which holds ``delta_ready`` high, so
+every delta left through the output register and no FIFO was read. The table gives both, the power
+run second.
 
-===================================  ==========  =============  ============  ==========  ==========
-Macro group                          Clock pins  Enabled edges  Ungated (mW)  Gated (mW)  Saved (mW)
-===================================  ==========  =============  ============  ==========  ==========
-Order banks 0 to 7                   8           4.3 to 4.9%    17.64         0.79        16.85
-Level banks 0 to 3                   4           5.3 to 6.1%    8.82          0.49        8.33
-``u_class_key``                      1           41.0%          2.21          0.90        1.30
-``u_class_state``                    1           19.5%          2.21          0.43        1.78
-Reference bitmaps 0 and 1            2           5.8%           4.41          0.25        4.16
-Delta FIFO write clocks              4           8.3%           8.82          0.73        8.09
-Delta FIFO read clocks               4           0              8.82          0.00        8.82
-``u_in_fifo`` ``rclk`` and ``wclk``  2           4.0%, 8.4%     3.26          0.18        3.08
-All                                  26                         56.17         3.77        52.40
-===================================  ==========  =============  ============  ==========  ==========
+===================================  ==========  ==================  ============  =============  ===============
+Macro group                          Clock pins  Enabled edges       Ungated (mW)  Gated (mW)     Saved (mW)
+===================================  ==========  ==================  ============  =============  ===============
+Order banks 0 to 7                   8           4.3 to 4.9%,        17.64         0.79, 0.80     16.85, 16.84
+                                                 4.3 to 4.8%
+Level banks 0 to 3                   4           5.3 to 6.1%,        8.82          0.49, 0.50     8.33, 8.32
+                                                 5.0 to 6.3%
+``u_class_key``                      1           41.0%, 41.1%        2.21          0.90, 0.91     1.30, 1.30
+``u_class_state``                    1           19.5%, 19.3%        2.21          0.43, 0.43     1.78, 1.78
+Reference bitmaps 0 and 1            2           5.8%, 5.7%          4.41          0.25, 0.25     4.16, 4.16
+Delta FIFO write clocks              4           8.3%, 8.2%          8.82          0.73, 0.72     8.09, 8.10
+Delta FIFO read clocks               4           0, 6.6%             8.82          0.00, 0.59     8.82, 8.23
+``u_in_fifo`` ``rclk`` and ``wclk``  2           4.0% and 8.4%,      3.26          0.18, 0.18     3.08, 3.08
+                                                 4.0% and 8.4%
+All                                  26                              56.17         3.77, 4.36     52.40, 51.81
+===================================  ==========  ==================  ============  =============  ===============
 
-The sign-off gives the 26 gates 0.05 mW, so the derived saving is 52.35 mW, and D should draw about
-36.2 mW on the workload against A's 88.6 mW. D's configuration holds its power to 65 mW, a saving of
-at least 23.6 mW.
+The sign-off gives the 26 gates 0.06 mW on the power run, so the derived saving is 51.75 mW, and D
+should draw about 36.8 mW against A's 88.55 mW. Its sign-off on the power run of commit 397f134
+measures 36.62 mW, a saving of 51.93 mW. On the workload of release 1.3 the derived saving was
+52.35 mW and the measured one 52.5 mW. The pauses cost D 0.57 mW, all at the delta FIFOs, whose
+Liberty power rises from 1.25 to 1.84 mW, and change A, B and C by less than 0.02 mW, because the
+fake models of an ungated macro charge every clock edge whether it is read or not. D's
+configuration holds its power to 65 mW, a saving of at least 23.6 mW.
 
 The D gates as built
 ~~~~~~~~~~~~~~~~~~~~
@@ -1002,9 +1012,9 @@ In the dense logic between the order bank rows, M9 straps of each net 27 µm apa
 
 Static IR drop must stay within 2% on each net. The sign-off judges power and IR drop at the typical corner, TT, 0.7 V and 25 C, so the limit is 14 mV, against 12.6 mV if it were taken at the SS supply of 0.63 V. The block has no level below it, and the whole 2% is its own, measured from its M9 pins.
 
-The sign-off computes the drop from the power of each instance that its power check finds on the workload run of the routed netlist. The power of a macro there has two parts. The first is the Liberty power of the macro at the activity of the run. The kit's fake SRAM models charge 1.345 pJ at each edge of every clock pin, whether the macro is accessed or not, so this part hardly varies: 2.34 mW for each fakeram_256x64 and fakeram7_64x256, 4.54 mW for each delta FIFO regfile, which has both its clock pins on ``clk``, and 3.39 mW for the input FIFO, whose write clock is ``gw_clk``, with 0.13 mW of leakage in each. The second part is the planning figure, 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all, which the sign-off limits add to every instance. At 1219 ps the block draws 88.5 mW on the workload, of which the macros draw 81.1 mW (58.9 mW from Liberty and 22.2 mW planned), and the drop is computed with 3.54 mW for each order bank and 5.14 mW for each delta FIFO regfile. At 1176 ps the block draws 90.9 mW, of which the macros draw 83.2 mW. The macro figures rest on the fake models and are estimates.
+The sign-off computes the drop from the power of each instance that its power check finds on the power run (``+test=power``, the workload with market-data pauses) of the routed netlist. The power of a macro there has two parts. The first is the Liberty power of the macro at the activity of the run. The kit's fake SRAM models charge 1.345 pJ at each edge of every clock pin, whether the macro is accessed or not, so this part hardly varies: 2.34 mW for each fakeram_256x64 and fakeram7_64x256, 4.54 mW for each delta FIFO regfile, which has both its clock pins on ``clk``, and 3.39 mW for the input FIFO, whose write clock is ``gw_clk``, with 0.13 mW of leakage in each. The second part is the planning figure, 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all, which the sign-off limits add to every instance. At 1219 ps the block draws 88.5 mW on the power run of commit 397f134, of which the macros draw 81.1 mW (58.9 mW from Liberty and 22.2 mW planned), and the drop is computed with 3.54 mW for each order bank and 5.14 mW for each delta FIFO regfile. At 1176 ps the block draws 90.9 mW, of which the macros draw 83.2 mW. The macro figures rest on the fake models and are estimates.
 
-The D stepping clocks each macro only when it is accessed (Clock tree, Plan of the D stepping). Its sign-off (run record D stepping) finds 36.1 mW on the workload at 1219 ps, of which the macros draw 28.8 mW (6.6 mW from Liberty and the 22.2 mW planned), against the derived 36.2 mW. The drop is then 0.43% (3.04 mV) on VDD and 0.35% on VSS.
+The D stepping clocks each macro only when it is accessed (Clock tree, Plan of the D stepping). Its sign-off on the power run of commit 397f134 finds 36.6 mW at 1219 ps, of which the macros draw 29.3 mW (7.1 mW from Liberty and the 22.2 mW planned), against the derived 36.8 mW. The drop is then 0.43% (3.04 mV) on VDD and 0.35% on VSS. On the workload of release 1.3, which read no delta FIFO, D drew 36.1 mW, and A, B and C the same as on the power run to 0.02 mW.
 
 The sign-off of commit 534cea2, before the register file straps were added, found 2.19% (15.3 mV) on VDD at the delta FIFO regfiles and 1.15% on VSS at 1219 ps, and 2.26% on VDD at 1176 ps (run record Fourth whole sign-off, A and B steppings). With the straps, the sign-off of commit 0704c18 found 0.64% (4.46 mV) on VDD at the same regfiles and 0.50% on VSS at 1219 ps, and 0.66% and 0.52% at 1176 ps (run record Fifth whole sign-off, register file grid, A and B steppings).
 

@@ -184,10 +184,18 @@ Case                              Claim                                         
                                                                                 cycle 88
 ``delta_fifo_write_enable_low``   the write enable of regfile 0 stuck at 0      differs at      0.1 min
                                                                                 cycle 9
+``bitmap_request``                mutant 93 equals the RTL at every output of   proved, base    0.5 min
+                                  ingress, every bitmap write and every word    4
+                                  that class shift takes
+``bitmap_request_control``        mutant 93 with class shift taking each word   differs at      0.1 min
+                                  a cycle late                                  cycle 4
+``bitmap_request_read_low``       the same request stuck at 0                   differs at      1.7 min
+                                                                                cycle 10
 ================================  ============================================  ==============  =========
 
-The figures are those of ``make mutant-proofs`` in the release run of commit c0030ae
-(runs/release-1.1.rst), 347 s for all five side by side; the control of the delta emitter needs
+The first five rows are from ``make mutant-proofs`` in the release run of commit c0030ae
+(runs/release-1.1.rst), 347 s for all five side by side, and the last three from the run of commit
+e27c660, 513 s for all eight side by side; the control of the delta emitter needs
 cycle 88 because it first fills the FIFO. A mutant case whose harness no
 longer matched the RTL was seen to stop (a write enable of ``rtl/riser_pre.v`` changed in a copy of
 the repository: "rtl/riser_pre.v no longer has: .we (df_we[0]),"), and a run without the solver on
@@ -250,7 +258,11 @@ class only while ``delta_space`` is high and its move reaches the beat register 
 and the level updater places an event delta only while ``delta_space`` is high. The script stops
 if the copied lines no longer stand in the RTL.
 
-Neither proof closed, and the script stays as the record of these attempts.
+None of the proofs closed, and the script stays as the record of these attempts. The case of
+mutant 93 (commit f3e861a) holds ingress with both reference bitmaps modelled as flops and takes
+class shift's bitmap port, its initialization and the side register of the block from the RTL line
+for line. It compares every ingress output but the request itself, the bitmap words that class
+shift takes and every bitmap write.
 
 =========================  ==========================================  ==========  ================
 Run                        Scope                                       Wall time   Outcome
@@ -258,6 +270,8 @@ Run                        Scope                                       Wall time
 17, whole block            class shift and ingress with the class key  38.7 min    no answer, at the
                            memory, other units as black boxes                      budget
 17, ingress                ``ingress_reference_valid``                 14.1 min    no answer, search
+                                                                                   ended
+93, ingress                ``ingress_bitmap_request``                  29.0 min    no answer, search
                                                                                    ended
 16, delta emitter          ``delta_fifo_write``                        26.2 min    no answer, at the
                                                                                    budget
@@ -270,40 +284,47 @@ state in their harnesses.
 
 The two runs of mutant 17 were set up by hand before the script held them, the ingress run with
 the script's harness and settings. The whole-block run boxed the units that the mutant cannot
-reach, and the script does not keep it. The script's two controls show that the same setup finds
-a difference where one can be seen. Both ended with exit 1, as they must:
+reach, and the script does not keep it. The script's three controls show that the same setup finds
+a difference where one can be seen. All ended with exit 1, as they must:
 
-==============================  ==========================================  =========  ==================
-Control                         Change                                      Wall time  Output that differs
-==============================  ==========================================  =========  ==================
-``ingress_sell_market``         the change of h1                            13.1 min   ``req_price``
-``delta_fifo_write_unbounded``  mutant 16 with the senders left unbounded,  1.9 min    ``delta_data``
-                                so that the FIFO can overflow
-==============================  ==========================================  =========  ==================
+===============================  ==========================================  =========  ==================
+Control                          Change                                      Wall time  Output that differs
+===============================  ==========================================  =========  ==================
+``ingress_sell_market``          the change of h1                            13.1 min   ``req_price``
+``delta_fifo_write_unbounded``   mutant 16 with the senders left unbounded,  1.9 min    ``delta_data``
+                                 so that the FIFO can overflow
+``ingress_bitmap_request_late``  mutant 93 with class shift taking each      1.4 min    ``shift_words``
+                                 word a cycle late, initialization from
+                                 word 254
+===============================  ==========================================  =========  ==================
 
 Control draw
 ------------
 
 Four mutants of the control draw survived the bench of commit 11c04bc. Two cases of commit 1a2d182
-kill two of them; the other two were traced by reading the RTL and have neither a case nor a proof.
+kill two of them. Of the other two, 93 is proved equal to the RTL at every output that its
+extra reads could reach (commit e27c660), and 110 changes only timing that no document bounds.
 
 =======  ===============================================  ================================================
 Mutant   Change                                           Answer
 =======  ===============================================  ================================================
-93       ``state == S_BITMAP_READ`` stuck at 1 in         survives. Ingress then asks for the bitmap port
-         ``bm_req`` of ingress                            in every cycle. Class shift keeps its priority,
-                                                          the extra reads write nothing, and ingress takes
-                                                          the data of each read it needs in the cycle
-                                                          after its grant, before a later read replaces
-                                                          it. That the extra reads leave the read data of
-                                                          class shift alone was not traced.
+93       ``state == S_BITMAP_READ`` stuck at 1 in         proved equal by ``formal/bitmap_request``.
+         ``bm_req`` of ingress                            Ingress then asks for the bitmap port in every
+                                                          cycle, and class shift grants it whenever it
+                                                          does not read that macro. The extra reads
+                                                          write nothing. Ingress takes the word of its
+                                                          own read in the cycle after the grant, and
+                                                          class shift takes each of its words in the
+                                                          cycle after its read, when the macro still
+                                                          holds it.
 99       ``completion_kind != RELINK`` inverted in        killed by ``case_relinks_beside_bursts``
          ``completion_event`` of the level updater        (``+test=directed``)
 100      ``stored_valid`` stuck at 0 as the condition of  killed by ``case_release_beside_held_burst``
          its branch, in ``lock_instrument`` of ingress    (``+test=cases``)
 110      ``|group_any`` stuck at 0 as the condition of    survives. The relink scan starts from class 0
-         the scan pointer update                          every time, so only the order of relinks
-                                                          changes, as with mutant 7
+         the scan pointer update                          every time, which starves a class while lower
+                                                          classes keep needing relinks (Mutant 110,
+                                                          below). No document bounds that wait.
 =======  ===============================================  ================================================
 
 ``case_relinks_beside_bursts`` reprices two instruments back to back and requires ``exe_ready``
@@ -456,9 +477,163 @@ mutants of the two draws. Across 40 seeds of ``+test=random`` the mutated copy w
 survivor of the C stepping's draw until the bench may change. The copy's clock gate and kit gate
 are its own behavioural models, and the run-by-run figures come from the copy, not from the check.
 
+Bench of release 1.4
+--------------------
+
+The bench of commit 397f134 gives each stream of stimulus a random generator of its own, seeded
+from the run's seed: the test steps on ``clk``, the gaps of the west port, ``delta_ready``, and the
+gaps of the south port on ``gw_clk``. A random step seeds a generator of its own from two draws of
+the step stream, so the number of draws inside a step, which depends on the book it reads, moves
+no later step. The cycles in which the test thread draws no longer depend on how many ``gw_clk``
+edges fall between them.
+
+Random traffic at two periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make transfers`` runs one bench run with ``+trace`` at 1219 and 1111 ps in the project's simulator
+and compares the transfers of each port, word by word and by the gap to the previous transfer of
+the port in its own clock (``scripts/transfers.py``). It passes only if both agree to the end. At
+commit 000b461 it fails. The first difference of each port, for the three random seeds against
+1219 ps (``make transfers TRANSFER_RUN='+test=random +seed=N' TRANSFER_PERIODS='1.2195 P'``):
+
+==========  ======  ===========================  ===========================  ============================
+Run         Period  Updates (``bbo``)            Executions (``exe``)         Order words (``ord``)
+==========  ======  ===========================  ===========================  ============================
+seed 1      1176    287 of 287 equal             44 of 58 equal               249 of 683 equal
+seed 1      1111    287 of 287 equal             58 of 58 equal               310 of 683 equal
+seed 2      1176    298 of 298 equal             27 of 27 equal               298 of 729 equal
+seed 2      1111    298 of 298 equal             18 of 27 equal               278 of 729 equal
+seed 3      1176    102 of 274 equal             1 of 24 equal                97 of 747 equal
+seed 3      1111    102 of 274 equal             1 of 24 equal                97 of 747 equal
+==========  ======  ===========================  ===========================  ============================
+
+The gaps part much earlier, after 40 order words, 50 or 51 updates and 1 to 5 executions. The
+transfers cannot all be equal at two periods, for three reasons that lie in the block and not in
+the generators:
+
+- A quiet point lasts until the block has answered everything, and the answers to order packets
+  cross from ``gw_clk`` to ``clk``, so the number of ``clk`` cycles a quiet point takes changes with
+  the ratio of the periods. Every later transfer moves with it, and an execution waits for locks
+  and relinks whose timing follows the same answers.
+- A step that cancels an order, executes at a class or changes a window base reads the book as
+  the answers so far have built it, and those answers arrive at other cycles. The record of an
+  order is the free list head at its add, so its number depends on whether a fill of another order
+  landed before or after the add. In seed 3 the first differing order word is a cancel whose class and
+  record fields differ.
+- A ``gw_rst_n`` pulse of the test empties the bench's queue of order packets. The packets were
+  queued at ``clk`` edges and leave at ``gw_clk`` edges, so how many have left when the pulse comes
+  depends on the ratio. In seed 1 at 1111 ps the pulse comes right after the 310th word and drops
+  the packets of tags 225 to 238, while at 1219 ps the add of tag 225, the cancel of tag 226 and
+  the first word of the add of tag 227 leave before it.
+
+The signed-off runs use the sign-off's simulator, whose scheduling of simultaneous events differs
+from the project's, and its transfers part earlier (in seed 1 at 1111 ps the executions part at the
+11th, the updates at the 60th and the order words at the 147th). Because the random runs answer the
+book, a change of period still changes what they send after the first quiet point. Mutant 106 is no
+longer left to them: a case now catches it at every period.
+
+Mutant 106 and the merge engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``case_unknown_cancel_every_engine`` (``+test=cases``) puts 64 orders in one class on each of
+instruments 1 to 3 and 8 orders in a class on instrument 0. In round n it moves the classes of
+instruments 1 to n and, once their moves are out, sends a cancel on instrument 0 that names an order
+of instrument 1. The cancel walks the 8 records and must be rejected with reason 6 (interface,
+Gateway packets), and it must be answered within 128 cycles of the moves, the least time that a
+relink of 64 records takes, so the n relinks still hold their engines when it is dispatched. The
+specification leaves the choice among idle engines free. The RTL takes the lowest, so round n
+reaches engine n, and a dispatcher that chose otherwise could leave an engine out.
+
+Copies of the RTL in a build folder outside the repository, with ``done_found`` inverted for one
+engine at the level updater's input, were run through ``+test=cases`` with the bench of commit
+397f134 at 1219 ps. Each copy for engines 1 to 3 fails in its round, and the copy for engine 0 fails
+earlier, in the first cancel of ``case_rejects``:
+
+.. code-block:: text
+
+   engine 0: BENCH FAIL cycle 3452: cancel (tag 36 class 77 rec 2) answered with reject i4 s0 reason 6
+   engine 1: BENCH FAIL cycle 89662: cancel of an unknown order (tag 2203) must be rejected with reason 6
+   engine 2: BENCH FAIL cycle 89788: cancel of an unknown order (tag 2204) must be rejected with reason 6
+   engine 3: BENCH FAIL cycle 89918: cancel of an unknown order (tag 2205) must be rejected with reason 6
+
+The mutated bench that each stepping's mutants check builds, run with ``+test=cases
++signoff_mutant=106`` at the stepping's period, fails in round 1 in all four, and passes with no
+mutant:
+
+.. code-block:: text
+
+   A, 1219 ps: BENCH FAIL cycle 89662: cancel of an unknown order (tag 2203) must be rejected with reason 6
+   B, 1176 ps: BENCH FAIL cycle 89698: cancel of an unknown order (tag 2203) must be rejected with reason 6
+   C, 1111 ps: BENCH FAIL cycle 89761: cancel of an unknown order (tag 2203) must be rejected with reason 6
+   D, 1219 ps: BENCH FAIL cycle 89662: cancel of an unknown order (tag 2203) must be rejected with reason 6
+
+Mutant 110
+~~~~~~~~~~
+
+Mutant 110 never moves the pointer of the relink scan, so the scan takes the lowest-numbered class
+that has a pending relink and no job in flight. A class therefore waits while any lower class
+waits, and a lower class that cannot start, because a level of it is locked or no engine is free,
+holds back every relink behind it. In a copy of the bench in a build folder outside the repository,
+one instrument relinked its classes for 3,000 cycles while another moved once. With the mutant, 20
+of the second instrument's 24 classes waited for the whole stream, 3,346 cycles at most against 208
+with the RTL, and with a stream of 12,000 cycles the wait grew to 12,290 cycles against 208.
+
+This departs from the round-robin scan of the specification (Dispatch and the list lock table), but
+neither the specification nor the interface bounds the wait for a relink. The ports see only timing
+that the interface leaves free. An execution that arrives meanwhile waits for those relinks, with
+``exe_ready`` low for 209 cycles instead of 20, and an empty class is released later. The scan still
+takes the classes of a waiting execution's instrument first, so the wait of an execution stays
+within the bound of the interface (Executions). The RTL's own scan is fair in the classes it finds,
+not in the relinks it starts: in the workload run one class waited 3,798 cycles while 673 other
+relinks started. No check drawn from the documents can tell the mutant apart, so no case was
+written and it stays a survivor. A check on the relink state unit that a waiting class is found
+within 256 cycles would kill it.
+
+Draws of each stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check of each stepping was run with the bench of commit 397f134 on the RTL and layouts
+of release 1.3 (``signoff run signoff/NAME.toml -j 3 --only coverage,mutants,power,ir --record``):
+
+==========  =================  ==================  ===================  ================================
+Stepping    All, caught        Control, caught     Survivors            Mutant 106, run named
+==========  =================  ==================  ===================  ================================
+A, 1219 ps  26 of 30 (86.7%)   18 of 20 (90%)      4, 7, 16, 17; 93,    ``test=random,seed=3``
+                                                   110
+B, 1176 ps  26 of 30 (86.7%)   18 of 20 (90%)      4, 7, 16, 17; 93,    ``test=reset_gw``
+                                                   110
+C, 1111 ps  26 of 30 (86.7%)   18 of 20 (90%)      4, 7, 16, 17; 93,    ``test=random,seed=3``
+                                                   110
+D, 1219 ps  26 of 30 (86.7%)   19 of 20 (95%)      4, 7, 16, 18; 110    ``test=random,seed=3``
+==========  =================  ==================  ===================  ================================
+
+C's control draw catches 18 of 20 against 17 at release 1.3, and 106 is caught in every stepping.
+The check names one catching run for each mutant, which is not ``+test=cases`` here, and the runs
+above show that case catching it too. D's draw sets 93 and 107 aside by the sign-off's rule. Lines
+from the reports:
+
+.. code-block:: text
+
+   A: PASS  mutants      2 of 2 items passed, 1662 s
+        note: survivor 93 (control): rtl/ingress.v:853: 'state == S_BITMAP_READ' stuck at 1, ...
+        note: survivor 110 (control): rtl/relink_state.v:188: '|group_any' stuck at 0 ...
+   A: 106,control,caught,"test=random,seed=3",rtl/merge_engine.v:562: g_engine[1].u_merge_engine.found inverted
+   B: 106,control,caught,test=reset_gw,rtl/merge_engine.v:562: g_engine[1].u_merge_engine.found inverted
+   C: PASS  mutants      2 of 2 items passed, 1646 s
+   C: 106,control,caught,"test=random,seed=3",rtl/merge_engine.v:562: g_engine[1].u_merge_engine.found inverted
+   D: PASS  mutants      2 of 2 items passed, 1566 s
+        note: control: set aside by rule, without proof, and redrawn: 93, 107. ...
+        note: survivor 110 (control): .../riser_pre_d/rtl/relink_state.v:188: '|group_any' stuck at 0 ...
+
 Not checked
 -----------
 
-Mutants 93 and 110 of the control draw rest on the reading above, with no port record and no
-proof. Mutants 4 and 7 of the main draw change the ports and stay survivors. The proofs of mutants
-16 and 17 hold under the assumptions listed with them.
+Mutant 110 of the control draw rests on the reading and the measurements above, and no check
+kills it. Mutants 4 and 7 of the main draw change the ports and stay survivors. The proofs of
+mutants 16, 17 and 93 hold under the assumptions listed with them. That of mutant 93 leaves every
+input of ingress free and class shift's reads free in every cycle, holds ``scan_en`` at 0, and
+takes from a reading of the RTL, not from the proof, that class shift uses a read word only in the
+cycle that ``return_valid`` marks. No control makes its claim on the ingress outputs fail: the only
+path from a read to an ingress output is a tick configuration, about 30 cycles deep, and a search
+for it was stopped after 13 minutes at cycle 18. The random runs still send other traffic after
+their first quiet point when the period changes (Random traffic at two periods).
