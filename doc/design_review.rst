@@ -235,7 +235,7 @@ The plan of the D stepping, the routed A database with a clock gate in front of 
    * - DR-D4
      - The plan's target of 75 mW is loose. Lower bounds on the saving add up to about 27 mW, so a D that skipped the hard gates would still pass.
      - moderate
-     - The goal is 65 mW in D's configuration, and the specification derives each group's saving from its enabled cycles in the workload (52.4 mW in all). D draws 36.1 mW against the derived 36.2 mW.
+     - The goal is 65 mW in D's configuration, and the specification derives each group's saving from its enabled cycles in the power run, the workload with market-data pauses (51.8 mW in all). D draws 36.6 mW against the derived 36.8 mW.
      - goals and power checks of ``riser_pre_d``, ``make macro-enables``
 
 Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.

@@ -178,18 +178,18 @@ Supply
 
 ``VDD`` and ``VSS`` are block pins on M9: 32 vertical straps of VDD and 31 of VSS, each 0.8 µm wide and running from y 2.1 to 174.2 µm, 9 µm apart per net except where a strap is moved to lie over the supply pins of a macro. The abstract gives every strap. Inside the block, horizontal M8 straps of 0.08 µm join the M9 straps, and the macros have their supply pins on M4. Each M4 supply pin stripe of the five register files has an M8 strap of its own, 0.36 µm wide (0.20 µm on the top stripe), which joins the M9 straps of its net that cross it and feeds the stripe at three points.
 
-The block is judged at TT, 0.7 V and 25 C, against a static drop of at most 2% (14 mV) on each net, computed with every M9 strap held at the supply over its whole length and with the power of the workload run. The drop of the chip grid up to the straps is not included, and it adds to the block's own. The block's 2% is the whole of its limit, so against a rail budget of 2% from the chip's bumps to the cells it leaves nothing for the chip's grid. The chip's budget for each rail must therefore be the block's 14 mV plus the drop of its own grid up to the straps. The chip must feed every strap, since the figures below assume all of them.
+The block is judged at TT, 0.7 V and 25 C, against a static drop of at most 2% (14 mV) on each net, computed with every M9 strap held at the supply over its whole length and with the power of the power run, the workload with market-data pauses. The drop of the chip grid up to the straps is not included, and it adds to the block's own. The block's 2% is the whole of its limit, so against a rail budget of 2% from the chip's bumps to the cells it leaves nothing for the chip's grid. The chip's budget for each rail must therefore be the block's 14 mV plus the drop of its own grid up to the straps. The chip must feed every strap, since the figures below assume all of them.
 
 =========  ===========  ===========  ===================  ===================
 Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 =========  ===========  ===========  ===================  ===================
-A          88.6 mW      127 mA       4.46 mV (0.64%)      3.49 mV (0.50%)
+A          88.5 mW      127 mA       4.47 mV (0.64%)      3.49 mV (0.50%)
 B          90.9 mW      130 mA       4.61 mV (0.66%)      3.62 mV (0.52%)
-C          94.8 mW      135 mA       4.84 mV (0.69%)      4.04 mV (0.58%)
-D          36.1 mW      52 mA        3.04 mV (0.43%)      2.45 mV (0.35%)
+C          94.8 mW      135 mA       4.84 mV (0.69%)      4.03 mV (0.58%)
+D          36.6 mW      52 mA        3.04 mV (0.43%)      2.45 mV (0.35%)
 =========  ===========  ===========  ===================  ===================
 
-The four steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The macros draw 81.1 mW of the 88.6 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In D an idle macro is not clocked, so its macros draw 28.8 mW of the 36.1 mW, of which 22.2 mW is the planned figure, and the power now follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. In C the worst drop on VSS lies at the buffer beside the clock pins of ``u_delta_fifo_3``. The sign-off takes the power of a macro as its Liberty power at the activity of the workload plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
+The four steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The figures are those of the checks of commit 397f134 on the release 1.3 layouts. The macros draw 81.1 mW of the 88.5 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In D an idle macro is not clocked, so its macros draw 29.3 mW of the 36.6 mW, of which 22.2 mW is the planned figure, and the power now follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The pauses of the power run read the delta FIFOs in 6.6% of the cycles, which costs D 0.57 mW against the workload run of release 1.3. In C the worst drop on VSS lies at the buffer beside the clock pins of ``u_delta_fifo_3``. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------

@@ -117,25 +117,33 @@ Cells resized or swapped                           27
 Mutants, all and control          86.7%, 90%       86.7%, 95%
 ================================  ===============  ======================================
 
-Power by group, in the sign-off's Liberty figures at the workload without the 22.2 mW planned for the
-macros, from ``scripts/power_groups.py`` on the ``power/instances.tsv`` of D's own sign-off and of
-A's sign-off in the release run of release 1.3 (the A layout of release 1.2, unchanged). The derived
-saving of the specification was 52.35 mW, and the measured one is 52.5 mW.
+Power by group, in the sign-off's Liberty figures without the 22.2 mW planned for the macros, from
+``scripts/power_groups.py`` on the ``power/instances.tsv`` of each sign-off. The first two columns
+are on the workload run of release 1.3, from D's own sign-off and from A's in the release run of
+release 1.3 (the A layout of release 1.2, unchanged). The last two are on the power run, the
+workload with market-data pauses, from the checks of commit 397f134 on the same layouts
+(``--only coverage,mutants,power,ir``). The derived saving of the specification was 52.35 mW on the
+workload against a measured 52.5 mW, and is 51.75 mW on the power run against a measured 51.93 mW.
 
-=========================  =====  =====
-Group (mW)                 A      D
-=========================  =====  =====
-Order banks 0 to 7         18.69  1.86
-Level banks 0 to 3         9.35   1.02
-``u_class_key``            2.34   1.05
-``u_class_state``          2.34   0.56
-Reference bitmaps 0 and 1  4.67   0.51
-Delta FIFOs 0 to 3         18.16  1.25
-``u_in_fifo``              3.39   0.31
-Macro clock gates                 0.05
-Other standard cells       7.42   7.24
-All, Liberty power only    66.36  13.85
-=========================  =====  =====
+=========================  =========  =========  ==========  ==========
+Group (mW)                 A, before  D, before  A, pauses   D, pauses
+=========================  =========  =========  ==========  ==========
+Order banks 0 to 7         18.69      1.86       18.69       1.85
+Level banks 0 to 3         9.35       1.02       9.35        1.02
+``u_class_key``            2.34       1.05       2.34        1.04
+``u_class_state``          2.34       0.56       2.34        0.57
+Reference bitmaps 0 and 1  4.67       0.51       4.67        0.51
+Delta FIFOs 0 to 3         18.16      1.25       18.16       1.84
+``u_in_fifo``              3.39       0.31       3.39        0.31
+Macro clock gates                     0.05                   0.06
+Other standard cells       7.42       7.24       7.41        7.23
+All, Liberty power only    66.36      13.85      66.35       14.42
+With the planned figure    88.56      36.05      88.55       36.62
+=========================  =========  =========  ==========  ==========
+
+The pauses leave A's macros as they were, because the fake models charge every clock edge of an
+ungated macro, read or not. In D the delta FIFOs' read clocks now run in 6.6% of the cycles, and
+their Liberty power rises by 0.59 mW. B and C change by less than 0.02 mW, as A does.
 
 The worst setup path is A's, from ``delta_ready`` to ``ren_in`` of ``u_delta_fifo_0``, at +18.6 ps
 against A's +25.5 ps; most of the 6.9 ps went to the load of the INVx1 on its net. The worst hold path is A's too, from
@@ -222,5 +230,6 @@ and the hold repair that the window then calls for ran and found nothing to mend
 input hold is +12.8 ps (input FIFO read side). The mean register arrival moved 1.2 ps at SS and
 0.8 ps at FF, and the latest register 7.1 ps at FF, because the leaf nets of the moved buffers were
 routed again. The drc check ran the deck on a sample of windows, as in every run. The power saving
-rests on the kit's fake SRAM models, which charge every clock edge, and on the one workload run, in
-which the delta FIFOs are never read.
+rests on the kit's fake SRAM models, which charge every clock edge, and on one run. That was the
+workload run, in which the delta FIFOs are never read, until the power run with market-data pauses
+replaced it (power table above).
