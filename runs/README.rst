@@ -347,6 +347,46 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 10
      - 0
      - 13,293
+   * - release-1.4
+     - 8282237
+     - sign-off
+     - 1219
+     - +25.5
+     - 0
+     - +8.7
+     - 105
+     - 0
+     - 13,277
+   * - release-1.4, B
+     - 8282237
+     - sign-off
+     - 1176
+     - +13.9
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 13,277
+   * - release-1.4, C
+     - 8282237
+     - sign-off
+     - 1111
+     - +30.2
+     - 0
+     - +10.6
+     - 70
+     - 0
+     - 13,182
+   * - release-1.4, D
+     - 8282237
+     - sign-off
+     - 1219
+     - +18.6
+     - 0
+     - +8.7
+     - 10
+     - 0
+     - 13,293
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -367,3 +407,6 @@ OpenROAD's timer could not match to their parasitics, whose sign-off failed only
 d-record is the final layout, signed off alone. Overflow is that of the incremental global routes of
 the gate nets (10 tracks over the reduced capacity on 5 gcell edges, all with free tracks); d-first's
 was not kept.
+
+The release-1.4 rows are the release 1.3 layouts, rebuilt byte for byte by the release run of commit
+8282237 and judged with the testbench of release 1.4 (run record Release 1.4).
