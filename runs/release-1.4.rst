@@ -46,6 +46,13 @@ file. The bench check passed 16 of 16 items in every stepping, with 1000 classes
 latency of 14 cycles from the workload run, and the gate-level check 24 of 24, every run on the
 synthesized and the final netlist.
 
+The layouts being those of release 1.3, their pictures are those committed with it and with
+release 1.2: ``doc/images/routed.png`` (A and B), ``doc/images/routed_c.png`` (C) and
+``doc/images/routed_d.png`` (D).
+
+.. image:: ../doc/images/routed_d.png
+   :width: 500
+
 Figures
 -------
 
