@@ -238,4 +238,44 @@ The plan of the D stepping, the routed A database with a clock gate in front of 
      - The goal is 65 mW in D's configuration, and the specification derives each group's saving from its enabled cycles in the power run, the workload with market-data pauses (51.8 mW in all). D draws 36.6 mW against the derived 36.8 mW.
      - goals and power checks of ``riser_pre_d``, ``make macro-enables``
 
+E stepping
+----------
+
+The plan of the E stepping, the frozen RTL with relinks of a shared level done in one walk, laid out again in A's outline at 1176 ps, was reviewed before its RTL (DR-E1 to DR-E5). The review also checked and found sound that locks cannot deadlock, because a walk releases its source before its merges take their destinations and no job waits while it holds a lock, that staging lists keep stamp order, that cancels, adds, executions and releases wait on the in-flight bit, and that a reset in mid-walk clears the staging lists with the book. The column on the right names the run or check that covers each row. The fixes are in the Riser-PRE specification, Plan of the E stepping. The E layout has not been built yet, so the rows that a layout covers are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-E1
+     - The plan's worst case (256 classes of 8 orders, each leaving for its own destination) is not the worst. With 8 destinations a walk, 248 one-order classes served first and 8 classes of 225 orders last make the walks read 61,568 records, about 123,000 cycles, over the 100,000-cycle bound.
+     - serious
+     - The bound is derived over every spread of orders and every assignment of destinations. With 8 staging lists, at most 4 of them parked, the worst case is 256 classes that each leave for a parked list of their own, 64 walks and about 256,000 cycles. The 100,000-cycle bound needs 11 to 13 destinations a walk, all of which may be parked, which the cells allowed cannot hold, so the miss is listed in ``signoff/pending``.
+     - the specification's derivation, and the many-destination case of ``+test=wide_level``
+   * - DR-E2
+     - The frozen outline leaves about 477 µm² of cell outlines below the floorplan's stop at 57%, and staging lists with a per-class map cost more than that.
+     - serious
+     - E has its own floorplan stop at 59% of the frozen core, 1,360 µm² more than A. The per-class map is a 256-bit seen register, with each taken class's destination written into its ``cur``, and one walk with 8 staging lists is in flight at a time, about 925 µm² in all by estimate.
+     - E's floorplan report and trial placement (not yet built)
+   * - DR-E3
+     - The class of the record just read decides the writes that follow, and with one port a 256-entry class lookup and a staging select would land in the first cycle of the merge step.
+     - serious
+     - A walk issues its next read from the record's own next pointer in the cycle of the class lookup, and classifies the record a cycle later, queueing its write, if any, before the following read.
+     - E's setup of the merge loop at SS (not yet built)
+   * - DR-E4
+     - A one-order class alone on a level moving to an empty level is read twice, once in the walk and once in the merge.
+     - moderate
+     - A staging list whose destination is an empty level or a parked list becomes that list without reads. Only one walk is in flight, and while it runs other relinks go to the other engines as in A.
+     - the case of scattered single-class relinks in ``+test=wide_level``, timed on A and E
+   * - DR-E5
+     - Each parked destination needs a merging buffer entry for its head and tail, and walks that park six classes each while bursts run need more entries than the 4 that A's sizing leaves.
+     - moderate
+     - A walk has at most 4 parked staging lists, which the 4 spare entries cover, and at most one walk is in flight.
+     - the case of classes parked during back-to-back bursts in ``+test=wide_level``
+
 Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.

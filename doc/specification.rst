@@ -997,6 +997,68 @@ The mean register arrival is 314.1 ps at SS and 184.4 ps at FF, 1.2 ps and 0.8 p
 the leaf nets of moved buffers were routed again. The sign-off of D reads +18.6 ps of setup at SS on
 A's worst path and +8.7 ps of hold at FF (run record D stepping).
 
+Plan of the E stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The E stepping changes how relinks that share a source level are done, and nothing else at the ports. In A each relink reads its whole source list, so n classes that leave one level together cost n reads of that level (Relink time). In E one pass over a source level, a walk, takes the records of every class on it that has a relink pending, up to 8 destinations, and appends them to a staging list for each destination. Each staging list is then merged into its destination by a relink of that list alone. The change is a patch to a copy of the frozen RTL (``make rtl-e``), and the configuration is ``riser_pre_e`` at 1176 ps.
+
+Walks
+^^^^^
+
+A walk runs in a walk unit beside merge engine 0, which shares that engine's order bank port. Engine 0 takes no job while a walk runs. At most one walk, with its staging lists, is in flight in the block.
+
+The dispatcher starts a walk instead of a relink when the class found by the relink scan has its orders on a level, is not known to be empty (``zero`` clear), the walk unit is free and engine 0 is idle. Otherwise the class gets A's relink as before, on any idle engine. A class whose source level is the source of the walk in flight, or whose staging lists are not yet merged, waits, so that the classes a walk left behind go to the next walk and not to relinks that each read the whole level again. A walk locks its source level from dispatch to the end of its pass. It takes no lock on its destinations.
+
+The pass reads the source list from its head, for its count, always going on to the next pointer of the record just read. Each record's class is looked up in the relink state in the cycle after its data arrives, and the record is classified one cycle later. The next read is issued in the same cycle as the lookup, so the class never decides the next read address (Riser-PRE design review, DR-E3).
+
+A class is decided at its first record in the pass, and its later records follow that decision. A 256-bit seen register, cleared when the walk is dispatched, marks the classes met so far. At its first record a class is taken when it has a pending relink, no job in flight, a target other than the source level, and a staging list for its target: an existing list of the same target, or a free one. A staging list has as its target a level of the same instrument and side, or the parked list of one class. At most 4 of the 8 staging lists of a walk have a parked target (Merging buffer of the E stepping). A class that is not taken keeps its records in the source and its pending bit. Taking a class clears its pending bit, sets its in-flight bit and writes its target into ``cur``, which thus holds the destination the walk chose. A move of the class during the walk only sets ``tgt`` and the pending bit again, and the class gets a later relink from that destination.
+
+The take writes ``cur`` through the shared bus of the list fields (Relink state). When a class creation or a relink completion uses that bus in the same cycle, the take waits one cycle.
+
+At the end of the pass the walk unit writes the new source descriptor, with the records that stayed, and the source lock is released. The seen register then keeps only the classes taken, which stay in flight until every staging list of the walk has been merged, when their in-flight bits are cleared together.
+
+Staging lists and writes of a walk
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each staging list holds its target, head, tail, order count and total quantity, and the low 53 bits of its tail record. The records that stay in the source form a list of the same kind. Records keep their source order within each list, so every staging list is in stamp order.
+
+A record is linked lazily, as A's relink links kept records. When the record classified is not the successor in the source of the tail of its own list, the tail record is written with the new record as its next pointer, from the held tail word. Otherwise the source link already serves and nothing is written. The new record then becomes the tail. The next pointer of a tail is not used, because every list is walked for its count. A pass therefore reads each source record once and writes at most one record for each change of list from one record to the next. A read step takes 2 cycles, and 3 when a write goes before the next read.
+
+Merges of the staging lists
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the pass the level updater dispatches one relink for each staging list, on any idle engine, ahead of new relinks and walks and after requests and the consume. Its source is the staging list, with every record moving, and its target the level or parked list of that staging list, which it locks and reads as a relink does. A merge into an empty level or into a parked list (always empty, since its class had every order on the source) reads nothing: the staging list becomes the target list, with its head, tail, count and total. A merge into a level with orders interleaves the staging list into it by stamp as A's relink does, reading both lists. At completion the target descriptor is written, and a parked target enters its new head and tail in the merging buffer as a relink to a parked list does in A. No class's ``cur`` is written at a merge, because the take already wrote it.
+
+A walk that takes one class and finds its target empty reads each of its records once, as A's relink into an empty level does (Riser-PRE design review, DR-E4). Into a level with orders it reads the class's records once more in the merge. Relinks of classes alone on their level keep running on the other engines while the walk unit is busy.
+
+Merging buffer of the E stepping
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A merge into a parked list completes in a few cycles, so the parked staging lists of one walk can complete together. Each needs a merging buffer entry for its head and tail. The 16 entries cover 12 for the jobs in flight and the fills of one execution (Merging buffer and other traffic), which leaves 4, so a walk has at most 4 parked staging lists and its completions never wait for an entry while bursts run (Riser-PRE design review, DR-E5). A class whose parked target would be the fifth is not taken and goes to a later walk.
+
+Cells of the E stepping
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The frozen core allows E 59% utilization of cells and macros, 12,067 µm² of cell outlines against the 10,703 µm² that A's netlist had when the outline was derived, so about 1,360 µm² more (Riser-PRE design review, DR-E2). The planned additions, in SDFHx1 flops of 0.3645 µm², are below.
+
+===========================================  =====  =======
+Part                                          Flops  µm²
+===========================================  =====  =======
+8 staging lists (9 + 11 + 11 + 12 + 24 + 53)    960      350
+list of the records that stay                   111       40
+seen register                                   256       93
+walk pipeline, write register, control          250       91
+===========================================  =====  =======
+
+With the lookup of 15 bits of relink state by class (about 250 µm² of multiplexers) and the dispatch of merges (about 100 µm²), the estimate is about 925 µm² of flops and logic. The synthesized figure is recorded with the layout of E.
+
+Wait of an execution in the E stepping
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An execution still waits until no class of its instrument has a relink pending or in flight (Executions). For the bench case of 256 one-order classes that leave one level together (Relink time), the first walk starts at the first move of the burst and meets the classes in stamp order while the burst moves one class a cycle, so most classes have moved by the time their record is read. Its pass reads 256 records in about 520 cycles, and its staging list goes into an empty level without reads. The classes whose record was read before their move go to a second walk, which reads only the records left and merges them into the now occupied level. The goal is at most 2,000 cycles between the acceptance of the execution and the start of its consume (``FIGURE wide_level_wait``).
+
+The worst case is bounded over every spread of the 2,048 orders among the 256 classes of one level and every assignment of destinations. A walk reads every record left on the source, and takes every class it meets whose destination fits its 8 staging lists, of which at most 4 are parked lists. Distinct level destinations are at most the 31 other slots of the window, so the walks are most numerous when every class leaves the window for a parked list of its own. Each walk then takes 4 classes, and the 256 classes take 64 walks. The reads are largest when the 252 classes taken first have one order each and the last 4 hold the other 1,796. Walk w (from 0) then reads 2,048 − 4w records, 123,008 in all, and the merges read nothing, since every destination is a parked list. A walk whose taken records lie between records that stay writes at most two records for each record taken, 8 a walk here. At 2.06 cycles a read (Merge engines) and about 30 cycles a walk for its dispatch, completion and four merges, the bound is about 256,000 cycles, 0.30 ms at 1176 ps, against about 1,080,000 cycles in A. When every class instead leaves for a level or parked list of its own with 31 of them levels, the walks number 57 and read 108,721 records. The bound of 100,000 cycles in the plan needs at least 11 destinations a walk at 2.06 cycles a read, and 13 at 2.4, all of which may be parked lists, with a merging buffer of 12 + 13 = 25 entries. Five more staging lists and nine more buffer entries cost about 455 µm² of flops (600 and 648 SDFHx1) beside the estimate of about 925 µm² above, more than the 1,360 µm² allowed, so the design keeps 8 and 4 and the miss is listed.
+
 Power grid
 ----------
 
