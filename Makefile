@@ -359,15 +359,17 @@ SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 # "verdict" step passes only on a SIGNOFF PASS line, and "show" ends a line with the pattern of the
 # lines that a logged step shows. make -n prints the groups and steps and runs none of them.
 define SIGNOFF_STEPS
-release  layouts        make gds gds-b gds-c gds-d  stops
+release  layouts        make gds gds-b gds-c gds-d gds-e  stops
 release  signoff-a      verdict
 release  signoff-b      verdict
 release  signoff-c      verdict
 release  signoff-d      verdict
+release  signoff-e      verdict
 release  checks-a
 release  checks-b
 release  checks-c
 release  checks-d
+release  checks-e
 release  eco-budget     show ^(round |all rounds|changed |added |SLVT |eco budget)
 release  eco-budget-d   show ^(round |all rounds|changed |added |SLVT |eco budget)
 release  handoff
@@ -409,6 +411,13 @@ d    gate-proofs
 d    signoff-ci-d
 d    synth-d            stops
 d    signoff-early-d
+e    rtl-e              stops
+e    signoff-ci-e
+e    synth-e            stops
+e    floorplan-e        stops
+e    placement-e        stops
+e    signoff-early-e
+e    check-floorplan-e
 endef
 
 ci: export STEP_LIST = $(CI_STEPS)
@@ -423,5 +432,6 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/stepping_c.mk
 include scripts/stepping_d.mk
+include scripts/stepping_e.mk
 include scripts/gate_proofs.mk
 include scripts/macro_enables.mk

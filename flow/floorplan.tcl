@@ -28,8 +28,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
-if {$utilization > 0.57} {
-  error [format "the netlist needs %.1f%% of the frozen core, over 57%%, so it no longer fits the frozen die" [expr {100 * $utilization}]]
+# A stepping with logic of its own gives its own stop in UTILIZATION_STOP.
+set utilization_stop 57
+if {[info exists ::env(UTILIZATION_STOP)]} { set utilization_stop $::env(UTILIZATION_STOP) }
+if {100 * $utilization > $utilization_stop} {
+  error [format "the netlist needs %.1f%% of the frozen core, over %s%%, so it no longer fits the frozen die" [expr {100 * $utilization}] $utilization_stop]
 }
 
 # The margin is a whole number of rows, sites and M4 and M5 tracks.

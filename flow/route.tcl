@@ -20,6 +20,13 @@ set_global_routing_layer_adjustment M3-M7 0.15
 # global route
 puts "route: global route on [thread_count] threads"
 global_route -congestion_iterations 50 -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+# A trial route of a placement ends here. It routes once more at the full capacity of the layers, so
+# that its overflow counts the gcell edges short of real tracks.
+if {[info exists ::env(TRIAL_ROUTE)] && $::env(TRIAL_ROUTE)} {
+  set_global_routing_layer_adjustment M2-M7 0
+  global_route -congestion_iterations 50 -verbose
+  exit
+}
 estimate_parasitics -global_routing
 stage_figures global_route
 

@@ -77,8 +77,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed [expr {100 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]
 set sized [expr {100 * ([dict get $area cells] - [dict get $area scan_swap] - [dict get $area repair] + [dict get $area macros]) / $core_area}]
-result [expr {abs($sized - 56) <= 0.5}] utilization \
-  [format "%.2f%% as sized (target 56 +-0.5), %.1f%% placed with taps, scan swap and repair" $sized $placed]
+# A netlist of other logic laid out again in the frozen core is held to its own floorplan stop.
+if {[info exists ::env(UTILIZATION_STOP)]} {
+  result [expr {$sized <= $::env(UTILIZATION_STOP)}] utilization \
+    [format "%.2f%% as sized (at most %s in the frozen core), %.1f%% placed with taps, scan swap and repair" $sized $::env(UTILIZATION_STOP) $placed]
+} else {
+  result [expr {abs($sized - 56) <= 0.5}] utilization \
+    [format "%.2f%% as sized (target 56 +-0.5), %.1f%% placed with taps, scan swap and repair" $sized $placed]
+}
 set row [lindex [$block getRows] 0]
 set site [$row getSite]
 set frozen [expr {[$core dx] == $sites * [$site getWidth] && [$core dy] == $rows * [$site getHeight]}]
