@@ -1105,11 +1105,6 @@
     case_relinks_beside_bursts();
   endtask
 
-  // execution on one level that holds an order of each of 256 classes
-  task automatic test_wide_level();
-    case_full_scan(0, 1);
-  endtask
-
   // rst_n after every instrument was configured, priced and given a class
   task automatic case_reset_every_instrument();
     int tag;
@@ -1273,3 +1268,5 @@
     fresh_book("before the reset of every instrument");
     case_reset_every_instrument();
   endtask
+
+  `include "riser_pre_relink_cases.svh"

@@ -88,6 +88,8 @@ package riser_pre_model_pkg;
     int quantity;
     int hist_index;
     longint accept_cycle;
+    longint start_cycle = -1;
+    longint done_cycle = -1;
     bit started;
     pre_fill fills[$];
     int executed;
@@ -253,6 +255,7 @@ package riser_pre_model_pkg;
 
     longint deltas_seen[8];
     longint fills_seen;
+    pre_exe last_accepted;
     longint last_delta_cycle;
 
     function new();
@@ -384,6 +387,7 @@ package riser_pre_model_pkg;
       e.hist_index = hist[e.instrument].size() - 1;
       e.accept_cycle = cycle;
       exes[e.instrument].push_back(e);
+      last_accepted = e;
       note($sformatf("accepted execution i%0d s%0d price %0d qty %0d after entry %0d", e.instrument, e.side, e.price, e.quantity, e.hist_index));
     endfunction
 
@@ -750,6 +754,8 @@ package riser_pre_model_pkg;
         end
       end
       e = exes[instrument][0];
+      if (e.start_cycle < 0)
+        e.start_cycle = cycle;
       if (!e.started) begin
         execution_reasons(e);
         if (kind != KIND_REJECT)
@@ -771,6 +777,7 @@ package riser_pre_model_pkg;
           fail($sformatf("execution reject carries price %0d qty %0d, expected %0d %0d", d[83:68], d[67:55], e.price, e.quantity));
         if (d[119] != e.side && d[119] != 0)
           fail($sformatf("execution reject side wrong: %s", delta_text(d)));
+        e.done_cycle = cycle;
         void'(exes[instrument].pop_front());
         return;
       end
@@ -808,6 +815,7 @@ package riser_pre_model_pkg;
       if (d[110:95] != e.price || d[94:82] != e.executed || d[81:69] != e.unfilled)
         fail($sformatf("exec seen %s, expected price %0d executed %0d unfilled %0d",
                        delta_text(d), e.price, e.executed, e.unfilled));
+      e.done_cycle = cycle;
       void'(exes[instrument].pop_front());
     endfunction
 

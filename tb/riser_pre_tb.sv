@@ -539,15 +539,8 @@ module riser_pre_tb;
 
   `include "riser_pre_tests.svh"
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    seed_streams(seed);
-    trace = $test$plusargs("trace");
-    model.verbose = $test$plusargs("verbose");
-    clear_bench_view();
-    power_on();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload(0);
       "power": test_workload(1);
       "latency": test_latency();
@@ -558,9 +551,55 @@ module riser_pre_tb;
       "directed": test_directed();
       "instruments": test_instruments();
       "wide_level": test_wide_level();
+      "full_scan_execution": case_full_scan_execution();
+      "walk_destinations": case_walk_destinations();
+      "scattered_relinks": case_scattered_relinks();
+      "parked_beside_bursts": case_parked_beside_bursts();
+      "staged_cancel": case_staged_cancel();
       "random": test_random();
-      default: model.fail($sformatf("unknown test %s", test_name));
+      default: model.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas. Each later test starts from rst_n with the
+  // stimulus streams, stamps and port settings of a run of its own.
+  task automatic restart_test();
+    ready_mode = 0;
+    bbo_gap_max = 0;
+    exe_gap_max = 0;
+    ord_gap_max = 0;
+    ignored_noise = 0;
+    measuring = 0;
+    seed_streams(seed);
+    stream = STIMULUS;
+    next_stamp = 32'h0000_1000;
+    assert_clk_reset(12);
+    clear_bench_view();
+    wait_ord_ready();
+    wait_quiet("start of the next test");
+  endtask
+
+  initial begin
+    string names[$];
+    int first;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_streams(seed);
+    trace = $test$plusargs("trace");
+    model.verbose = $test$plusargs("verbose");
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    clear_bench_view();
+    power_on();
+    foreach (names[n]) begin
+      if (n > 0)
+        restart_test();
+      run_test(names[n]);
+    end
     $display("bench: test %s seed %0d ended at cycle %0d: %0d moves, %0d fills, %0d adds, %0d cancels, %0d rejects, %0d configs, %0d exec",
              test_name, seed, cycle, model.deltas_seen[KIND_MOVE], model.deltas_seen[KIND_FILL], model.deltas_seen[KIND_ADD],
              model.deltas_seen[KIND_CANCEL], model.deltas_seen[KIND_REJECT], model.deltas_seen[KIND_CONFIG], model.deltas_seen[KIND_EXEC]);
