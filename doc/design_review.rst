@@ -255,13 +255,13 @@ The plan of the E stepping, the frozen RTL with relinks of a shared level done i
    * - DR-E1
      - The plan's worst case (256 classes of 8 orders, each leaving for its own destination) is not the worst. With 8 destinations a walk, 248 one-order classes served first and 8 classes of 225 orders last make the walks read 61,568 records, about 123,000 cycles, over the 100,000-cycle bound.
      - serious
-     - The bound is derived over every spread of orders and every assignment of destinations. With 8 staging lists, at most 4 of them parked, the worst case is 256 classes that each leave for a parked list of their own, 64 walks and about 256,000 cycles. The 100,000-cycle bound needs 11 to 13 destinations a walk, all of which may be parked, which the cells allowed cannot hold, so the miss is listed in ``signoff/pending``.
+     - The bound is derived over every spread of orders and every assignment of destinations. With 6 staging lists, at most 4 of them parked, the worst case is 256 classes that each leave for a parked list of their own, 64 walks and about 256,000 cycles. The 100,000-cycle bound needs 11 to 13 destinations a walk, all of which may be parked, which the cells allowed cannot hold, so the miss is listed in ``signoff/pending``.
      - the specification's derivation, and the many-destination case of ``+test=wide_level``
    * - DR-E2
      - The frozen outline leaves about 477 µm² of cell outlines below the floorplan's stop at 57%, and staging lists with a per-class map cost more than that.
      - serious
-     - E has its own floorplan stop at 59% of the frozen core, 1,360 µm² more than A. The per-class map is a 256-bit seen register, with each taken class's destination written into its ``cur``, and one walk with 8 staging lists is in flight at a time, about 925 µm² in all by estimate.
-     - E's floorplan report and trial placement (not yet built)
+     - E has its own floorplan stop at 59% of the frozen core, 1,360 µm² more than A. The per-class map is a 256-bit seen register, with each taken class's destination written into its ``cur``, and one walk with 6 staging lists is in flight at a time. Its synthesized netlist needs 58.7% of the core, 1,248 µm² more than A (8 staging lists needed 59.1%).
+     - E's floorplan report and trial placement
    * - DR-E3
      - The class of the record just read decides the writes that follow, and with one port a 256-entry class lookup and a staging select would land in the first cycle of the merge step.
      - serious

@@ -1000,7 +1000,7 @@ A's worst path and +8.7 ps of hold at FF (run record D stepping).
 Plan of the E stepping
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The E stepping changes how relinks that share a source level are done, and nothing else at the ports. In A each relink reads its whole source list, so n classes that leave one level together cost n reads of that level (Relink time). In E one pass over a source level, a walk, takes the records of every class on it that has a relink pending, up to 8 destinations, and appends them to a staging list for each destination. Each staging list is then merged into its destination by a relink of that list alone. The change is a patch to a copy of the frozen RTL (``make rtl-e``), and the configuration is ``riser_pre_e`` at 1176 ps.
+The E stepping changes how relinks that share a source level are done, and nothing else at the ports. In A each relink reads its whole source list, so n classes that leave one level together cost n reads of that level (Relink time). In E one pass over a source level, a walk, takes the records of every class on it that has a relink pending, up to 6 destinations, and appends them to a staging list for each destination. Each staging list is then merged into its destination by a relink of that list alone. The change is a patch to a copy of the frozen RTL (``make rtl-e``), and the configuration is ``riser_pre_e`` at 1176 ps.
 
 Walks
 ^^^^^
@@ -1011,9 +1011,9 @@ The dispatcher starts a walk instead of a relink when the class found by the rel
 
 The pass reads the source list from its head, for its count, always going on to the next pointer of the record just read. Each record's class is looked up in the relink state in the cycle after its data arrives, and the record is classified one cycle later. The next read is issued in the same cycle as the lookup, so the class never decides the next read address (Riser-PRE design review, DR-E3).
 
-A class is decided at its first record in the pass, and its later records follow that decision. A 256-bit seen register, cleared when the walk is dispatched, marks the classes met so far. At its first record a class is taken when it has a pending relink, no job in flight, a target other than the source level, and a staging list for its target: an existing list of the same target, or a free one. A staging list has as its target a level of the same instrument and side, or the parked list of one class. At most 4 of the 8 staging lists of a walk have a parked target (Merging buffer of the E stepping). A class that is not taken keeps its records in the source and its pending bit. Taking a class clears its pending bit, sets its in-flight bit and writes its target into ``cur``, which thus holds the destination the walk chose. A move of the class during the walk only sets ``tgt`` and the pending bit again, and the class gets a later relink from that destination.
+A class is decided at its first record in the pass, and its later records follow that decision. A 256-bit seen register, cleared when the walk is dispatched, marks the classes met so far. At its first record a class is taken when it has a pending relink, no job in flight, a target other than the source level, and a staging list for its target: an existing list of the same target, or a free one. A staging list has as its target a level of the same instrument and side, or the parked list of one class. At most 4 of the 6 staging lists of a walk have a parked target (Merging buffer of the E stepping). A class that is not taken keeps its records in the source and its pending bit. Taking a class clears its pending bit, sets its in-flight bit and writes its target into ``cur``, which thus holds the destination the walk chose. A move of the class during the walk only sets ``tgt`` and the pending bit again, and the class gets a later relink from that destination.
 
-The take writes ``cur`` through the shared bus of the list fields (Relink state). When a class creation or a relink completion uses that bus in the same cycle, the take waits one cycle.
+The take writes ``cur`` through the shared bus of the list fields (Relink state). When a class creation or a relink completion uses that bus in the same cycle, the take waits one cycle. A move of a class that lands in the cycle its record is looked up is passed into the lookup, and the lookup is repeated in every cycle that the decision waits, so that a take never clears a pending bit that a later move set.
 
 At the end of the pass the walk unit writes the new source descriptor, with the records that stayed, and the source lock is released. The seen register then keeps only the classes taken, which stay in flight until every staging list of the walk has been merged, when their in-flight bits are cleared together.
 
@@ -1027,7 +1027,7 @@ A record is linked lazily, as A's relink links kept records. When the record cla
 Merges of the staging lists
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After the pass the level updater dispatches one relink for each staging list, on any idle engine, ahead of new relinks and walks and after requests and the consume. Its source is the staging list, with every record moving, and its target the level or parked list of that staging list, which it locks and reads as a relink does. A merge into an empty level or into a parked list (always empty, since its class had every order on the source) reads nothing: the staging list becomes the target list, with its head, tail, count and total. A merge into a level with orders interleaves the staging list into it by stamp as A's relink does, reading both lists. At completion the target descriptor is written, and a parked target enters its new head and tail in the merging buffer as a relink to a parked list does in A. No class's ``cur`` is written at a merge, because the take already wrote it.
+After the pass the level updater dispatches one relink for each staging list in the order of the lists, on any idle engine, ahead of new relinks and walks and after requests and the consume. Its source is the staging list, with every record moving, and its target the level or parked list of that staging list, which it locks and reads as a relink does. A merge into an empty level or into a parked list (always empty, since its class had every order on the source) reads nothing: the staging list becomes the target list, with its head, tail, count and total. A merge into a level with orders interleaves the staging list into it by stamp as A's relink does, reading both lists. At completion the target descriptor is written, and a parked target enters its new head and tail in the merging buffer as a relink to a parked list does in A. No class's ``cur`` is written at a merge, because the take already wrote it.
 
 A walk that takes one class and finds its target empty reads each of its records once, as A's relink into an empty level does (Riser-PRE design review, DR-E4). Into a level with orders it reads the class's records once more in the merge. Relinks of classes alone on their level keep running on the other engines while the walk unit is busy.
 
@@ -1039,25 +1039,26 @@ A merge into a parked list completes in a few cycles, so the parked staging list
 Cells of the E stepping
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The frozen core allows E 59% utilization of cells and macros, 12,067 µm² of cell outlines against the 10,703 µm² that A's netlist had when the outline was derived, so about 1,360 µm² more (Riser-PRE design review, DR-E2). The planned additions, in SDFHx1 flops of 0.3645 µm², are below.
+The frozen core allows E 59% utilization of cells and macros, 12,067 µm² of cell outlines against the 10,703 µm² of A's netlist, so about 1,360 µm² more (Riser-PRE design review, DR-E2). The walk adds these registers.
 
-===========================================  =====  =======
-Part                                          Flops  µm²
-===========================================  =====  =======
-8 staging lists (9 + 11 + 11 + 12 + 24 + 53)    960      350
-list of the records that stay                   111       40
-seen register                                   256       93
-walk pipeline, write register, control          250       91
-===========================================  =====  =======
+===========================================  =====
+Part                                          Flops
+===========================================  =====
+6 staging lists (9 + 11 + 11 + 12 + 24 + 53)    720
+list of the records that stay                   111
+seen register                                   256
+walk pipeline, write register, control          about 250
+level updater, walk source and staged dispatch  about 300
+===========================================  =====
 
-With the lookup of 15 bits of relink state by class (about 250 µm² of multiplexers) and the dispatch of merges (about 100 µm²), the estimate is about 925 µm² of flops and logic. The synthesized figure is recorded with the layout of E.
+The logic beside them is mostly the 15-bit lookup of the relink state by class, a 256-way multiplexer, and the adders and selects of each list. A first synthesis with 8 staging lists needed 59.1% of the core, over the stop. The worst case is set by the 4 parked lists (Wait of an execution in the E stepping), so the walk keeps 6 lists, which leaves that bound as it was. Synthesis of the patched copy at 1176 ps then gives 11,950.9 µm² of cell outlines, 58.7% of the frozen core and 1,248 µm² more than A.
 
 Wait of an execution in the E stepping
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-An execution still waits until no class of its instrument has a relink pending or in flight (Executions). For the bench case of 256 one-order classes that leave one level together (Relink time), the first walk starts at the first move of the burst and meets the classes in stamp order while the burst moves one class a cycle, so most classes have moved by the time their record is read. Its pass reads 256 records in about 520 cycles, and its staging list goes into an empty level without reads. The classes whose record was read before their move go to a second walk, which reads only the records left and merges them into the now occupied level. The goal is at most 2,000 cycles between the acceptance of the execution and the start of its consume (``FIGURE wide_level_wait``).
+An execution still waits until no class of its instrument has a relink pending or in flight (Executions). For the bench case of 256 one-order classes that leave one level together (Relink time), the first walk starts at the first move of the burst and meets the classes in stamp order while the burst moves one class a cycle, so most classes have moved by the time their record is read. Its pass reads 256 records in about 520 cycles, and its staging list goes into an empty level without reads. The classes whose record was read before their move go to a second walk, which reads only the records left and merges them into the now occupied level. The goal is at most 2,000 cycles between the acceptance of the execution and the start of its consume (``FIGURE wide_level_wait``). The bench case ``+test=wide_level`` measured 1,780 cycles from the transfer of the execution to its first delta on the patched RTL of commit 0783c44, against 101,344 in A. Its case of 40 classes of one level (1 to 8 orders each, 188 records) leaving for 14 parked lists and 26 levels, 6 of them occupied, waited 1,920 cycles against 5,560 derived from the walk rules and 8,381 in A, and its case of 96 classes each alone on its level took 573 cycles against 530 in A.
 
-The worst case is bounded over every spread of the 2,048 orders among the 256 classes of one level and every assignment of destinations. A walk reads every record left on the source, and takes every class it meets whose destination fits its 8 staging lists, of which at most 4 are parked lists. Distinct level destinations are at most the 31 other slots of the window, so the walks are most numerous when every class leaves the window for a parked list of its own. Each walk then takes 4 classes, and the 256 classes take 64 walks. The reads are largest when the 252 classes taken first have one order each and the last 4 hold the other 1,796. Walk w (from 0) then reads 2,048 − 4w records, 123,008 in all, and the merges read nothing, since every destination is a parked list. A walk whose taken records lie between records that stay writes at most two records for each record taken, 8 a walk here. At 2.06 cycles a read (Merge engines) and about 30 cycles a walk for its dispatch, completion and four merges, the bound is about 256,000 cycles, 0.30 ms at 1176 ps, against about 1,080,000 cycles in A. When every class instead leaves for a level or parked list of its own with 31 of them levels, the walks number 57 and read 108,721 records. The bound of 100,000 cycles in the plan needs at least 11 destinations a walk at 2.06 cycles a read, and 13 at 2.4, all of which may be parked lists, with a merging buffer of 12 + 13 = 25 entries. Five more staging lists and nine more buffer entries cost about 455 µm² of flops (600 and 648 SDFHx1) beside the estimate of about 925 µm² above, more than the 1,360 µm² allowed, so the design keeps 8 and 4 and the miss is listed.
+The worst case is bounded over every spread of the 2,048 orders among the 256 classes of one level and every assignment of destinations. A walk reads every record left on the source, and takes every class it meets whose destination fits its 6 staging lists, of which at most 4 are parked lists. Distinct level destinations are at most the 31 other slots of the window, so the walks are most numerous when every class leaves the window for a parked list of its own. Each walk then takes 4 classes, and the 256 classes take 64 walks. The reads are largest when the 252 classes taken first have one order each and the last 4 hold the other 1,796. Walk w (from 0) then reads 2,048 − 4w records, 123,008 in all, and the merges read nothing, since every destination is a parked list. A walk whose taken records lie between records that stay writes at most two records for each record taken, 8 a walk here. At 2.06 cycles a read (Merge engines) and about 30 cycles a walk for its dispatch, completion and four merges, the bound is about 256,000 cycles, 0.30 ms at 1176 ps, against about 1,080,000 cycles in A. When every class instead leaves for a level or parked list of its own with 31 of them levels, the walks number 57 and read 108,841 records. The bound of 100,000 cycles in the plan needs at least 11 destinations a walk at 2.06 cycles a read, and 13 at 2.4, all of which may be parked lists, with a merging buffer of 12 + 13 = 25 entries. Nine more parked staging lists and nine more buffer entries cost about 630 µm² of flops (1,080 and 648 SDFHx1) beyond the synthesized design, which already takes 1,248 µm² of the 1,360 µm² allowed (Cells of the E stepping), so the design keeps 6 and 4 and the miss is listed.
 
 Power grid
 ----------
