@@ -411,7 +411,7 @@ d    gate-proofs
 d    signoff-ci-d
 d    synth-d            stops
 d    signoff-early-d
-e    rtl-e              stops
+e    rtl-e              after floorplan  stops
 e    signoff-ci-e
 e    synth-e            stops
 e    floorplan-e        stops

@@ -208,7 +208,38 @@ foreach chain $scan::strip_order {
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [format %.3f $x] [expr {$y1 + $margin}]] -force_to_die_boundary
   incr slot
 }
-place_pins -hor_layers M6 -ver_layers M5
+# A netlist of other logic laid out in the frozen slot takes every signal pin from the PINS section
+# of the slot's floorplan (PIN_DEF), because pins placed from its own connectivity would move.
+if {[info exists ::env(PIN_DEF)]} {
+  set tech [[ord::get_db] getTech]
+  set pin_file [open $::env(PIN_DEF)]
+  set name {}
+  set copied 0
+  foreach line [split [read $pin_file] \n] {
+    if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      if {[string match {*+ SPECIAL*} $line]} { set name {} }
+      continue
+    }
+    if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} continue
+    if {$name eq {} || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> status x y]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "the pin $name of $::env(PIN_DEF) is not a port of this netlist" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # the database takes FIRM for what DEF writes as FIXED
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+    set name {}
+  }
+  close $pin_file
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} { error "the port [$bterm getName] has no pin in $::env(PIN_DEF)" }
+  }
+  puts "pins: $copied copied from $::env(PIN_DEF)"
+} else {
+  place_pins -hor_layers M6 -ver_layers M5
+}
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

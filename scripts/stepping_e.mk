@@ -44,17 +44,18 @@ $(E_STAGES): synth-e
 
 # floorplan with A's scripts and settings, against E's own stop
 E_FLOORPLAN_DIR = $(E_BUILD)/floorplan
-E_FLOORPLAN_KEY := $(call key,tools/tools.mk $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(notdir $(E_SYNTH_STAMP)) $(DONT_USE) $(E_UTILIZATION_STOP))
+E_FLOORPLAN_KEY := $(call key,tools/tools.mk $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(notdir $(E_SYNTH_STAMP)) $(DONT_USE) $(E_UTILIZATION_STOP) $(FLOORPLAN_KEY))
 E_FLOORPLAN_DONE = $(E_FLOORPLAN_DIR)/done.$(E_FLOORPLAN_KEY)
 
 floorplan-e-stage: $(E_FLOORPLAN_DONE)
 
-$(E_FLOORPLAN_DONE): $(E_SYNTH_STAMP)
+$(E_FLOORPLAN_DONE): $(E_SYNTH_STAMP) $(FLOORPLAN_DONE)
 	@test -n "$(E_SYNTH_STAMP)" || { echo "the patched copy is not synthesized (make synth-e)"; exit 1; }
 	rm -rf $(E_FLOORPLAN_DIR)
 	mkdir -p $(E_FLOORPLAN_DIR)
+	sed -n '/^PINS/,/^END PINS/p' $(FLOORPLAN_DIR)/floorplan.def > $(E_FLOORPLAN_DIR)/a_pins.def
 	NETLIST=$(E_SYNTH_DIR)/synth.v SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(E_PERIOD_PS) UTILIZATION_STOP=$(E_UTILIZATION_STOP) \
-	  STAGE_DIR=$(E_FLOORPLAN_DIR) \
+	  PIN_DEF=$(E_FLOORPLAN_DIR)/a_pins.def STAGE_DIR=$(E_FLOORPLAN_DIR) \
 	  $(PNR_RUN) -log $(E_FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null || (tail -20 $(E_FLOORPLAN_DIR)/floorplan.log; exit 1)
 	touch $@
 
