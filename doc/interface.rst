@@ -126,6 +126,29 @@ The engine holds one execution at a time. ``exe_ready`` is low for every instrum
 
 The second row is 524,288 relink reads at the 2.06 cycles a read that the bench case measured. The relinks of other instruments on the other merge engines can slow each read to about 2.4 cycles, but they need orders outside the level, so the level then holds fewer, and the last row bounds every case. The derivation is in the Riser-PRE specification (Relink time). The wait for the instrument lock before the relinks and the fills after them add a few thousand cycles at most. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
 
+In the E stepping one pass over a shared level takes the orders of every class on it that has a relink pending, for up to 6 destinations, and each destination is then merged once. The waits of the same cases are then as below, at 1176 ps. The derivation is in the Riser-PRE specification (Plan of the E stepping). The E stepping has not been signed off yet, so these figures come from the bench on its patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Relinks waited for, E stepping
+     - ``exe_ready`` low, cycles
+     - At 1176 ps (E)
+     - A, cycles
+   * - 256 classes of one order each, moved together from one level (``+test=wide_level``, measured, commit 0783c44)
+     - 1,780
+     - 2.1 µs
+     - 101,344
+   * - 40 classes of 1 to 8 orders on one level, leaving for 26 levels and 14 parked lists (``+test=wide_level``, measured)
+     - 1,920
+     - 2.3 µs
+     - 8,381
+   * - Bound, 256 classes of one level each leaving for a parked list of its own, 252 of them with one order
+     - about 256,000
+     - 0.30 ms
+     - about 1,080,000
+
 These times hold while repricing pauses now and then. Write-backs of class total changes, and relinks that move a class into or out of its parked list, use the class state memory, which bursts of other instruments take in every cycle while they run back to back. An execution whose fills need a new entry when all 16 are in use, or whose relinks include such a relink, then waits until the bursts pause.
 
 Gateway packets
