@@ -387,6 +387,26 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 10
      - 0
      - 13,293
+   * - e-lists-8
+     - uncommitted
+     - floorplan (stopped at 59.1%)
+     - 1176
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,123
+   * - e-first
+     - f94efea
+     - sign-off, alone
+     - 1176
+     - +48.7
+     - 0
+     - +10.0
+     - 0
+     - see record
+     - 11,951
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -410,3 +430,9 @@ was not kept.
 
 The release-1.4 rows are the release 1.3 layouts, rebuilt byte for byte by the release run of commit
 8282237 and judged with the testbench of release 1.4 (run record Release 1.4).
+
+The E rows (run record E stepping, first layout) are E layouts at 1176 ps, the patched RTL laid out
+again in the A outline. In e-lists-8 the patch kept 8 staging lists and the floorplan stopped; its
+area is the synthesized cell area. e-first is the first routed E layout, signed off alone without
+``--record``; its overflow is that of the trial route at the full capacity of the layers (816
+against the reduced capacities), and its area the synthesized cell outlines.
