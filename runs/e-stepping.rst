@@ -90,6 +90,10 @@ reports and ``make checks-e``.
      - 
      - 
      - 63.7 / 45.3 ps
+   * - Power on the power run
+     - 88.5 mW
+     - 90.9 mW
+     - 91.7 mW
    * - SLVT share
      - 6.10%
      - 6.11%
@@ -108,8 +112,18 @@ reports and ``make checks-e``.
      - 573 cycles
 
 The merge loop's paths from the order bank read data are not among the 15 worst groups that the
-sign-off's SS setup report lists, whose worst register path has +48.7 ps. Power, static drop and the
-remaining figures are in the sign-off's report of this run and are not yet copied here.
+sign-off's SS setup report lists, whose worst register path has +48.7 ps. The sign-off drew
+91.7 mW on the power run, against 90.9 mW for B. Its last lines were these::
+
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: bench_classes_per_kcycle=1000 bench_bbo_delta_latency=14 bench_wide_level_wait=1780
+    synth_cells=79378 ... power_mw=91.703 period_ns=1.176 setup_slack_ns=0.048673 hold_slack_ns=0.009953
+  SIGNOFF FAIL riser_pre_e (not signed off): 29 passed; failed: record; not applicable: antenna,
+    rebuilt, levels, faults
+
+Every check passed but the record check, which fails because the run was not made with
+``--record`` and ``runs/signoff.csv`` has no E rows. The mutants check passed, but E's draw and its
+survivors are not yet copied into runs/mutants.rst.
 
 Not done
 --------
