@@ -121,6 +121,26 @@ sign-off's SS setup report lists, whose worst register path has +48.7 ps. The si
   SIGNOFF FAIL riser_pre_e (not signed off): 29 passed; failed: record; not applicable: antenna,
     rebuilt, levels, faults
 
+The placement report (``make report-e``) and the trial route of the same layout gave::
+
+  SLVT 4427 of 88381 standard cells, 5.0%
+  func_1176, clk at 1176 ps and gw_clk at 2560 ps, slow corner, placement parasitics
+  worst slack max 63.5
+  hold worst slack min 17.4
+  Total          7304592       1717280           23.51%             0 /  0 /  0
+
+The bench lines of the sign-off's ``+test=wide_level`` run::
+
+  FIGURE wide_level_wait 1780
+  bench: walk destinations bound: 11 walks reading 1518 records, merges reading 42, 5560 cycles
+  bench: walk destinations: execution waited 1920 cycles, bound 5560
+  bench: scattered relinks: 96 classes of 485 orders on levels of their own, moved by 4 updates;
+    the executions behind them started 573 cycles after the first update (serial bound 4735)
+
+The A figures of the bench rows in the table (101,344, 8,381 and 530 cycles) come from the same
+cases run by hand on A's RTL with the testbench of commit e70b985, where ``+test=wide_level`` fails
+its wait limit and its walk bound as intended. That run is not part of any make target.
+
 Every check passed but the record check, which fails because the run was not made with
 ``--record`` and ``runs/signoff.csv`` has no E rows. The mutants check passed, but E's draw and its
 survivors are not yet copied into runs/mutants.rst.
