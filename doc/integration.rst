@@ -66,7 +66,7 @@ Clock        Functional period                         Shift
 ``gw_clk``   2560 ps (390.625 MHz)                     10 ns
 ===========  ========================================  =========
 
-The two clocks are asynchronous and need no phase or frequency relation, because the only path between them is the input FIFO with its synchronizers. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
+The two clocks are asynchronous and need no phase relation, because the only path between them is the input FIFO with its synchronizers. The ``gw_clk`` period must be at most 12 ``clk`` periods. After a ``gw_rst_n`` pulse ingress raises ``clk_up`` 13 to 14 ``clk`` cycles after the release, and the gateway port restarts only if it samples ``clk_up`` low at one of its own edges after its reset has ended. A slower ``gw_clk`` can miss that window, and ``ord_ready`` then stays low until ``rst_n``, which clears the book. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
 
 The clock tree inside the block is the same in the A and B steppings, and C has its own. D keeps the A tree, with a clock gate before each macro clock pin, and six macro clock buffers hung from other nets of the tree within 10 µm of their leaf. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
 
@@ -93,15 +93,14 @@ Reset asserted alone   Effect
                        ``delta_valid`` fall at the assertion, and ``ord_ready`` within 3 ``gw_clk``
                        cycles. Packets still in the input FIFO or accepted after the assertion are
                        discarded without a response, and the gateway must restart with the first word
-                       of a packet. After the release the engine initializes for about 300 ``clk``
-                       cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` about
-                       20 cycles later.
+                       of a packet. The readies rise after the release at the times that the
+                       Riser-PRE interface gives (Resets).
 ``gw_rst_n``           Leaves the book and every delta as they are, and the west and east ports go on.
                        ``ord_ready`` falls at the assertion. The packet being read when the reset is
                        seen on the ``clk`` side is completed if its last word has been read and dropped
                        otherwise, and every later packet is discarded without a response, so the
-                       packets that took effect are a prefix of those accepted. ``ord_ready`` rises
-                       within about 20 cycles of either clock after the release.
+                       packets that took effect are a prefix of those accepted. ``ord_ready`` rises at
+                       the time that the Riser-PRE interface gives (Resets).
 =====================  ===============================================================================
 
 When both resets are asserted together, as at power-up, the input FIFO pointers are cleared as well. In functional mode the raw resets reach only the flops of the reset synchronizers and the first flop of a synchronizer in the other domain, within the 1.1 ns that the constraints allow inside the block. The timing models nevertheless give ``rst_n`` and ``gw_rst_n`` setup arcs to both clocks, and the chip should treat them as asynchronous inputs rather than hold them to these arcs.

@@ -38,7 +38,7 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held low.
 Prices and levels
 -----------------
 
-A price is a 16-bit unsigned number of price units. Each instrument has a tick of 2\ :sup:`k` price units, with the tick shift k from 0 to 7, and a window base for each side. The level slot of price p on side s is (p - base) shifted right by k, computed as a signed number. The price is in the window when its slot lies from 0 to 31. The window of one side thus covers 32 ticks from its base. Prices, bases and caps are expected to be multiples of the tick; a price between two ticks shares the level of the tick below it.
+A price is a 16-bit unsigned number of price units. Each instrument has a tick of 2\ :sup:`k` price units, with the tick shift k from 0 to 7, and a window base for each side. The level slot of price p on side s is (p - base) shifted right by k, computed as a signed number. The price is in the window when its slot lies from 0 to 31. The window of one side thus covers 32 ticks from its base. Prices, bases and caps must be multiples of the tick.
 
 A pegged order belongs to a class, the set of orders that share instrument, side, reference, offset and cap. The reference value of a class is taken from the best prices of its instrument:
 
@@ -201,7 +201,9 @@ An add finds the class of its key or creates it, takes a free order record and p
 
 A cancel removes the named record when it is an order of the named class and the class belongs to the named instrument, and is rejected otherwise.
 
-A window base change takes effect as a repricing of the instrument's classes on that side, with move deltas for every class whose book membership changes; prices do not change. A tick shift change is rejected while the instrument has any class. An enable change takes effect at once for later adds; disabling an instrument leaves its resting orders in the book.
+When several reasons apply to one add, the lowest-numbered one is given. A record freed by a cancel is free for the packets after that cancel, and a record freed by a fill is free once the execution delta of its execution has been placed.
+
+A window base change takes effect as a repricing of the instrument's classes on that side, with move deltas for every class whose book membership changes. Prices do not change. The configuration delta of a window base or tick shift change may come before, among or after the moves of its repricing, and among the deltas of a later execution of the instrument. A tick shift change is rejected while the instrument has any class. An enable change takes effect at once for later adds; disabling an instrument leaves its resting orders in the book.
 
 A class whose last order has left is released some time later, when the engine has a free cycle for it, and no delta reports the release. Until then it counts as a class of its instrument and holds its slot of the class table. A tick shift change sent soon after the last order of an instrument has left may therefore be accepted or rejected with reason 8, and an add of a new key while the table holds only live or empty classes may be accepted or rejected with reason 4; either outcome is correct.
 
@@ -212,7 +214,7 @@ Deltas
 
 A beat of ``delta_data`` carries two 128-bit delta slots, bits 127:0 and bits 255:128. The lower slot is first. A slot of kind 0 is empty. A beat has at least one delta, and a beat with one delta carries it in the lower slot.
 
-Every delta has its kind in bits 127:124, and instrument and side in bits 123:120 and 119 where they apply. Unused bits are 0.
+Every delta has its kind in bits 127:124, its instrument in bits 123:120 and its side in bit 119. A move, add, cancel, fill, execution or execution reject delta carries the instrument and side of its class or execution. A reject or configuration delta of a gateway packet carries the packet's instrument (0 for an unknown opcode) and the side of an add or a window base change (0 otherwise). Unused bits are 0.
 
 ========  ===========  ==========================================================
 Kind      Bits         Field
@@ -253,10 +255,11 @@ Kind      Bits         Field
           67:55        quantity (execution)
 7 config  99:84        tag
           83:80        item
-          79:64        value
+          79:64        value applied (the window base, the tick shift or the
+                       enable bit)
 ========  ===========  ==========================================================
 
-Reject reasons: 1 unknown opcode or reference 3, 2 quantity 0, 3 instrument disabled, 4 class table full, 5 no free order record, 6 unknown order in a cancel, 7 execution price outside the window, 8 tick shift change while the instrument has classes.
+Reject reasons: 1 unknown opcode, unknown configuration item or reference 3, 2 quantity 0, 3 instrument disabled, 4 class table full, 5 no free order record, 6 unknown order in a cancel, 7 execution price outside the window, 8 tick shift change while the instrument has classes.
 
 A move delta describes a whole class. Market data removes the class's order count and quantity from the old price when the class was in the book, and adds them at the new price when it is in the book. The add and cancel deltas give the price and book membership of the class at the moment the order joined or left, so that market data adds or removes the quantity there. A fill at quantity left 0 removes one order.
 
@@ -279,9 +282,9 @@ Resets
 
 Both resets are asynchronous inputs, each held low for at least 4 cycles of both clocks. Each ready falls when a reset that stops the logic behind it is asserted, and stays low until that logic has initialized.
 
-``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready`` and ``delta_valid`` fall at the assertion. ``ord_ready`` falls within 3 ``gw_clk`` cycles of the assertion, and every packet that is still in the input FIFO, or accepted after the assertion, is discarded without a response. The gateway must start again with the first word of a packet when ``ord_ready`` rises. After release the engine initializes its memories for about 300 ``clk`` cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` rises within about 20 further cycles.
+``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready`` and ``delta_valid`` fall at the assertion. ``ord_ready`` falls within 3 ``gw_clk`` cycles of the assertion, and every packet that is still in the input FIFO, or accepted after the assertion, is discarded without a response. The gateway must start again with the first word of a packet when ``ord_ready`` rises. After the release the engine initializes its memories. ``bbo_ready`` rises 260 ``clk`` cycles after the release and ``exe_ready`` one cycle later, and ``ord_ready`` rises about 12 ``clk`` cycles plus up to 3 ``gw_clk`` cycles after ``bbo_ready``.
 
-``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises within about 20 cycles of either clock after release. ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
+``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises about 14 ``clk`` cycles plus up to 3 ``gw_clk`` cycles after the release (about 44 cycles of a 400 ps ``gw_clk`` with ``clk`` at 1219 ps). ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
 
 A transfer in the first cycle after a ready rises is accepted as any other.
 
@@ -290,7 +293,7 @@ Throughput and latency
 
 A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Deltas are packed two a beat whenever two are waiting, so one class a cycle takes half of the east port, and a backlog left by ``delta_ready`` low drains at two deltas a cycle. The engine stops repricing while the delta FIFO holds more than 96 of its 128 deltas.
 
-Without contention, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
+Without contention, that is with no burst of another instrument queued or running, no add, cancel or execution of the instrument in flight, and ``delta_ready`` high, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
 
 Repricing has the first claim on the class memories. While bursts run back to back, adds, cancels and class releases wait, and the input FIFO holds up to 64 words before ``ord_ready`` falls. Executions go on meanwhile until the class total changes waiting to be written back concern 16 classes. The rate of other traffic that can be served beside repricing is given in the Riser-PRE specification.
 

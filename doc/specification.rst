@@ -569,7 +569,7 @@ Reset of the gw_clk domain
 5. Ingress sees ``gw_rst_n`` high, waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the packets published but not read, and raises ``clk_up``.
 6. The gateway port sees ``clk_up`` at 1, enters RUN and raises ``ord_ready``.
 
-The handshake stops the gateway port from restarting before ingress has seen its reset, and the read pointer is moved only while the write pointer is still. The packets that took effect are therefore a prefix of those accepted.
+The handshake stops the gateway port from restarting before ingress has seen its reset, and the read pointer is moved only while the write pointer is still. The sequence holds while the ``gw_clk`` period is at most 12 ``clk`` periods (Riser-PRE integration notes, Clocks), so that the gateway port sees ``clk_up`` low in step 4 before ingress raises it again. The packets that took effect are therefore a prefix of those accepted.
 
 Both resets
 ~~~~~~~~~~~
@@ -684,7 +684,19 @@ The other traffic is served in the cycles that bursts leave free. Over an interv
 * K is the sum over adds of their probes (1 to 256) plus 1 for a new class, plus 1 for each cancel, plus about 3 for each release (its key, slot c + 1 and the write of slot c) and 2 for each tombstone it turns empty, and
 * W is the number of write-backs, at most one per class changed in the interval.
 
-The two memories are separate macros and can use the same free cycle. The other traffic is served within the interval when max(K, 2W) ≤ F, and executions are not held up when the changes buffered during each run of back-to-back bursts concern at most 16 classes. To serve the other traffic within the interval, repricing can therefore take at most 1,000 x (1 − max(K, 2W) / N) classes per 1,000 cycles. At one class a cycle, adds, cancels, releases and write-backs wait until the bursts pause, and the input FIFO takes 64 words before ``ord_ready`` falls. For example, one add to an existing class (one probe) and one execution filling one order of another class in each 20 cycles need max(1, 4) = 4 cycles, which leaves 800 classes per 1,000 cycles if that traffic is to be served as it arrives. The bitmaps are read only at burst starts, at most three words per side, and their read-modify-writes are not a limit. This rate is an estimate.
+Ingress handles one packet at a time and holds it until its work and its response are done (Ingress), so its own time per packet bounds the rate of gateway packets even when the class memories are free. A trace of the ingress states with nothing else going on gives these times in ``clk`` cycles. Each further probe of an add adds one cycle, and a new class adds its key write and the read-modify-write of its bitmap word.
+
+=============================================  ======  ========  =============================================
+Packet                                         Cycles  Per 1000  Parts
+=============================================  ======  ========  =============================================
+Add to an existing class, one probe            30      33        5 reading, 3 probe, 2 lock, 1 price,
+                                                                 1 request, 18 list job and add delta
+Cancel of a record that is not an order        14      71        3 reading, 2 key read, 2 lock, 1 price,
+                                                                 1 request, 5 reject delta
+Unknown opcode                                 9       111       3 reading, 1 request, 5 reject delta
+=============================================  ======  ========  =============================================
+
+The two memories are separate macros and can use the same free cycle. The other traffic is served within the interval when max(K, 2W) ≤ F, and executions are not held up when the changes buffered during each run of back-to-back bursts concern at most 16 classes. To serve the other traffic within the interval, repricing can therefore take at most 1,000 x (1 − max(K, 2W) / N) classes per 1,000 cycles. At one class a cycle, adds, cancels, releases and write-backs wait until the bursts pause, and the input FIFO takes 64 words before ``ord_ready`` falls. For example, one add to an existing class (one probe) and one execution filling one order of another class in each 40 cycles need max(1, 4) = 4 cycles, which leaves 900 classes per 1,000 cycles if that traffic is to be served as it arrives. Ingress takes 30 of the 40 cycles for the add. The bitmaps are read only at burst starts, at most three words per side, and their read-modify-writes are not a limit. This rate is an estimate.
 
 The workload run of the top-level testbench (``+test=workload``) keeps updates of all 16 instruments coming for 3,000 cycles, with one add or cancel every 64 cycles and one execution every 256 cycles beside them. It measured 3,180 moves in 3,180 cycles, which reports as ``FIGURE classes_per_kcycle 1000``, and ``bbo_ready`` held no update back. Ten executions completed between the first and the last move. The 41 adds and cancels waited for the key port and completed after the last move, using K = 242 cycles of the key port (probes included) and 2W = 100 cycles of the class state port. Served between the moves, they would have brought the figure to about 3,180 / (3,180 + 242), 929 classes per 1,000 cycles.
 
@@ -1041,15 +1053,15 @@ Cells of the E stepping
 
 The frozen core allows E 59% utilization of cells and macros, 12,067 µm² of cell outlines against the 10,703 µm² of A's netlist, so about 1,360 µm² more (Riser-PRE design review, DR-E2). The walk adds these registers.
 
-===========================================  =====
-Part                                          Flops
-===========================================  =====
+==============================================  =========
+Part                                            Flops
+==============================================  =========
 6 staging lists (9 + 11 + 11 + 12 + 24 + 53)    720
 list of the records that stay                   111
 seen register                                   256
 walk pipeline, write register, control          about 250
 level updater, walk source and staged dispatch  about 300
-===========================================  =====
+==============================================  =========
 
 The logic beside them is mostly the 15-bit lookup of the relink state by class, a 256-way multiplexer, and the adders and selects of each list. A first synthesis with 8 staging lists needed 59.1% of the core, over the stop. The worst case is set by the 4 parked lists (Wait of an execution in the E stepping), so the walk keeps 6 lists, which leaves that bound as it was. Synthesis of the patched copy at 1176 ps then gives 11,950.9 µm² of cell outlines, 58.7% of the frozen core and 1,248 µm² more than A.
 

@@ -65,7 +65,7 @@ reason = "the input FIFO pointers cross in Gray code"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_gw_port.gw_running", "u_ingress.u_in_fifo_read.clk_up"]
-reason = "the level signals of the FIFO restart handshake, each held until the other side answers"
+reason = "the level signals of the FIFO restart handshake, each held until the other side answers while the gw_clk period is at most 12 clk periods"
 
 [[crossing]]
 scheme = "reset"
