@@ -20,6 +20,9 @@ export REPAIR_DESIGN_ARGS = -case_ports
 # still left 59 pins at 71 ps, so its sink slew aims lower.
 export CTS_ARGS = -max_sink_slew 55 -max_skew 40
 
+# The E stepping's tree copies clock gates next to their flops (scripts/stepping_e.mk gives the cause).
+E_CTS_ARGS = $(CTS_ARGS) -clone_clock_gates
+
 TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version)
 
 # The C stepping's repair keeps the logic of the A layout, which the frozen logic check compares
