@@ -31,6 +31,7 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off t
 # On this placement the A stepping's buffers, up to BUFx12f, gave two more levels and 26 ps more
 # insertion than in the A layout. With BUFx16f in the tree too, the insertion is that of the A tree.
 set tree_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+if {[info exists ::env(EXTRA_TREE_BUFFERS)]} { lappend tree_buffers {*}$::env(EXTRA_TREE_BUFFERS) }
 set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} { set cts_args $::env(CTS_ARGS) }
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$cts_args

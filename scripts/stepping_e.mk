@@ -99,8 +99,14 @@ $(E_REPORT_DONE): $(E_PLACE_DONE)
 	touch $@
 
 # clock tree as in the C stepping, each macro group at its aim and the register insertion at A's
+# The walk unit's lookup by class pulls the flops of each class row of the relink state apart, and
+# the 256 clock gates of those rows drive groups twice as wide as in A (13,300 against 5,800 um of
+# half-perimeter in all), and the tree came out two levels deeper with 32 ps more insertion. The
+# tree builder therefore copies clock gates next to their flops, and BUFx24 joins the trunk, which
+# halves the excess (runs/e-stepping.rst).
 E_CTS_DIR = $(E_BUILD)/cts
-E_CTS_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/cts_c.tcl flow/clock_c.tcl $(FUNC_SDC),$(E_PLACE_KEY))
+E_TREE_BUFFERS = BUFx24_ASAP7_75t_L
+E_CTS_KEY := $(call key,tools/tools.mk flow/setup.tcl flow/cts_c.tcl flow/clock_c.tcl $(FUNC_SDC),$(E_PLACE_KEY) $(E_TREE_BUFFERS) $(E_CTS_ARGS))
 E_CTS_DONE = $(E_CTS_DIR)/done.$(E_CTS_KEY)
 
 cts-e-stage: $(E_CTS_DONE)
@@ -109,6 +115,7 @@ $(E_CTS_DONE): $(E_PLACE_DONE)
 	rm -rf $(E_CTS_DIR)
 	mkdir -p $(E_CTS_DIR)
 	START_DB=$(E_PLACE_DIR)/placed.odb SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(E_PERIOD_PS) STAGE_DIR=$(E_CTS_DIR) \
+	  CTS_ARGS='$(E_CTS_ARGS)' EXTRA_TREE_BUFFERS='$(E_TREE_BUFFERS)' \
 	  $(PNR_RUN) -log $(E_CTS_DIR)/cts.log flow/cts_c.tcl > /dev/null || (tail -20 $(E_CTS_DIR)/cts.log; exit 1)
 	touch $@
 
