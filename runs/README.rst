@@ -407,6 +407,16 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 0
      - see record
      - 11,951
+   * - e-record
+     - 6b36780
+     - sign-off, alone, recorded
+     - 1176
+     - +42.3
+     - 0
+     - +10.2
+     - 0
+     - see record
+     - 11,951
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -431,8 +441,9 @@ was not kept.
 The release-1.4 rows are the release 1.3 layouts, rebuilt byte for byte by the release run of commit
 8282237 and judged with the testbench of release 1.4 (run record Release 1.4).
 
-The E rows (run record E stepping, first layout) are E layouts at 1176 ps, the patched RTL laid out
-again in the A outline. In e-lists-8 the patch kept 8 staging lists and the floorplan stopped; its
-area is the synthesized cell area. e-first is the first routed E layout, signed off alone without
-``--record``; its overflow is that of the trial route at the full capacity of the layers (816
-against the reduced capacities), and its area the synthesized cell outlines.
+The E rows (run record E stepping, layout and record) are E layouts at 1176 ps, the patched RTL laid
+out again in the A outline. In e-lists-8 the patch kept 8 staging lists and the floorplan stopped;
+its area is the synthesized cell area. e-first is the first routed E layout, signed off alone
+without ``--record``. e-record is the layout with gate copies and BUFx24 in the clock tree, signed
+off alone with ``--record``. Their overflow is that of the trial route at the full capacity of the
+layers (816 against the reduced capacities), and their area the synthesized cell outlines.

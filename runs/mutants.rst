@@ -625,6 +625,64 @@ from the reports:
         note: control: set aside by rule, without proof, and redrawn: 93, 107. ...
         note: survivor 110 (control): .../riser_pre_d/rtl/relink_state.v:188: '|group_any' stuck at 0 ...
 
+E's draw
+~~~~~~~~
+
+The mutants check of the recorded E sign-off (``make signoff-e SIGNOFF_FLAGS=--record`` on the E
+layout of commit 6b36780, with the patched RTL of ``make rtl-e`` and the bench of commit e70b985)
+drew its mutants from the patched copy:
+
+==========  =================  ==================  ===================  =========================
+Stepping    All, caught        Control, caught     Survivors            Set aside and redrawn
+==========  =================  ==================  ===================  =========================
+E, 1176 ps  26 of 30 (86.7%)   18 of 20 (90%)      4, 17, 18, 32;       107
+                                                   93, 110
+==========  =================  ==================  ===================  =========================
+
+Coverage on the same run is 98.4% of lines (2,068 of 2,102) and 97.8% of branches (929 of 950).
+The survivors mutate the same expressions as A's survivors, under other numbers where the patch has
+moved lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 70 22
+
+   * - E
+     - Change
+     - A's survivor
+   * - 4
+     - ``busy_delayed[writeback_inst]`` stuck at 0 in ``writeback_blocked`` of the merging buffer
+     - 4
+   * - 17
+     - the write enable of ``u_delta_fifo_0`` stuck at 1
+     - 16
+   * - 18
+     - the match of the first case item in the reference validity of the ingress price function stuck at 1
+     - 17
+   * - 32
+     - bit 2 of the relink scan pointer stuck at 1
+     - 7
+   * - 93
+     - ``state == S_BITMAP_READ`` stuck at 1 in the ingress bitmap request
+     - 93 (control)
+   * - 110
+     - ``|group_any`` stuck at 0 before the relink scan pointer
+     - 110 (control)
+
+Mutants 17, 18 and 93 lie in units that the patch does not change (the delta emitter, the price
+function and ingress), so the proofs of A's 16, 17 and 93 (``make mutant-proofs``) cover the same
+logic in E. Mutants 4, 32 and 110 change only when write-backs complete and the order in which
+pending relinks are dispatched, as A's do. The patch changes the relink state around the scan
+pointer, and E's port records for 32 and 110 were not simulated, so their answer rests on A's
+reading. Lines from the report::
+
+   PASS  mutants      2 of 2 items passed, 3818 s
+   all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   survivor 32 (all): .../riser_pre_e/rtl/relink_state.v:252: u_level_updater.u_relink_state.scan_pointer[2]
+     stuck at 1 (Yosys's $dff, pin Q, bit 2 of 8)
+   control: set aside by rule, without proof, and redrawn: 107
+
 Not checked
 -----------
 
