@@ -126,7 +126,7 @@ The engine holds one execution at a time. ``exe_ready`` is low for every instrum
 
 The second row is 524,288 relink reads at the 2.06 cycles a read that the bench case measured. The relinks of other instruments on the other merge engines can slow each read to about 2.4 cycles, but they need orders outside the level, so the level then holds fewer, and the last row bounds every case. The derivation is in the Riser-PRE specification (Relink time). The wait for the instrument lock before the relinks and the fills after them add a few thousand cycles at most. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
 
-In the E stepping one pass over a shared level takes the orders of every class on it that has a relink pending, for up to 6 destinations, and each destination is then merged once. The waits of the same cases are then as below, at 1176 ps. The derivation is in the Riser-PRE specification (Plan of the E stepping). The E stepping has not been signed off yet, so these figures come from the bench on its patched RTL.
+In the E stepping one pass over a shared level takes the orders of every class on it that has a relink pending, for up to 6 destinations, and each destination is then merged once. The waits of the same cases are then as below, at 1176 ps. The derivation is in the Riser-PRE specification (Plan of the E stepping). The figures come from the bench on its patched RTL, in the E sign-off's bench run.
 
 .. list-table::
    :header-rows: 1
