@@ -119,7 +119,7 @@ Ingress never holds an instrument lock while it asks for the key port. The key p
 Class shift
 ~~~~~~~~~~~
 
-Class shift holds these registers for each instrument, the burst queue and the 256-bit at-cap register.
+Class shift holds these registers for each instrument, the burst queue, the 256-bit at-cap register and the 96 flags of the bitmap words that hold a class.
 
 ======================  ==================================================================
 Register                Contents
@@ -135,6 +135,7 @@ start register          the burst selected last, with the old and new values of 
 burst queue             four slots, each with its instrument, old and new values, the
                         words still to read, the at-cap word mask and a 256-bit work mask
 at-cap register         one bit per class, set while the class is at its cap
+occupied words          one flag per bitmap word in use, set while the word holds a class
 ======================  ==================================================================
 
 The applied values (``ref_bid``, ``ref_offer``, their valid flags, ``win_base`` and ``tick_shift``) are exported to ingress and the level updater. They change at the edge at which a burst leaves the start register. An instrument is selected only while no lock of it is held and no burst of it is in flight, so the applied values never change under a lock.
@@ -356,7 +357,7 @@ An instrument is eligible for a burst when it has pending work, no burst of it i
 Work mask
 ~~~~~~~~~
 
-For the burst in the start register, class shift computes the old and new value and validity of the three references of each side. A reference counts as changed only when its validity changed, or it stayed valid and its value changed. Class shift reads the bitmap words of the changed references, all three words of a side whose window base changed, and all six words for a tick shift change.
+For the burst in the start register, class shift computes the old and new value and validity of the three references of each side. A reference counts as changed only when its validity changed, or it stayed valid and its value changed. Of the bitmap words of the changed references, all three words of a side whose window base changed, and all six words for a tick shift change, class shift reads only those that hold a class. It keeps one flag for each of the 96 words in use, which is written whenever ingress writes the word, high when any bit of the new word is set. Ingress writes a word only under the lock of its instrument, so the flags of an instrument do not change from its selection to the end of its burst. A burst of one class therefore reads one word, retires in the cycle its class is taken, and bursts of one class follow one another at one a cycle.
 
 Both bitmaps are read in parallel, one word per macro a cycle, oldest burst first. When no queued burst has a word left to read, the first word of the new burst is addressed at the edge at which it enters the queue. Each word is ORed into the work mask of its burst as it arrives, and the scan can start on the first word (Riser-PRE design review, R3-5). Every class lies in one word only, and the order of moves within a burst is free.
 

@@ -543,9 +543,11 @@ module class_shift (
     wire down_rose = old_both & new_both & (new_mid_down > old_mid_down);
     wire up_fell = old_both & new_both & (new_mid_up < old_mid_up);
 
-    // words are numbered 3 * side + reference
-    wire [5:0] side_rescan = {{3{start_rescan[1]}}, {3{start_rescan[0]}}};
-    wire [5:0] start_needed = {up_changed, bid_changed, offer_changed, down_changed, offer_changed, bid_changed} | side_rescan;
+    // words are numbered 3 * side + reference, and only those that hold a class are read
+    wire [95:0] occupied;
+    wire [5:0]  start_occupied = occupied[6 * start_inst +: 6];
+    wire [5:0]  side_rescan = {{3{start_rescan[1]}}, {3{start_rescan[0]}}};
+    wire [5:0]  start_needed = ({up_changed, bid_changed, offer_changed, down_changed, offer_changed, bid_changed} | side_rescan) & start_occupied;
     wire [5:0] start_cap_mask = {up_fell, bid_fell, offer_fell, down_rose, offer_rose, bid_rose} & ~side_rescan;
     wire       start_alloc = start_write & (|start_needed);
 
@@ -594,6 +596,30 @@ module class_shift (
             assign slot_cap_bus[8 * slot +: 8] = {1'b0, cap_mask[5:3], 1'b0, cap_mask[2:0]};
         end
     endgenerate
+
+    // bitmap words that hold a class
+    // Ingress writes a word only under the lock of its instrument, so the flags of an instrument
+    // never change while it is selected or has a burst in flight.
+    wire        occupied_clk;
+    wire        occupied_write = ing_bm_gnt & ing_bm_we & ~&ing_bm_addr[1:0];
+    wire [6:0]  occupied_index = 7'd6 * ing_bm_addr[5:2] + 7'd3 * ing_bm_side + {5'd0, ing_bm_addr[1:0]};
+    reg  [95:0] occupied_flags;
+
+    clock_gate u_occupied_gate (
+        .clk         (clk),
+        .enable      (occupied_write | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (occupied_clk)
+    );
+
+    always @(posedge occupied_clk) begin
+        if (!rst_n)
+            occupied_flags <= 96'd0;
+        else
+            occupied_flags[occupied_index] <= |ing_bm_wdata;
+    end
+
+    assign occupied = occupied_flags;
 
     // bitmap reads, oldest burst first
 

@@ -1082,8 +1082,8 @@ module class_shift_tb;
         cycles = last_move_edge - first_move_edge + 1;
         $display("class_shift: %0d moves of 8 short bursts in %0d cycles", moves, cycles);
         check(moves == 15 && cycles == 15, "short bursts back to back without idle cycles");
-        check(reads_of(0, 0, 0) == 1 && reads_of(0, 1, 1) == 1 && reads_of(0, 0, 2) == 0 && reads_of(0, 1, 0) == 0,
-              "a bid that moves beside an invalid offer reads one word a side");
+        check(reads_of(0, 0, 0) == 1 && reads_of(0, 1, 1) == 0 && reads_of(0, 0, 2) == 0 && reads_of(0, 1, 0) == 0,
+              "a bid that moves beside an invalid offer reads only the buy word that holds its classes");
 
         // the same bursts queued while delta_space is low, then released at once
         delta_space = 1'b0;
@@ -1144,7 +1144,7 @@ module class_shift_tb;
         clear_moves();
         send(11, 1011, 9, 1'b0, 1'b0);
         wait_quiet();
-        check(reads_of(11, 0, 0) == 1 && reads_of(11, 1, 1) == 1 && moves_of(100) == 1, "a bid made invalid reads its words");
+        check(reads_of(11, 0, 0) == 1 && reads_of(11, 1, 1) == 0 && moves_of(100) == 1, "a bid made invalid reads the word that holds its classes");
         clear_moves();
         send(11, 1017, 9, 1'b0, 1'b0);
         wait_quiet();
