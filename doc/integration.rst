@@ -134,7 +134,7 @@ Shift mode runs both clocks at 10 ns with ``scan_en``, ``scan_mode``, ``rst_n`` 
 Executions
 ----------
 
-``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book is about 1,260,000 cycles, 1.54 ms at 1219 ps, 1.48 ms at 1176 ps and 1.40 ms at 1111 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
+``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book at any rate of best price updates is about 1,400,000 cycles, 1.71 ms at 1219 ps, 1.65 ms at 1176 ps and 1.56 ms at 1111 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
 
 Scan
 ----

@@ -119,12 +119,14 @@ The engine holds one execution at a time. ``exe_ready`` is low for every instrum
      - about 1,080,000
      - 1.32 ms
      - 1.27 ms
-   * - Bound, every read slowed to 2.4 cycles by relinks of other instruments
-     - about 1,260,000
-     - 1.54 ms
-     - 1.48 ms
+   * - Bound at any rate of best price updates, every read slowed to 2.4 cycles by relinks of other instruments and every class state access of the execution waiting its longest
+     - about 1,400,000
+     - 1.71 ms
+     - 1.65 ms
 
-The second row is 524,288 relink reads at the 2.06 cycles a read that the bench case measured. The relinks of other instruments on the other merge engines can slow each read to about 2.4 cycles, but they need orders outside the level, so the level then holds fewer, and the last row bounds every case. The derivation is in the Riser-PRE specification (Relink time). The wait for the instrument lock before the relinks and the fills after them add a few thousand cycles at most. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
+The second row is 524,288 relink reads at the 2.06 cycles a read that the bench case measured. The relinks of other instruments on the other merge engines can slow each read to about 2.4 cycles, but they need orders outside the level, so the level then holds fewer, and about 1,260,000 cycles bound the relinks of every case. The derivation is in the Riser-PRE specification (Relink time).
+
+The rest of the bound comes from the class state memory, which repricing shares with the execution (Throughput and latency), and it holds however fast best price updates arrive. A read of a parked list waits at most 5 cycles, so each of the up to 256 relinks adds at most 5. A relink on a parked list whose class has a change waiting for write-back waits for at most 16 write-backs of at most 12 cycles each, 192 cycles. A fill that needs a new entry while all 16 are in use waits for one write-back, whose instrument's bursts are held back meanwhile. The bursts in flight hold at most the 256 classes of the engine, at one class a cycle less one in 5, so that write-back ends within about 350 cycles, and an execution fills at most 256 classes. Over one execution this adds at most 256 x (5 + 192) + 256 x 350, about 140,000 cycles. The wait for the instrument lock before the relinks adds at most one burst of the instrument and one add or cancel, a few hundred cycles. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
 
 In the E stepping one pass over a shared level takes the orders of every class on it that has a relink pending, for up to 6 destinations, and each destination is then merged once. The waits of the same cases are then as below, at 1176 ps. The derivation is in the Riser-PRE specification (Plan of the E stepping). The E stepping has not been signed off yet, so these figures come from the bench on its patched RTL.
 
@@ -149,7 +151,8 @@ In the E stepping one pass over a shared level takes the orders of every class o
      - 0.30 ms
      - about 1,080,000
 
-These times hold while repricing pauses now and then. Write-backs of class total changes, and relinks that move a class into or out of its parked list, use the class state memory, which bursts of other instruments take in every cycle while they run back to back. An execution whose fills need a new entry when all 16 are in use, or whose relinks include such a relink, then waits until the bursts pause.
+The class state waits of the A bound add at most about 140,000 cycles to the E bound as well.
+
 
 Gateway packets
 ---------------
@@ -292,6 +295,6 @@ A burst reprices one class a cycle, and bursts of different instruments follow o
 
 Without contention, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0.
 
-Repricing has the first claim on the class memories. While bursts run back to back, adds, cancels and class releases wait, and the input FIFO holds up to 64 words before ``ord_ready`` falls. Executions go on meanwhile until the class total changes waiting to be written back concern 16 classes. The rate of other traffic that can be served beside repricing is given in the Riser-PRE specification.
+Repricing has the first claim on the class memories. While bursts run back to back, adds, cancels and class releases wait, and the input FIFO holds up to 64 words before ``ord_ready`` falls. Executions go on meanwhile. While an execution is held and a class state access that it needs waits (a parked list read, or a write-back of a class total change), and while all 16 entries that hold such changes are in use, repricing gives up at most one class in 5 cycles, and the bursts of the instrument whose change is written to free an entry wait until it is written. Otherwise, and with no other traffic, repricing loses nothing. The rate of other traffic that can be served beside repricing is given in the Riser-PRE specification.
 
 When many classes that share one level move together, their relinks take long, and an execution of their instrument waits for them with ``exe_ready`` low for every instrument, for the times given under Executions.

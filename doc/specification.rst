@@ -352,7 +352,7 @@ Pending work
 
 Each instrument has one pending slot for a best price update, one for a window base change of each side and one for a tick shift change. An update accepted while another is pending replaces it. Updates of one instrument are thus conflated, and the moves of a burst are computed from the last applied values to the pending ones.
 
-An instrument is eligible for a burst when it has pending work, no burst of it is in flight (``burst_busy`` low), and no lock of it is held or granted in that cycle. Eligible instruments are selected round robin, one a cycle, into the start register, which holds the old (applied) and new values of the instrument. From there the burst enters the burst queue when a slot is free, and its new values become the applied values at that edge. A burst with no bitmap word to read takes no slot and only applies its values. With the start register, up to five bursts of different instruments are in flight.
+An instrument is eligible for a burst when it has pending work, no burst of it is in flight (``burst_busy`` low), no lock of it is held or granted in that cycle, and no write-back holds its bursts back (Merging buffer). Eligible instruments are selected round robin, one a cycle, into the start register, which holds the old (applied) and new values of the instrument. From there the burst enters the burst queue when a slot is free, and its new values become the applied values at that edge. A burst with no bitmap word to read takes no slot and only applies its values. With the start register, up to five bursts of different instruments are in flight.
 
 Work mask
 ~~~~~~~~~
@@ -366,7 +366,7 @@ A class that is at its cap stays there when its reference moves further in the c
 Class scan
 ~~~~~~~~~~
 
-Only the burst at the head of the queue is scanned, one class a cycle. Two 256-bit find-first-set units look at its work mask, one with the at-cap classes masked off and one on the whole mask. Classes off their cap are taken first, then classes at their cap, each lowest class number first, because a class at its cap often stays there. While ``delta_space`` is low, class shift takes no class.
+Only the burst at the head of the queue is scanned, one class a cycle. Two 256-bit find-first-set units look at its work mask, one with the at-cap classes masked off and one on the whole mask. Classes off their cap are taken first, then classes at their cap, each lowest class number first, because a class at its cap often stays there. While ``delta_space`` is low, class shift takes no class, and it takes none in a cycle in which the level updater raises ``st_yield``, so that ``u_class_state`` is free in the next cycle (Merging buffer and other traffic).
 
 The head burst retires in the cycle its last class is taken, once all of its words have arrived, so short bursts follow one another with no idle cycle. Queued bursts right behind it whose words have all arrived empty retire with it and take no scan cycle.
 
@@ -506,7 +506,7 @@ Merging buffer
 
 The merging buffer holds the class total changes of adds, cancels and fills until they are written to ``u_class_state``. It has 16 entries. Each entry holds a class, its instrument, a change of order count and of quantity, and optionally a new parked list head and tail. The changes are kept modulo the width of the fields they are added to (12 and 24 bits), which gives the same sums as signed changes. A change to a class that already has an entry is merged into it.
 
-The buffer is forwarded into every move of its classes. It is not forwarded into the descriptor of a parked list. A job on a parked list waits instead until the entry of its class has been written back, and takes the class state word as its descriptor. An entry is written back by a read, an add and a write of ``u_class_state`` in cycles when class shift, initialization and parked list reads leave the port free. No write-back is started or completed while its instrument is in a burst or was in the cycle before, because the moves of a burst carry the count read before the write. A write-back cut off that way starts again later. While every entry is in use, ``exe_ready`` is low, and an event whose change needs a new entry waits in the event stage, with the events behind it and any fill at ``ev_ready``.
+The buffer is forwarded into every move of its classes. It is not forwarded into the descriptor of a parked list. A job on a parked list waits instead until the entry of its class has been written back, and takes the class state word as its descriptor. An entry is written back by a read, an add and a write of ``u_class_state`` in cycles when class shift, initialization and parked list reads leave the port free. No write-back is started or completed while its instrument is in a burst or was in the cycle before, because the moves of a burst carry the count read before the write. A write-back cut off that way starts again later. While every entry is in use, ``exe_ready`` is low, and an event whose change needs a new entry waits in the event stage, with the events behind it and any fill at ``ev_ready``. A write-back started then takes the next entry in turn whatever its instrument. Its read may fall inside a burst of that instrument, because no other unit writes the word. It raises ``writeback_hold`` with the instrument, so that class shift selects no burst of it, and it is not cut off: its write waits for the burst in flight to end and then completes, which frees the entry.
 
 Free list
 ~~~~~~~~~
@@ -676,9 +676,11 @@ Merging buffer and other traffic
 
 An entry holds 8 bits of class, 4 of instrument, 12 of count change, 24 of quantity change, 22 of parked head and tail with a flag, and a valid bit, 72 bits in all and 1,152 flops for 16 entries.
 
-Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. Repricing has the first claim on both memories, so while bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs wait for the class state port. Executions use neither memory and go on until their changes fill the merging buffer. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
+Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. Repricing has the first claim on both memories, so while bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs and parked list reads wait for the class state port. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
 
-One class a cycle therefore holds at any rate of other traffic, as long as updates wait for at least one instrument that no lock holds. Two rules keep other traffic from holding updates back. Ingress takes no instrument lock while it waits for the key port (Ingress), and an execution that waits for its lock holds back only the updates of its own instrument (Class shift). Without them an add that held its lock through that wait stalled the execution of its instrument, ``bbo_ready`` fell for every instrument until the execution had its lock, and the burst queue drained. In the workload run below this cost 87 of 99 lost cycles (969 classes per 1,000 cycles), and 12 more were lost to bursts that restarted from an empty queue.
+An execution needs the class state port in three cases, and a wait there would otherwise last as long as the bursts. A relink or request that leaves a parked list reads the class state word in the descriptor stage, which holds every dispatch until the read is done. A relink or request on a parked list whose class has a merging-buffer entry waits for its write-back. A fill or completion that needs a new entry while all 16 are in use waits for any write-back. The level updater therefore counts the cycles in which such an access has waited behind class shift, and after 3 it raises ``st_yield`` for one cycle. Class shift then takes no class (Class scan), and the access has the port in the next cycle. A parked list read counts while an execution is held, from its acceptance to its execution delta or reject. A write-back counts while every entry is in use, or once a relink of the held execution's instrument or a request has been seen waiting for the write-back of its parked list, until the execution ends. Each such access thus waits at most 5 cycles, and a write-back, which reads, adds and writes, takes at most 12. While they wait, repricing gives up at most one class in 5 cycles. Otherwise, and with no other traffic at all, it gives up nothing.
+
+One class a cycle therefore holds at any rate of other traffic that no held execution waits for, as long as updates wait for at least one instrument that no lock holds. Two rules keep other traffic from holding updates back. Ingress takes no instrument lock while it waits for the key port (Ingress), and an execution that waits for its lock holds back only the updates of its own instrument (Class shift). Without them an add that held its lock through that wait stalled the execution of its instrument, ``bbo_ready`` fell for every instrument until the execution had its lock, and the burst queue drained. In the workload run below this cost 87 of 99 lost cycles (969 classes per 1,000 cycles), and 12 more were lost to bursts that restarted from an empty queue.
 
 The other traffic is served in the cycles that bursts leave free. Over an interval of N cycles in which bursts reprice R classes, F = N − R cycles are free on both class memories. The other traffic of the interval needs K cycles of the class key port and 2W cycles of the class state port, where
 

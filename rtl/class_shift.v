@@ -69,6 +69,9 @@ module class_shift (
     output             st_req,
     output     [7:0]   st_addr,
     input      [63:0]  st_rdata,
+    input              st_yield,
+    input              writeback_hold,
+    input      [3:0]   writeback_hold_inst,
 
     output reg         mv_valid,
     output reg [7:0]   mv_class,
@@ -388,7 +391,9 @@ module class_shift (
     // pipeline valid bits out of the lock and selection paths
     assign burst_busy = busy_held | busy_start;
 
-    wire [15:0] eligible = pending_any & ~burst_busy & ~ing_taken & ~x_taken & ~({16{ing_grant_now}} & ing_onehot);
+    // an instrument whose class change must be written back to free the merging buffer waits
+    wire [15:0] writeback_taken = writeback_hold ? (16'd1 << writeback_hold_inst) : 16'd0;
+    wire [15:0] eligible = pending_any & ~burst_busy & ~ing_taken & ~x_taken & ~writeback_taken & ~({16{ing_grant_now}} & ing_onehot);
     wire [15:0] eligible_above = eligible & {select_above, 1'b0};
     wire [15:0] candidates = (|eligible_above) ? eligible_above : eligible;
     wire [3:0]  select_inst;
@@ -753,7 +758,8 @@ module class_shift (
         end
     endgenerate
 
-    wire pick = live[head] & any_found & delta_space;
+    // a cycle without a class leaves the class state port to the level updater
+    wire pick = live[head] & any_found & delta_space & ~st_yield;
     wire rest_empty = pick ? ~any_more : ~any_found;
     wire head_done = live[head] & complete[head] & rest_empty;
 

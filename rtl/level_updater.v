@@ -27,6 +27,9 @@ module level_updater #(
     /* verilator lint_on UNUSEDSIGNAL */
     input                          st_req,
     input  [7:0]                   st_addr,
+    output                         st_yield,
+    output                         writeback_hold,
+    output [3:0]                   writeback_hold_inst,
 
     output                         lv0_ce,
     output                         lv0_we,
@@ -1304,11 +1307,45 @@ module level_updater #(
         .writeback_class   (writeback_class),
         .writeback_data    (writeback_data),
         .writeback_done    (writeback_done),
+        .hold              (writeback_hold),
+        .hold_inst         (writeback_hold_inst),
         .st_rdata          (st_rdata[57:0]),
         .retire_valid      (retire_valid),
         .retire_class      (retire_class),
         .retire_zero       (retire_zero)
     );
+
+    // share of the class state port
+    // An access that an execution needs and that has waited STATE_WAIT_LIMIT cycles behind class
+    // shift asks it to skip one class, so that bursts back to back cannot hold the execution for
+    // ever. A parked read in the descriptor stage holds every dispatch. Write-backs are needed
+    // while the buffer is full, or once a relink of the instrument or a request was seen waiting
+    // for the write-back of its parked list.
+    localparam STATE_WAIT_LIMIT = 2'd3;
+
+    reg        buffer_needed;
+    reg  [1:0] state_wait;
+    wire       execution_held = execution_state != EXECUTION_EMPTY;
+    wire       relink_buffered = relink_ready && !relink_null && !read_cur[5] && read_buffered && read_inst == execution_inst;
+    wire       request_buffered = request_active && !request_new && !read_inflight && !read_cur[5] && read_buffered;
+    wire       state_wanted = (fetch_valid && fetch_park_read && job_port_free && execution_held)
+                           || (writeback_valid && (buffer_full || buffer_needed));
+
+    always @(posedge clk) begin
+        if (!rst_n || !execution_held)
+            buffer_needed <= 1'b0;
+        else if (relink_buffered || request_buffered)
+            buffer_needed <= 1'b1;
+    end
+
+    assign st_yield = state_wait == STATE_WAIT_LIMIT;
+
+    always @(posedge clk) begin
+        if (!rst_n || st_yield || !(state_wanted && st_req))
+            state_wait <= 2'd0;
+        else
+            state_wait <= state_wait + 2'd1;
+    end
 
     // class state port: class shift reads first, then initialization, parked reads and write-back
     assign st_ce     = st_req || init_active || parked_read_now || writeback_valid;

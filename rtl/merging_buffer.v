@@ -27,6 +27,8 @@ module merging_buffer (
     output     [7:0]  writeback_class,
     output     [63:0] writeback_data,
     input             writeback_done,
+    output            hold,
+    output     [3:0]  hold_inst,
     input      [57:0] st_rdata,
     output            retire_valid,
     output     [7:0]  retire_class,
@@ -51,7 +53,7 @@ module merging_buffer (
         for (entry = 0; entry < 16; entry = entry + 1) begin
             move_compare[entry]        = valid[entry] && entry_key[12*entry +: 8] == move_input_class;
             load_compare[entry]        = valid[entry] && entry_key[12*entry +: 8] == change_load_class;
-            writeback_candidate[entry] = valid[entry] && !burst_busy[entry_key[12*entry+8 +: 4]] && !busy_delayed[entry_key[12*entry+8 +: 4]];
+            writeback_candidate[entry] = valid[entry] && (full || (!burst_busy[entry_key[12*entry+8 +: 4]] && !busy_delayed[entry_key[12*entry+8 +: 4]]));
         end
     end
 
@@ -131,6 +133,7 @@ module merging_buffer (
     reg [3:0]  writeback_pointer;
     reg [7:0]  writeback_class_q;
     reg [3:0]  writeback_inst;
+    reg        writeback_held;
 
     wire [35:0] writeback_totals = select_totals(writeback_select, entry_totals);
     wire [22:0] writeback_list   = select_list(writeback_select, entry_list);
@@ -230,11 +233,13 @@ module merging_buffer (
             writeback_pointer <= 4'd0;
             writeback_class_q <= 8'd0;
             writeback_inst    <= 4'd0;
+            writeback_held    <= 1'b0;
         end else begin
             writeback_select  <= writeback_pick;
             writeback_pointer <= index_of(writeback_pick) + 4'd1;
             writeback_class_q <= writeback_pick_key[7:0];
             writeback_inst    <= writeback_pick_key[11:8];
+            writeback_held    <= full;
         end
     end
 
@@ -261,7 +266,7 @@ module merging_buffer (
                 WRITEBACK_WRITE: begin
                     if (writeback_done)
                         writeback_state <= WRITEBACK_IDLE;
-                    else if (burst_busy[writeback_inst] || busy_delayed[writeback_inst])
+                    else if ((burst_busy[writeback_inst] || busy_delayed[writeback_inst]) && !writeback_held)
                         writeback_state <= WRITEBACK_IDLE;
                     else if (writeback_hit)
                         writeback_state <= WRITEBACK_PREPARE;
@@ -309,6 +314,11 @@ module merging_buffer (
             writeback_word[57:36] <= writeback_list[0] ? writeback_list[22:1] : memory_word[57:36];
         end
     end
+
+    // A write-back started while every entry is in use keeps its entry and holds the bursts of its
+    // instrument back until it is written, because an entry must come free for the event stage.
+    assign hold      = writeback_held && writeback_state != WRITEBACK_IDLE;
+    assign hold_inst = writeback_inst;
 
     assign writeback_valid = (writeback_state == WRITEBACK_READ) || (writeback_state == WRITEBACK_WRITE && !writeback_blocked);
     assign writeback_write = writeback_state == WRITEBACK_WRITE;

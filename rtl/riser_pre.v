@@ -480,6 +480,9 @@ module riser_pre #(
     wire [3:0]   xlock_inst;
     wire         xlock_gnt;
     wire         st_req;
+    wire         st_yield;
+    wire         writeback_hold;
+    wire [3:0]   writeback_hold_inst;
     wire [7:0]   st_addr;
     wire         mv_valid;
     wire [7:0]   mv_class;
@@ -552,6 +555,9 @@ module riser_pre #(
         .xlock_inst      (xlock_inst),
         .xlock_gnt       (xlock_gnt),
         .st_req          (st_req),
+        .st_yield        (st_yield),
+        .writeback_hold  (writeback_hold),
+        .writeback_hold_inst (writeback_hold_inst),
         .st_addr         (st_addr),
         .st_rdata        (st_rdata),
         .mv_valid        (mv_valid),
@@ -635,6 +641,9 @@ module riser_pre #(
         .st_wdata         (st_wdata),
         .st_rdata         (st_rdata),
         .st_req           (st_req),
+        .st_yield         (st_yield),
+        .writeback_hold   (writeback_hold),
+        .writeback_hold_inst (writeback_hold_inst),
         .st_addr          (st_addr),
         .lv0_ce          (lv_ce[0]),
         .lv0_we          (lv_we[0]),

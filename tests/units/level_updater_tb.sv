@@ -48,6 +48,9 @@ module level_updater_tb #(
     logic         hog = 1'b0;
     wire          st_req = burst_read | hog;
     wire  [7:0]   st_addr = burst_read ? burst_address : 8'd0;
+    wire          st_yield;
+    wire          writeback_hold;
+    wire  [3:0]   writeback_hold_inst;
 
     wire          lv0_ce, lv0_we, lv1_ce, lv1_we, lv2_ce, lv2_we, lv3_ce, lv3_we;
     wire  [7:0]   lv0_addr, lv1_addr, lv2_addr, lv3_addr;
