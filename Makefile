@@ -394,6 +394,7 @@ signoff-early: $(PLACE_DONE)
 # once the A placement, whose chains C keeps, stands. The last line counts the steps.
 define CI_STEPS
 a    synth              stops
+a    reset-capture
 a    floorplan          stops
 a    placement          stops
 a    report

@@ -94,6 +94,18 @@ checks-a:
 checks-b:
 	$(call stepping_checks,b,-b,$(ECO_CHECKS_DIR))
 
+# flops that a reset does not clear but whose next state sees the asynchronous assertion of its
+# synchronizer, in the synthesized netlist
+.PHONY: reset-capture
+RESET_CAPTURE_NETLIST = $(SYNTH_DIR)/synth.v
+
+$(RESET_CAPTURE_NETLIST):
+	@echo "$@ does not exist, so the check cannot run (make synth builds it)"; exit 1
+
+reset-capture: $(RESET_CAPTURE_NETLIST)
+	python3 scripts/reset_capture.py --netlist $< --top $(DESIGN_TOP) --hold-low scan_en scan_mode \
+	  --liberty $(LIB_SLOW) $(MACRO_LIB)
+
 # proofs that surviving mutants equal the RTL, and their controls
 # Each case under formal/ lays out the RTL twice, applies its mutation and runs its proof
 # (formal/prove.py). A mutant case passes only on a proof, a control only when the solver shows
