@@ -20,6 +20,7 @@
     "rtl/regfile_64x64.v",
     "rtl/relink_state.v",
     "rtl/reset_sync.v",
+    "rtl/reset_clocked.v",
     "rtl/sram_256x64.v",
     "rtl/sram_64x256.v",
     "rtl/sync_2ff.v"

@@ -20,6 +20,7 @@
     "build/riser_pre_d/rtl/regfile_64x64.v",
     "build/riser_pre_d/rtl/relink_state.v",
     "build/riser_pre_d/rtl/reset_sync.v",
+    "build/riser_pre_d/rtl/reset_clocked.v",
     "build/riser_pre_d/rtl/sram_256x64.v",
     "build/riser_pre_d/rtl/sram_64x256.v",
     "build/riser_pre_d/rtl/sync_2ff.v"

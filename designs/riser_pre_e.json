@@ -21,6 +21,7 @@
     "build/riser_pre_e/rtl/relink_state.v",
     "build/riser_pre_e/rtl/relink_walker.v",
     "build/riser_pre_e/rtl/reset_sync.v",
+    "build/riser_pre_e/rtl/reset_clocked.v",
     "build/riser_pre_e/rtl/sram_256x64.v",
     "build/riser_pre_e/rtl/sram_64x256.v",
     "build/riser_pre_e/rtl/sync_2ff.v"

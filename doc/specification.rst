@@ -66,7 +66,7 @@ WAIT_UP        from WAIT_DOWN                                       synchronized
 RUN            from WAIT_UP                                         own reset, or ``rst_n`` seen low
 =============  ===================================================  =====================================
 
-In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while the output of the ``reset_sync`` of ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The unit contains the ``reset_sync`` of ``gw_rst_n``, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
+In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The write position, the packet end and the published pointer outlive ``gw_rst_n``, so they see it only through the ``reset_clocked`` that follows its ``reset_sync`` (Reset and initialization). The input register follows ``ord_data`` whenever the registered ready is high, so that a word whose transfer ``in_valid`` caught at the edge where a reset fell is written whole. The unit contains the ``reset_sync`` and ``reset_clocked`` of ``gw_rst_n``, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
 
 Ingress
 ~~~~~~~
@@ -529,7 +529,7 @@ A class number is also the index of its orders' class field, its bitmap bit, its
 Reset and initialization
 ------------------------
 
-Every flop outside the reset synchronizers has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Each domain uses the output of the ``reset_sync`` of its reset, which asserts asynchronously and releases after two edges. A reset of the other domain is used only after a ``sync_2ff`` on both edges, because an asynchronous assertion is safe only in the domain that the synchronizer belongs to. Each clock-gated group has the reset ORed into its enable to leave reset known. Both clocks must run while a reset is asserted.
+Every flop outside the reset synchronizers has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The output of the ``reset_sync`` of each reset asserts asynchronously and releases after two edges. It takes the readies of its domain low at once (``bbo_ready``, ``exe_ready`` and ``delta_valid`` ANDed with it at the top, ``ord_ready`` in the gateway port), and in the ``gw_clk`` domain it clears the flags of the restart handshake. No other flop sees it. An edge inside the setup window of the assertion can give each flop its own view of the reset, so a flop that the reset does not clear could capture a mix of its old and next values. Every other flop therefore sees the output of a ``reset_clocked``, two plain flops of the domain behind the ``reset_sync``, whose output falls two or three edges after the assertion and rises two edges after that of the ``reset_sync``. A reset of the other domain is used only after a ``sync_2ff`` on both edges, because an asynchronous assertion is safe only in the domain that the synchronizer belongs to. Each clock-gated group has the reset ORed into its enable to leave reset known. Both clocks must run while a reset is asserted. ``make reset-capture`` checks the synthesized netlist for any flop that a reset does not clear and whose next state or clock gate sees the asynchronous output of a ``reset_sync``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -551,9 +551,9 @@ Reset of the clk domain
 ``rst_n`` alone clears the whole engine. The sequence is:
 
 1. ``rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``bbo_ready``, ``exe_ready`` and ``delta_valid`` low with it.
-2. From the next ``clk`` edge every ``clk`` register is held in reset. ``clk_up`` is 0, and ingress loses its packet in hand.
+2. From the third or fourth ``clk`` edge, through ``reset_clocked``, every ``clk`` register is held in reset. ``clk_up`` is 0, and ingress loses its packet in hand. What the logic takes from the ports before that edge is discarded with the rest of the book.
 3. The gateway port sees ``rst_n`` low after two ``gw_clk`` edges and enters WAIT_DOWN. ``gw_running`` falls, the write position returns to the last packet end, and ``ord_ready`` falls with the synchronized ``rst_n``, within 3 ``gw_clk`` cycles of the assertion. Words accepted until then are written and later discarded.
-4. ``rst_n`` rises and its ``reset_sync`` releases after two ``clk`` edges. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
+4. ``rst_n`` rises, its ``reset_sync`` releases after two ``clk`` edges and its ``reset_clocked`` two edges later. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
 5. The gateway port sees ``rst_n`` high and ``clk_up`` at 0, and enters WAIT_UP.
 6. Ingress waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the words left in the FIFO, and raises ``clk_up``.
 7. The gateway port sees ``clk_up`` at 1, enters RUN and raises ``ord_ready``.
@@ -564,7 +564,7 @@ Reset of the gw_clk domain
 ``gw_rst_n`` alone leaves the book, the deltas and the west and east ports as they are. The sequence is:
 
 1. ``gw_rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``ord_ready`` low.
-2. From the next ``gw_clk`` edge the gateway port is held in WAIT_DOWN, and its write position returns to the last packet end, which drops a partly written packet. The published pointer is not cleared and comes to rest on that packet end.
+2. From the next ``gw_clk`` edge the gateway port is held in WAIT_DOWN. From the third or fourth edge, through ``reset_clocked``, its write position returns to the last packet end, which drops a partly written packet. A word whose transfer the input register caught at the edge of the assertion is written whole, and is kept when it ends a packet. The published pointer is not cleared and comes to rest on that packet end.
 3. Ingress sees ``gw_rst_n`` low after two ``clk`` edges and stops reading. A packet whose words have all been read is completed with its response, an add with only its first word read is dropped, and ``clk_up`` falls.
 4. ``gw_rst_n`` rises and its ``reset_sync`` releases after two ``gw_clk`` edges. The gateway port sees ``clk_up`` at 0 and enters WAIT_UP.
 5. Ingress sees ``gw_rst_n`` high, waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the packets published but not read, and raises ``clk_up``.
@@ -608,7 +608,7 @@ Scan
 
 The flops are replaced by SDFH scan flops after the floorplan and stitched by location into 16 chains after global placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a domain. The two flops of each ``reset_sync`` are asynchronous-reset flops and are not scanned. Every other flop is on a chain.
 
-``scan_en`` selects the scan input of every scan flop and is the test enable of the clock gates, which keeps all gated clocks running during shift. ``scan_mode`` bypasses the reset synchronizers (``rst_n_out`` follows ``rst_n_in``), and the tester drives the resets directly. Shift runs both clocks at 10 ns. Until the chains are stitched, ``scan_out`` is tied low in the RTL.
+``scan_en`` selects the scan input of every scan flop and is the test enable of the clock gates, which keeps all gated clocks running during shift. ``scan_mode`` bypasses the reset synchronizers and ``reset_clocked`` (``rst_n_out`` follows ``rst_n_in``), and the tester drives the resets directly. Shift runs both clocks at 10 ns. Until the chains are stitched, ``scan_out`` is tied low in the RTL.
 
 Timing
 ------

@@ -19,15 +19,26 @@ module gw_port (
     localparam OPCODE_ADD = 4'd1;
 
     wire       gw_reset_n;
+    wire       gw_reset_clocked_n;
     wire       main_reset_n;
     wire [6:0] rptr_gray_sync;
     wire       clk_up_sync;
 
+    // gw_rst_n takes ord_ready low as it is asserted. A flop that the reset does not clear sees it
+    // only through flops of gw_clk, so that no edge captures a reset that changes within its setup
+    // window.
     reset_sync u_gw_reset_sync (
         .clk       (gw_clk),
         .rst_n_in  (gw_rst_n),
         .scan_mode (scan_mode),
         .rst_n_out (gw_reset_n)
+    );
+
+    reset_clocked u_gw_reset_clocked (
+        .clk       (gw_clk),
+        .rst_n_in  (gw_reset_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (gw_reset_clocked_n)
     );
 
     sync_2ff u_main_reset_sync (
@@ -49,7 +60,9 @@ module gw_port (
     );
 
     // pointers clear only in both resets
-    wire power_up_clear = !gw_reset_n && !main_reset_n;
+    // The pointers and the packet end outlive gw_rst_n, so they see it through flops of gw_clk.
+    // The handshake flags are cleared by it, and stop the port at the first edge.
+    wire power_up_clear = !gw_reset_clocked_n && !main_reset_n;
     wire link_reset = !gw_reset_n || !main_reset_n;
 
     // link handshake
@@ -77,7 +90,7 @@ module gw_port (
     wire word_is_last = expect_second || ord_data[63:60] != OPCODE_ADD;
 
     always @(posedge gw_clk) begin
-        if (!gw_reset_n || !gw_running) begin
+        if (!gw_reset_clocked_n || !gw_running) begin
             in_valid <= 1'b0;
             expect_second <= 1'b0;
         end else begin
@@ -88,15 +101,17 @@ module gw_port (
         end
     end
 
+    // in_data follows the port whenever the registered ready is high, so that it holds the whole
+    // word whenever in_valid caught a transfer at the edge where a reset fell
     clock_gate u_in_data_gate (
         .clk         (gw_clk),
-        .enable      (transfer || !gw_reset_n),
+        .enable      ((ord_valid && registered_ready) || !gw_reset_clocked_n),
         .test_enable (scan_en),
         .gclk        (in_data_gclk)
     );
 
     always @(posedge in_data_gclk) begin
-        if (!gw_reset_n) begin
+        if (!gw_reset_clocked_n) begin
             in_data <= 64'd0;
         end else begin
             in_data <= ord_data;
@@ -121,12 +136,12 @@ module gw_port (
         if (power_up_clear) begin
             write_position <= 7'd0;
             packet_end <= 7'd0;
-        end else if (in_valid && gw_reset_n) begin
+        end else if (in_valid && gw_reset_clocked_n) begin
             write_position <= position_next;
             if (!expect_second) begin
                 packet_end <= position_next;
             end
-        end else if (!gw_running || !gw_reset_n) begin
+        end else if (!gw_running || !gw_reset_clocked_n) begin
             write_position <= packet_end;
         end
     end
@@ -174,7 +189,7 @@ module gw_port (
     wire [7:0] committed = {1'b0, occupancy} + {7'd0, in_valid} + {7'd0, transfer};
 
     always @(posedge gw_clk) begin
-        if (!gw_reset_n) begin
+        if (!gw_reset_clocked_n) begin
             registered_ready <= 1'b0;
         end else begin
             registered_ready <= running_next && committed <= 8'd63;

@@ -26,13 +26,23 @@ module riser_pre #(
     localparam N = MERGE_ENGINES;
 
     // main clock reset
+    // The readies of the clk ports fall as rst_n is asserted. Every flop sees the reset only through
+    // flops of clk, so that no edge captures a reset that changes within its setup window.
     wire clk_rst_n;
+    wire clk_reset_n;
 
     reset_sync u_reset_sync_clk (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .scan_mode (scan_mode),
         .rst_n_out (clk_rst_n)
+    );
+
+    reset_clocked u_reset_clocked_clk (
+        .clk       (clk),
+        .rst_n_in  (clk_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (clk_reset_n)
     );
 
     // initialization
@@ -43,11 +53,20 @@ module riser_pre #(
     reg  engine_ready;
 
     always @(posedge clk) begin
-        if (!clk_rst_n)
+        if (!clk_reset_n)
             engine_ready <= 1'b0;
         else
             engine_ready <= shift_init_done & level_init_done & xbar_init_done & delta_init_done;
     end
+
+    // port readies and valids
+    wire shift_bbo_ready;
+    wire updater_exe_ready;
+    wire emitter_delta_valid;
+
+    assign bbo_ready = shift_bbo_ready & clk_rst_n;
+    assign exe_ready = updater_exe_ready & clk_rst_n;
+    assign delta_valid = emitter_delta_valid & clk_rst_n;
 
     // scan chains are stitched after placement
     assign scan_out = 16'h0000;
@@ -411,7 +430,7 @@ module riser_pre #(
 
     ingress u_ingress (
         .clk              (clk),
-        .rst_n            (clk_rst_n),
+        .rst_n            (clk_reset_n),
         .scan_en          (scan_en),
         .gw_rst_n         (gw_rst_n),
         .engine_ready     (engine_ready),
@@ -500,12 +519,12 @@ module riser_pre #(
 
     class_shift u_class_shift (
         .clk             (clk),
-        .rst_n           (clk_rst_n),
+        .rst_n           (clk_reset_n),
         .scan_en         (scan_en),
         .engine_ready    (engine_ready),
         .init_done       (shift_init_done),
         .bbo_valid       (bbo_valid),
-        .bbo_ready       (bbo_ready),
+        .bbo_ready       (shift_bbo_ready),
         .bbo_data        (bbo_data),
         .key_ce          (key_ce),
         .key_we          (key_we),
@@ -623,12 +642,12 @@ module riser_pre #(
         .MERGE_ENGINES (N)
     ) u_level_updater (
         .clk              (clk),
-        .rst_n            (clk_rst_n),
+        .rst_n            (clk_reset_n),
         .scan_en          (scan_en),
         .engine_ready     (engine_ready),
         .init_done        (level_init_done),
         .exe_valid        (exe_valid),
-        .exe_ready        (exe_ready),
+        .exe_ready        (updater_exe_ready),
         .exe_data         (exe_data),
         .xlock_req        (xlock_req),
         .xlock_inst       (xlock_inst),
@@ -740,7 +759,7 @@ module riser_pre #(
         for (engine = 0; engine < N; engine = engine + 1) begin : g_engine
             merge_engine u_merge_engine (
                 .clk            (clk),
-                .rst_n          (clk_rst_n),
+                .rst_n          (clk_reset_n),
                 .scan_en        (scan_en),
                 .job_valid      (job_valid[engine]),
                 .job_ready      (job_ready[engine]),
@@ -789,7 +808,7 @@ module riser_pre #(
         .MERGE_ENGINES (N)
     ) u_order_xbar (
         .clk        (clk),
-        .rst_n      (clk_rst_n),
+        .rst_n      (clk_reset_n),
         .scan_en    (scan_en),
         .init_done  (xbar_init_done),
         .ob_req     (ob_req),
@@ -807,13 +826,13 @@ module riser_pre #(
 
     delta_emitter u_delta_emitter (
         .clk         (clk),
-        .rst_n       (clk_rst_n),
+        .rst_n       (clk_reset_n),
         .scan_en     (scan_en),
         .init_done   (delta_init_done),
         .beat_valid  (beat_valid),
         .beat_data   (beat_data),
         .delta_space (delta_space),
-        .delta_valid (delta_valid),
+        .delta_valid (emitter_delta_valid),
         .delta_ready (delta_ready),
         .delta_data  (delta_data),
         .df0_we      (df_we[0]),
