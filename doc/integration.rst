@@ -89,11 +89,10 @@ Resets
 Reset asserted alone   Effect
 =====================  ===============================================================================
 ``rst_n``              Clears the whole book: classes, orders, best prices, window bases, tick shifts,
-                       enables and the deltas not yet transferred. ``bbo_ready``, ``exe_ready`` and
-                       ``delta_valid`` fall at the assertion, and ``ord_ready`` within 3 ``gw_clk``
-                       cycles. Packets still in the input FIFO or accepted after the assertion are
-                       discarded without a response, and the gateway must restart with the first word
-                       of a packet. After the release the engine initializes for about 300 ``clk``
+                       enables and the deltas not yet transferred. ``bbo_ready``, ``exe_ready``,
+                       ``delta_valid`` and ``ord_ready`` fall at the assertion. Packets still in the
+                       input FIFO are discarded without a response, and the gateway must restart with
+                       the first word of a packet. After the release the engine initializes for about 300 ``clk``
                        cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` about
                        20 cycles later.
 ``gw_rst_n``           Leaves the book and every delta as they are, and the west and east ports go on.

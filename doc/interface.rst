@@ -282,7 +282,7 @@ Resets
 
 Both resets are asynchronous inputs, each held low for at least 4 cycles of both clocks. Each ready falls when a reset that stops the logic behind it is asserted, and stays low until that logic has initialized.
 
-``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready`` and ``delta_valid`` fall at the assertion. ``ord_ready`` falls within 3 ``gw_clk`` cycles of the assertion, and every packet that is still in the input FIFO, or accepted after the assertion, is discarded without a response. The gateway must start again with the first word of a packet when ``ord_ready`` rises. After release the engine initializes its memories for about 300 ``clk`` cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` rises within about 20 further cycles.
+``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready``, ``delta_valid`` and ``ord_ready`` fall at the assertion, and every packet that is still in the input FIFO is discarded without a response. The gateway must start again with the first word of a packet when ``ord_ready`` rises. After release the engine initializes its memories for about 300 ``clk`` cycles, then ``bbo_ready`` and ``exe_ready`` rise, and ``ord_ready`` rises within about 20 further cycles.
 
 ``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises within about 20 cycles of either clock after release. ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
 

@@ -53,7 +53,7 @@ Gateway port
 
 An input register takes ``ord_data``, and each word is written into ``u_in_fifo`` at the write position, which advances by one a word. The gateway port also keeps the position of the last packet end. An add is two words and all other packets are one. The published pointer ``wptr_gray`` is the Gray code of a 7-bit binary pointer that steps by one a ``gw_clk`` cycle towards the last packet end. After an add it takes two steps on consecutive cycles. A jump of two steps would change two bits at once, and the synchronizer on the ``clk`` side could then sample a pointer behind the read pointer. The steps go on while ``gw_rst_n`` is asserted, and the published pointer always comes to rest on a packet end. Ingress can see the first word of an add one cycle before the second, and waits for it.
 
-``ord_ready`` is registered. It is high in state RUN while the FIFO, counted from the synchronized read pointer, has room for the word in the input register and one more, and it is ANDed with the output of the ``reset_sync`` of ``gw_rst_n`` and with the synchronized ``rst_n``.
+``ord_ready`` is registered. It is high in state RUN while the FIFO, counted from the synchronized read pointer, has room for the word in the input register and one more, and it is ANDed with the outputs of the ``reset_sync`` of ``gw_rst_n`` and of a ``reset_sync`` of ``rst_n`` on ``gw_clk``, so that it falls as either reset is asserted.
 
 The restart handshake has three states, and ``gw_running`` is high in RUN.
 
@@ -66,7 +66,7 @@ WAIT_UP        from WAIT_DOWN                                       synchronized
 RUN            from WAIT_UP                                         own reset, or ``rst_n`` seen low
 =============  ===================================================  =====================================
 
-In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The write position, the packet end and the published pointer outlive ``gw_rst_n``, so they see it only through the ``reset_clocked`` that follows its ``reset_sync`` (Reset and initialization). The input register follows ``ord_data`` whenever the registered ready is high, so that a word whose transfer ``in_valid`` caught at the edge where a reset fell is written whole. The unit contains the ``reset_sync`` and ``reset_clocked`` of ``gw_rst_n``, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
+In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The write position, the packet end and the published pointer outlive ``gw_rst_n``, so they see it only through the ``reset_clocked`` that follows its ``reset_sync`` (Reset and initialization). The input register follows ``ord_data`` whenever the registered ready is high, so that a word whose transfer ``in_valid`` caught at the edge where a reset fell is written whole. The unit contains the ``reset_sync`` and ``reset_clocked`` of ``gw_rst_n``, a ``reset_sync`` of ``rst_n`` whose output only takes ``ord_ready`` low, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
 
 Ingress
 ~~~~~~~
@@ -550,9 +550,9 @@ Reset of the clk domain
 
 ``rst_n`` alone clears the whole engine. The sequence is:
 
-1. ``rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``bbo_ready``, ``exe_ready`` and ``delta_valid`` low with it.
+1. ``rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``bbo_ready``, ``exe_ready`` and ``delta_valid`` low with it, and the ``reset_sync`` of ``rst_n`` in the gateway port takes ``ord_ready`` low.
 2. From the third or fourth ``clk`` edge, through ``reset_clocked``, every ``clk`` register is held in reset. ``clk_up`` is 0, and ingress loses its packet in hand. What the logic takes from the ports before that edge is discarded with the rest of the book.
-3. The gateway port sees ``rst_n`` low after two ``gw_clk`` edges and enters WAIT_DOWN. ``gw_running`` falls, the write position returns to the last packet end, and ``ord_ready`` falls with the synchronized ``rst_n``, within 3 ``gw_clk`` cycles of the assertion. Words accepted until then are written and later discarded.
+3. The gateway port sees ``rst_n`` low after two ``gw_clk`` edges and enters WAIT_DOWN. ``gw_running`` falls and the write position returns to the last packet end.
 4. ``rst_n`` rises, its ``reset_sync`` releases after two ``clk`` edges and its ``reset_clocked`` two edges later. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
 5. The gateway port sees ``rst_n`` high and ``clk_up`` at 0, and enters WAIT_UP.
 6. Ingress waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the words left in the FIFO, and raises ``clk_up``.
@@ -606,7 +606,7 @@ The pointer bits have a maximum delay of 1.1 ns into the first synchronizer stag
 Scan
 ----
 
-The flops are replaced by SDFH scan flops after the floorplan and stitched by location into 16 chains after global placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a domain. The two flops of each ``reset_sync`` are asynchronous-reset flops and are not scanned. Every other flop is on a chain.
+The flops are replaced by SDFH scan flops after the floorplan and stitched by location into 16 chains after global placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a domain. The two flops of each of the three ``reset_sync`` are asynchronous-reset flops and are not scanned. Every other flop is on a chain.
 
 ``scan_en`` selects the scan input of every scan flop and is the test enable of the clock gates, which keeps all gated clocks running during shift. ``scan_mode`` bypasses the reset synchronizers and ``reset_clocked`` (``rst_n_out`` follows ``rst_n_in``), and the tester drives the resets directly. Shift runs both clocks at 10 ns. Until the chains are stitched, ``scan_out`` is tied low in the RTL.
 

@@ -21,12 +21,13 @@ module gw_port (
     wire       gw_reset_n;
     wire       gw_reset_clocked_n;
     wire       main_reset_n;
+    wire       main_reset_ready_n;
     wire [6:0] rptr_gray_sync;
     wire       clk_up_sync;
 
-    // gw_rst_n takes ord_ready low as it is asserted. A flop that the reset does not clear sees it
-    // only through flops of gw_clk, so that no edge captures a reset that changes within its setup
-    // window.
+    // Both resets take ord_ready low as they are asserted. A flop that gw_rst_n does not clear sees
+    // it only through flops of gw_clk, so that no edge captures a reset that changes within its setup
+    // window, and rst_n reaches the flops only through its sync_2ff.
     reset_sync u_gw_reset_sync (
         .clk       (gw_clk),
         .rst_n_in  (gw_rst_n),
@@ -39,6 +40,13 @@ module gw_port (
         .rst_n_in  (gw_reset_n),
         .scan_mode (scan_mode),
         .rst_n_out (gw_reset_clocked_n)
+    );
+
+    reset_sync u_main_reset_ready (
+        .clk       (gw_clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (main_reset_ready_n)
     );
 
     sync_2ff u_main_reset_sync (
@@ -196,6 +204,6 @@ module gw_port (
         end
     end
 
-    assign ord_ready = registered_ready && gw_reset_n && main_reset_n;
+    assign ord_ready = registered_ready && gw_reset_n && main_reset_ready_n;
 
 endmodule
