@@ -664,7 +664,7 @@ Edge  Unit                Stage
 12    east port           delta transferred
 ====  ==================  ===========================================================
 
-The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
+The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. With 12 parked classes that stay parked ahead of the only moving class the first delta comes at edge 24, and with 255 at about edge 267, so the requirement is met only when no such class lies ahead. This is an open item of the sign-off. Whether a class moves is known only from its key, which ``u_class_key`` gives at one class a cycle. A second key port would change the frozen macros. Keeping the offset, cap, reference and side of every class in flops to decide all moves of a word before the scan would take about 7,200 flops (2,600 µm²) and 256 price units, against the 490 µm² left below A's utilization stop. Scanning classes in the book first, from a register written like the at-cap bits, fits the area, but a parked class that enters the book still waits behind every parked class that stays parked, so it leaves the bound as it is. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
 
 Per-class state
 ~~~~~~~~~~~~~~~
