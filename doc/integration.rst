@@ -24,7 +24,7 @@ Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_
 
 The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 84,841 standard cells (26 gates, 2 inverters and 12 slew buffers added), +18.6 ps of setup at SS and +8.7 ps of hold at FF, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves, and its frozen check holds its ports, placement, pins, pin order and outline to the A layout.
 
-The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.7% of the frozen core against A's 55.9%. The E stepping is not signed off yet, and its hand-off folder, ``build/riser_pre_e/handoff``, must not be used until it is.
+The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.9% of the frozen core against A's 56.1%. The E stepping is not signed off yet, and its hand-off folder, ``build/riser_pre_e/handoff``, must not be used until it is.
 
 The four steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 

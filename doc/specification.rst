@@ -664,7 +664,7 @@ Edge  Unit                Stage
 12    east port           delta transferred
 ====  ==================  ===========================================================
 
-The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. With 12 parked classes that stay parked ahead of the only moving class the first delta comes at edge 24, and with 255 at about edge 267, so the requirement is met only when no such class lies ahead. This is an open item of the sign-off. Whether a class moves is known only from its key, which ``u_class_key`` gives at one class a cycle. A second key port would change the frozen macros. Keeping the offset, cap, reference and side of every class in flops to decide all moves of a word before the scan would take about 7,200 flops (2,600 µm²) and 256 price units, against the 490 µm² left below A's utilization stop. Scanning classes in the book first, from a register written like the at-cap bits, fits the area, but a parked class that enters the book still waits behind every parked class that stays parked, so it leaves the bound as it is. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
+The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. With 12 parked classes that stay parked ahead of the only moving class the first delta comes at edge 24, and with 255 at about edge 267, so the requirement is met only when no such class lies ahead. This is an open item of the sign-off. Whether a class moves is known only from its key, which ``u_class_key`` gives at one class a cycle. A second key port would change the frozen macros. Keeping the offset, cap, reference and side of every class in flops to decide all moves of a word before the scan would take about 7,200 flops (2,600 µm²) and 256 price units, against the 404 µm² left below A's utilization stop. Scanning classes in the book first, from a register written like the at-cap bits, fits the area, but a parked class that enters the book still waits behind every parked class that stays parked, so it leaves the bound as it is. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
 
 Per-class state
 ~~~~~~~~~~~~~~~
@@ -730,7 +730,7 @@ Total                  21                           14,114
 
 The outline was derived once, from the netlist of the RTL freeze (commit 62f8a5c), and is frozen. The floorplan read 10,702.9 µm² of cell outlines in the synthesized netlist, before the scan flops and tap cells are added, and 14,114.0 µm² of macros. At 56% utilization of cells and macros the core needs (10,702.9 + 14,114.0) / 0.56 = 44,316 µm². In the 3:2 ratio, rounded to whole rows of 0.27 µm and sites of 0.054 µm, the core is 637 rows of 4,778 sites, 258.012 x 171.990 µm (44,375.5 µm²). The margin of 2.16 µm on each side is a whole number of rows, sites and M4 and M5 tracks, and gives a die of 262.332 x 176.310 µm. The die area must not exceed 46,252 µm², and the frozen die has 46,251.8 µm².
 
-The floorplan takes these figures as fixed. It reports the utilization that the netlist it reads needs in the frozen core, and stops when that is over 57%. The netlist of the RTL freeze needs 55.9%, which leaves 477 µm² of cell outlines (4.5%) below the stop.
+The floorplan takes these figures as fixed. It reports the utilization that the netlist it reads needs in the frozen core, and stops when that is over 57%. The netlist of the RTL freeze needs 55.9%, which leaves 477 µm² of cell outlines (4.5%) below the stop. The present RTL synthesizes to 10,776.1 µm² of cell outlines, 56.1%, which leaves 404 µm².
 
 After routing, cells, taps and macros cover 62.2% of the core at commit 534cea2 (run record Fourth whole sign-off, A and B steppings). Most of the rise from 55.9% comes from the scan flops (SDFHx1 of 0.3645 µm² in place of DFFHQNx1 of 0.2916 µm², about 1,270 µm² for 17,480 flops), the taps and the buffers of timing and hold repair.
 
@@ -1054,7 +1054,7 @@ walk pipeline, write register, control          about 250
 level updater, walk source and staged dispatch  about 300
 ===========================================  =====
 
-The logic beside them is mostly the 15-bit lookup of the relink state by class, a 256-way multiplexer, and the adders and selects of each list. A first synthesis with 8 staging lists needed 59.1% of the core, over the stop. The worst case is set by the 4 parked lists (Wait of an execution in the E stepping), so the walk keeps 6 lists, which leaves that bound as it was. Synthesis of the patched copy at 1176 ps then gives 11,950.9 µm² of cell outlines, 58.7% of the frozen core and 1,248 µm² more than A.
+The logic beside them is mostly the 15-bit lookup of the relink state by class, a 256-way multiplexer, and the adders and selects of each list. A first synthesis with 8 staging lists needed 59.1% of the core, over the stop. The worst case is set by the 4 parked lists (Wait of an execution in the E stepping), so the walk keeps 6 lists, which leaves that bound as it was. Synthesis of the patched copy at 1176 ps then gave 11,950.9 µm² of cell outlines, 58.7% of the frozen core and 1,248 µm² more than A. The patch on the present RTL gives 12,021.7 µm², 58.9%, and 1,246 µm² more than A's 10,776.1 µm².
 
 Wait of an execution in the E stepping
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -45,7 +45,7 @@ diff -ru a/rtl/regfile_64x64.v b/rtl/regfile_64x64.v
 diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
 --- a/rtl/riser_pre.v
 +++ b/rtl/riser_pre.v
-@@ -66,6 +66,7 @@
+@@ -85,6 +85,7 @@
      wire        clk_up;
  
      regfile_64x64 u_in_fifo (
@@ -53,7 +53,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .wclk  (gw_clk),
          .we    (in_fifo_we),
          .waddr (in_fifo_waddr),
-@@ -113,6 +114,7 @@
+@@ -132,6 +133,7 @@
      wire [255:0] bm1_rdata;
  
      sram_256x64 u_class_key (
@@ -61,7 +61,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (key_ce),
          .we    (key_we),
-@@ -122,6 +124,7 @@
+@@ -141,6 +143,7 @@
      );
  
      sram_64x256 u_ref_bitmap_0 (
@@ -69,7 +69,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bm0_ce),
          .we    (bm0_we),
-@@ -131,6 +134,7 @@
+@@ -150,6 +153,7 @@
      );
  
      sram_64x256 u_ref_bitmap_1 (
@@ -77,7 +77,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bm1_ce),
          .we    (bm1_we),
-@@ -153,6 +157,7 @@
+@@ -172,6 +176,7 @@
      wire [255:0] lv_rdata;
  
      sram_256x64 u_class_state (
@@ -85,7 +85,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (st_ce),
          .we    (st_we),
-@@ -163,6 +168,7 @@
+@@ -182,6 +187,7 @@
  
  
      sram_256x64 u_level_bank_0 (
@@ -93,7 +93,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (lv_ce[0]),
          .we    (lv_we[0]),
-@@ -173,6 +179,7 @@
+@@ -192,6 +198,7 @@
  
  
      sram_256x64 u_level_bank_1 (
@@ -101,7 +101,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (lv_ce[1]),
          .we    (lv_we[1]),
-@@ -183,6 +190,7 @@
+@@ -202,6 +209,7 @@
  
  
      sram_256x64 u_level_bank_2 (
@@ -109,7 +109,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (lv_ce[2]),
          .we    (lv_we[2]),
-@@ -193,6 +201,7 @@
+@@ -212,6 +220,7 @@
  
  
      sram_256x64 u_level_bank_3 (
@@ -117,7 +117,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (lv_ce[3]),
          .we    (lv_we[3]),
-@@ -211,6 +220,7 @@
+@@ -230,6 +239,7 @@
  
  
      sram_256x64 u_order_bank_0 (
@@ -125,7 +125,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[0]),
          .we    (bank_we[0]),
-@@ -221,6 +231,7 @@
+@@ -240,6 +250,7 @@
  
  
      sram_256x64 u_order_bank_1 (
@@ -133,7 +133,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[1]),
          .we    (bank_we[1]),
-@@ -231,6 +242,7 @@
+@@ -250,6 +261,7 @@
  
  
      sram_256x64 u_order_bank_2 (
@@ -141,7 +141,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[2]),
          .we    (bank_we[2]),
-@@ -241,6 +253,7 @@
+@@ -260,6 +272,7 @@
  
  
      sram_256x64 u_order_bank_3 (
@@ -149,7 +149,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[3]),
          .we    (bank_we[3]),
-@@ -251,6 +264,7 @@
+@@ -270,6 +283,7 @@
  
  
      sram_256x64 u_order_bank_4 (
@@ -157,7 +157,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[4]),
          .we    (bank_we[4]),
-@@ -261,6 +275,7 @@
+@@ -280,6 +294,7 @@
  
  
      sram_256x64 u_order_bank_5 (
@@ -165,7 +165,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[5]),
          .we    (bank_we[5]),
-@@ -271,6 +286,7 @@
+@@ -290,6 +305,7 @@
  
  
      sram_256x64 u_order_bank_6 (
@@ -173,7 +173,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[6]),
          .we    (bank_we[6]),
-@@ -281,6 +297,7 @@
+@@ -300,6 +316,7 @@
  
  
      sram_256x64 u_order_bank_7 (
@@ -181,7 +181,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .clk   (clk),
          .ce    (bank_ce[7]),
          .we    (bank_we[7]),
-@@ -300,6 +317,7 @@
+@@ -319,6 +336,7 @@
  
  
      regfile_64x64 u_delta_fifo_0 (
@@ -189,7 +189,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .wclk  (clk),
          .we    (df_we[0]),
          .waddr (df_waddr[5:0]),
-@@ -312,6 +330,7 @@
+@@ -331,6 +349,7 @@
  
  
      regfile_64x64 u_delta_fifo_1 (
@@ -197,7 +197,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .wclk  (clk),
          .we    (df_we[1]),
          .waddr (df_waddr[11:6]),
-@@ -324,6 +343,7 @@
+@@ -343,6 +362,7 @@
  
  
      regfile_64x64 u_delta_fifo_2 (
@@ -205,7 +205,7 @@ diff -ru a/rtl/riser_pre.v b/rtl/riser_pre.v
          .wclk  (clk),
          .we    (df_we[2]),
          .waddr (df_waddr[17:12]),
-@@ -336,6 +356,7 @@
+@@ -355,6 +375,7 @@
  
  
      regfile_64x64 u_delta_fifo_3 (

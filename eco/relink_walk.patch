@@ -1,7 +1,7 @@
 diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
---- a/rtl/level_updater.v	2026-12-24 14:44:33.931515624 +0000
-+++ b/rtl/level_updater.v	2026-12-24 15:25:43.440101094 +0000
-@@ -93,6 +93,8 @@
+--- a/rtl/level_updater.v	2026-12-25 03:30:50.535357878 +0000
++++ b/rtl/level_updater.v	2026-12-25 03:30:50.573151634 +0000
+@@ -96,6 +96,8 @@
      output [MERGE_ENGINES-1:0]     job_src_parked,
      output [58*MERGE_ENGINES-1:0]  job_dst,
      output [MERGE_ENGINES-1:0]     job_dst_parked,
@@ -10,7 +10,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
  
      input  [MERGE_ENGINES-1:0]     done_valid,
      output [MERGE_ENGINES-1:0]     done_ready,
-@@ -121,6 +123,23 @@
+@@ -124,6 +126,23 @@
      output [11*MERGE_ENGINES-1:0]  push_head,
      input  [MERGE_ENGINES-1:0]     push_done,
  
@@ -34,7 +34,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      output reg                     beat_valid,
      output reg [255:0]             beat_data,
      input                          delta_space
-@@ -132,6 +151,7 @@
+@@ -135,6 +154,7 @@
      localparam RELINK  = 2'd3;
  
      localparam ENGINE_BITS = MERGE_ENGINES > 4 ? 3 : (MERGE_ENGINES > 2 ? 2 : 1);
@@ -42,7 +42,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
  
      // engine helpers
      function [MERGE_ENGINES-1:0] pick_after;
-@@ -169,18 +189,18 @@
+@@ -172,18 +192,18 @@
          end
      endfunction
  
@@ -67,7 +67,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
                      list_locked = 1'b1;
              end
          end
-@@ -436,6 +456,7 @@
+@@ -439,6 +459,7 @@
      wire       read_pending;
      wire       read_inflight;
      wire       read_buffered;
@@ -75,7 +75,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      wire       inst_busy;
  
      wire       start_valid;
-@@ -445,6 +466,10 @@
+@@ -448,6 +469,10 @@
      wire       create_valid;
      wire [5:0] create_list = {request_in_book, request_in_book ? request_slot : 5'd0};
      wire       finish_now;
@@ -86,7 +86,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      wire       finish_class_valid;
      wire [7:0] finish_class;
      wire       finish_relink;
-@@ -485,6 +510,15 @@
+@@ -488,6 +513,15 @@
          .retire_zero      (retire_zero),
          .release_valid    (release_valid),
          .release_class    (release_class),
@@ -102,7 +102,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
          .read_class       (read_class),
          .read_live        (read_live),
          .read_inst        (read_inst),
-@@ -494,6 +528,14 @@
+@@ -497,6 +531,14 @@
          .read_pending     (read_pending),
          .read_inflight    (read_inflight),
          .read_buffered    (read_buffered),
@@ -117,7 +117,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
          .found_valid      (found_valid),
          .found_class      (found_class),
          .busy_inst        (execution_inst),
-@@ -531,11 +573,11 @@
+@@ -534,11 +576,11 @@
      end
  
      // engines and list locks
@@ -134,7 +134,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
  
      // free list
      localparam FREE_IDLE = 2'd0;
-@@ -576,15 +618,52 @@
+@@ -579,15 +621,52 @@
      wire relink_ready = snapshot_candidate && read_pending && !read_inflight && !snapshot_stale;
      wire relink_null  = relink_ready && read_tgt == read_cur;
      wire relink_clear = !(read_cur[5] && list_locked(relink_source, engine_busy, engine_record)) && !(read_tgt[5] && list_locked(relink_dest, engine_busy, engine_record));
@@ -192,7 +192,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
  
      assign start_valid  = request_go || request_reject || relink_go || relink_null;
      assign start_class  = request_active ? request_class : snapshot_class;
-@@ -597,8 +676,8 @@
+@@ -600,8 +679,8 @@
      genvar engine;
      generate
          for (engine = 0; engine < MERGE_ENGINES; engine = engine + 1) begin : engine_slot
@@ -203,7 +203,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
  
              clock_gate u_gate (
                  .clk         (clk),
-@@ -609,15 +688,43 @@
+@@ -612,15 +691,43 @@
  
              always @(posedge record_clock) begin
                  if (!rst_n)
@@ -250,7 +250,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      // descriptor reads
      reg                    fetch_src_read;
      reg                    fetch_dst_read;
-@@ -631,6 +738,9 @@
+@@ -634,6 +741,9 @@
      reg  [9:0]             fetch_dst_id;
      reg                    fetch_src_parked;
      reg                    fetch_dst_parked;
@@ -260,7 +260,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      wire                   dispatch_clock;
  
      clock_gate u_dispatch_gate (
-@@ -651,16 +761,22 @@
+@@ -654,16 +764,22 @@
              fetch_dst_parked <= 1'b0;
              fetch_src_none   <= 1'b0;
              fetch_dst_none   <= 1'b0;
@@ -286,7 +286,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
          end
      end
  
-@@ -673,7 +789,7 @@
+@@ -676,7 +792,7 @@
      reg  [1:0]             completion_state;
      reg  [ENGINE_BITS-1:0] completion_engine;
      reg  [ENGINE_BITS-1:0] done_last;
@@ -295,7 +295,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      reg  [57:0]            completion_src_descriptor;
      reg  [57:0]            completion_dst_descriptor;
      reg                    completion_found;
-@@ -687,7 +803,9 @@
+@@ -690,7 +806,9 @@
      wire [9:0]             completion_src_id    = completion_record[24:15];
      wire                   completion_dst_level = completion_record[25];
      wire [9:0]             completion_dst_id    = completion_record[35:26];
@@ -306,7 +306,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      wire                   write_src_now        = completion_state == COMPLETION_WRITE && completion_src_write;
      wire                   write_dst_now        = completion_state == COMPLETION_WRITE && completion_dst_write && !(completion_src_write && completion_src_id[1:0] == completion_dst_id[1:0]);
      wire                   writes_last          = completion_state == COMPLETION_WRITE && (!completion_dst_write || write_dst_now);
-@@ -761,6 +879,8 @@
+@@ -764,6 +882,8 @@
      reg  [12:0] job_qty_q;
      reg         job_src_parked_q;
      reg         job_dst_parked_q;
@@ -315,7 +315,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      reg  [57:0] job_src_q;
      reg  [57:0] job_dst_q;
      wire        job_clock;
-@@ -799,6 +919,8 @@
+@@ -802,6 +922,8 @@
              job_qty_q        <= 13'd0;
              job_src_parked_q <= 1'b0;
              job_dst_parked_q <= 1'b0;
@@ -324,7 +324,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
          end else begin
              job_kind_q       <= fetch_kind;
              job_class_q      <= fetch_class;
-@@ -807,6 +929,8 @@
+@@ -810,6 +932,8 @@
              job_qty_q        <= fetch_kind == CONSUME ? execution_qty : request_qty;
              job_src_parked_q <= fetch_src_parked;
              job_dst_parked_q <= fetch_dst_parked;
@@ -333,7 +333,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
          end
      end
  
-@@ -818,6 +942,8 @@
+@@ -821,6 +945,8 @@
              job_src_q <= parked_descriptor;
          else if (src_captured)
              job_src_q <= src_level_descriptor;
@@ -342,7 +342,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
          else
              job_src_q <= 58'd0;
      end
-@@ -853,6 +979,8 @@
+@@ -856,6 +982,8 @@
      assign job_src_parked = {MERGE_ENGINES{job_src_parked_q}};
      assign job_dst        = {MERGE_ENGINES{job_dst_q}};
      assign job_dst_parked = {MERGE_ENGINES{job_dst_parked_q}};
@@ -351,7 +351,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
  
      // free list, one pop or push at a time
      wire [MERGE_ENGINES-1:0] push_pick    = pick_after(push_req, push_last);
-@@ -911,7 +1039,7 @@
+@@ -914,7 +1042,7 @@
      wire    [MERGE_ENGINES-1:0] done_pick  = pick_after(done_valid, done_last);
      wire                        done_take  = completion_state == COMPLETION_IDLE && (|done_valid);
      wire    [ENGINE_BITS-1:0]   done_index = index_of(done_pick);
@@ -360,7 +360,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      reg     [57:0]              done_src_pick;
      reg     [57:0]              done_dst_pick;
      reg                         done_found_pick;
-@@ -920,13 +1048,13 @@
+@@ -923,13 +1051,13 @@
  
      // completion fields selected by the one-hot grant
      always @(*) begin
@@ -376,7 +376,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
              done_src_pick   = done_src_pick | (done_src[58*done_engine +: 58] & {58{done_pick[done_engine]}});
              done_dst_pick   = done_dst_pick | (done_dst[58*done_engine +: 58] & {58{done_pick[done_engine]}});
              done_found_pick = done_found_pick | (done_found[done_engine] & done_pick[done_engine]);
-@@ -950,7 +1078,7 @@
+@@ -953,7 +1081,7 @@
      always @(posedge completion_clock) begin
          if (!rst_n) begin
              completion_engine         <= {ENGINE_BITS{1'b0}};
@@ -385,7 +385,7 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
              completion_src_descriptor <= 58'd0;
              completion_dst_descriptor <= 58'd0;
              completion_found          <= 1'b0;
-@@ -1001,7 +1129,8 @@
+@@ -1004,7 +1132,8 @@
      end
  
      assign finish_now         = (writes_last && !completion_event) || (event_apply && event_finish);
@@ -396,8 +396,8 @@ diff -ruN a/rtl/level_updater.v b/rtl/level_updater.v
      assign finish_relink      = completion_kind == RELINK;
      assign finish_target      = {completion_dst_level, completion_dst_level ? completion_dst_id[4:0] : 5'd0};
 diff -ruN a/rtl/merge_engine.v b/rtl/merge_engine.v
---- a/rtl/merge_engine.v	2026-12-24 14:44:33.931587048 +0000
-+++ b/rtl/merge_engine.v	2026-12-24 14:48:31.537659786 +0000
+--- a/rtl/merge_engine.v	2026-12-25 03:30:50.535467875 +0000
++++ b/rtl/merge_engine.v	2026-12-25 03:30:50.581151634 +0000
 @@ -14,6 +14,7 @@
      input         job_src_parked,
      input  [57:0] job_dst,
@@ -440,8 +440,8 @@ diff -ruN a/rtl/merge_engine.v b/rtl/merge_engine.v
              moved_total <= 24'd0;
              found <= 1'b0;
 diff -ruN a/rtl/relink_state.v b/rtl/relink_state.v
---- a/rtl/relink_state.v	2026-12-24 14:44:33.931874045 +0000
-+++ b/rtl/relink_state.v	2026-12-24 14:48:50.461084631 +0000
+--- a/rtl/relink_state.v	2026-12-25 03:30:50.535992809 +0000
++++ b/rtl/relink_state.v	2026-12-25 03:30:50.609151636 +0000
 @@ -32,6 +32,16 @@
      input              release_valid,
      input      [7:0]   release_class,
@@ -577,7 +577,7 @@ diff -ruN a/rtl/relink_state.v b/rtl/relink_state.v
      // round robin pending scan
 diff -ruN a/rtl/relink_walker.v b/rtl/relink_walker.v
 --- a/rtl/relink_walker.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/relink_walker.v	2026-12-24 15:25:43.439237267 +0000
++++ b/rtl/relink_walker.v	2026-12-25 03:30:50.613828243 +0000
 @@ -0,0 +1,371 @@
 +module relink_walker (
 +    input              clk,
@@ -951,9 +951,9 @@ diff -ruN a/rtl/relink_walker.v b/rtl/relink_walker.v
 +
 +endmodule
 diff -ruN a/rtl/riser_pre.v b/rtl/riser_pre.v
---- a/rtl/riser_pre.v	2026-12-24 14:44:33.931934759 +0000
-+++ b/rtl/riser_pre.v	2026-12-24 15:25:43.440518766 +0000
-@@ -582,6 +582,8 @@
+--- a/rtl/riser_pre.v	2026-12-25 03:30:50.536192524 +0000
++++ b/rtl/riser_pre.v	2026-12-25 03:30:50.621151636 +0000
+@@ -607,6 +607,8 @@
      wire [N-1:0]    job_src_parked;
      wire [58*N-1:0] job_dst;
      wire [N-1:0]    job_dst_parked;
@@ -962,7 +962,7 @@ diff -ruN a/rtl/riser_pre.v b/rtl/riser_pre.v
      wire [N-1:0]    done_valid;
      wire [N-1:0]    done_ready;
      wire [58*N-1:0] done_src;
-@@ -610,6 +612,13 @@
+@@ -635,6 +637,13 @@
      wire [64*N-1:0] ob_wdata;
      wire [N-1:0]    ob_gnt;
      wire [64*N-1:0] ob_rdata;
@@ -976,7 +976,7 @@ diff -ruN a/rtl/riser_pre.v b/rtl/riser_pre.v
      wire            beat_valid;
      wire [255:0]    beat_data;
  
-@@ -698,6 +707,8 @@
+@@ -726,6 +735,8 @@
          .job_src_parked   (job_src_parked),
          .job_dst          (job_dst),
          .job_dst_parked   (job_dst_parked),
@@ -985,7 +985,7 @@ diff -ruN a/rtl/riser_pre.v b/rtl/riser_pre.v
          .done_valid       (done_valid),
          .done_ready       (done_ready),
          .done_src         (done_src),
-@@ -720,6 +731,22 @@
+@@ -748,6 +759,22 @@
          .push_gnt         (push_gnt),
          .push_head        (push_head),
          .push_done        (push_done),
@@ -1008,16 +1008,16 @@ diff -ruN a/rtl/riser_pre.v b/rtl/riser_pre.v
          .beat_valid       (beat_valid),
          .beat_data        (beat_data),
          .delta_space      (delta_space)
-@@ -733,7 +760,7 @@
+@@ -761,7 +788,7 @@
                  .clk            (clk),
-                 .rst_n          (clk_rst_n),
+                 .rst_n          (clk_reset_n),
                  .scan_en        (scan_en),
 -                .job_valid      (job_valid[engine]),
 +                .job_valid      (engine_job_valid[engine]),
                  .job_ready      (job_ready[engine]),
                  .job_kind       (job_kind[2*engine+1:2*engine]),
                  .job_class      (job_class[8*engine+7:8*engine]),
-@@ -744,9 +771,10 @@
+@@ -772,9 +799,10 @@
                  .job_src_parked (job_src_parked[engine]),
                  .job_dst        (job_dst[58*engine+57:58*engine]),
                  .job_dst_parked (job_dst_parked[engine]),
@@ -1030,7 +1030,7 @@ diff -ruN a/rtl/riser_pre.v b/rtl/riser_pre.v
                  .done_dst       (done_dst[58*engine+57:58*engine]),
                  .done_found     (done_found[engine]),
                  .done_qty       (done_qty[13*engine+12:13*engine]),
-@@ -766,16 +794,84 @@
+@@ -794,16 +822,84 @@
                  .push_gnt       (push_gnt[engine]),
                  .push_head      (push_head[11*engine+10:11*engine]),
                  .push_done      (push_done[engine]),
