@@ -126,7 +126,7 @@ The engine holds one execution at a time. ``exe_ready`` is low for every instrum
 
 The second row is 524,288 relink reads at the 2.06 cycles a read that the bench case measured. The relinks of other instruments on the other merge engines can slow each read to about 2.4 cycles, but they need orders outside the level, so the level then holds fewer, and about 1,260,000 cycles bound the relinks of every case. The derivation is in the Riser-PRE specification (Relink time).
 
-The rest of the bound comes from the class state memory, which repricing shares with the execution (Throughput and latency), and it holds however fast best price updates arrive. A read of a parked list waits at most 5 cycles, so each of the up to 256 relinks adds at most 5. A relink on a parked list whose class has a change waiting for write-back waits for at most 16 write-backs of at most 12 cycles each, 192 cycles. A fill that needs a new entry while all 16 are in use waits for one write-back, whose instrument's bursts are held back meanwhile. The bursts in flight hold at most the 256 classes of the engine, at one class a cycle less one in 5, so that write-back ends within about 350 cycles, and an execution fills at most 256 classes. Over one execution this adds at most 256 x (5 + 192) + 256 x 350, about 140,000 cycles. The wait for the instrument lock before the relinks adds at most one burst of the instrument and one add or cancel, a few hundred cycles. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
+The rest of the bound comes from the class state memory, which repricing shares with the execution (Throughput and latency), and it holds however fast best price updates arrive. A read of a parked list waits at most 5 cycles, so each of the up to 256 relinks adds at most 5. A relink on a parked list whose class has a change waiting for write-back waits for at most 16 write-backs of at most 12 cycles each, 192 cycles. A fill that needs a new entry while all 16 are in use waits for one write-back, whose instrument's bursts are held back meanwhile. The bursts in flight hold at most the 256 classes of the engine, at one class a cycle less one in 5, so that write-back ends within about 350 cycles, and an execution fills at most 256 classes. Over one execution this adds at most 256 x (5 + 192) + 256 x 350, about 140,000 cycles. The wait for the instrument lock before the relinks, which lasts at most one burst of the instrument and one add or cancel, and the fills after them add a few thousand cycles at most. The book partition must be able to hold back the executions of all 16 instruments for as long as the bound.
 
 In the E stepping one pass over a shared level takes the orders of every class on it that has a relink pending, for up to 6 destinations, and each destination is then merged once. The waits of the same cases are then as below, at 1176 ps. The derivation is in the Riser-PRE specification (Plan of the E stepping). The E stepping has not been signed off yet, so these figures come from the bench on its patched RTL.
 
