@@ -57,6 +57,7 @@ module riser_pre_tb;
   string test_name = "cases";
   int seed = 1;
   longint cycle = 0;
+  realtime clk_edge_time = 0;
   longint gw_cycle = 0;
   longint max_cycles = 200000;
   bit checking = 0;
@@ -162,6 +163,7 @@ module riser_pre_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_edge_time = $realtime;
     model.cycle = cycle;
     if (cycle > max_cycles) begin
       model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, max_cycles));
@@ -288,6 +290,8 @@ module riser_pre_tb;
   longint ord_first_accept = -1;
   longint gw_release_cycle = 0;
   event half_add_event;
+  bit ord_stream_in_reset = 0;
+  longint ord_words_in_reset = 0;
 
   always @(posedge gw_clk) begin
     gw_cycle++;
@@ -299,6 +303,10 @@ module riser_pre_tb;
           model.fail("ord transfer while gw_rst_n is asserted");
         if (!rst_n && clk_reset_gw_edges >= 3)
           model.fail("ord transfer more than 3 gw_clk cycles after rst_n was asserted");
+        if (!rst_n && ord_stream_in_reset) begin
+          ord_words_in_reset++;
+          model.fail($sformatf("ord word %016h accepted at gw_clk edge %0d after rst_n was asserted", ord_data, clk_reset_gw_edges + 1));
+        end
         if (ord_first_accept < 0 && rst_n && gw_rst_n && (gw_reset_seen || clk_reset_seen))
           ord_first_accept = gw_cycle;
         if (ord_word == 0 && ord_queue[0].words == 2)
@@ -333,7 +341,8 @@ module riser_pre_tb;
     if (!rst_n && checking && clk_reset_gw_edges >= 3 && ord_ready !== 1'b0)
       model.fail($sformatf("ord_ready still high %0d gw_clk edges after rst_n was asserted", clk_reset_gw_edges));
 
-    if (!rst_n || !gw_rst_n) begin
+    // A gateway that keeps streaming holds its word through rst_n.
+    if (!gw_rst_n || !rst_n && !ord_stream_in_reset) begin
       ord_queue.delete();
       ord_word = 0;
       ord_valid <= 0;
@@ -509,6 +518,14 @@ module riser_pre_tb;
   task automatic assert_clk_reset(int hold_cycles);
     @(posedge clk);
     #(clk_period * 0.37);
+    begin_clk_reset();
+    repeat (hold_cycles) @(posedge clk);
+    #(clk_period * 0.21);
+    rst_n = 1;
+    clk_release_cycle = cycle;
+  endtask
+
+  function automatic void begin_clk_reset();
     rst_n = 0;
     model.reset_clk();
     clk_reset_seen = 1;
@@ -519,11 +536,7 @@ module riser_pre_tb;
     exe_first_accept = -1;
     ord_rise_gw_cycle = -1;
     ord_first_accept = -1;
-    repeat (hold_cycles) @(posedge clk);
-    #(clk_period * 0.21);
-    rst_n = 1;
-    clk_release_cycle = cycle;
-  endtask
+  endfunction
 
   task automatic assert_gw_reset(int hold_cycles);
     gw_rst_n = 0;
@@ -544,6 +557,7 @@ module riser_pre_tb;
       "workload": test_workload(0);
       "power": test_workload(1);
       "latency": test_latency();
+      "ord_reset_stream": test_ord_reset_stream();
       "reset_clk": test_reset_clk();
       "reset_gw": test_reset_gw();
       "backpressure": test_backpressure();
@@ -568,6 +582,7 @@ module riser_pre_tb;
     bbo_gap_max = 0;
     exe_gap_max = 0;
     ord_gap_max = 0;
+    ord_stream_in_reset = 0;
     ignored_noise = 0;
     measuring = 0;
     seed_streams(seed);

@@ -462,6 +462,45 @@
     end
   endtask
 
+  // rst_n falls while the gateway streams one-word packets with ord_valid held high, at 24 points
+  // spread over the gw_clk period. No word may be taken from the assertion until the release.
+  task automatic test_ord_reset_stream();
+    localparam int RESETS = 24;
+    longint taken;
+    real delay;
+    real phase;
+    ord_stream_in_reset = 1;
+    ord_words_in_reset = 0;
+    for (int n = 0; n < RESETS; n++) begin
+      repeat (30 + n % 5) begin
+        while (ord_queue.size() < 4)
+          void'(send_config(pick(0, 15), 2, 1, 0));
+        @(posedge gw_clk);
+      end
+      // An assertion on a clk edge would race the bench's own checks of bbo_ready and exe_ready, so
+      // it is moved 60 ps toward the middle of the gw_clk period.
+      delay = gw_period * (n + 0.5) / RESETS;
+      phase = $realtime + delay - clk_edge_time;
+      phase -= clk_period * $floor(phase / clk_period);
+      if (phase < 0.03 || phase > clk_period - 0.03)
+        delay += n < RESETS / 2 ? 0.06 : -0.06;
+      #(delay);
+      if (ord_valid !== 1'b1 || ord_ready !== 1'b1)
+        model.fail($sformatf("reset %0d: the stream was not running at the assertion (ord_valid %b ord_ready %b)", n, ord_valid, ord_ready));
+      taken = ord_words_in_reset;
+      begin_clk_reset();
+      repeat (6) @(posedge gw_clk);
+      #(gw_period * 0.4);
+      rst_n = 1;
+      clk_release_cycle = cycle;
+      $display("bench: reset %0d at %0d/%0d of the gw_clk period: %0d words taken in reset", n, 2 * n + 1, 2 * RESETS, ord_words_in_reset - taken);
+      wait_ord_ready();
+    end
+    ord_stream_in_reset = 0;
+    wait_quiet("stream after the last rst_n");
+    $display("FIGURE ord_words_after_rst_n %0d", ord_words_in_reset);
+  endtask
+
   // long stretches of delta_ready low under load
   task automatic test_backpressure();
     longint start;
