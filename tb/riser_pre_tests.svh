@@ -314,6 +314,59 @@
     $display("FIGURE bbo_delta_latency %0d", worst);
   endtask
 
+  // Twelve classes parked far below the window hold class numbers 0 to 11 and one moving class holds
+  // 240, so the scan meets every parked class first. Caps pick the numbers through the hash of the
+  // class key, whose offset and cap terms are cap[15:8] ^ bitreverse(cap[7:0]) ^ offset.
+  task automatic test_latency_behind_parked();
+    localparam int PARKED = 12;
+    localparam int MOVING_CLASS = 240;
+    localparam int LATENCY_LIMIT = 14;
+    class_spec_t parked[$];
+    class_spec_t moving;
+    pre_class c;
+    int worst;
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("behind parked configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("behind parked prices");
+    for (int n = 0; n < PARKED; n++) begin
+      parked.push_back(spec(0, 0, 0, -100, ((8'h9c ^ n) << 8)));
+      void'(add_spec(parked[n], 1));
+    end
+    moving = spec(0, 0, 0, 0, MOVING_CLASS << 8);
+    void'(add_spec(moving, 1));
+    wait_quiet("behind parked book");
+    foreach (parked[n]) begin
+      c = class_of_spec(parked[n]);
+      if (c == null || c.number != n)
+        model.fail($sformatf("behind parked: parked class %0d got class number %0d", n, c == null ? -1 : c.number));
+    end
+    c = class_of_spec(moving);
+    if (c == null || c.number != MOVING_CLASS)
+      model.fail($sformatf("behind parked: moving class got class number %0d, not %0d", c == null ? -1 : c.number, MOVING_CLASS));
+    wait_cycles(200);
+
+    // one tick up, then back
+    worst = -1;
+    for (int n = 0; n < 2; n++) begin
+      probe_latency = -1;
+      probe_instrument = -2;
+      move_bbo(0, n == 0 ? 1011 : 1010, 1020);
+      wait_quiet($sformatf("behind parked update %0d", n));
+      probe_instrument = -1;
+      if (probe_latency < 0) begin
+        model.fail($sformatf("behind parked update %0d gave no move", n));
+        continue;
+      end
+      $display("bench: behind parked update %0d: first move %0d cycles after the update", n, probe_latency);
+      if (probe_latency > worst)
+        worst = probe_latency;
+    end
+    $display("FIGURE latency_behind_parked %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      model.fail($sformatf("behind parked: first move %0d cycles after the update, over %0d", worst, LATENCY_LIMIT));
+  endtask
+
   // traffic on all three input ports for a while
   function automatic void mixed_traffic(int instruments, int packets, int updates, int executions);
     for (int n = 0; n < packets; n++) begin
