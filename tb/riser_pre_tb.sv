@@ -558,6 +558,7 @@ module riser_pre_tb;
       "power": test_workload(1);
       "latency": test_latency();
       "latency_behind_parked": test_latency_behind_parked();
+      "one_class_bursts": test_one_class_bursts();
       "ord_reset_stream": test_ord_reset_stream();
       "reset_clk": test_reset_clk();
       "reset_gw": test_reset_gw();

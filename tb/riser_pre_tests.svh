@@ -260,6 +260,69 @@
       $display("FIGURE classes_per_kcycle %0d", figure);
   endtask
 
+  // One update a cycle, instrument n mod 16 in cycle n, each moving the bid to the next of 20 prices
+  // (and the offer with it when both sides hold a class), so every burst moves its classes. Moves are
+  // counted over a window of steady state that starts once the first bursts are through.
+  task automatic case_one_class_bursts(bit both_sides);
+    localparam int STARTUP = 100;
+    localparam int WINDOW = 2000;
+    int next_step[16];
+    int instrument;
+    int bid;
+    int figure;
+    longint start;
+    longint accepts;
+    string name;
+    for (int i = 0; i < 16; i++)
+      setup_instrument(i, 0, 1000, 1000);
+    wait_quiet("one class bursts configuration");
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, 1010, 1030);
+    wait_quiet("one class bursts prices");
+    for (int i = 0; i < 16; i++) begin
+      void'(add_spec(spec(i, 0, 0, 0), 1));
+      if (both_sides)
+        void'(add_spec(spec(i, 1, 0, 0), 1));
+      next_step[i] = i;
+    end
+    wait_quiet("one class bursts book");
+    wait_cycles(200);
+
+    instrument = 0;
+    accepts = bbo_accepts;
+    start = -1;
+    move_count = 0;
+    while (start < 0 || cycle - start < STARTUP + WINDOW) begin
+      while (bbo_queue.size() < 2) begin
+        bid = 1005 + next_step[instrument] % 20;
+        next_step[instrument]++;
+        move_bbo(instrument, bid, both_sides ? bid + 6 : 1030);
+        instrument = (instrument + 1) % 16;
+      end
+      @(posedge clk);
+      if (start < 0 && bbo_accepts != accepts)
+        start = cycle;
+      if (start >= 0)
+        measuring = cycle - start >= STARTUP;
+    end
+    measuring = 0;
+    wait_quiet("one class bursts end");
+
+    // a beat at each edge of the window may carry two deltas
+    figure = int'(move_count * 1000 / WINDOW);
+    name = both_sides ? "two_class_moves_per_kcycle" : "one_class_moves_per_kcycle";
+    $display("bench: %s: %0d updates accepted, %0d moves in %0d cycles of steady state", name, bbo_accepts - accepts, move_count, WINDOW);
+    $display("FIGURE %s %0d", name, figure);
+    if (move_count < WINDOW - 2)
+      model.fail($sformatf("%s: %0d moves in %0d cycles of back-to-back bursts, one a cycle expected", name, move_count, WINDOW));
+  endtask
+
+  task automatic test_one_class_bursts();
+    case_one_class_bursts(0);
+    fresh_book("before the bursts of two classes");
+    case_one_class_bursts(1);
+  endtask
+
   // one update at a time on a built book
   task automatic test_latency();
     int worst;
