@@ -1090,6 +1090,80 @@
     wait_quiet("relinks beside bursts executions");
   endtask
 
+  // From 2,000 idle cycles on, every cycle brings an update of one of instruments 0 to 14 that
+  // toggles its bid between 1010 and 1011, so each burst moves all twelve classes of its instrument
+  // and parks or returns one. An execution 300 cycles in must end while the updates go on. With
+  // in_stream set it is sent on a streamed instrument in the cycle of an update of it, at 1005,
+  // which one class holds at either bid.
+  task automatic case_execution_beside_bursts(bit in_stream, int bound);
+    localparam int STREAM_AFTER_EXECUTION = 1000;
+    localparam int TARGET = 7;
+    int instrument;
+    longint start;
+    longint fills;
+    longint accepts;
+    longint cycles;
+    pre_exe e;
+    string name;
+    wait_cycles(2000);
+    fills = model.fills_seen;
+    accepts = bbo_accepts;
+    e = null;
+    start = cycle;
+    while (cycle - start < 300 + STREAM_AFTER_EXECUTION && (e == null || e.done_cycle < 0)) begin
+      if (cycle - start == 300) begin
+        if (in_stream) begin
+          move_bbo(TARGET, inst_bid[TARGET] == 1010 ? 1011 : 1010, 1030);
+          exe_behind_updates(TARGET, 0, 1005, 1);
+        end else begin
+          send_exe(15, 0, 1020, 1);
+        end
+      end
+      while (bbo_queue.size() < 2) begin
+        instrument = pick(0, 14);
+        move_bbo(instrument, inst_bid[instrument] == 1010 ? 1011 : 1010, 1030);
+      end
+      @(posedge clk);
+      if (e == null && exe_queue.size() == 0 && !exe_valid && cycle - start > 300)
+        e = model.last_accepted;
+    end
+    name = in_stream ? "execution_wait_relinking" : "execution_wait_bursts";
+    if (e == null) begin
+      model.fail($sformatf("%s: execution not accepted in %0d cycles of updates", name, STREAM_AFTER_EXECUTION));
+      return;
+    end
+    $display("bench: %s: %0d updates in %0d cycles, the last %0d cycles after the execution was accepted",
+             name, bbo_accepts - accepts, cycle - start, cycle - e.accept_cycle);
+    wait_quiet("execution beside bursts end", 60000);
+
+    cycles = e.done_cycle < 0 ? -1 : e.done_cycle - e.accept_cycle;
+    $display("FIGURE %s %0d", name, cycles);
+    expect_count($sformatf("%s: fills", name), model.fills_seen - fills, 1);
+    if (cycles < 0 || cycles > bound)
+      model.fail($sformatf("%s: execution delta %0d cycles after acceptance while the updates went on, bound %0d", name, cycles, bound));
+  endtask
+
+  // Instruments 0 to 14 hold twelve buy classes on the bid, one a level from 1010 down to the
+  // parked 999, and instrument 15 holds 24 classes on the offer at 1020.
+  task automatic test_execution_beside_bursts();
+    localparam int EXECUTION_WAIT_BOUND = 100;
+    localparam int RELINKING_WAIT_BOUND = 200;
+    for (int i = 0; i < 16; i++)
+      setup_instrument(i, 0, 1000, 1000);
+    wait_quiet("execution beside bursts configuration");
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, 1010, 1030);
+    wait_quiet("execution beside bursts prices");
+    for (int i = 0; i < 15; i++)
+      for (int k = 0; k < 12; k++)
+        void'(add_spec(spec(i, 0, 0, -k), 1));
+    for (int k = 0; k < 24; k++)
+      void'(add_spec(spec(15, 0, 1, -10, 60000 + k), 1));
+    wait_quiet("execution beside bursts book", 60000);
+    case_execution_beside_bursts(0, EXECUTION_WAIT_BOUND);
+    case_execution_beside_bursts(1, RELINKING_WAIT_BOUND);
+  endtask
+
   task automatic test_directed();
     case_reference_validity();
     case_single_class_burst(3);
