@@ -63,10 +63,10 @@
     "plusargs": [
       "+test=workload",
       "+test=power",
-      "+test=latency",
-      "+test=reset_clk",
-      "+test=reset_gw",
+      "+test=latency,latency_behind_parked,one_class_bursts",
+      "+test=reset_clk,reset_gw,ord_reset_stream",
       "+test=backpressure",
+      "+test=execution_beside_bursts",
       "+test=cases",
       "+test=directed",
       "+test=instruments",
