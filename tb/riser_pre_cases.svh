@@ -1147,7 +1147,10 @@
   // parked 999, and instrument 15 holds 24 classes on the offer at 1020.
   task automatic test_execution_beside_bursts();
     localparam int EXECUTION_WAIT_BOUND = 100;
-    localparam int RELINKING_WAIT_BOUND = 200;
+    // The update sent with the second execution is applied first. Round robin can put a burst of
+    // each of the 14 other streamed instruments ahead of its burst, beside the 5 already in flight,
+    // and each burst scans 12 classes at one a cycle.
+    localparam int RELINKING_WAIT_BOUND = (14 + 5 + 1) * 12 + EXECUTION_WAIT_BOUND;
     for (int i = 0; i < 16; i++)
       setup_instrument(i, 0, 1000, 1000);
     wait_quiet("execution beside bursts configuration");
