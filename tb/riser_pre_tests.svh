@@ -308,11 +308,12 @@
     measuring = 0;
     wait_quiet("one class bursts end");
 
-    // a beat at each edge of the window may carry two deltas
     figure = int'(move_count * 1000 / WINDOW);
     name = both_sides ? "two_class_moves_per_kcycle" : "one_class_moves_per_kcycle";
     $display("bench: %s: %0d updates accepted, %0d moves in %0d cycles of steady state", name, bbo_accepts - accepts, move_count, WINDOW);
     $display("FIGURE %s %0d", name, figure);
+
+    // a beat at each edge of the window may carry two deltas
     if (move_count < WINDOW - 2)
       model.fail($sformatf("%s: %0d moves in %0d cycles of back-to-back bursts, one a cycle expected", name, move_count, WINDOW));
   endtask
