@@ -63,10 +63,10 @@
     "plusargs": [
       "+test=workload",
       "+test=power",
-      "+test=latency",
-      "+test=reset_clk,reset_gw",
-      "+test=backpressure",
-      "+test=latency_behind_parked,one_class_bursts,execution_beside_bursts,ord_reset_stream",
+      "+test=latency,one_class_bursts",
+      "+test=reset_clk,reset_gw,ord_reset_stream",
+      "+test=backpressure,execution_beside_bursts",
+      "+test=latency_behind_parked",
       "+test=cases",
       "+test=directed",
       "+test=instruments",

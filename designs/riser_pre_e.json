@@ -64,9 +64,9 @@
     "plusargs": [
       "+test=workload",
       "+test=power",
-      "+test=latency",
-      "+test=reset_clk,reset_gw,backpressure",
-      "+test=latency_behind_parked,one_class_bursts,execution_beside_bursts,ord_reset_stream",
+      "+test=latency,one_class_bursts",
+      "+test=reset_clk,reset_gw,ord_reset_stream,backpressure,execution_beside_bursts",
+      "+test=latency_behind_parked",
       "+test=cases",
       "+test=directed",
       "+test=instruments",
