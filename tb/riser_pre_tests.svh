@@ -380,15 +380,16 @@
 
   // Twelve classes parked far below the window hold class numbers 0 to 11 and one moving class holds
   // 240, so the scan meets every parked class first. Caps pick the numbers through the hash of the
-  // class key, whose offset and cap terms are cap[15:8] ^ bitreverse(cap[7:0]) ^ offset.
-  task automatic test_latency_behind_parked();
+  // class key, whose offset and cap terms are cap[15:8] ^ bitreverse(cap[7:0]) ^ offset. The moving
+  // class is in the book at offset 0, or parked at 999 with offset -11 so that it enters the book
+  // and leaves it again. Returns the later of its two first moves.
+  task automatic case_latency_behind_parked(bit mover_parked, output int worst);
     localparam int PARKED = 12;
     localparam int MOVING_CLASS = 240;
-    localparam int LATENCY_LIMIT = 14;
     class_spec_t parked[$];
     class_spec_t moving;
     pre_class c;
-    int worst;
+    int offset;
     setup_instrument(0, 0, 1000, 1000);
     wait_quiet("behind parked configuration");
     move_bbo(0, 1010, 1020);
@@ -397,7 +398,8 @@
       parked.push_back(spec(0, 0, 0, -100, ((8'h9c ^ n) << 8)));
       void'(add_spec(parked[n], 1));
     end
-    moving = spec(0, 0, 0, 0, MOVING_CLASS << 8);
+    offset = mover_parked ? -11 : 0;
+    moving = spec(0, 0, 0, offset, (MOVING_CLASS ^ (offset & 255)) << 8);
     void'(add_spec(moving, 1));
     wait_quiet("behind parked book");
     foreach (parked[n]) begin
@@ -422,13 +424,25 @@
         model.fail($sformatf("behind parked update %0d gave no move", n));
         continue;
       end
-      $display("bench: behind parked update %0d: first move %0d cycles after the update", n, probe_latency);
+      $display("bench: behind parked, moving class at offset %0d, update %0d: first move %0d cycles after the update",
+               offset, n, probe_latency);
       if (probe_latency > worst)
         worst = probe_latency;
     end
-    $display("FIGURE latency_behind_parked %0d", worst);
-    if (worst > LATENCY_LIMIT)
-      model.fail($sformatf("behind parked: first move %0d cycles after the update, over %0d", worst, LATENCY_LIMIT));
+  endtask
+
+  task automatic test_latency_behind_parked();
+    localparam int LATENCY_LIMIT = 14;
+    int in_book;
+    int entering;
+    case_latency_behind_parked(0, in_book);
+    fresh_book("before the parked moving class");
+    case_latency_behind_parked(1, entering);
+    $display("FIGURE latency_behind_parked %0d", in_book > entering ? in_book : entering);
+    if (in_book > LATENCY_LIMIT)
+      model.fail($sformatf("behind parked: first move of a class in the book %0d cycles after the update, over %0d", in_book, LATENCY_LIMIT));
+    if (entering > LATENCY_LIMIT)
+      model.fail($sformatf("behind parked: first move of a parked class %0d cycles after the update, over %0d", entering, LATENCY_LIMIT));
   endtask
 
   // traffic on all three input ports for a while
