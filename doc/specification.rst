@@ -53,7 +53,7 @@ Gateway port
 
 An input register takes ``ord_data``, and each word is written into ``u_in_fifo`` at the write position, which advances by one a word. The gateway port also keeps the position of the last packet end. An add is two words and all other packets are one. The published pointer ``wptr_gray`` is the Gray code of a 7-bit binary pointer that steps by one a ``gw_clk`` cycle towards the last packet end. After an add it takes two steps on consecutive cycles. A jump of two steps would change two bits at once, and the synchronizer on the ``clk`` side could then sample a pointer behind the read pointer. The steps go on while ``gw_rst_n`` is asserted, and the published pointer always comes to rest on a packet end. Ingress can see the first word of an add one cycle before the second, and waits for it.
 
-``ord_ready`` is registered. It is high in state RUN while the FIFO, counted from the synchronized read pointer, has room for the word in the input register and one more, and it is ANDed with the output of the ``reset_sync`` of ``gw_rst_n`` and with the synchronized ``rst_n``.
+``ord_ready`` is registered. It is high in state RUN while the FIFO, counted from the synchronized read pointer, has room for the word in the input register and one more, and it is ANDed with the outputs of the ``reset_sync`` of ``gw_rst_n`` and of a ``reset_sync`` of ``rst_n`` on ``gw_clk``, so that it falls as either reset is asserted.
 
 The restart handshake has three states, and ``gw_running`` is high in RUN.
 
@@ -66,7 +66,7 @@ WAIT_UP        from WAIT_DOWN                                       synchronized
 RUN            from WAIT_UP                                         own reset, or ``rst_n`` seen low
 =============  ===================================================  =====================================
 
-In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while the output of the ``reset_sync`` of ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The unit contains the ``reset_sync`` of ``gw_rst_n``, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
+In RUN the write position only advances. A partly written add is kept however many idle cycles of ``ord_valid`` lie between its two words, and is completed by its second word (Riser-PRE design review, R3-3). Outside RUN (in WAIT_DOWN and WAIT_UP, and while ``gw_rst_n`` is asserted) the input register takes no word and the write position returns to the last packet end, which drops a partly written packet. The pointers are cleared to 0 only while ``gw_rst_n`` is asserted and ``rst_n`` is seen low at the same time. The write position, the packet end and the published pointer outlive ``gw_rst_n``, so they see it only through the ``reset_clocked`` that follows its ``reset_sync`` (Reset and initialization). The input register follows ``ord_data`` whenever the registered ready is high, so that a word whose transfer ``in_valid`` caught at the edge where a reset fell is written whole. The unit contains the ``reset_sync`` and ``reset_clocked`` of ``gw_rst_n``, a ``reset_sync`` of ``rst_n`` whose output only takes ``ord_ready`` low, a ``sync_2ff`` of the raw ``rst_n``, a ``sync_2ff #(7)`` of ``rptr_gray`` and a ``sync_2ff`` of ``clk_up``.
 
 Ingress
 ~~~~~~~
@@ -119,7 +119,7 @@ Ingress never holds an instrument lock while it asks for the key port. The key p
 Class shift
 ~~~~~~~~~~~
 
-Class shift holds these registers for each instrument, the burst queue and the 256-bit at-cap register.
+Class shift holds these registers for each instrument, the burst queue, the 256-bit at-cap register and the 96 flags of the bitmap words that hold a class.
 
 ======================  ==================================================================
 Register                Contents
@@ -135,6 +135,7 @@ start register          the burst selected last, with the old and new values of 
 burst queue             four slots, each with its instrument, old and new values, the
                         words still to read, the at-cap word mask and a 256-bit work mask
 at-cap register         one bit per class, set while the class is at its cap
+occupied words          one flag per bitmap word in use, set while the word holds a class
 ======================  ==================================================================
 
 The applied values (``ref_bid``, ``ref_offer``, their valid flags, ``win_base`` and ``tick_shift``) are exported to ingress and the level updater. They change at the edge at which a burst leaves the start register. An instrument is selected only while no lock of it is held and no burst of it is in flight, so the applied values never change under a lock.
@@ -351,12 +352,12 @@ Pending work
 
 Each instrument has one pending slot for a best price update, one for a window base change of each side and one for a tick shift change. An update accepted while another is pending replaces it. Updates of one instrument are thus conflated, and the moves of a burst are computed from the last applied values to the pending ones.
 
-An instrument is eligible for a burst when it has pending work, no burst of it is in flight (``burst_busy`` low), and no lock of it is held or granted in that cycle. Eligible instruments are selected round robin, one a cycle, into the start register, which holds the old (applied) and new values of the instrument. From there the burst enters the burst queue when a slot is free, and its new values become the applied values at that edge. A burst with no bitmap word to read takes no slot and only applies its values. With the start register, up to five bursts of different instruments are in flight.
+An instrument is eligible for a burst when it has pending work, no burst of it is in flight (``burst_busy`` low), no lock of it is held or granted in that cycle, and no write-back holds its bursts back (Merging buffer). Eligible instruments are selected round robin, one a cycle, into the start register, which holds the old (applied) and new values of the instrument. From there the burst enters the burst queue when a slot is free, and its new values become the applied values at that edge. A burst with no bitmap word to read takes no slot and only applies its values. With the start register, up to five bursts of different instruments are in flight.
 
 Work mask
 ~~~~~~~~~
 
-For the burst in the start register, class shift computes the old and new value and validity of the three references of each side. A reference counts as changed only when its validity changed, or it stayed valid and its value changed. Class shift reads the bitmap words of the changed references, all three words of a side whose window base changed, and all six words for a tick shift change.
+For the burst in the start register, class shift computes the old and new value and validity of the three references of each side. A reference counts as changed only when its validity changed, or it stayed valid and its value changed. Of the bitmap words of the changed references, all three words of a side whose window base changed, and all six words for a tick shift change, class shift reads only those that hold a class. It keeps one flag for each of the 96 words in use, which is written whenever ingress writes the word, high when any bit of the new word is set. Ingress writes a word only under the lock of its instrument, so the flags of an instrument do not change from its selection to the end of its burst. A burst of one class therefore reads one word, retires in the cycle its class is taken, and bursts of one class follow one another at one a cycle.
 
 Both bitmaps are read in parallel, one word per macro a cycle, oldest burst first. When no queued burst has a word left to read, the first word of the new burst is addressed at the edge at which it enters the queue. Each word is ORed into the work mask of its burst as it arrives, and the scan can start on the first word (Riser-PRE design review, R3-5). Every class lies in one word only, and the order of moves within a burst is free.
 
@@ -365,7 +366,7 @@ A class that is at its cap stays there when its reference moves further in the c
 Class scan
 ~~~~~~~~~~
 
-Only the burst at the head of the queue is scanned, one class a cycle. Two 256-bit find-first-set units look at its work mask, one with the at-cap classes masked off and one on the whole mask. Classes off their cap are taken first, then classes at their cap, each lowest class number first, because a class at its cap often stays there. While ``delta_space`` is low, class shift takes no class.
+Only the burst at the head of the queue is scanned, one class a cycle. Two 256-bit find-first-set units look at its work mask, one with the at-cap classes masked off and one on the whole mask. Classes off their cap are taken first, then classes at their cap, each lowest class number first, because a class at its cap often stays there. While ``delta_space`` is low, class shift takes no class, and it takes none in a cycle in which the level updater raises ``st_yield``, so that ``u_class_state`` is free in the next cycle (Merging buffer and other traffic).
 
 The head burst retires in the cycle its last class is taken, once all of its words have arrived, so short bursts follow one another with no idle cycle. Queued bursts right behind it whose words have all arrived empty retire with it and take no scan cycle.
 
@@ -505,7 +506,7 @@ Merging buffer
 
 The merging buffer holds the class total changes of adds, cancels and fills until they are written to ``u_class_state``. It has 16 entries. Each entry holds a class, its instrument, a change of order count and of quantity, and optionally a new parked list head and tail. The changes are kept modulo the width of the fields they are added to (12 and 24 bits), which gives the same sums as signed changes. A change to a class that already has an entry is merged into it.
 
-The buffer is forwarded into every move of its classes. It is not forwarded into the descriptor of a parked list. A job on a parked list waits instead until the entry of its class has been written back, and takes the class state word as its descriptor. An entry is written back by a read, an add and a write of ``u_class_state`` in cycles when class shift, initialization and parked list reads leave the port free. No write-back is started or completed while its instrument is in a burst or was in the cycle before, because the moves of a burst carry the count read before the write. A write-back cut off that way starts again later. While every entry is in use, ``exe_ready`` is low, and an event whose change needs a new entry waits in the event stage, with the events behind it and any fill at ``ev_ready``.
+The buffer is forwarded into every move of its classes. It is not forwarded into the descriptor of a parked list. A job on a parked list waits instead until the entry of its class has been written back, and takes the class state word as its descriptor. An entry is written back by a read, an add and a write of ``u_class_state`` in cycles when class shift, initialization and parked list reads leave the port free. No write-back is started or completed while its instrument is in a burst or was in the cycle before, because the moves of a burst carry the count read before the write. A write-back cut off that way starts again later. While every entry is in use, ``exe_ready`` is low, and an event whose change needs a new entry waits in the event stage, with the events behind it and any fill at ``ev_ready``. A write-back started then takes the next entry in turn whatever its instrument. Its read may fall inside a burst of that instrument, because no other unit writes the word. It raises ``writeback_hold`` with the instrument, so that class shift selects no burst of it, and it is not cut off: its write waits for the burst in flight to end and then completes, which frees the entry.
 
 Free list
 ~~~~~~~~~
@@ -528,7 +529,7 @@ A class number is also the index of its orders' class field, its bitmap bit, its
 Reset and initialization
 ------------------------
 
-Every flop outside the reset synchronizers has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Each domain uses the output of the ``reset_sync`` of its reset, which asserts asynchronously and releases after two edges. A reset of the other domain is used only after a ``sync_2ff`` on both edges, because an asynchronous assertion is safe only in the domain that the synchronizer belongs to. Each clock-gated group has the reset ORed into its enable to leave reset known. Both clocks must run while a reset is asserted.
+Every flop outside the reset synchronizers has a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The output of the ``reset_sync`` of each reset asserts asynchronously and releases after two edges. It takes the readies of its domain low at once (``bbo_ready``, ``exe_ready`` and ``delta_valid`` ANDed with it at the top, ``ord_ready`` in the gateway port), and in the ``gw_clk`` domain it clears the flags of the restart handshake. No other flop sees it. An edge inside the setup window of the assertion can give each flop its own view of the reset, so a flop that the reset does not clear could capture a mix of its old and next values. Every other flop therefore sees the output of a ``reset_clocked``, two plain flops of the domain behind the ``reset_sync``, whose output falls two or three edges after the assertion and rises two edges after that of the ``reset_sync``. A reset of the other domain is used only after a ``sync_2ff`` on both edges, because an asynchronous assertion is safe only in the domain that the synchronizer belongs to. Each clock-gated group has the reset ORed into its enable to leave reset known. Both clocks must run while a reset is asserted. ``make reset-capture`` checks the synthesized netlist for any flop that a reset does not clear and whose next state or clock gate sees the asynchronous output of a ``reset_sync``.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -549,10 +550,10 @@ Reset of the clk domain
 
 ``rst_n`` alone clears the whole engine. The sequence is:
 
-1. ``rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``bbo_ready``, ``exe_ready`` and ``delta_valid`` low with it.
-2. From the next ``clk`` edge every ``clk`` register is held in reset. ``clk_up`` is 0, and ingress loses its packet in hand.
-3. The gateway port sees ``rst_n`` low after two ``gw_clk`` edges and enters WAIT_DOWN. ``gw_running`` falls, the write position returns to the last packet end, and ``ord_ready`` falls with the synchronized ``rst_n``, within 3 ``gw_clk`` cycles of the assertion. Words accepted until then are written and later discarded.
-4. ``rst_n`` rises and its ``reset_sync`` releases after two ``clk`` edges. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
+1. ``rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``bbo_ready``, ``exe_ready`` and ``delta_valid`` low with it, and the ``reset_sync`` of ``rst_n`` in the gateway port takes ``ord_ready`` low.
+2. From the third or fourth ``clk`` edge, through ``reset_clocked``, every ``clk`` register is held in reset. ``clk_up`` is 0, and ingress loses its packet in hand. What the logic takes from the ports before that edge is discarded with the rest of the book.
+3. The gateway port sees ``rst_n`` low after two ``gw_clk`` edges and enters WAIT_DOWN. ``gw_running`` falls and the write position returns to the last packet end.
+4. ``rst_n`` rises, its ``reset_sync`` releases after two ``clk`` edges and its ``reset_clocked`` two edges later. Initialization takes 256 cycles, and ``bbo_ready`` and ``exe_ready`` rise with ``engine_ready``.
 5. The gateway port sees ``rst_n`` high and ``clk_up`` at 0, and enters WAIT_UP.
 6. Ingress waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the words left in the FIFO, and raises ``clk_up``.
 7. The gateway port sees ``clk_up`` at 1, enters RUN and raises ``ord_ready``.
@@ -563,7 +564,7 @@ Reset of the gw_clk domain
 ``gw_rst_n`` alone leaves the book, the deltas and the west and east ports as they are. The sequence is:
 
 1. ``gw_rst_n`` falls. The output of its ``reset_sync`` falls at once and takes ``ord_ready`` low.
-2. From the next ``gw_clk`` edge the gateway port is held in WAIT_DOWN, and its write position returns to the last packet end, which drops a partly written packet. The published pointer is not cleared and comes to rest on that packet end.
+2. From the next ``gw_clk`` edge the gateway port is held in WAIT_DOWN. From the third or fourth edge, through ``reset_clocked``, its write position returns to the last packet end, which drops a partly written packet. A word whose transfer the input register caught at the edge of the assertion is written whole, and is kept when it ends a packet. The published pointer is not cleared and comes to rest on that packet end.
 3. Ingress sees ``gw_rst_n`` low after two ``clk`` edges and stops reading. A packet whose words have all been read is completed with its response, an add with only its first word read is dropped, and ``clk_up`` falls.
 4. ``gw_rst_n`` rises and its ``reset_sync`` releases after two ``gw_clk`` edges. The gateway port sees ``clk_up`` at 0 and enters WAIT_UP.
 5. Ingress sees ``gw_rst_n`` high, waits until the synchronized ``gw_running`` has been 0 for 3 cycles, sets the read pointer to the synchronized write pointer, which discards the packets published but not read, and raises ``clk_up``.
@@ -605,9 +606,9 @@ The pointer bits have a maximum delay of 1.1 ns into the first synchronizer stag
 Scan
 ----
 
-The flops are replaced by SDFH scan flops after the floorplan and stitched by location into 16 chains after global placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a domain. The two flops of each ``reset_sync`` are asynchronous-reset flops and are not scanned. Every other flop is on a chain.
+The flops are replaced by SDFH scan flops after the floorplan and stitched by location into 16 chains after global placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``gw_clk``, so no chain crosses a domain. The two flops of each of the three ``reset_sync`` are asynchronous-reset flops and are not scanned. Every other flop is on a chain.
 
-``scan_en`` selects the scan input of every scan flop and is the test enable of the clock gates, which keeps all gated clocks running during shift. ``scan_mode`` bypasses the reset synchronizers (``rst_n_out`` follows ``rst_n_in``), and the tester drives the resets directly. Shift runs both clocks at 10 ns. Until the chains are stitched, ``scan_out`` is tied low in the RTL.
+``scan_en`` selects the scan input of every scan flop and is the test enable of the clock gates, which keeps all gated clocks running during shift. ``scan_mode`` bypasses the reset synchronizers and ``reset_clocked`` (``rst_n_out`` follows ``rst_n_in``), and the tester drives the resets directly. Shift runs both clocks at 10 ns. Until the chains are stitched, ``scan_out`` is tied low in the RTL.
 
 Timing
 ------
@@ -663,7 +664,7 @@ Edge  Unit                Stage
 12    east port           delta transferred
 ====  ==================  ===========================================================
 
-The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
+The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. With 12 parked classes that stay parked ahead of the only moving class the first delta comes at edge 24, and with 255 at about edge 267, so the requirement is met only when no such class lies ahead. This is an open item of the sign-off. Whether a class moves is known only from its key, which ``u_class_key`` gives at one class a cycle. A second key port would change the frozen macros. Keeping the offset, cap, reference and side of every class in flops to decide all moves of a word before the scan would take about 7,200 flops (2,600 µm²) and 256 price units, against the 404 µm² left below A's utilization stop. Scanning classes in the book first, from a register written like the at-cap bits, fits the area, but a parked class that enters the book still waits behind every parked class that stays parked, so it leaves the bound as it is. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
 
 Per-class state
 ~~~~~~~~~~~~~~~
@@ -675,9 +676,11 @@ Merging buffer and other traffic
 
 An entry holds 8 bits of class, 4 of instrument, 12 of count change, 24 of quantity change, 22 of parked head and tail with a flag, and a valid bit, 72 bits in all and 1,152 flops for 16 entries.
 
-Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. Repricing has the first claim on both memories, so while bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs wait for the class state port. Executions use neither memory and go on until their changes fill the merging buffer. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
+Class shift reads ``u_class_key`` and ``u_class_state`` in every cycle of a burst, and the next burst follows with no idle cycle while updates wait. Repricing has the first claim on both memories, so while bursts run back to back the class memories have no free cycle. Adds, cancels and releases wait for the class key port, and write-backs and parked list reads wait for the class state port. The 16 entries cover the completions of the ``MERGE_ENGINES`` jobs that were in flight when the bursts began, and the fills of one execution over 8 further classes.
 
-One class a cycle therefore holds at any rate of other traffic, as long as updates wait for at least one instrument that no lock holds. Two rules keep other traffic from holding updates back. Ingress takes no instrument lock while it waits for the key port (Ingress), and an execution that waits for its lock holds back only the updates of its own instrument (Class shift). Without them an add that held its lock through that wait stalled the execution of its instrument, ``bbo_ready`` fell for every instrument until the execution had its lock, and the burst queue drained. In the workload run below this cost 87 of 99 lost cycles (969 classes per 1,000 cycles), and 12 more were lost to bursts that restarted from an empty queue.
+An execution needs the class state port in three cases, and a wait there would otherwise last as long as the bursts. A relink or request that leaves a parked list reads the class state word in the descriptor stage, which holds every dispatch until the read is done. A relink or request on a parked list whose class has a merging-buffer entry waits for its write-back. A fill or completion that needs a new entry while all 16 are in use waits for any write-back. The level updater therefore counts the cycles in which such an access has waited behind class shift, and after 3 it raises ``st_yield`` for one cycle. Class shift then takes no class (Class scan), and the access has the port in the next cycle. A parked list read counts while an execution is held, from its acceptance to its execution delta or reject. A write-back counts while every entry is in use, or once a relink of the held execution's instrument or a request has been seen waiting for the write-back of its parked list, until the execution ends. Each such access thus waits at most 5 cycles, and a write-back, which reads, adds and writes, takes at most 12. While they wait, repricing gives up at most one class in 5 cycles. Otherwise, and with no other traffic at all, it gives up nothing.
+
+One class a cycle therefore holds at any rate of other traffic that no held execution waits for, as long as updates wait for at least one instrument that no lock holds. Two rules keep other traffic from holding updates back. Ingress takes no instrument lock while it waits for the key port (Ingress), and an execution that waits for its lock holds back only the updates of its own instrument (Class shift). Without them an add that held its lock through that wait stalled the execution of its instrument, ``bbo_ready`` fell for every instrument until the execution had its lock, and the burst queue drained. In the workload run below this cost 87 of 99 lost cycles (969 classes per 1,000 cycles), and 12 more were lost to bursts that restarted from an empty queue.
 
 The other traffic is served in the cycles that bursts leave free. Over an interval of N cycles in which bursts reprice R classes, F = N − R cycles are free on both class memories. The other traffic of the interval needs K cycles of the class key port and 2W cycles of the class state port, where
 
@@ -739,7 +742,7 @@ Total                  21                           14,114
 
 The outline was derived once, from the netlist of the RTL freeze (commit 62f8a5c), and is frozen. The floorplan read 10,702.9 µm² of cell outlines in the synthesized netlist, before the scan flops and tap cells are added, and 14,114.0 µm² of macros. At 56% utilization of cells and macros the core needs (10,702.9 + 14,114.0) / 0.56 = 44,316 µm². In the 3:2 ratio, rounded to whole rows of 0.27 µm and sites of 0.054 µm, the core is 637 rows of 4,778 sites, 258.012 x 171.990 µm (44,375.5 µm²). The margin of 2.16 µm on each side is a whole number of rows, sites and M4 and M5 tracks, and gives a die of 262.332 x 176.310 µm. The die area must not exceed 46,252 µm², and the frozen die has 46,251.8 µm².
 
-The floorplan takes these figures as fixed. It reports the utilization that the netlist it reads needs in the frozen core, and stops when that is over 57%. The netlist of the RTL freeze needs 55.9%, which leaves 477 µm² of cell outlines (4.5%) below the stop.
+The floorplan takes these figures as fixed. It reports the utilization that the netlist it reads needs in the frozen core, and stops when that is over 57%. The netlist of the RTL freeze needs 55.9%, which leaves 477 µm² of cell outlines (4.5%) below the stop. The present RTL synthesizes to 10,776.1 µm² of cell outlines, 56.1%, which leaves 404 µm².
 
 After routing, cells, taps and macros cover 62.2% of the core at commit 534cea2 (run record Fourth whole sign-off, A and B steppings). Most of the rise from 55.9% comes from the scan flops (SDFHx1 of 0.3645 µm² in place of DFFHQNx1 of 0.2916 µm², about 1,270 µm² for 17,480 flops), the taps and the buffers of timing and hold repair.
 
@@ -1063,7 +1066,7 @@ walk pipeline, write register, control          about 250
 level updater, walk source and staged dispatch  about 300
 ==============================================  =========
 
-The logic beside them is mostly the 15-bit lookup of the relink state by class, a 256-way multiplexer, and the adders and selects of each list. A first synthesis with 8 staging lists needed 59.1% of the core, over the stop. The worst case is set by the 4 parked lists (Wait of an execution in the E stepping), so the walk keeps 6 lists, which leaves that bound as it was. Synthesis of the patched copy at 1176 ps then gives 11,950.9 µm² of cell outlines, 58.7% of the frozen core and 1,248 µm² more than A.
+The logic beside them is mostly the 15-bit lookup of the relink state by class, a 256-way multiplexer, and the adders and selects of each list. A first synthesis with 8 staging lists needed 59.1% of the core, over the stop. The worst case is set by the 4 parked lists (Wait of an execution in the E stepping), so the walk keeps 6 lists, which leaves that bound as it was. Synthesis of the patched copy at 1176 ps then gave 11,950.9 µm² of cell outlines, 58.7% of the frozen core and 1,248 µm² more than A. The patch on the present RTL gives 12,021.7 µm², 58.9%, and 1,246 µm² more than A's 10,776.1 µm².
 
 Wait of an execution in the E stepping
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -260,6 +260,70 @@
       $display("FIGURE classes_per_kcycle %0d", figure);
   endtask
 
+  // One update a cycle, instrument n mod 16 in cycle n, each moving the bid to the next of 20 prices
+  // (and the offer with it when both sides hold a class), so every burst moves its classes. Moves are
+  // counted over a window of steady state that starts once the first bursts are through.
+  task automatic case_one_class_bursts(bit both_sides);
+    localparam int STARTUP = 100;
+    localparam int WINDOW = 2000;
+    int next_step[16];
+    int instrument;
+    int bid;
+    int figure;
+    longint start;
+    longint accepts;
+    string name;
+    for (int i = 0; i < 16; i++)
+      setup_instrument(i, 0, 1000, 1000);
+    wait_quiet("one class bursts configuration");
+    for (int i = 0; i < 16; i++)
+      move_bbo(i, 1010, 1030);
+    wait_quiet("one class bursts prices");
+    for (int i = 0; i < 16; i++) begin
+      void'(add_spec(spec(i, 0, 0, 0), 1));
+      if (both_sides)
+        void'(add_spec(spec(i, 1, 0, 0), 1));
+      next_step[i] = i;
+    end
+    wait_quiet("one class bursts book");
+    wait_cycles(200);
+
+    instrument = 0;
+    accepts = bbo_accepts;
+    start = -1;
+    move_count = 0;
+    while (start < 0 || cycle - start < STARTUP + WINDOW) begin
+      while (bbo_queue.size() < 2) begin
+        bid = 1005 + next_step[instrument] % 20;
+        next_step[instrument]++;
+        move_bbo(instrument, bid, both_sides ? bid + 6 : 1030);
+        instrument = (instrument + 1) % 16;
+      end
+      @(posedge clk);
+      if (start < 0 && bbo_accepts != accepts)
+        start = cycle;
+      if (start >= 0)
+        measuring = cycle - start >= STARTUP;
+    end
+    measuring = 0;
+    wait_quiet("one class bursts end");
+
+    figure = int'(move_count * 1000 / WINDOW);
+    name = both_sides ? "two_class_moves_per_kcycle" : "one_class_moves_per_kcycle";
+    $display("bench: %s: %0d updates accepted, %0d moves in %0d cycles of steady state", name, bbo_accepts - accepts, move_count, WINDOW);
+    $display("FIGURE %s %0d", name, figure);
+
+    // a beat at each edge of the window may carry two deltas
+    if (move_count < WINDOW - 2)
+      model.fail($sformatf("%s: %0d moves in %0d cycles of back-to-back bursts, one a cycle expected", name, move_count, WINDOW));
+  endtask
+
+  task automatic test_one_class_bursts();
+    case_one_class_bursts(0);
+    fresh_book("before the bursts of two classes");
+    case_one_class_bursts(1);
+  endtask
+
   // one update at a time on a built book
   task automatic test_latency();
     int worst;
@@ -312,6 +376,73 @@
       probe_instrument = -1;
     end
     $display("FIGURE bbo_delta_latency %0d", worst);
+  endtask
+
+  // Twelve classes parked far below the window hold class numbers 0 to 11 and one moving class holds
+  // 240, so the scan meets every parked class first. Caps pick the numbers through the hash of the
+  // class key, whose offset and cap terms are cap[15:8] ^ bitreverse(cap[7:0]) ^ offset. The moving
+  // class is in the book at offset 0, or parked at 999 with offset -11 so that it enters the book
+  // and leaves it again. Returns the later of its two first moves.
+  task automatic case_latency_behind_parked(bit mover_parked, output int worst);
+    localparam int PARKED = 12;
+    localparam int MOVING_CLASS = 240;
+    class_spec_t parked[$];
+    class_spec_t moving;
+    pre_class c;
+    int offset;
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("behind parked configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("behind parked prices");
+    for (int n = 0; n < PARKED; n++) begin
+      parked.push_back(spec(0, 0, 0, -100, ((8'h9c ^ n) << 8)));
+      void'(add_spec(parked[n], 1));
+    end
+    offset = mover_parked ? -11 : 0;
+    moving = spec(0, 0, 0, offset, (MOVING_CLASS ^ (offset & 255)) << 8);
+    void'(add_spec(moving, 1));
+    wait_quiet("behind parked book");
+    foreach (parked[n]) begin
+      c = class_of_spec(parked[n]);
+      if (c == null || c.number != n)
+        model.fail($sformatf("behind parked: parked class %0d got class number %0d", n, c == null ? -1 : c.number));
+    end
+    c = class_of_spec(moving);
+    if (c == null || c.number != MOVING_CLASS)
+      model.fail($sformatf("behind parked: moving class got class number %0d, not %0d", c == null ? -1 : c.number, MOVING_CLASS));
+    wait_cycles(200);
+
+    // one tick up, then back
+    worst = -1;
+    for (int n = 0; n < 2; n++) begin
+      probe_latency = -1;
+      probe_instrument = -2;
+      move_bbo(0, n == 0 ? 1011 : 1010, 1020);
+      wait_quiet($sformatf("behind parked update %0d", n));
+      probe_instrument = -1;
+      if (probe_latency < 0) begin
+        model.fail($sformatf("behind parked update %0d gave no move", n));
+        continue;
+      end
+      $display("bench: behind parked, moving class at offset %0d, update %0d: first move %0d cycles after the update",
+               offset, n, probe_latency);
+      if (probe_latency > worst)
+        worst = probe_latency;
+    end
+  endtask
+
+  task automatic test_latency_behind_parked();
+    localparam int LATENCY_LIMIT = 14;
+    int in_book;
+    int entering;
+    case_latency_behind_parked(0, in_book);
+    fresh_book("before the parked moving class");
+    case_latency_behind_parked(1, entering);
+    $display("FIGURE latency_behind_parked %0d", in_book > entering ? in_book : entering);
+    if (in_book > LATENCY_LIMIT)
+      model.fail($sformatf("behind parked: first move of a class in the book %0d cycles after the update, over %0d", in_book, LATENCY_LIMIT));
+    if (entering > LATENCY_LIMIT)
+      model.fail($sformatf("behind parked: first move of a parked class %0d cycles after the update, over %0d", entering, LATENCY_LIMIT));
   endtask
 
   // traffic on all three input ports for a while
@@ -460,6 +591,45 @@
       wait_quiet($sformatf("gw_rst_n mid-stream %0d", round));
       expect_response(tag_after, KIND_CONFIG);
     end
+  endtask
+
+  // rst_n falls while the gateway streams one-word packets with ord_valid held high, at 24 points
+  // spread over the gw_clk period. No word may be taken from the assertion until the release.
+  task automatic test_ord_reset_stream();
+    localparam int RESETS = 24;
+    longint taken;
+    real delay;
+    real phase;
+    ord_stream_in_reset = 1;
+    ord_words_in_reset = 0;
+    for (int n = 0; n < RESETS; n++) begin
+      repeat (30 + n % 5) begin
+        while (ord_queue.size() < 4)
+          void'(send_config(pick(0, 15), 2, 1, 0));
+        @(posedge gw_clk);
+      end
+      // An assertion on a clk edge would race the bench's own checks of bbo_ready and exe_ready, so
+      // it is moved 60 ps toward the middle of the gw_clk period.
+      delay = gw_period * (n + 0.5) / RESETS;
+      phase = $realtime + delay - clk_edge_time;
+      phase -= clk_period * $floor(phase / clk_period);
+      if (phase < 0.03 || phase > clk_period - 0.03)
+        delay += n < RESETS / 2 ? 0.06 : -0.06;
+      #(delay);
+      if (ord_valid !== 1'b1 || ord_ready !== 1'b1)
+        model.fail($sformatf("reset %0d: the stream was not running at the assertion (ord_valid %b ord_ready %b)", n, ord_valid, ord_ready));
+      taken = ord_words_in_reset;
+      begin_clk_reset();
+      repeat (6) @(posedge gw_clk);
+      #(gw_period * 0.4);
+      rst_n = 1;
+      clk_release_cycle = cycle;
+      $display("bench: reset %0d at %0d/%0d of the gw_clk period: %0d words taken in reset", n, 2 * n + 1, 2 * RESETS, ord_words_in_reset - taken);
+      wait_ord_ready();
+    end
+    ord_stream_in_reset = 0;
+    wait_quiet("stream after the last rst_n");
+    $display("FIGURE ord_words_after_rst_n %0d", ord_words_in_reset);
   endtask
 
   // long stretches of delta_ready low under load
