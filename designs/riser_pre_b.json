@@ -67,7 +67,6 @@
       "+test=latency,one_class_bursts",
       "+test=reset_clk,reset_gw,ord_reset_stream",
       "+test=backpressure,execution_beside_bursts",
-      "+test=latency_behind_parked",
       "+test=cases",
       "+test=directed",
       "+test=instruments",

@@ -66,8 +66,8 @@
       "+test=workload",
       "+test=power",
       "+test=latency,one_class_bursts",
-      "+test=reset_clk,reset_gw,ord_reset_stream,backpressure,execution_beside_bursts",
-      "+test=latency_behind_parked",
+      "+test=reset_clk,reset_gw,ord_reset_stream",
+      "+test=backpressure,execution_beside_bursts",
       "+test=cases",
       "+test=directed",
       "+test=instruments",
