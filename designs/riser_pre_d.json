@@ -20,6 +20,7 @@
     "build/riser_pre_d/rtl/regfile_64x64.v",
     "build/riser_pre_d/rtl/relink_state.v",
     "build/riser_pre_d/rtl/reset_sync.v",
+    "build/riser_pre_d/rtl/reset_clocked.v",
     "build/riser_pre_d/rtl/sram_256x64.v",
     "build/riser_pre_d/rtl/sram_64x256.v",
     "build/riser_pre_d/rtl/sync_2ff.v"
@@ -63,10 +64,9 @@
     "plusargs": [
       "+test=workload",
       "+test=power",
-      "+test=latency",
-      "+test=reset_clk",
-      "+test=reset_gw",
-      "+test=backpressure",
+      "+test=latency,one_class_bursts",
+      "+test=reset_clk,reset_gw,ord_reset_stream",
+      "+test=backpressure,execution_beside_bursts",
       "+test=cases",
       "+test=directed",
       "+test=instruments",

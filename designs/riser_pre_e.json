@@ -21,6 +21,7 @@
     "build/riser_pre_e/rtl/relink_state.v",
     "build/riser_pre_e/rtl/relink_walker.v",
     "build/riser_pre_e/rtl/reset_sync.v",
+    "build/riser_pre_e/rtl/reset_clocked.v",
     "build/riser_pre_e/rtl/sram_256x64.v",
     "build/riser_pre_e/rtl/sram_64x256.v",
     "build/riser_pre_e/rtl/sync_2ff.v"
@@ -64,9 +65,9 @@
     "plusargs": [
       "+test=workload",
       "+test=power",
-      "+test=latency",
-      "+test=reset_clk,reset_gw",
-      "+test=backpressure",
+      "+test=latency,one_class_bursts",
+      "+test=reset_clk,reset_gw,ord_reset_stream",
+      "+test=backpressure,execution_beside_bursts",
       "+test=cases",
       "+test=directed",
       "+test=instruments",

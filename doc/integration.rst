@@ -24,7 +24,7 @@ Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_
 
 The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 84,841 standard cells (26 gates, 2 inverters and 12 slew buffers added), +18.6 ps of setup at SS and +8.7 ps of hold at FF, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves, and its frozen check holds its ports, placement, pins, pin order and outline to the A layout.
 
-The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.7% of the frozen core against A's 55.9%. The E stepping is signed off alone, not yet in a release. Its mean register insertion on ``clk`` lies 16.2 ps (SS) and 13.1 ps (FF) after A's, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion.
+The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.9% of the frozen core against A's 56.1%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lies 16.2 ps (SS) and 13.1 ps (FF) after A's, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
 
 The four steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
@@ -89,12 +89,11 @@ Resets
 Reset asserted alone   Effect
 =====================  ===============================================================================
 ``rst_n``              Clears the whole book: classes, orders, best prices, window bases, tick shifts,
-                       enables and the deltas not yet transferred. ``bbo_ready``, ``exe_ready`` and
-                       ``delta_valid`` fall at the assertion, and ``ord_ready`` within 3 ``gw_clk``
-                       cycles. Packets still in the input FIFO or accepted after the assertion are
-                       discarded without a response, and the gateway must restart with the first word
-                       of a packet. The readies rise after the release at the times that the
-                       Riser-PRE interface gives (Resets).
+                       enables and the deltas not yet transferred. ``bbo_ready``, ``exe_ready``,
+                       ``delta_valid`` and ``ord_ready`` fall at the assertion. Packets still in the
+                       input FIFO are discarded without a response, and the gateway must restart with
+                       the first word of a packet. The readies rise after the release at the times
+                       that the Riser-PRE interface gives (Resets).
 ``gw_rst_n``           Leaves the book and every delta as they are, and the west and east ports go on.
                        ``ord_ready`` falls at the assertion. The packet being read when the reset is
                        seen on the ``clk`` side is completed if its last word has been read and dropped
@@ -133,7 +132,7 @@ Shift mode runs both clocks at 10 ns with ``scan_en``, ``scan_mode``, ``rst_n`` 
 Executions
 ----------
 
-``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book is about 1,260,000 cycles, 1.54 ms at 1219 ps, 1.48 ms at 1176 ps and 1.40 ms at 1111 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
+``exe_ready`` is low for every instrument while an execution waits for the relinks of its instrument, and this wait can be long when many classes that share one level move together. The Riser-PRE interface gives the times and what they depend on under Executions. The bench case of 256 single-order classes on one level measured 101,472 cycles, and the bound for any book at any rate of best price updates is about 1,400,000 cycles, 1.71 ms at 1219 ps, 1.65 ms at 1176 ps and 1.56 ms at 1111 ps. The book partition must be able to hold back the executions of all 16 instruments for that long.
 
 Scan
 ----
