@@ -417,6 +417,56 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - 0
      - see record
      - 11,951
+   * - mends-a
+     - 9ef3074
+     - finish, no sign-off
+     - 1219
+     - +22.8
+     - n/a
+     - +9.2
+     - n/a
+     - 0
+     - 13,269
+   * - mends-b
+     - 9ef3074
+     - finish, no sign-off
+     - 1176
+     - +11.9
+     - n/a
+     - +9.7
+     - n/a
+     - 0
+     - 13,269
+   * - mends-c
+     - 9ef3074
+     - finish, no sign-off
+     - 1111
+     - +13.5
+     - n/a
+     - +8.2
+     - n/a
+     - 0
+     - 13,272
+   * - mends-d
+     - 9ef3074
+     - finish, no sign-off
+     - 1219
+     - +21.9
+     - n/a
+     - +9.7
+     - n/a
+     - 0
+     - 13,287
+   * - mends-e
+     - 9ef3074
+     - finish, no sign-off
+     - 1176
+     - +47.4
+     - n/a
+     - +9.0
+     - n/a
+     - 0
+     - 12,022
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -447,3 +497,8 @@ its area is the synthesized cell area. e-first is the first routed E layout, sig
 without ``--record``. e-record is the layout with gate copies and BUFx24 in the clock tree, signed
 off alone with ``--record``. Their overflow is that of the trial route at the full capacity of the
 layers (816 against the reduced capacities), and their area the synthesized cell outlines.
+
+The mends rows (run record RTL mends, first layouts) are the five steppings of the mended RTL, built
+by the flow alone. Their slacks are the flow's own after its extraction, hold at FF, and DRC is the
+router's marker count. The area of mends-e is the synthesized cell outlines, the others the routed
+standard-cell area.
