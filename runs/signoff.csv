@@ -1,19 +1,24 @@
 name,figure,value
-riser_pre,bench_bbo_delta_latency,14
+riser_pre,bench_bbo_delta_latency,13
 riser_pre,bench_classes_per_kcycle,1000
-riser_pre,cell_area_um2,13276.8
+riser_pre,bench_execution_wait_bursts,21
+riser_pre,bench_execution_wait_relinking,57
+riser_pre,bench_one_class_moves_per_kcycle,1000
+riser_pre,bench_ord_words_after_rst_n,0
+riser_pre,bench_two_class_moves_per_kcycle,1000
+riser_pre,cell_area_um2,13269.1
 riser_pre,core_area_um2,44375.5
 riser_pre,die_area_um2,46251.8
-riser_pre,excepted_endpoints,80
+riser_pre,excepted_endpoints,86
 riser_pre,exceptions,9
-riser_pre,hold_slack_ns,0.008655
+riser_pre,hold_slack_ns,0.009936
 riser_pre,max_delays_ns,1.1
 riser_pre,period_ns,1.219
-riser_pre,power_mw,88.5496
-riser_pre,setup_slack_ns,0.025456
-riser_pre,synth_cells,69776
-riser_pre,timed_endpoints,75437
-riser_pre,wire_length_um,896819
+riser_pre,power_mw,88.578
+riser_pre,setup_slack_ns,0.034419
+riser_pre,synth_cells,69981
+riser_pre,timed_endpoints,75858
+riser_pre,wire_length_um,847132
 riser_pre_b,bench_bbo_delta_latency,14
 riser_pre_b,bench_classes_per_kcycle,1000
 riser_pre_b,cell_area_um2,13276.8
