@@ -241,7 +241,7 @@ The plan of the D stepping, the routed A database with a clock gate in front of 
 E stepping
 ----------
 
-The plan of the E stepping, the frozen RTL with relinks of a shared level done in one walk, laid out again in A's outline at 1176 ps, was reviewed before its RTL (DR-E1 to DR-E5). The review also checked and found sound that locks cannot deadlock, because a walk releases its source before its merges take their destinations and no job waits while it holds a lock, that staging lists keep stamp order, that cancels, adds, executions and releases wait on the in-flight bit, and that a reset in mid-walk clears the staging lists with the book. The column on the right names the run or check that covers each row. The fixes are in the Riser-PRE specification, Plan of the E stepping. The E layout has not been built yet, so the rows that a layout covers are still open.
+The plan of the E stepping, the frozen RTL with relinks of a shared level done in one walk, laid out again in A's outline at 1176 ps, was reviewed before its RTL (DR-E1 to DR-E5). The review also checked and found sound that locks cannot deadlock, because a walk releases its source before its merges take their destinations and no job waits while it holds a lock, that staging lists keep stamp order, that cancels, adds, executions and releases wait on the in-flight bit, and that a reset in mid-walk clears the staging lists with the book. The column on the right names the run or check that covers each row. The fixes are in the Riser-PRE specification, Plan of the E stepping. The rows that a layout covers refer to the E layout of commit 6b36780, signed off alone at commit f5fc563 on the RTL before the mends below. E's patch applies to the mended RTL, but no E layout of it has been built.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ The plan of the E stepping, the frozen RTL with relinks of a shared level done i
      - The class of the record just read decides the writes that follow, and with one port a 256-entry class lookup and a staging select would land in the first cycle of the merge step.
      - serious
      - A walk issues its next read from the record's own next pointer in the cycle of the class lookup, and classifies the record a cycle later, queueing its write, if any, before the following read.
-     - E's setup of the merge loop at SS (not yet built)
+     - E's setup at SS, +42.3 ps at sign-off with the merge loop inside it (run record E stepping)
    * - DR-E4
      - A one-order class alone on a level moving to an empty level is read twice, once in the walk and once in the merge.
      - moderate
@@ -277,5 +277,45 @@ The plan of the E stepping, the frozen RTL with relinks of a shared level done i
      - moderate
      - A walk has at most 4 parked staging lists, which the 4 spare entries cover, and at most one walk is in flight.
      - the case of classes parked during back-to-back bursts in ``+test=wide_level``
+
+Defects of the released RTL
+---------------------------
+
+Five defects were found at the ports of ``riser_pre`` in the RTL of release 1.4, which every stepping shares. They were not findings of a review. Each row gives the failing case, the mend in the RTL of commit 9ef3074, and the run or check that fails on the RTL before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M-1
+     - Updates for other instruments arrive one a cycle, so bursts run back to back. An execution whose consume needs the class state port (a relink out of a parked list in the descriptor stage, a write-back of its parked list, or a fill that needs a new merging buffer entry while all 16 are in use) waits as long as the updates last, with ``exe_ready`` low.
+     - serious
+     - The level updater counts the cycles in which such an access has waited behind class shift and after 3 raises ``st_yield``, so class shift takes no class in the next cycle and the access has the port. Repricing gives up at most one class in 5 cycles while a held execution waits. The execution bound of about 1,400,000 cycles then holds at any update rate (Riser-PRE specification, Merging buffer and other traffic; Riser-PRE interface, Executions).
+     - ``+test=execution_beside_bursts``, figures ``execution_wait_bursts`` and ``execution_wait_relinking``
+   * - M-2
+     - ``gw_rst_n`` falls inside the setup and hold window of the ``gw_clk`` edge that registers the last word of a packet. The asynchronous output of the reset synchronizer selects the next state of ``packet_end`` and ``write_position``, which the reset keeps, so their flops can capture a mix of old and new values, and the published pointer steps through a lap of old packets.
+     - serious
+     - Flops that a reset keeps take their reset term from a copy of the reset registered on their own clock (``reset_clocked``), so each of them sees the select change at one edge.
+     - ``make reset-capture``, a structural check of every kept flop in both domains (1,696 flops before the mend, 0 after); no simulation models the skew
+   * - M-3
+     - Bursts of one class each, back to back, give one move every two cycles, because a burst reads every bitmap word whose reference changed and retires only when all of them are read.
+     - moderate
+     - Occupied-word flags (96, one for each bitmap word) let a burst read only the words that hold a class.
+     - ``+test=one_class_bursts``, figures ``one_class_moves_per_kcycle`` and ``two_class_moves_per_kcycle``
+   * - M-4
+     - Twelve parked classes that stay parked lie ahead of the only moving class, and the first move delta comes 24 cycles after the update, against 14.
+     - moderate
+     - Not mended. Class shift decides a move only from the class's key, one class a cycle, and the frozen key macro has one port. The three attempts weighed and their costs are in the Riser-PRE specification (Latency). The interface states the bound of 14 + n cycles, and ``signoff/pending`` lists the miss.
+     - ``+test=latency_behind_parked``, which fails and is kept out of the listed runs
+   * - M-5
+     - ``rst_n`` falls while the gateway streams one-word packets, and ``ord_ready`` stays high for up to two more ``gw_clk`` edges, so words are taken while the engine is in reset.
+     - serious
+     - ``ord_ready`` is gated by a reset synchronizer of ``rst_n`` on ``gw_clk``, which asserts asynchronously.
+     - ``+test=ord_reset_stream``, figure ``ord_words_after_rst_n`` (48 words over 24 resets before the mend, 0 after)
 
 Also noted, and not counted as faults: stamps wrap and are compared modulo 2\ :sup:`32` with a longest resting age of 21.47 s. A clock-gated group needs its reset in the enable to leave reset known. The fakeram inputs need about 50 ps of hold at every corner, which may take thousands of hold buffers. Static IR drop holds only with straps of each net at most about 30 µm apart. Each is handled in the Riser-PRE specification.
