@@ -17,12 +17,13 @@ set macro_clock_offsets {
 set macro_clock_tolerance 10
 
 # mean late register arrival at the slow corner on placement parasitics that the tree must reach,
-# in ps: that of the A tree at the same stage
+# in ps
 # The gw_clk tree of 117 flops comes out a level shorter or longer with the placement, and its
 # estimate at this stage came within 2 ps of the extracted figure in both layouts, so a delay at its
-# root makes up the difference. The clk estimate of the A tree lay 35 ps over its extracted figure
-# and that of C 10 ps, so clk is left as the tree builder makes it and held to A on the extracted
-# layout alone.
+# root makes up the difference. The clk estimate of the A tree lies about 35 ps over its extracted
+# figure and that of C about 9 ps, so the clk aim is the extracted A mean, 320.8 ps, plus C's 9 ps.
+# The C tree alone reached 308.6 ps extracted, 12 ps before A.
 set register_insertion_aims {
   gw_clk 123.7
+  clk    329.8
 }
