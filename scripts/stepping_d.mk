@@ -59,7 +59,7 @@ $(D_GATED_DONE): $(FINAL_DONE)
 # hold repair on the extracted wires, one corner a session, with every A cell in its place, then
 # fill and extraction
 D_ECO_DIR = $(D_BUILD)/eco
-D_ECO_KEY = $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/finish.tcl $(FUNC_SDC),$(D_GATED_KEY))
+D_ECO_KEY = $(call key,tools/tools.mk tools/eco.mk flow/setup.tcl flow/fix_cells.tcl flow/finish.tcl $(FUNC_SDC),$(D_GATED_KEY))
 D_ECO_DONE = $(D_ECO_DIR)/done.$(D_ECO_KEY)
 
 eco-d-stage: $(D_ECO_DONE)
@@ -67,7 +67,9 @@ eco-d-stage: $(D_ECO_DONE)
 $(D_ECO_DONE): $(D_GATED_DONE)
 	rm -rf $(D_ECO_DIR)
 	mkdir -p $(D_ECO_DIR)
-	START_DB=$(D_GATED_DIR)/gated.odb SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) HOLD_MARGIN=5 KEEP_PLACEMENT=1 \
+	START_DB=$(D_GATED_DIR)/gated.odb SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) OUTPUT_DB=$(D_ECO_DIR)/fixed.odb \
+	  $(PNR_RUN) -log $(D_ECO_DIR)/fix.log flow/fix_cells.tcl > /dev/null || { tail -20 $(D_ECO_DIR)/fix.log; exit 1; }
+	START_DB=$(D_ECO_DIR)/fixed.odb SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) HOLD_MARGIN=5 KEEP_PLACEMENT=1 \
 	  CORNERS=fast REPAIR=hold FILL=0 OUTPUT=hold_fast STAGE_DIR=$(D_ECO_DIR) \
 	  $(PNR_RUN) -log $(D_ECO_DIR)/hold_fast.log flow/finish.tcl > /dev/null || { tail -20 $(D_ECO_DIR)/hold_fast.log; exit 1; }
 	START_DB=$(D_ECO_DIR)/hold_fast.odb START_SPEF=$(D_ECO_DIR)/hold_fast.spef SDC_FILE=$(FUNC_SDC) CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
