@@ -59,21 +59,26 @@ riser_pre_c,setup_slack_ns,0.013734
 riser_pre_c,synth_cells,69981
 riser_pre_c,timed_endpoints,75858
 riser_pre_c,wire_length_um,871341
-riser_pre_d,bench_bbo_delta_latency,14
+riser_pre_d,bench_bbo_delta_latency,13
 riser_pre_d,bench_classes_per_kcycle,1000
-riser_pre_d,cell_area_um2,13292.9
+riser_pre_d,bench_execution_wait_bursts,21
+riser_pre_d,bench_execution_wait_relinking,57
+riser_pre_d,bench_one_class_moves_per_kcycle,1000
+riser_pre_d,bench_ord_words_after_rst_n,0
+riser_pre_d,bench_two_class_moves_per_kcycle,1000
+riser_pre_d,cell_area_um2,13287.6
 riser_pre_d,core_area_um2,44375.5
 riser_pre_d,die_area_um2,46251.8
-riser_pre_d,excepted_endpoints,80
+riser_pre_d,excepted_endpoints,86
 riser_pre_d,exceptions,9
-riser_pre_d,hold_slack_ns,0.008663
+riser_pre_d,hold_slack_ns,0.009933
 riser_pre_d,max_delays_ns,1.1
 riser_pre_d,period_ns,1.219
-riser_pre_d,power_mw,36.6216
-riser_pre_d,setup_slack_ns,0.018579
-riser_pre_d,synth_cells,69852
-riser_pre_d,timed_endpoints,75489
-riser_pre_d,wire_length_um,899065
+riser_pre_d,power_mw,36.6139
+riser_pre_d,setup_slack_ns,0.033355
+riser_pre_d,synth_cells,70187
+riser_pre_d,timed_endpoints,75910
+riser_pre_d,wire_length_um,849483
 riser_pre_e,bench_bbo_delta_latency,14
 riser_pre_e,bench_classes_per_kcycle,1000
 riser_pre_e,bench_wide_level_wait,1780
