@@ -1,9 +1,9 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 36.1 mW on the workload against A's 88.6 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 36.6 mW on the power run against A's 88.6 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layout of the fifth whole sign-off (commit 0704c18, run record Fifth whole sign-off, register file grid, A and B steppings) or from the hand-off views built from that layout. The release run of release 1.0 (commit f123ae9, run record Release 1.0) built the same layout, byte for byte in the DEF of each stepping, and the same abstract, timing models and netlists. The C figures come from the layout of commit e63a2d6, its sign-off (run record C stepping) and the hand-off views built from it. The release run of release 1.2 (commit 56a875a, run record Release 1.2) built the same A and B layouts again and the same C layout, byte for byte in its DEF. The D figures come from the layout of commit 70ffc85, signed off alone at commit 1214896 (run record D stepping).
+Unless a figure names another source, it comes from the layouts of the mended RTL (commit 9ef3074), each signed off alone with ``--record``, or from the hand-off views built from them (run record RTL mends, layouts and sign-off). A, B and D are the layouts that the flow of commit 8ebcd8f builds, and C the one that the flow of commit a3ee54c builds, with its ``clk`` aim at the mended A tree. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
 
 Steppings
 ---------
@@ -12,19 +12,19 @@ Steppings
 Item                               A                              B                              C
 =================================  =============================  =============================  =============================
 ``clk`` period                     1219 ps                        1176 ps                        1111 ps
-Made by                            the flow from the frozen       ECO round 1                    the C flow from the final A
-                                   RTL                            (``eco_round1.tcl``) on the    database without its
+Made by                            the flow from the mended RTL   ECO round 1                    the C flow from the final A
+                                                                  (``eco_round1.tcl``) on the    database without its
                                                                   routed A database              buffers
-Standard cells after layout        84,801                         84,801 (1 swapped to           84,413
-                                                                  SLVT, none added)
-Setup slack at SS, hold at FF      +25.5 ps, +8.7 ps              +13.9 ps, +8.7 ps              +30.2 ps, +10.6 ps
+Standard cells after layout        84,079                         84,079 (4 resized, 11 swapped  84,894
+                                                                  to another Vt, none added)
+Setup slack at SS, hold at FF      +34.4 ps, +9.9 ps              +22.3 ps, +9.9 ps              +13.7 ps, +10.2 ps
 Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_pre_b/``         ``build/riser_pre_c/``
                                                                   ``handoff``                    ``handoff``
 =================================  =============================  =============================  =============================
 
-The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 84,841 standard cells (26 gates, 2 inverters and 12 slew buffers added), +18.6 ps of setup at SS and +8.7 ps of hold at FF, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves, and its frozen check holds its ports, placement, pins, pin order and outline to the A layout.
+The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 84,169 standard cells (26 gates, 1 enable inverter and 63 hold and slew buffers added), +33.4 ps of setup at SS and +9.9 ps of hold at FF, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves, and its frozen check holds its ports, placement, pins, pin order and outline to the A layout.
 
-The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.9% of the frozen core against A's 56.1%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lies 16.2 ps (SS) and 13.1 ps (FF) after A's, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
+The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.9% of the frozen core against A's 56.1%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lay 16.2 ps (SS) and 13.1 ps (FF) after that of A on the same RTL, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
 
 The four steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
@@ -68,17 +68,17 @@ Clock        Functional period                         Shift
 
 The two clocks are asynchronous and need no phase relation, because the only path between them is the input FIFO with its synchronizers. The ``gw_clk`` period must be at most 12 ``clk`` periods. After a ``gw_rst_n`` pulse ingress raises ``clk_up`` 13 to 14 ``clk`` cycles after the release, and the gateway port restarts only if it samples ``clk_up`` low at one of its own edges after its reset has ended. A slower ``gw_clk`` can miss that window, and ``ord_ready`` then stays low until ``rst_n``, which clears the book. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
 
-The clock tree inside the block is the same in the A and B steppings, and C has its own. D keeps the A tree, with a clock gate before each macro clock pin, and six macro clock buffers hung from other nets of the tree within 10 µm of their leaf. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
+The clock tree inside the block is the same in the A and B steppings, and C has its own. D keeps the A tree, with a clock gate before each macro clock pin, seven macro clock buffers hung from other nets of the tree within 10 µm of their leaf, and one grown to BUFx12f. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
 
 ======  ================  ================  ================  ================
 Corner  ``clk``, A and B  ``clk``, C        ``gw_clk``, A, B  ``gw_clk``, C
 ======  ================  ================  ================  ================
-SS      159 to 307 ps     210 to 284 ps     87 to 95 ps       102 to 111 ps
-TT      121 to 232 ps     161 to 222 ps     66 to 72 ps       76 to 82 ps
-FF      100 to 190 ps     134 to 188 ps     54 to 59 ps       62 to 66 ps
+SS      195 to 353 ps     227 to 303 ps     89 to 98 ps       94 to 102 ps
+TT      149 to 261 ps     173 to 232 ps     67 to 74 ps       70 to 77 ps
+FF      124 to 211 ps     142 to 192 ps     54 to 59 ps       57 to 63 ps
 ======  ================  ================  ================  ================
 
-The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. The C tree spreads less than the A tree, but its mean at the registers lies within 10 ps of A's at SS and FF on both clocks (305.6 ps against 312.9 ps on ``clk`` at SS with the derate, 187.8 ps against 183.6 ps at FF, and 125.7 ps and 73.6 ps against 121.5 ps and 70.1 ps on ``gw_clk``, as the clock arrivals report of commit ef84c24 gives them), so a chip tree balanced for the A slot serves C without change. D's mean on ``clk`` is 314.1 ps at SS and 184.4 ps at FF, and on ``gw_clk`` that of A, and its macro clock pins keep their A arrival within 10 ps at SS except order bank 5 (16.5 ps late) and level bank 1 (10.7 ps late), which face no port. The specification gives the C tree and its macro clock arrivals (Clock tree).
+The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. The C tree spreads less than the A tree, but its mean at the registers lies within 10 ps of A's at SS and FF on both clocks (318.6 ps against 320.8 ps on ``clk`` at SS with the derate, 195.0 ps against 189.7 ps at FF, and 127.0 ps and 73.9 ps against 126.7 ps and 71.9 ps on ``gw_clk``, as ``make checks-c`` and ``make checks-a`` give them on the layouts of the mended RTL), so a chip tree balanced for the A slot serves C without change. D's mean on ``clk`` is 321.1 ps at SS and 189.9 ps at FF, and on ``gw_clk`` that of A within 0.2 ps. Its macro clock pins keep their A arrival within 10 ps at SS except order bank 6 (21.1 ps late), order bank 4 (12.9 ps), the input FIFO's write port (11.6 ps), reference bitmap 0 (11.7 ps) and level bank 1 (11.2 ps), none of which faces a port, and each keeps at least 25.9 ps of hold at FF. The specification gives the C tree and its macro clock arrivals (Clock tree).
 
 Resets
 ------
@@ -143,25 +143,25 @@ The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`
 Chain    ``scan_in``,     ``scan_out``,     Clock       Flops   At ``scan_out``
          x (µm)           x (µm)
 =======  ===============  ================  ==========  ======  ===============
-0        23.916           28.764            ``clk``     1,158   bit shifted in
-1        40.044           44.892            ``clk``     1,158   bit shifted in
-2        56.172           61.020            ``clk``     1,158   bit shifted in
-3        72.300           77.148            ``clk``     1,156   bit shifted in
-4        88.428           93.276            ``clk``     1,158   bit shifted in
-5        104.556          109.404           ``clk``     1,158   bit shifted in
-6        120.684          125.532           ``clk``     1,158   bit shifted in
-7        136.812          141.660           ``clk``     1,158   bit shifted in
-8        152.940          157.788           ``clk``     1,158   bit shifted in
-9        169.068          173.916           ``clk``     1,156   bit shifted in
-10       185.196          190.044           ``clk``     1,158   bit shifted in
-11       201.324          206.172           ``clk``     1,158   bit shifted in
-12       217.452          222.300           ``clk``     1,158   bit shifted in
-13       233.580          238.380           ``clk``     1,158   bit shifted in
-14       249.708          254.508           ``clk``     1,157   complement
-15       7.788            12.636            ``gw_clk``  115     complement
+0        23.916           28.764            ``clk``     1,164   bit shifted in
+1        40.044           44.892            ``clk``     1,164   bit shifted in
+2        56.172           61.020            ``clk``     1,166   bit shifted in
+3        72.300           77.148            ``clk``     1,164   bit shifted in
+4        88.428           93.276            ``clk``     1,164   bit shifted in
+5        104.556          109.404           ``clk``     1,164   bit shifted in
+6        120.684          125.532           ``clk``     1,166   bit shifted in
+7        136.812          141.660           ``clk``     1,164   bit shifted in
+8        152.940          157.788           ``clk``     1,164   bit shifted in
+9        169.068          173.916           ``clk``     1,164   bit shifted in
+10       185.196          190.044           ``clk``     1,166   bit shifted in
+11       201.324          206.172           ``clk``     1,164   bit shifted in
+12       217.452          222.300           ``clk``     1,164   bit shifted in
+13       233.580          238.380           ``clk``     1,164   bit shifted in
+14       249.708          254.508           ``clk``     1,165   complement
+15       7.788            12.636            ``gw_clk``  117     complement
 =======  ===============  ================  ==========  ======  ===============
 
-The chains hold 17,480 flops. At 100 MHz a full load of the longest chain takes 1,158 cycles, 11.58 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B and C steppings have the same chains, and C's scan shift is checked with the A chain file.
+The chains hold 17,584 flops. At 100 MHz a full load of the longest chain takes 1,166 cycles, 11.66 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B and C steppings have the same chains, and C's scan shift is checked with the A chain file.
 
 =============  =====================================================================
 Signal         Use
@@ -183,13 +183,13 @@ The block is judged at TT, 0.7 V and 25 C, against a static drop of at most 2% (
 =========  ===========  ===========  ===================  ===================
 Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 =========  ===========  ===========  ===================  ===================
-A          88.5 mW      127 mA       4.47 mV (0.64%)      3.49 mV (0.50%)
-B          90.9 mW      130 mA       4.61 mV (0.66%)      3.62 mV (0.52%)
-C          94.8 mW      135 mA       4.84 mV (0.69%)      4.03 mV (0.58%)
-D          36.6 mW      52 mA        3.04 mV (0.43%)      2.45 mV (0.35%)
+A          88.6 mW      127 mA       4.47 mV (0.64%)      3.47 mV (0.50%)
+B          90.9 mW      130 mA       4.61 mV (0.66%)      3.60 mV (0.51%)
+C          94.8 mW      135 mA       4.84 mV (0.69%)      3.82 mV (0.55%)
+D          36.6 mW      52 mA        2.52 mV (0.36%)      3.47 mV (0.50%)
 =========  ===========  ===========  ===================  ===================
 
-The four steppings are within the limit on both nets, at a third of it or less. The worst drop of each net lies at the delta FIFO register files on the east edge, on VDD at the register file of ``u_delta_fifo_0`` and on VSS at the clock buffer of ``u_delta_fifo_3``. The figures are those of the checks of commit 397f134 on the release 1.3 layouts. The macros draw 81.1 mW of the 88.5 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In D an idle macro is not clocked, so its macros draw 29.3 mW of the 36.6 mW, of which 22.2 mW is the planned figure, and the power now follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The pauses of the power run read the delta FIFOs in 6.6% of the cycles, which costs D 0.57 mW against the workload run of release 1.3. In C the worst drop on VSS lies at the buffer beside the clock pins of ``u_delta_fifo_3``. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
+The four steppings are within the limit on both nets, at a third of it or less. The worst drop on VDD lies at the delta FIFO register files on the east edge (``u_delta_fifo_1`` in A, ``u_delta_fifo_0`` in B and C) and, in D, whose idle macros draw little, at a buffer of the clock tree. On VSS it lies at a clock buffer near the east edge. The figures are those of the sign-off of each stepping on the mended RTL. The macros draw 81.1 mW of the 88.6 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In D an idle macro is not clocked, so its macros draw 29.3 mW of the 36.6 mW, of which 22.2 mW is the planned figure, and the power now follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The pauses of the power run read the delta FIFOs in 6.6% of the cycles, which costs D 0.57 mW against the workload run of release 1.3. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------
@@ -227,7 +227,7 @@ The constraint files are written by the layout tool from the mode's constraints,
 
 The SRAMs and register files have no layout in the kit, so they are empty cells in the GDS, and the chip must bring their layouts. The netlists hold the fill and tap cells, which have no timing view.
 
-``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. The A, B and C folders, built from the layouts that the figures here come from, passed these checks, and the D folder in the release run of release 1.3. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
+``make handoff`` fails when a view is missing or empty. It also reads the views back in a fresh session: the netlist, the SPEF and each constraint file must give the same worst setup and hold slack at SS and FF as the layout database with the source constraints, the constraint files must match every name of the netlist, the functional file must carry the stepping's period, and the abstract and every model must have exactly the ports of the netlist, the abstract with ``VDD`` and ``VSS`` besides. The four folders, built from the layouts of the mended RTL that the figures here come from, passed these checks. The GDS is checked only for being present, and its content is judged by the sign-off's DRC and LVS.
 
 What the chip provides
 ----------------------

@@ -664,7 +664,7 @@ Edge  Unit                Stage
 12    east port           delta transferred
 ====  ==================  ===========================================================
 
-The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. With 12 parked classes that stay parked ahead of the only moving class the first delta comes at edge 24, and with 255 at about edge 267, so the requirement is met only when no such class lies ahead. This is an open item of the sign-off. Whether a class moves is known only from its key, which ``u_class_key`` gives at one class a cycle. A second key port would change the frozen macros. Keeping the offset, cap, reference and side of every class in flops to decide all moves of a word before the scan would take about 7,200 flops (2,600 µm²) and 256 price units, against the 404 µm² left below A's utilization stop. Scanning classes in the book first, from a register written like the at-cap bits, fits the area, but a parked class that enters the book still waits behind every parked class that stays parked, so it leaves the bound as it is. The latency run of the top-level testbench (``+test=latency``, commit 525ce2b) measured 12 to 14 cycles over its 12 updates, which reports as ``FIGURE bbo_delta_latency 14``.
+The first delta is transferred at edge 12, which leaves two cycles. Unchanged words and at-cap classes are removed before the scan, but each class scanned ahead of the first moving class without a move costs a cycle, and so does a first moving class that lies in a word read after the first. With 12 parked classes that stay parked ahead of the only moving class the first delta comes at edge 24, and with 255 at about edge 267, so the requirement is met only when no such class lies ahead. This is an open item of the sign-off. Whether a class moves is known only from its key, which ``u_class_key`` gives at one class a cycle. A second key port would change the frozen macros. Keeping the offset, cap, reference and side of every class in flops to decide all moves of a word before the scan would take about 7,200 flops (2,600 µm²) and 256 price units, against the 404 µm² left below A's utilization stop. Scanning classes in the book first, from a register written like the at-cap bits, fits the area, but a parked class that enters the book still waits behind every parked class that stays parked, so it leaves the bound as it is. The latency run of the top-level testbench (``+test=latency``) measured 12 to 14 cycles over its 12 updates at commit 525ce2b, and reports ``FIGURE bbo_delta_latency 13`` on the mended RTL (sign-off of the A stepping, runs/signoff.csv).
 
 Per-class state
 ~~~~~~~~~~~~~~~
@@ -827,7 +827,7 @@ Macro clock pin                  SS (ps)     Offset      Tap in the A tree
 
 No rule set these arrivals. Each macro was hung on the nearest net of the tree, through one BUFx6f beside that net's driver, which drove the wire to the macro. Two causes make the spread. The nearest net was a leaf of a branch one or two levels shorter than the rest for order banks 4 to 6 and bitmap 1, which put them 46 to 101 ps early. The buffer then drove up to 61 µm of wire and two or one clock pins of 25 fF, which added 20 to 60 ps with the distance and put the far ones (order bank 7, delta FIFOs 2 and 3, the input FIFO's read clock) 43 to 53 ps late.
 
-Every late macro input needed hold delay at FF, since a macro input needs 50 ps of hold and the registers that drive it are clocked earlier. The A layout holds 6,526 hold buffers, 7.7% of its 84,801 cells. Traced forward through buffers to the first pin that is not a buffer input, 5,305 of them serve scan inputs, 715 macro inputs, 423 logic, and 83 more than one of these. On the worst path of both steppings, from ``delta_ready`` to ``ren_in`` of ``u_delta_fifo_0``, hold repair put two HB cells (208 ps at SS) on the net that the port shares with the emitter's registers and two more buffers (86 ps) behind the input buffer, because the port's earliest arrival counts from the register mean. That path arrives at 1,372 ps against a required time of 1,398 ps at 1219 ps.
+Every late macro input needed hold delay at FF, since a macro input needs 50 ps of hold and the registers that drive it are clocked earlier. The A layout of release 1.4 held 6,526 hold buffers, 7.7% of its 84,801 cells, and that of the mended RTL holds 6,567 of 84,079 (run record RTL mends, layouts and sign-off). On the layout of release 1.4, traced forward through buffers to the first pin that is not a buffer input, 5,305 of them serve scan inputs, 715 macro inputs, 423 logic, and 83 more than one of these. On the worst path of both steppings, from ``delta_ready`` to ``ren_in`` of ``u_delta_fifo_0``, hold repair put two HB cells (208 ps at SS) on the net that the port shares with the emitter's registers and two more buffers (86 ps) behind the input buffer, because the port's earliest arrival counts from the register mean. That path arrives at 1,372 ps against a required time of 1,398 ps at 1219 ps.
 
 Worst setup slack at SS by the unit of the endpoint, A at 1219 ps: delta FIFO read pins +25.5 ps, level bank inputs +75.4, ingress +87.8, class shift +88.6, level updater +94.1, delta emitter +109.1, order bank inputs +122.7, merge engines +125.2.
 
@@ -1003,7 +1003,7 @@ Gate                             Cell                     Tap                   
 ``u_ref_bitmap_1/u_clock_gate``  ICGx8DC_ASAP7_75t_SL     clknet_leaf_8_clk     direct    32.2   52.2  +482.5   +530.2   +123.3
 ===============================  =======================  ====================  ========  =====  ====  =======  =======  =======
 
-Against A, 24 of the 26 pins keep their arrival within the window. Order bank 5 arrives 16.5 ps late
+On that layout, against A, 24 of the 26 pins keep their arrival within the window. Order bank 5 arrives 16.5 ps late
 at SS and level bank 1 10.7 ps late, and both are listed in ``signoff/pending``: order bank 5's
 buffer hangs from a leaf right under the first level of the tree, so no earlier net within reach is
 allowed, and level bank 1's buffer has no room to grow. At FF seventeen pins arrive up to 12.7 ps
@@ -1011,6 +1011,14 @@ later than in A, and their inputs keep at least +12.8 ps of hold, so the hold re
 The mean register arrival is 314.1 ps at SS and 184.4 ps at FF, 1.2 ps and 0.8 ps after A's, because
 the leaf nets of moved buffers were routed again. The sign-off of D reads +18.6 ps of setup at SS on
 A's worst path and +8.7 ps of hold at FF (run record D stepping).
+
+On the mended RTL the same gate ECO on the new A database keeps 21 of the 26 pins within the window.
+Order bank 6 arrives 21.1 ps late at SS, order bank 4 12.9 ps, reference bitmap 0 11.7 ps, the
+input FIFO's write port 11.6 ps and level bank 1 11.2 ps, each with at least +25.9 ps of hold at FF,
+and all five are listed in ``signoff/pending``. The gates of order banks 4 and 6 and level bank 1
+are legalized 19 to 29 µm from their pins with every A cell in its place. The hold repair that
+follows starts with every cell of the gated database fixed, so that it adds cells but moves and
+resizes none (run record RTL mends, layouts and sign-off).
 
 Plan of the E stepping
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -467,6 +467,56 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 12,022
+   * - mends-a-record
+     - 8ebcd8f
+     - sign-off, alone, recorded
+     - 1219
+     - +34.4
+     - 0
+     - +9.9
+     - 14
+     - 0
+     - 13,269
+   * - mends-b-record
+     - 8ebcd8f
+     - sign-off, alone, recorded
+     - 1176
+     - +22.3
+     - 0
+     - +9.9
+     - 14
+     - 0
+     - 13,269
+   * - mends-c-aim
+     - a3ee54c
+     - sign-off, alone, recorded
+     - 1111
+     - +13.7
+     - 0
+     - +10.2
+     - 16
+     - 0
+     - 13,250
+   * - mends-d-first
+     - 8ebcd8f
+     - sign-off, alone, failed frozen
+     - 1219
+     - +33.4
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 13,287
+   * - mends-d-fixed
+     - bf72243
+     - sign-off, alone, recorded
+     - 1219
+     - +33.4
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 13,288
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -498,7 +548,11 @@ without ``--record``. e-record is the layout with gate copies and BUFx24 in the 
 off alone with ``--record``. Their overflow is that of the trial route at the full capacity of the
 layers (816 against the reduced capacities), and their area the synthesized cell outlines.
 
-The mends rows (run record RTL mends, first layouts) are the five steppings of the mended RTL, built
-by the flow alone. Their slacks are the flow's own after its extraction, hold at FF, and DRC is the
-router's marker count. The area of mends-e is the synthesized cell outlines, the others the routed
-standard-cell area.
+The mends rows (run record RTL mends, layouts and sign-off) are the steppings of the mended RTL.
+mends-a to mends-e were built by the flow alone, and their slacks are the flow's own after its
+extraction, hold at FF, with the router's marker count as DRC. The area of mends-e is the
+synthesized cell outlines, the others the routed standard-cell area. The record rows are the same
+A and B layouts, the C layout with its clk aim and the D layout with fixed cells, each signed off
+alone with ``--record``; mends-d-first is the D layout before its cells were fixed, whose sign-off
+failed only its frozen placement. Their overflow is that of the last global route against the
+reduced capacities, with no gcell edge short of tracks.
