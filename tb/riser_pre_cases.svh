@@ -1143,28 +1143,99 @@
       model.fail($sformatf("%s: execution delta %0d cycles after acceptance while the updates went on, bound %0d", name, cycles, bound));
   endtask
 
-  // Instruments 0 to 14 hold twelve buy classes on the bid, one a level from 1010 down to the
-  // parked 999, and instrument 15 holds 24 classes on the offer at 1020.
-  task automatic test_execution_beside_bursts();
-    localparam int EXECUTION_WAIT_BOUND = 100;
-    // The update sent with the second execution is applied first. Round robin can put a burst of
-    // each of the 14 other streamed instruments ahead of its burst, beside the 5 already in flight,
-    // and each burst scans 12 classes at one a cycle.
-    localparam int RELINKING_WAIT_BOUND = (14 + 5 + 1) * 12 + EXECUTION_WAIT_BOUND;
+  // execution of one fill beside back-to-back bursts
+  localparam int EXECUTION_WAIT_BOUND = 100;
+
+  // Instruments 0 to 14 hold twelve one-order buy classes on the bid, at offsets 0 to -11, and
+  // instrument 15 holds 24 one-order buy classes on the offer at 1020, with caps of their own.
+  task automatic bursts_book(string where, int bid);
     for (int i = 0; i < 16; i++)
       setup_instrument(i, 0, 1000, 1000);
-    wait_quiet("execution beside bursts configuration");
+    wait_quiet({where, " configuration"});
     for (int i = 0; i < 16; i++)
-      move_bbo(i, 1010, 1030);
-    wait_quiet("execution beside bursts prices");
+      move_bbo(i, bid, 1030);
+    wait_quiet({where, " prices"});
     for (int i = 0; i < 15; i++)
       for (int k = 0; k < 12; k++)
         void'(add_spec(spec(i, 0, 0, -k), 1));
     for (int k = 0; k < 24; k++)
       void'(add_spec(spec(15, 0, 1, -10, 60000 + k), 1));
-    wait_quiet("execution beside bursts book", 60000);
+    wait_quiet({where, " book"}, 60000);
+  endtask
+
+  // At a bid of 1010 the classes of instruments 0 to 14 lie one a level from 1010 down to the
+  // parked 999.
+  task automatic test_execution_beside_bursts();
+    // The update sent with the second execution is applied first. Round robin can put a burst of
+    // each of the 14 other streamed instruments ahead of its burst, beside the 5 already in flight,
+    // and each burst scans 12 classes at one a cycle.
+    localparam int RELINKING_WAIT_BOUND = (14 + 5 + 1) * 12 + EXECUTION_WAIT_BOUND;
+    bursts_book("execution beside bursts", 1010);
     case_execution_beside_bursts(0, EXECUTION_WAIT_BOUND);
     case_execution_beside_bursts(1, RELINKING_WAIT_BOUND);
+  endtask
+
+  // The bids of instruments 0 to 14 toggle between 1020 and 1021 from 2,000 idle cycles on, one
+  // update a cycle, so every burst moves its twelve classes by one level and none leaves the book.
+  // 300 cycles in, one execution fills the single order of each of the 24 classes of instrument
+  // 15. Its fills need 8 merging-buffer entries beyond the 16, and each waits for a write-back
+  // while the bursts leave the class state port no free cycle. The updates go on for 3,000 cycles
+  // after the execution.
+  task automatic test_execution_full_buffer();
+    localparam int CLASSES = 24;
+    localparam int ENTRIES = 16;
+    localparam int LEAD = 300;
+    localparam int STREAM_AFTER_EXECUTION = 3000;
+    // The bound is that of one fill beside the bursts, plus a record read and a free-list push for
+    // each further fill, two merge steps of at most 2.4 cycles, plus one write-back of at most 12
+    // cycles for each fill beyond the 16 entries.
+    localparam int BASE_BOUND = EXECUTION_WAIT_BOUND + (CLASSES - 1) * 2 * 12 / 5;
+    localparam int FULL_BUFFER_BOUND = BASE_BOUND + (CLASSES - ENTRIES) * 12;
+    int instrument;
+    int left;
+    longint start;
+    longint fills;
+    longint accepts;
+    longint cycles;
+    pre_exe e;
+    bursts_book("execution full buffer", 1020);
+    wait_cycles(2000);
+
+    fills = model.fills_seen;
+    accepts = bbo_accepts;
+    e = null;
+    start = cycle;
+    while (e == null ? cycle - start < LEAD + STREAM_AFTER_EXECUTION : cycle - e.accept_cycle < STREAM_AFTER_EXECUTION) begin
+      if (cycle - start == LEAD)
+        send_exe(15, 0, 1020, CLASSES);
+      while (bbo_queue.size() < 2) begin
+        instrument = pick(0, 14);
+        move_bbo(instrument, inst_bid[instrument] == 1020 ? 1021 : 1020, 1030);
+      end
+      @(posedge clk);
+      if (e == null && model.last_accepted != null && model.last_accepted.accept_cycle > start)
+        e = model.last_accepted;
+    end
+    if (e == null) begin
+      model.fail($sformatf("execution_full_buffer: execution not accepted in %0d cycles of updates", STREAM_AFTER_EXECUTION));
+      return;
+    end
+    $display("bench: execution_full_buffer: %0d updates in %0d cycles, the last %0d cycles after the execution was accepted",
+             bbo_accepts - accepts, cycle - start, cycle - e.accept_cycle);
+    wait_quiet("execution full buffer end", 60000);
+
+    cycles = e.done_cycle < 0 ? -1 : e.done_cycle - e.accept_cycle;
+    $display("bench: execution_full_buffer: %0d fills, execution delta %0d cycles after acceptance, bound %0d",
+             model.fills_seen - fills, cycles, FULL_BUFFER_BOUND);
+    expect_count("execution_full_buffer: fills", model.fills_seen - fills, CLASSES);
+    left = 0;
+    foreach (model.by_record[r])
+      if (model.by_record[r].owner.instrument == 15)
+        left++;
+    expect_count("execution_full_buffer: orders of i15 left", left, 0);
+    if (cycles < 0 || cycles > FULL_BUFFER_BOUND)
+      model.fail($sformatf("execution_full_buffer: execution delta %0d cycles after acceptance while the updates went on, bound %0d",
+                           cycles, FULL_BUFFER_BOUND));
   endtask
 
   task automatic test_directed();

@@ -560,6 +560,7 @@ module riser_pre_tb;
       "latency_behind_parked": test_latency_behind_parked();
       "one_class_bursts": test_one_class_bursts();
       "execution_beside_bursts": test_execution_beside_bursts();
+      "execution_full_buffer": test_execution_full_buffer();
       "ord_reset_stream": test_ord_reset_stream();
       "reset_clk": test_reset_clk();
       "reset_gw": test_reset_gw();
