@@ -66,7 +66,7 @@
       "+test=power",
       "+test=latency,one_class_bursts",
       "+test=reset_clk,reset_gw,ord_reset_stream",
-      "+test=backpressure,execution_beside_bursts",
+      "+test=backpressure,execution_beside_bursts,execution_full_buffer",
       "+test=cases",
       "+test=directed",
       "+test=instruments",
