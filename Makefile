@@ -330,9 +330,12 @@ SIGNOFF_CONFIG = signoff/riser_pre.toml
 SIGNOFF_OUT = $(dir $(BUILD))signoff
 CI_SIGNOFF_CHECKS = lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS = 4
+# The mutants check runs the listed bench runs for every mutant and is the longest step of CI, so
+# it gets the cores that the flow steps leave free once their groups end.
+CI_MUTANT_JOBS = 8
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/riser_pre.ci
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_MUTANT_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_OUT)/riser_pre.ci
 
 # the whole sign-off of each stepping's final layout
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with. The B
