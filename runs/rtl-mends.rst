@@ -13,7 +13,8 @@ on the same layout.
    :width: 600
 
 The routed A layout of the mended RTL, M3 and up, drawn by ``flow/picture.tcl`` and scaled to about
-0.25 µm a pixel. The C layout is ``doc/images/routed_c_mended.png``.
+0.25 µm a pixel. The C layout is ``doc/images/routed_c_mended.png`` and the D layout with fixed
+cells ``doc/images/routed_d_mended.png``.
 
 Sign-off
 --------
@@ -26,6 +27,16 @@ B         1176 ps  SIGNOFF PASS, 29 passed          +22.3 ps    +9.9 ps     90.9
 C         1111 ps  SIGNOFF PASS, 29 passed          +13.7 ps    +10.2 ps    94.75 mW  67 min, -j 13
 D         1219 ps  SIGNOFF PASS, 29 passed          +33.4 ps    +9.9 ps     36.61 mW  81 min, -j 10
 ========  =======  ===============================  ==========  ==========  ========  ===============
+
+Lines from the sign-off logs::
+
+  SIGNOFF PASS riser_pre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  frozen       6 of 6 items passed, 741 s
+  SIGNOFF PASS riser_pre_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  frozen       5 of 5 items passed, 964 s
+  SIGNOFF PASS riser_pre_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  frozen       5 of 5 items passed, 910 s
+  SIGNOFF PASS riser_pre_d: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 C ran beside D's checks and D beside a CI run, which lengthened both. D's row is its second record
 run; the first, on the layout before its cells were fixed, failed its frozen placement alone (D's
@@ -119,7 +130,8 @@ Pin                                 SS       FF       Hold, FF  Cause
 The gate ECO places each gate at the widest of its sizes beside its pin with every A cell in place,
 and the mended A placement leaves less room beside three of these pins. The figures of the table are
 those of the layout with fixed cells. On the first layout, where the hold repair had resized 11
-cells and moved 20, they were the same within 0.1 ps.
+cells and moved 20, the same five pins missed at SS, within 0.4 ps of these figures, and their hold
+at FF differed by up to 2.7 ps.
 
 Checks
 ------
