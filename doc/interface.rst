@@ -287,7 +287,7 @@ Both resets are asynchronous inputs, each held low for at least 4 cycles of both
 
 ``rst_n`` alone clears the whole book: every class, order, best price, window base, tick shift and enable, and every delta not yet transferred. ``bbo_ready``, ``exe_ready``, ``delta_valid`` and ``ord_ready`` fall at the assertion, and every packet that is still in the input FIFO is discarded without a response. The gateway must start again with the first word of a packet when ``ord_ready`` rises. After the release the engine initializes its memories. ``bbo_ready`` rises 262 ``clk`` cycles after the release and ``exe_ready`` one cycle later, and ``ord_ready`` rises about 12 ``clk`` cycles plus up to 3 ``gw_clk`` cycles after ``bbo_ready``.
 
-``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises about 14 ``clk`` cycles plus up to 3 ``gw_clk`` cycles after the release (about 44 cycles of a 400 ps ``gw_clk`` with ``clk`` at 1219 ps). ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
+``gw_rst_n`` alone leaves the book and every delta as they are. ``ord_ready`` falls at the assertion. The packet that the engine is reading when the reset is seen on the ``clk`` side is completed if its last word has been read, and dropped otherwise; every packet after it is discarded without a response. The packets that took effect are therefore a prefix of those accepted, and each has its response. ``ord_ready`` rises at the fifth ``gw_clk`` edge after the release, or about 14 ``clk`` cycles plus up to 3 ``gw_clk`` cycles after it, whichever is later (about 44 cycles of a 400 ps ``gw_clk`` with ``clk`` at 1219 ps). ``bbo_ready``, ``exe_ready`` and the delta port go on meanwhile.
 
 A transfer in the first cycle after a ready rises is accepted as any other.
 
