@@ -72,6 +72,10 @@
 
   // price of a class under the best prices and window last sent
   function automatic class_view_t view_now(class_spec_t s);
+    return view_of(class_record(s), model.current(s.instrument));
+  endfunction
+
+  function automatic pre_class class_record(class_spec_t s);
     pre_class c;
     c = new();
     c.instrument = s.instrument;
@@ -79,7 +83,7 @@
     c.reference = s.reference;
     c.offset = s.offset;
     c.cap = s.cap;
-    return view_of(c, model.current(s.instrument));
+    return c;
   endfunction
 
   function automatic pre_order random_order(int instrument);
@@ -378,71 +382,327 @@
     $display("FIGURE bbo_delta_latency %0d", worst);
   endtask
 
-  // Twelve classes parked far below the window hold class numbers 0 to 11 and one moving class holds
-  // 240, so the scan meets every parked class first. Caps pick the numbers through the hash of the
-  // class key, whose offset and cap terms are cap[15:8] ^ bitreverse(cap[7:0]) ^ offset. The moving
-  // class is in the book at offset 0, or parked at 999 with offset -11 so that it enters the book
-  // and leaves it again. Returns the later of its two first moves.
-  task automatic case_latency_behind_parked(bit mover_parked, output int worst);
-    localparam int PARKED = 12;
-    localparam int MOVING_CLASS = 240;
-    class_spec_t parked[$];
-    class_spec_t moving;
+  // latency behind classes that give no move
+  localparam int LATENCY_LIMIT = 14;
+  localparam int MOVING_CLASS = 240;
+
+  typedef struct {
+    int bid;
+    int offer;
+    bit bid_valid;
+    bit offer_valid;
+  } best_prices_t;
+
+  function automatic best_prices_t best(int bid, int offer, bit bid_valid = 1, bit offer_valid = 1);
+    best_prices_t p;
+    p.bid = bid;
+    p.offer = offer;
+    p.bid_valid = bid_valid;
+    p.offer_valid = offer_valid;
+    return p;
+  endfunction
+
+  // start slot of the class key in the class table
+  function automatic int class_hash(class_spec_t s);
+    bit [7:0] low;
+    bit [7:0] reversed;
+    low = 8'(s.cap);
+    for (int b = 0; b < 8; b++)
+      reversed[b] = low[7 - b];
+    return int'(8'(s.cap >> 8) ^ reversed ^ 8'(s.offset) ^ {2'(s.reference), 1'(s.side), 1'b0, 4'(s.instrument)});
+  endfunction
+
+  // The high cap byte enters the hash alone, so it is chosen last to give the slot. Low cap bytes
+  // step by the tick, because caps must be multiples of it.
+  function automatic bit keyed_spec(int instrument, int side, int reference, int offset_low, int offset_high,
+                                    int cap_low, int cap_high, int slot, output class_spec_t found);
+    for (int offset = offset_low; offset <= offset_high; offset++)
+      for (int low = 0; low < 256; low += 1 << inst_tick[instrument]) begin
+        found = spec(instrument, side, reference, offset, low);
+        found.cap = ((slot ^ class_hash(found)) << 8) | low;
+        if (found.cap >= cap_low && found.cap <= cap_high)
+          return 1;
+      end
+    return 0;
+  endfunction
+
+  // quiet classes take the class numbers from the size of the list up
+  function automatic void add_quiet(ref class_spec_t quiet[$], input int count, int instrument, int side, int reference,
+                                    int offset_low, int offset_high, int cap_low, int cap_high);
+    class_spec_t s;
+    repeat (count) begin
+      if (!keyed_spec(instrument, side, reference, offset_low, offset_high, cap_low, cap_high, quiet.size(), s)) begin
+        model.fail($sformatf("no key of offset %0d to %0d and cap %0d to %0d hashes to slot %0d",
+                             offset_low, offset_high, cap_low, cap_high, quiet.size()));
+        return;
+      end
+      quiet.push_back(s);
+    end
+  endfunction
+
+  function automatic class_spec_t moving_spec(int instrument, int side, int reference, int offset, int cap_low, int cap_high);
+    class_spec_t s;
+    if (!keyed_spec(instrument, side, reference, offset, offset, cap_low, cap_high, MOVING_CLASS, s))
+      model.fail($sformatf("no key of offset %0d and cap %0d to %0d hashes to slot %0d", offset, cap_low, cap_high, MOVING_CLASS));
+    return s;
+  endfunction
+
+  function automatic bit gives_move(class_spec_t s, top_state_t old_state, top_state_t new_state);
+    class_view_t old_view;
+    class_view_t new_view;
+    old_view = view_of(class_record(s), old_state);
+    new_view = view_of(class_record(s), new_state);
+    if (!old_view.in_book && !new_view.in_book)
+      return 0;
+    return old_view.in_book != new_view.in_book || old_view.price != new_view.price;
+  endfunction
+
+  // Every class gets one order. The quiet classes must start in the given state, keep their price
+  // or stay parked through every update, and hold class numbers 0 up, below the moving class, which
+  // must move on every update. Returns the latest first move over the updates.
+  task automatic latency_behind(string name, class_spec_t quiet[$], bit quiet_in_book, bit quiet_at_cap,
+                                class_spec_t moving, best_prices_t updates[$], output int worst);
     pre_class c;
-    int offset;
+    class_view_t view;
+    top_state_t old_state;
+    top_state_t new_state;
+    int instrument;
+    int late;
+    instrument = moving.instrument;
+    foreach (quiet[n])
+      void'(add_spec(quiet[n], 1));
+    void'(add_spec(moving, 1));
+    wait_quiet({name, " book"});
+
+    // class numbers and start state
+    foreach (quiet[n]) begin
+      c = class_of_spec(quiet[n]);
+      if (c == null || c.number != n)
+        model.fail($sformatf("%s: quiet class %0d got class number %0d", name, n, c == null ? -1 : c.number));
+      view = view_now(quiet[n]);
+      if (view.in_book != quiet_in_book || (view.price == quiet[n].cap) != quiet_at_cap)
+        model.fail($sformatf("%s: quiet class %0d starts with in book %0d at price %0d, cap %0d", name, n, view.in_book, view.price, quiet[n].cap));
+    end
+    c = class_of_spec(moving);
+    if (c == null || c.number != class_hash(moving) || c.number < quiet.size())
+      model.fail($sformatf("%s: moving class got class number %0d, hash %0d", name, c == null ? -1 : c.number, class_hash(moving)));
+    $display("bench: %s: %0d quiet classes, moving class %0d at offset %0d and cap %0d", name, quiet.size(), class_hash(moving), moving.offset, moving.cap);
+    wait_cycles(200);
+
+    worst = -1;
+    late = 0;
+    foreach (updates[n]) begin
+      old_state = model.current(instrument);
+      new_state = old_state;
+      new_state.bid = updates[n].bid;
+      new_state.offer = updates[n].offer;
+      new_state.bid_valid = updates[n].bid_valid;
+      new_state.offer_valid = updates[n].offer_valid;
+      foreach (quiet[q])
+        if (gives_move(quiet[q], old_state, new_state))
+          model.fail($sformatf("%s update %0d: quiet class %0d would move", name, n, q));
+      if (!gives_move(moving, old_state, new_state))
+        model.fail($sformatf("%s update %0d: moving class would not move", name, n));
+
+      probe_latency = -1;
+      probe_instrument = -2;
+      move_bbo(instrument, updates[n].bid, updates[n].offer, updates[n].bid_valid, updates[n].offer_valid);
+      wait_quiet($sformatf("%s update %0d", name, n));
+      probe_instrument = -1;
+      if (probe_latency < 0) begin
+        model.fail($sformatf("%s update %0d gave no move", name, n));
+        continue;
+      end
+      $display("bench: %s update %0d: first move %0d cycles after the update", name, n, probe_latency);
+      if (probe_latency > LATENCY_LIMIT)
+        late++;
+      if (probe_latency > worst)
+        worst = probe_latency;
+    end
+    $display("bench: %s: latest first move %0d cycles after its update", name, worst);
+    if (late > 0)
+      model.fail($sformatf("%s: first move later than %0d cycles after %0d of %0d updates, at most %0d", name, LATENCY_LIMIT, late, updates.size(), worst));
+  endtask
+
+  // Twelve buy classes at offset -100 stay parked far below the window while the bid steps between
+  // 1010 and 1011. The moving class is in the book at offset 0, or parked at offset -11 so that it
+  // enters the book and leaves it again. A cap of 65535 at offset 0 hashes to slot 0, so the moving
+  // class takes another cap far above its price.
+  task automatic case_behind_parked(bit mover_parked, output int worst);
+    class_spec_t quiet[$];
+    class_spec_t moving;
+    best_prices_t updates[$];
     setup_instrument(0, 0, 1000, 1000);
     wait_quiet("behind parked configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("behind parked prices");
-    for (int n = 0; n < PARKED; n++) begin
-      parked.push_back(spec(0, 0, 0, -100, ((8'h9c ^ n) << 8)));
-      void'(add_spec(parked[n], 1));
-    end
-    offset = mover_parked ? -11 : 0;
-    moving = spec(0, 0, 0, offset, (MOVING_CLASS ^ (offset & 255)) << 8);
-    void'(add_spec(moving, 1));
-    wait_quiet("behind parked book");
-    foreach (parked[n]) begin
-      c = class_of_spec(parked[n]);
-      if (c == null || c.number != n)
-        model.fail($sformatf("behind parked: parked class %0d got class number %0d", n, c == null ? -1 : c.number));
-    end
-    c = class_of_spec(moving);
-    if (c == null || c.number != MOVING_CLASS)
-      model.fail($sformatf("behind parked: moving class got class number %0d, not %0d", c == null ? -1 : c.number, MOVING_CLASS));
-    wait_cycles(200);
+    add_quiet(quiet, 12, 0, 0, 0, -100, -100, 2000, 65535);
+    moving = moving_spec(0, 0, 0, mover_parked ? -11 : 0, 2000, 65535);
+    for (int n = 0; n < 8; n++)
+      updates.push_back(best(n % 2 ? 1010 : 1011, 1020));
+    latency_behind(mover_parked ? "behind parked, entering" : "behind parked", quiet, 0, 0, moving, updates, worst);
+  endtask
 
-    // one tick up, then back
-    worst = -1;
-    for (int n = 0; n < 2; n++) begin
-      probe_latency = -1;
-      probe_instrument = -2;
-      move_bbo(0, n == 0 ? 1011 : 1010, 1020);
-      wait_quiet($sformatf("behind parked update %0d", n));
-      probe_instrument = -1;
-      if (probe_latency < 0) begin
-        model.fail($sformatf("behind parked update %0d gave no move", n));
-        continue;
+  // A rise of 60 ticks carries the quiet classes from below the window to above it, and brings the
+  // moving class into the window. Then the bid falls back.
+  task automatic case_jump_over(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("jump over configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("jump over prices");
+    add_quiet(quiet, 12, 0, 0, 0, -30, -15, 2000, 65535);
+    for (int n = 0; n < 4; n++)
+      updates.push_back(n % 2 ? best(1010, 1020) : best(1070, 1080));
+    latency_behind("jump over", quiet, 0, 0, moving_spec(0, 0, 0, -50, 2000, 65535), updates, worst);
+  endtask
+
+  // Quiet buy classes sit in the book at caps 1002 to 1025, their unclamped price at least 40 ticks
+  // above, so a fall of one tick leaves them at the cap. The moving class is off its cap, or has its
+  // unclamped price just at its cap, so that the fall takes it off.
+  task automatic case_at_cap(bit mover_capped, output int worst);
+    class_spec_t quiet[$];
+    class_spec_t moving;
+    class_spec_t s;
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("at cap configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("at cap prices");
+    add_quiet(quiet, 12, 0, 0, 0, 40, 100, 1002, 1025);
+    if (mover_capped) begin
+      // cap and unclamped price equal, at the highest class number that the window allows
+      for (int cap = 1001; cap <= 1031; cap++) begin
+        s = spec(0, 0, 0, cap - 1010, cap);
+        if (cap == 1001 || class_hash(s) > class_hash(moving))
+          moving = s;
       end
-      $display("bench: behind parked, moving class at offset %0d, update %0d: first move %0d cycles after the update",
-               offset, n, probe_latency);
-      if (probe_latency > worst)
-        worst = probe_latency;
+    end else begin
+      moving = moving_spec(0, 0, 0, 0, 2000, 65535);
+    end
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(n % 2 ? 1010 : 1009, 1020));
+    latency_behind(mover_capped ? "at cap, capped mover" : "at cap", quiet, 1, 1, moving, updates, worst);
+  endtask
+
+  // sell classes on the offer, parked far above the window
+  task automatic case_sell_parked(bit mover_parked, output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("sell parked configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("sell parked prices");
+    add_quiet(quiet, 12, 0, 1, 0, 60, 127, 0, 900);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(1010, n % 2 ? 1020 : 1019));
+    latency_behind(mover_parked ? "sell parked, entering" : "sell parked", quiet, 0, 0,
+                   moving_spec(0, 1, 0, mover_parked ? 12 : 0, 0, 900), updates, worst);
+  endtask
+
+  // buy classes on the midpoint, which the bid moves by one tick
+  task automatic case_midpoint_parked(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("midpoint configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("midpoint prices");
+    add_quiet(quiet, 12, 0, 0, 2, -100, -30, 2000, 65535);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(n % 2 ? 1010 : 1012, 1020));
+    latency_behind("midpoint parked, entering", quiet, 0, 0, moving_spec(0, 0, 2, -16, 2000, 65535), updates, worst);
+  endtask
+
+  // tick of 4 price units
+  task automatic case_tick_shift(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 2, 4000, 4000);
+    wait_quiet("tick shift configuration");
+    move_bbo(0, 4040, 4080);
+    wait_quiet("tick shift prices");
+    add_quiet(quiet, 12, 0, 0, 0, -100, -20, 8000, 65535);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(n % 2 ? 4040 : 4044, 4080));
+    latency_behind("tick shift 2, entering", quiet, 0, 0, moving_spec(0, 0, 0, -11, 8000, 65535), updates, worst);
+  endtask
+
+  // Window base 0, with quiet classes whose unclamped price lies below 0 held in the book at 0.
+  task automatic case_base_zero(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    int bids[6] = '{19, 18, 17, 18, 19, 20};
+    setup_instrument(0, 0, 0, 0);
+    wait_quiet("base zero configuration");
+    move_bbo(0, 20, 30);
+    wait_quiet("base zero prices");
+    add_quiet(quiet, 12, 0, 0, 0, -128, -40, 1000, 65535);
+    foreach (bids[n])
+      updates.push_back(best(bids[n], 30));
+    latency_behind("base zero", quiet, 1, 0, moving_spec(0, 0, 0, 0, 1000, 65535), updates, worst);
+  endtask
+
+  // buy caps below the window base keep the quiet classes parked at their caps
+  task automatic case_cap_below_window(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("cap below window configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("cap below window prices");
+    add_quiet(quiet, 12, 0, 0, 0, -5, 5, 900, 990);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(n % 2 ? 1010 : 1011, 1020));
+    latency_behind("cap below window, entering", quiet, 0, 1, moving_spec(0, 0, 0, -11, 2000, 65535), updates, worst);
+  endtask
+
+  // The bid turns valid and invalid again. Quiet classes lie below and above the window when it is
+  // valid, and only the moving class lands in it.
+  task automatic case_reference_valid(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("reference valid configuration");
+    move_bbo(0, 1010, 1020, 0, 1);
+    wait_quiet("reference valid prices");
+    add_quiet(quiet, 6, 0, 0, 0, -100, -20, 2000, 65535);
+    add_quiet(quiet, 6, 0, 0, 0, 30, 100, 2000, 65535);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(1010 + n / 2 * 2, 1020, n % 2 == 0));
+    latency_behind("reference valid", quiet, 0, 0, moving_spec(0, 0, 0, 0, 2000, 65535), updates, worst);
+  endtask
+
+  task automatic latency_cases(output int worst);
+    int latency;
+    worst = -1;
+    for (int n = 0; n < 12; n++) begin
+      if (n > 0)
+        fresh_book($sformatf("before latency case %0d", n));
+      case (n)
+        0: case_behind_parked(0, latency);
+        1: case_behind_parked(1, latency);
+        2: case_jump_over(latency);
+        3: case_at_cap(0, latency);
+        4: case_at_cap(1, latency);
+        5: case_sell_parked(0, latency);
+        6: case_sell_parked(1, latency);
+        7: case_midpoint_parked(latency);
+        8: case_tick_shift(latency);
+        9: case_base_zero(latency);
+        10: case_cap_below_window(latency);
+        default: case_reference_valid(latency);
+      endcase
+      if (latency > worst)
+        worst = latency;
     end
   endtask
 
   task automatic test_latency_behind_parked();
-    localparam int LATENCY_LIMIT = 14;
-    int in_book;
-    int entering;
-    case_latency_behind_parked(0, in_book);
-    fresh_book("before the parked moving class");
-    case_latency_behind_parked(1, entering);
-    $display("FIGURE latency_behind_parked %0d", in_book > entering ? in_book : entering);
-    if (in_book > LATENCY_LIMIT)
-      model.fail($sformatf("behind parked: first move of a class in the book %0d cycles after the update, over %0d", in_book, LATENCY_LIMIT));
-    if (entering > LATENCY_LIMIT)
-      model.fail($sformatf("behind parked: first move of a parked class %0d cycles after the update, over %0d", entering, LATENCY_LIMIT));
+    int worst;
+    latency_cases(worst);
+    $display("FIGURE latency_behind_parked %0d", worst);
   endtask
 
   // traffic on all three input ports for a while
