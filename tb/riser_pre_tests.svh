@@ -331,6 +331,7 @@
   // one update at a time on a built book
   task automatic test_latency();
     int worst;
+    int behind;
     int unit;
     class_spec_t s;
     setup_instrument(0, 0, 900, 900);
@@ -379,6 +380,12 @@
       end
       probe_instrument = -1;
     end
+
+    // then behind classes that give no move
+    fresh_book("before the latency cases");
+    latency_cases(behind);
+    if (behind > worst)
+      worst = behind;
     $display("FIGURE bbo_delta_latency %0d", worst);
   endtask
 
