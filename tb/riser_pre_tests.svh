@@ -433,24 +433,24 @@
     return 0;
   endfunction
 
-  // quiet classes take the class numbers from the size of the list up
-  function automatic void add_quiet(ref class_spec_t quiet[$], input int count, int instrument, int side, int reference,
+  function automatic void add_quiet(ref class_spec_t quiet[$], input int first, int count, int instrument, int side, int reference,
                                     int offset_low, int offset_high, int cap_low, int cap_high);
     class_spec_t s;
-    repeat (count) begin
-      if (!keyed_spec(instrument, side, reference, offset_low, offset_high, cap_low, cap_high, quiet.size(), s)) begin
+    for (int slot = first; slot < first + count; slot++) begin
+      if (!keyed_spec(instrument, side, reference, offset_low, offset_high, cap_low, cap_high, slot, s)) begin
         model.fail($sformatf("no key of offset %0d to %0d and cap %0d to %0d hashes to slot %0d",
-                             offset_low, offset_high, cap_low, cap_high, quiet.size()));
+                             offset_low, offset_high, cap_low, cap_high, slot));
         return;
       end
       quiet.push_back(s);
     end
   endfunction
 
-  function automatic class_spec_t moving_spec(int instrument, int side, int reference, int offset, int cap_low, int cap_high);
+  function automatic class_spec_t moving_spec(int instrument, int side, int reference, int offset, int cap_low, int cap_high,
+                                              int slot = MOVING_CLASS);
     class_spec_t s;
-    if (!keyed_spec(instrument, side, reference, offset, offset, cap_low, cap_high, MOVING_CLASS, s))
-      model.fail($sformatf("no key of offset %0d and cap %0d to %0d hashes to slot %0d", offset, cap_low, cap_high, MOVING_CLASS));
+    if (!keyed_spec(instrument, side, reference, offset, offset, cap_low, cap_high, slot, s))
+      model.fail($sformatf("no key of offset %0d and cap %0d to %0d hashes to slot %0d", offset, cap_low, cap_high, slot));
     return s;
   endfunction
 
@@ -465,8 +465,8 @@
   endfunction
 
   // Every class gets one order. The quiet classes must start in the given state, keep their price
-  // or stay parked through every update, and hold class numbers 0 up, below the moving class, which
-  // must move on every update. Returns the latest first move over the updates.
+  // or stay parked through every update, and hold class numbers below the moving class, which must
+  // move on every update. Returns the latest first move over the updates.
   task automatic latency_behind(string name, class_spec_t quiet[$], bit quiet_in_book, bit quiet_at_cap,
                                 class_spec_t moving, best_prices_t updates[$], output int worst);
     pre_class c;
@@ -474,6 +474,7 @@
     top_state_t old_state;
     top_state_t new_state;
     int instrument;
+    int highest;
     int late;
     instrument = moving.instrument;
     foreach (quiet[n])
@@ -482,16 +483,19 @@
     wait_quiet({name, " book"});
 
     // class numbers and start state
+    highest = -1;
     foreach (quiet[n]) begin
       c = class_of_spec(quiet[n]);
-      if (c == null || c.number != n)
-        model.fail($sformatf("%s: quiet class %0d got class number %0d", name, n, c == null ? -1 : c.number));
+      if (c == null || c.number != class_hash(quiet[n]))
+        model.fail($sformatf("%s: quiet class %0d got class number %0d, hash %0d", name, n, c == null ? -1 : c.number, class_hash(quiet[n])));
+      else if (c.number > highest)
+        highest = c.number;
       view = view_now(quiet[n]);
       if (view.in_book != quiet_in_book || (view.price == quiet[n].cap) != quiet_at_cap)
         model.fail($sformatf("%s: quiet class %0d starts with in book %0d at price %0d, cap %0d", name, n, view.in_book, view.price, quiet[n].cap));
     end
     c = class_of_spec(moving);
-    if (c == null || c.number != class_hash(moving) || c.number < quiet.size())
+    if (c == null || c.number != class_hash(moving) || c.number <= highest)
       model.fail($sformatf("%s: moving class got class number %0d, hash %0d", name, c == null ? -1 : c.number, class_hash(moving)));
     $display("bench: %s: %0d quiet classes, moving class %0d at offset %0d and cap %0d", name, quiet.size(), class_hash(moving), moving.offset, moving.cap);
     wait_cycles(200);
@@ -514,6 +518,10 @@
       probe_latency = -1;
       probe_instrument = -2;
       move_bbo(instrument, updates[n].bid, updates[n].offer, updates[n].bid_valid, updates[n].offer_valid);
+
+      // A first move later than the quiet spell of wait_quiet would be taken for a missing one.
+      for (int count = 0; count < 1000 && probe_latency < 0; count++)
+        @(posedge clk);
       wait_quiet($sformatf("%s update %0d", name, n));
       probe_instrument = -1;
       if (probe_latency < 0) begin
@@ -543,7 +551,7 @@
     wait_quiet("behind parked configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("behind parked prices");
-    add_quiet(quiet, 12, 0, 0, 0, -100, -100, 2000, 65535);
+    add_quiet(quiet, 0, 12, 0, 0, 0, -100, -100, 2000, 65535);
     moving = moving_spec(0, 0, 0, mover_parked ? -11 : 0, 2000, 65535);
     for (int n = 0; n < 8; n++)
       updates.push_back(best(n % 2 ? 1010 : 1011, 1020));
@@ -559,7 +567,7 @@
     wait_quiet("jump over configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("jump over prices");
-    add_quiet(quiet, 12, 0, 0, 0, -30, -15, 2000, 65535);
+    add_quiet(quiet, 0, 12, 0, 0, 0, -30, -15, 2000, 65535);
     for (int n = 0; n < 4; n++)
       updates.push_back(n % 2 ? best(1010, 1020) : best(1070, 1080));
     latency_behind("jump over", quiet, 0, 0, moving_spec(0, 0, 0, -50, 2000, 65535), updates, worst);
@@ -577,7 +585,7 @@
     wait_quiet("at cap configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("at cap prices");
-    add_quiet(quiet, 12, 0, 0, 0, 40, 100, 1002, 1025);
+    add_quiet(quiet, 0, 12, 0, 0, 0, 40, 100, 1002, 1025);
     if (mover_capped) begin
       // cap and unclamped price equal, at the highest class number that the window allows
       for (int cap = 1001; cap <= 1031; cap++) begin
@@ -601,7 +609,7 @@
     wait_quiet("sell parked configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("sell parked prices");
-    add_quiet(quiet, 12, 0, 1, 0, 60, 127, 0, 900);
+    add_quiet(quiet, 0, 12, 0, 1, 0, 60, 127, 0, 900);
     for (int n = 0; n < 6; n++)
       updates.push_back(best(1010, n % 2 ? 1020 : 1019));
     latency_behind(mover_parked ? "sell parked, entering" : "sell parked", quiet, 0, 0,
@@ -616,7 +624,7 @@
     wait_quiet("midpoint configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("midpoint prices");
-    add_quiet(quiet, 12, 0, 0, 2, -100, -30, 2000, 65535);
+    add_quiet(quiet, 0, 12, 0, 0, 2, -100, -30, 2000, 65535);
     for (int n = 0; n < 6; n++)
       updates.push_back(best(n % 2 ? 1010 : 1012, 1020));
     latency_behind("midpoint parked, entering", quiet, 0, 0, moving_spec(0, 0, 2, -16, 2000, 65535), updates, worst);
@@ -630,7 +638,7 @@
     wait_quiet("tick shift configuration");
     move_bbo(0, 4040, 4080);
     wait_quiet("tick shift prices");
-    add_quiet(quiet, 12, 0, 0, 0, -100, -20, 8000, 65535);
+    add_quiet(quiet, 0, 12, 0, 0, 0, -100, -20, 8000, 65535);
     for (int n = 0; n < 6; n++)
       updates.push_back(best(n % 2 ? 4040 : 4044, 4080));
     latency_behind("tick shift 2, entering", quiet, 0, 0, moving_spec(0, 0, 0, -11, 8000, 65535), updates, worst);
@@ -645,7 +653,7 @@
     wait_quiet("base zero configuration");
     move_bbo(0, 20, 30);
     wait_quiet("base zero prices");
-    add_quiet(quiet, 12, 0, 0, 0, -128, -40, 1000, 65535);
+    add_quiet(quiet, 0, 12, 0, 0, 0, -128, -40, 1000, 65535);
     foreach (bids[n])
       updates.push_back(best(bids[n], 30));
     latency_behind("base zero", quiet, 1, 0, moving_spec(0, 0, 0, 0, 1000, 65535), updates, worst);
@@ -659,7 +667,7 @@
     wait_quiet("cap below window configuration");
     move_bbo(0, 1010, 1020);
     wait_quiet("cap below window prices");
-    add_quiet(quiet, 12, 0, 0, 0, -5, 5, 900, 990);
+    add_quiet(quiet, 0, 12, 0, 0, 0, -5, 5, 900, 990);
     for (int n = 0; n < 6; n++)
       updates.push_back(best(n % 2 ? 1010 : 1011, 1020));
     latency_behind("cap below window, entering", quiet, 0, 1, moving_spec(0, 0, 0, -11, 2000, 65535), updates, worst);
@@ -674,17 +682,61 @@
     wait_quiet("reference valid configuration");
     move_bbo(0, 1010, 1020, 0, 1);
     wait_quiet("reference valid prices");
-    add_quiet(quiet, 6, 0, 0, 0, -100, -20, 2000, 65535);
-    add_quiet(quiet, 6, 0, 0, 0, 30, 100, 2000, 65535);
+    add_quiet(quiet, 0, 6, 0, 0, 0, -100, -20, 2000, 65535);
+    add_quiet(quiet, 6, 6, 0, 0, 0, 30, 100, 2000, 65535);
     for (int n = 0; n < 6; n++)
       updates.push_back(best(1010 + n / 2 * 2, 1020, n % 2 == 0));
     latency_behind("reference valid", quiet, 0, 0, moving_spec(0, 0, 0, 0, 2000, 65535), updates, worst);
   endtask
 
+  // 16 parked classes at the start of each bitmap word, and the moving class last in the table
+  task automatic case_every_word(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 1000, 1000);
+    wait_quiet("every word configuration");
+    move_bbo(0, 1010, 1020);
+    wait_quiet("every word prices");
+    for (int word = 0; word < 4; word++)
+      add_quiet(quiet, 64 * word, 16, 0, 0, 0, -100, -100, 2000, 65535);
+    for (int n = 0; n < 4; n++)
+      updates.push_back(best(n % 2 ? 1010 : 1011, 1020));
+    latency_behind("every word, entering", quiet, 0, 0, moving_spec(0, 0, 0, -11, 2000, 65535, 255), updates, worst);
+  endtask
+
+  // Sell classes whose unclamped price lies above 65535 are held in the book at 65535, the last
+  // slot of a window of 4-unit ticks, which is not a whole tick.
+  task automatic case_sell_top(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 2, 65408, 65408);
+    wait_quiet("sell top configuration");
+    move_bbo(0, 65400, 65440);
+    wait_quiet("sell top prices");
+    add_quiet(quiet, 0, 12, 0, 1, 0, 60, 127, 0, 60000);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(65400, n % 2 ? 65440 : 65436));
+    latency_behind("sell top, tick shift 2", quiet, 1, 0, moving_spec(0, 1, 0, 0, 0, 60000), updates, worst);
+  endtask
+
+  // buy classes at cap 0, held in the book at price 0 by the cap
+  task automatic case_cap_zero(output int worst);
+    class_spec_t quiet[$];
+    best_prices_t updates[$];
+    setup_instrument(0, 0, 0, 0);
+    wait_quiet("cap zero configuration");
+    move_bbo(0, 20, 30);
+    wait_quiet("cap zero prices");
+    add_quiet(quiet, 0, 12, 0, 0, 0, -128, 127, 0, 0);
+    for (int n = 0; n < 6; n++)
+      updates.push_back(best(n % 2 ? 20 : 19, 30));
+    latency_behind("cap zero", quiet, 1, 1, moving_spec(0, 0, 0, 0, 1000, 65535), updates, worst);
+  endtask
+
   task automatic latency_cases(output int worst);
     int latency;
     worst = -1;
-    for (int n = 0; n < 12; n++) begin
+    for (int n = 0; n < 15; n++) begin
       if (n > 0)
         fresh_book($sformatf("before latency case %0d", n));
       case (n)
@@ -699,7 +751,10 @@
         8: case_tick_shift(latency);
         9: case_base_zero(latency);
         10: case_cap_below_window(latency);
-        default: case_reference_valid(latency);
+        11: case_reference_valid(latency);
+        12: case_every_word(latency);
+        13: case_sell_top(latency);
+        default: case_cap_zero(latency);
       endcase
       if (latency > worst)
         worst = latency;
