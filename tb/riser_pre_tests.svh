@@ -498,7 +498,6 @@
     if (c == null || c.number != class_hash(moving) || c.number <= highest)
       model.fail($sformatf("%s: moving class got class number %0d, hash %0d", name, c == null ? -1 : c.number, class_hash(moving)));
     $display("bench: %s: %0d quiet classes, moving class %0d at offset %0d and cap %0d", name, quiet.size(), class_hash(moving), moving.offset, moving.cap);
-    wait_cycles(200);
 
     worst = -1;
     late = 0;
