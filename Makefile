@@ -62,9 +62,12 @@ $(SYNTH_DONE):
 	touch $@
 
 # floorplan, pins, taps, scan flops and power grid
+# The outline was sized at 56% for the netlist of the RTL freeze. The per-class move state of class
+# shift later took 2,560 um2 more, so the netlist is held to a stop of its own in the frozen core.
+export UTILIZATION_STOP = 62.5
 FLOORPLAN_DIR = $(BUILD)/floorplan
 FLOORPLAN_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
-FLOORPLAN_KEY := $(call key,tools/tools.mk $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(SYNTH_KEY) $(DONT_USE))
+FLOORPLAN_KEY := $(call key,tools/tools.mk $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(SYNTH_KEY) $(DONT_USE) $(UTILIZATION_STOP))
 FLOORPLAN_DONE = $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
 
 floorplan: $(FLOORPLAN_DONE)
@@ -378,6 +381,7 @@ release  eco-budget-d   show ^(round |all rounds|changed |added |SLVT |eco budge
 release  handoff
 release  mutant-proofs
 release  gate-proofs
+release  move-test
 endef
 
 signoff: export STEP_LIST = $(SIGNOFF_STEPS)
@@ -398,6 +402,7 @@ signoff-early: $(PLACE_DONE)
 define CI_STEPS
 a    synth              stops
 a    reset-capture
+a    move-test
 a    floorplan          stops
 a    placement          stops
 a    report

@@ -12,10 +12,12 @@
     "rtl/level_updater.v",
     "rtl/merge_engine.v",
     "rtl/merging_buffer.v",
+    "rtl/move_test.v",
     "rtl/order_xbar.v",
     "rtl/peg_level.v",
     "rtl/peg_midpoint.v",
     "rtl/peg_price.v",
+    "rtl/peg_state.v",
     "rtl/peg_unclamped.v",
     "rtl/regfile_64x64.v",
     "rtl/relink_state.v",

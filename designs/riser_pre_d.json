@@ -12,10 +12,12 @@
     "build/riser_pre_d/rtl/level_updater.v",
     "build/riser_pre_d/rtl/merge_engine.v",
     "build/riser_pre_d/rtl/merging_buffer.v",
+    "build/riser_pre_d/rtl/move_test.v",
     "build/riser_pre_d/rtl/order_xbar.v",
     "build/riser_pre_d/rtl/peg_level.v",
     "build/riser_pre_d/rtl/peg_midpoint.v",
     "build/riser_pre_d/rtl/peg_price.v",
+    "build/riser_pre_d/rtl/peg_state.v",
     "build/riser_pre_d/rtl/peg_unclamped.v",
     "build/riser_pre_d/rtl/regfile_64x64.v",
     "build/riser_pre_d/rtl/relink_state.v",

@@ -12,10 +12,12 @@
     "build/riser_pre_e/rtl/level_updater.v",
     "build/riser_pre_e/rtl/merge_engine.v",
     "build/riser_pre_e/rtl/merging_buffer.v",
+    "build/riser_pre_e/rtl/move_test.v",
     "build/riser_pre_e/rtl/order_xbar.v",
     "build/riser_pre_e/rtl/peg_level.v",
     "build/riser_pre_e/rtl/peg_midpoint.v",
     "build/riser_pre_e/rtl/peg_price.v",
+    "build/riser_pre_e/rtl/peg_state.v",
     "build/riser_pre_e/rtl/peg_unclamped.v",
     "build/riser_pre_e/rtl/regfile_64x64.v",
     "build/riser_pre_e/rtl/relink_state.v",

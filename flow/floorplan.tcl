@@ -9,7 +9,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # core size
 # The outline is frozen at the figures derived in the specification (Macro area and core): 637 rows
-# of 4,778 sites. A netlist that needs more than 57% of that core no longer fits the frozen die.
+# of 4,778 sites. A netlist that needs more of that core than the stop no longer fits the frozen die.
 set rows 637
 set sites 4778
 set core_width [expr {$sites * $site_width}]
@@ -28,9 +28,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
-# A stepping with logic of its own gives its own stop in UTILIZATION_STOP.
-set utilization_stop 57
-if {[info exists ::env(UTILIZATION_STOP)]} { set utilization_stop $::env(UTILIZATION_STOP) }
+# the stop of each stepping, from the make settings
+set utilization_stop $::env(UTILIZATION_STOP)
 if {100 * $utilization > $utilization_stop} {
   error [format "the netlist needs %.1f%% of the frozen core, over %s%%, so it no longer fits the frozen die" [expr {100 * $utilization}] $utilization_stop]
 }

@@ -53,7 +53,8 @@ module class_shift (
 
     input              new_class_valid,
     input      [7:0]   new_class,
-    input              new_class_at_cap,
+    input      [2:0]   new_class_code,
+    input      [8:0]   new_class_threshold,
 
     output     [255:0] ref_bid,
     output     [255:0] ref_offer,
@@ -91,7 +92,6 @@ module class_shift (
 
     genvar instrument;
     genvar slot;
-    genvar group;
     integer index;
 
     // memory initialization
@@ -541,20 +541,12 @@ module class_shift (
     wire down_changed = (old_both ^ new_both) | (old_both & (old_mid_down != new_mid_down));
     wire up_changed = (old_both ^ new_both) | (old_both & (old_mid_up != new_mid_up));
 
-    wire bid_rose = start_old_bid_valid & start_new_bid_valid & (start_new_bid > start_old_bid);
-    wire bid_fell = start_old_bid_valid & start_new_bid_valid & (start_new_bid < start_old_bid);
-    wire offer_rose = start_old_offer_valid & start_new_offer_valid & (start_new_offer > start_old_offer);
-    wire offer_fell = start_old_offer_valid & start_new_offer_valid & (start_new_offer < start_old_offer);
-    wire down_rose = old_both & new_both & (new_mid_down > old_mid_down);
-    wire up_fell = old_both & new_both & (new_mid_up < old_mid_up);
-
     // words are numbered 3 * side + reference, and only those that hold a class are read
     wire [95:0] occupied;
     wire [5:0]  start_occupied = occupied[6 * start_inst +: 6];
     wire [5:0]  side_rescan = {{3{start_rescan[1]}}, {3{start_rescan[0]}}};
     wire [5:0]  start_needed = ({up_changed, bid_changed, offer_changed, down_changed, offer_changed, bid_changed} | side_rescan) & start_occupied;
-    wire [5:0] start_cap_mask = {up_fell, bid_fell, offer_fell, down_rose, offer_rose, bid_rose} & ~side_rescan;
-    wire       start_alloc = start_write & (|start_needed);
+    wire        start_alloc = start_write & (|start_needed);
 
     // the free slot at the tail is loaded at every start, so its enables stay off the change test
     wire [3:0] slot_load = {3'd0, start_write} << tail;
@@ -573,14 +565,14 @@ module class_shift (
 
     wire [15:0]  slot_inst_bus;
     wire [815:0] slot_param_bus;
-    wire [31:0]  slot_cap_bus;
+    wire [7:0]   slot_rescan_bus;
 
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
             wire         slot_clk;
             reg  [3:0]   inst;
             reg  [203:0] param;
-            reg  [5:0]   cap_mask;
+            reg  [1:0]   rescan;
 
             clock_gate u_slot_gate (
                 .clk         (clk),
@@ -592,13 +584,12 @@ module class_shift (
             always @(posedge slot_clk) begin
                 inst <= start_inst;
                 param <= start_param;
-                cap_mask <= start_cap_mask;
+                rescan <= start_rescan;
             end
 
             assign slot_inst_bus[4 * slot +: 4] = inst;
             assign slot_param_bus[204 * slot +: 204] = param;
-            // reference 3 is never read
-            assign slot_cap_bus[8 * slot +: 8] = {1'b0, cap_mask[5:3], 1'b0, cap_mask[2:0]};
+            assign slot_rescan_bus[2 * slot +: 2] = rescan;
         end
     endgenerate
 
@@ -633,7 +624,6 @@ module class_shift (
     reg  [3:0]  read_tag;
     reg  [1:0]  return_valid;
     reg  [3:0]  return_tag;
-    reg  [3:0]  return_reference;
 
     reg  [1:0]  issue;
     reg  [11:0] issue_addr;
@@ -691,57 +681,135 @@ module class_shift (
         end
     end
 
+    // level of each word's new reference, for the move test of its classes
+    // Levels are kept from -256 to 255, which holds every comparison with a class threshold.
+    reg [17:0] read_level_bus;
+    reg [1:0]  read_reference_valid;
+    reg [1:0]  read_rescan;
+    integer    read_side;
+
+    always @* begin : read_levels
+        reg  [203:0] read_param;
+        reg  [1:0]   read_reference;
+        reg  [16:0]  reference_value;
+        reg          reference_valid;
+        reg  [15:0]  reference_base;
+        reg  [17:0]  distance;
+        reg  [17:0]  level;
+        for (read_side = 0; read_side < 2; read_side = read_side + 1) begin
+            read_param = slot_param_bus[204 * read_tag[2 * read_side +: 2] +: 204];
+            read_reference = read_side ? read_addr[7:6] : read_addr[1:0];
+            case ({read_side[0], read_reference})
+                3'b000,
+                3'b101: begin
+                    reference_value = {1'b0, read_param[187:172]};
+                    reference_valid = read_param[138];
+                end
+                3'b001,
+                3'b100: begin
+                    reference_value = {1'b0, read_param[155:140]};
+                    reference_valid = read_param[136];
+                end
+                3'b010: begin
+                    reference_value = {1'b0, read_param[119:104]};
+                    reference_valid = read_param[138] & read_param[136];
+                end
+                default: begin
+                    reference_value = read_param[86:70];
+                    reference_valid = read_param[138] & read_param[136];
+                end
+            endcase
+            reference_base = read_side ? read_param[37:22] : read_param[21:6];
+            distance = {1'b0, reference_value} - {2'b00, reference_base};
+            level = $signed(distance) >>> read_param[2:0];
+            if (~level[17] & |level[16:8])
+                read_level_bus[9 * read_side +: 9] = 9'h0ff;
+            else if (level[17] & ~&level[16:8])
+                read_level_bus[9 * read_side +: 9] = 9'h100;
+            else
+                read_level_bus[9 * read_side +: 9] = level[8:0];
+            read_reference_valid[read_side] = reference_valid;
+            read_rescan[read_side] = slot_rescan_bus[2 * read_tag[2 * read_side +: 2] + read_side];
+        end
+    end
+
+    // the level goes out split at 32 levels, as an unsigned number offset by 256
+    reg [3:0]  return_high [0:1];
+    reg [3:0]  return_high_less [0:1];
+    reg [1:0]  return_has_less;
+    reg [4:0]  return_low [0:1];
+    reg [1:0]  return_reference_valid;
+    reg [1:0]  return_rescan;
+    integer    return_side;
+
     always @(posedge clk) begin
         read_addr <= issue_addr;
         read_tag <= issue_tag;
         return_tag <= read_tag;
-        return_reference <= {read_addr[7:6], read_addr[1:0]};
+        for (return_side = 0; return_side < 2; return_side = return_side + 1) begin
+            return_high[return_side] <= {~read_level_bus[9 * return_side + 8], read_level_bus[9 * return_side + 5 +: 3]};
+            return_high_less[return_side] <= {~read_level_bus[9 * return_side + 8], read_level_bus[9 * return_side + 5 +: 3]} - 4'd1;
+            return_has_less[return_side] <= |{~read_level_bus[9 * return_side + 8], read_level_bus[9 * return_side + 5 +: 3]};
+            return_low[return_side] <= read_level_bus[9 * return_side +: 5];
+        end
+        return_reference_valid <= read_reference_valid;
+        return_rescan <= read_rescan;
     end
 
-    // returning words, capped classes masked
+    // returning words, less the classes that the new reference leaves where they are
+    // A class lies in one word, so its bit in the sell word picks the side of its test.
 
-    wire [255:0] at_cap;
-    wire [7:0]   buy_cap_mask = slot_cap_bus[8 * return_tag[1:0] +: 8];
-    wire [7:0]   sell_cap_mask = slot_cap_bus[8 * return_tag[3:2] +: 8];
-    wire         buy_capped = buy_cap_mask[{1'b0, return_reference[1:0]}];
-    wire         sell_capped = sell_cap_mask[{1'b1, return_reference[3:2]}];
-    wire [255:0] word_buy = bm0_rdata & ~(at_cap & {256{buy_capped}});
-    wire [255:0] word_sell = bm1_rdata & ~(at_cap & {256{sell_capped}});
+    wire [2:0]   class_code [0:255];
+    wire [8:0]   class_threshold [0:255];
+    wire [255:0] sell_member = bm1_rdata & {256{return_valid[1]}};
+    wire [255:0] class_moves;
+
+    generate
+        for (slot = 0; slot < 256; slot = slot + 1) begin : g_move_test
+            wire       on_sell = sell_member[slot];
+            wire [3:0] high = on_sell ? return_high[1] : return_high[0];
+            wire [3:0] high_less = on_sell ? return_high_less[1] : return_high_less[0];
+            wire       has_less = on_sell ? return_has_less[1] : return_has_less[0];
+            wire [4:0] low = on_sell ? return_low[1] : return_low[0];
+            wire       reference_valid = on_sell ? return_reference_valid[1] : return_reference_valid[0];
+            wire       rescan = on_sell ? return_rescan[1] : return_rescan[0];
+            wire       moves;
+
+            move_test u_move_test (
+                .code            (class_code[slot]),
+                .threshold       (class_threshold[slot]),
+                .level_high      (high),
+                .level_high_less (high_less),
+                .level_has_less  (has_less),
+                .level_low       (low),
+                .reference_valid (reference_valid),
+                .moves           (moves)
+            );
+
+            assign class_moves[slot] = rescan | moves;
+        end
+    endgenerate
+
+    wire [255:0] word_buy = bm0_rdata & class_moves;
+    wire [255:0] word_sell = bm1_rdata & class_moves;
     wire         word_buy_any = |word_buy;
     wire         word_sell_any = |word_sell;
 
     // scan of the head burst
-    // classes off their cap go first, since a class at its cap often stays there
 
     wire [255:0] head_mask = mask_bus[256 * head +: 256];
-    wire [255:0] free_mask = head_mask & ~at_cap;
-    wire         free_found;
-    wire         unused_free_more;
-    wire [7:0]   free_index;
-    wire [255:0] free_rest;
     wire         any_found;
     wire         any_more;
-    wire [7:0]   any_index;
-    wire [255:0] any_rest;
+    wire [7:0]   first_index;
+    wire [255:0] first_rest;
 
-    find_first_set u_find_free (
-        .bits  (free_mask),
-        .found (free_found),
-        .more  (unused_free_more),
-        .index (free_index),
-        .rest  (free_rest)
-    );
-
-    find_first_set u_find_any (
+    find_first_set u_find_first (
         .bits  (head_mask),
         .found (any_found),
         .more  (any_more),
-        .index (any_index),
-        .rest  (any_rest)
+        .index (first_index),
+        .rest  (first_rest)
     );
-
-    wire [7:0]   first_index = free_found ? free_index : any_index;
-    wire [255:0] first_rest = free_found ? (free_rest | (head_mask & at_cap)) : any_rest;
 
     reg  lookup_valid;
 
@@ -980,6 +1048,7 @@ module class_shift (
     reg  [3:0]  price_inst;
     reg         price_side;
     reg  [15:0] price_cap;
+    reg  [7:0]  price_offset;
     reg  [18:0] price_old_unclamped;
     reg         price_old_valid;
     reg  [18:0] price_new_unclamped;
@@ -1003,6 +1072,7 @@ module class_shift (
         price_inst <= fetch_inst;
         price_side <= key_side;
         price_cap <= key_cap;
+        price_offset <= key_offset;
         price_old_unclamped <= old_unclamped;
         price_old_valid <= old_valid;
         price_new_unclamped <= new_unclamped;
@@ -1050,6 +1120,22 @@ module class_shift (
         .in_book         (new_in),
         .slot            (new_slot),
         .at_cap          (new_at_cap)
+    );
+
+    wire [2:0] result_code;
+    wire [8:0] result_threshold;
+
+    peg_state u_new_state (
+        .side       (price_side),
+        .unclamped  (price_new_unclamped),
+        .in_book    (new_in),
+        .at_cap     (new_at_cap),
+        .cap        (price_cap),
+        .base       (price_new_base),
+        .tick_shift (price_new_tick),
+        .offset     (price_offset),
+        .code       (result_code),
+        .threshold  (result_threshold)
     );
 
     wire moved = (old_price != new_price) | (old_slot != new_slot);
@@ -1104,56 +1190,66 @@ module class_shift (
         end
     end
 
-    // at-cap register
+    // move state of every class, from its last scan or from ingress when it is created
+    // The state of a class changes only in a scan of the class or at its creation, and a burst of
+    // an instrument starts only after the last result of the one before it is written here.
 
+    reg       result_valid;
+    reg [7:0] result_class;
+    reg [2:0] result_state_code;
+    reg [8:0] result_state_threshold;
     reg       class_new;
     reg [7:0] created_class;
-    reg       created_at_cap;
+    reg [2:0] created_code;
+    reg [8:0] created_threshold;
 
-    // a new class keeps its instrument locked for many cycles, so its bit can wait one
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            result_valid <= 1'b0;
             class_new <= 1'b0;
-        else
+        end else begin
+            result_valid <= price_live;
             class_new <= new_class_valid;
+        end
+    end
+
+    always @(posedge mv_clk) begin
+        result_class <= price_class;
+        result_state_code <= result_code;
+        result_state_threshold <= result_threshold;
     end
 
     always @(posedge clk) begin
         created_class <= new_class;
-        created_at_cap <= new_class_at_cap;
+        created_code <= new_class_code;
+        created_threshold <= new_class_threshold;
     end
 
+    // each class row has its own gate, and takes the created state over a scan result
+    // A row is written two edges after new_class_valid. Ingress holds the lock of the class's
+    // instrument at least until the first of them, and a burst needs four more edges to read a
+    // bitmap word, so no burst reads the class's bit first, and the rows need no reset.
+    wire [255:0] created_hit = class_new ? (256'd1 << created_class) : 256'd0;
+    wire [255:0] result_hit = result_valid ? (256'd1 << result_class) : 256'd0;
+
     generate
-        for (group = 0; group < 16; group = group + 1) begin : g_at_cap
-            localparam [3:0] GROUP = group;
+        for (slot = 0; slot < 256; slot = slot + 1) begin : g_class_state
+            wire        state_clk;
+            reg  [11:0] state;
 
-            wire       result_hit = price_live & (price_class[7:4] == GROUP);
-            wire       class_hit = class_new & (created_class[7:4] == GROUP);
-            wire       at_cap_clk;
-            reg [15:0] bits;
-            integer    slice;
-
-            clock_gate u_at_cap_gate (
+            clock_gate u_state_gate (
                 .clk         (clk),
-                .enable      (result_hit | class_hit | ~rst_n),
+                .enable      (created_hit[slot] | result_hit[slot]),
                 .test_enable (scan_en),
-                .gclk        (at_cap_clk)
+                .gclk        (state_clk)
             );
 
-            always @(posedge at_cap_clk) begin
-                if (!rst_n) begin
-                    bits <= 16'd0;
-                end else begin
-                    for (slice = 0; slice < 16; slice = slice + 1) begin
-                        if (class_hit & (created_class[3:0] == slice[3:0]))
-                            bits[slice] <= created_at_cap;
-                        else if (result_hit & (price_class[3:0] == slice[3:0]))
-                            bits[slice] <= new_at_cap;
-                    end
-                end
+            always @(posedge state_clk) begin
+                state <= created_hit[slot] ? {created_code, created_threshold} : {result_state_code, result_state_threshold};
             end
 
-            assign at_cap[16 * group +: 16] = bits;
+            assign class_code[slot] = state[11:9];
+            assign class_threshold[slot] = state[8:0];
         end
     endgenerate
 

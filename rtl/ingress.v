@@ -48,7 +48,8 @@ module ingress (
 
     output         new_class_valid,
     output [7:0]   new_class,
-    output         new_class_at_cap,
+    output [2:0]   new_class_code,
+    output [8:0]   new_class_threshold,
 
     output         req_valid,
     output [1:0]   req_kind,
@@ -219,7 +220,8 @@ module ingress (
     reg  [15:0]  result_price;
     reg          result_in_book;
     reg  [4:0]   result_level;
-    reg          result_at_cap;
+    reg  [2:0]   result_code;
+    reg  [8:0]   result_threshold;
     reg  [255:0] bitmap_word;
 
     wire in_idle = state == S_IDLE;
@@ -766,7 +768,9 @@ module ingress (
 
     // class price
     wire        unused_priced;
-    wire        priced_at_cap;
+    wire        unused_priced_at_cap;
+    wire [2:0]  priced_code;
+    wire [8:0]  priced_threshold;
     wire [15:0] priced_value;
     wire        priced_in_book;
     wire [4:0]  priced_level;
@@ -787,7 +791,9 @@ module ingress (
         .price       (priced_value),
         .in_book     (priced_in_book),
         .slot        (priced_level),
-        .at_cap      (priced_at_cap)
+        .at_cap      (unused_priced_at_cap),
+        .move_code   (priced_code),
+        .move_threshold (priced_threshold)
     );
 
     always @(posedge clk) begin
@@ -810,12 +816,14 @@ module ingress (
             result_price <= 16'd0;
             result_in_book <= 1'b0;
             result_level <= 5'd0;
-            result_at_cap <= 1'b0;
+            result_code <= 3'd0;
+            result_threshold <= 9'd0;
         end else begin
             result_price <= priced_value;
             result_in_book <= priced_in_book;
             result_level <= priced_level;
-            result_at_cap <= priced_at_cap;
+            result_code <= priced_code;
+            result_threshold <= priced_threshold;
         end
     end
 
@@ -861,7 +869,8 @@ module ingress (
 
     assign new_class_valid = new_class_pulse;
     assign new_class = class_number;
-    assign new_class_at_cap = result_at_cap;
+    assign new_class_code = result_code;
+    assign new_class_threshold = result_threshold;
 
     // request to the level updater
     wire delta_has_instrument = packet_is_add || packet_is_cancel || packet_is_config;

@@ -13,7 +13,9 @@ module peg_price (
     output [15:0] price,
     output        in_book,
     output [4:0]  slot,
-    output        at_cap
+    output        at_cap,
+    output [2:0]  move_code,
+    output [8:0]  move_threshold
 );
 
     wire [15:0] mid_down;
@@ -78,6 +80,19 @@ module peg_price (
         .in_book         (in_book),
         .slot            (slot),
         .at_cap          (at_cap)
+    );
+
+    peg_state u_state (
+        .side       (side),
+        .unclamped  (unclamped),
+        .in_book    (in_book),
+        .at_cap     (at_cap),
+        .cap        (cap),
+        .base       (base),
+        .tick_shift (tick_shift),
+        .offset     (offset),
+        .code       (move_code),
+        .threshold  (move_threshold)
     );
 
     assign priced = reference_valid;

@@ -396,7 +396,8 @@ module riser_pre #(
     wire         cfg_ready;
     wire         new_class_valid;
     wire [7:0]   new_class;
-    wire         new_class_at_cap;
+    wire [2:0]   new_class_code;
+    wire [8:0]   new_class_threshold;
     reg          ing_bm_side_q;
 
     // the bitmap read data of the macro that ingress was granted
@@ -471,7 +472,8 @@ module riser_pre #(
         .cfg_ready        (cfg_ready),
         .new_class_valid  (new_class_valid),
         .new_class        (new_class),
-        .new_class_at_cap (new_class_at_cap),
+        .new_class_code   (new_class_code),
+        .new_class_threshold (new_class_threshold),
         .req_valid        (req_valid),
         .req_kind         (req_kind),
         .req_class        (req_class),
@@ -563,7 +565,8 @@ module riser_pre #(
         .cfg_ready       (cfg_ready),
         .new_class_valid (new_class_valid),
         .new_class       (new_class),
-        .new_class_at_cap (new_class_at_cap),
+        .new_class_code  (new_class_code),
+        .new_class_threshold (new_class_threshold),
         .ref_bid         (ref_bid),
         .ref_offer       (ref_offer),
         .ref_bid_valid   (ref_bid_valid),

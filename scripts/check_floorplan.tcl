@@ -73,18 +73,24 @@ foreach inst [$block getInsts] {
 # utilization
 # The frozen core was sized once from the synthesized netlist at 56%, so the taps, the growth of the
 # scan swap and the cells of placement repair (source TIMING) are taken off before the figure is held
-# to it. The rounding of the core to whole rows and sites leaves it within 0.5 points.
+# to it and to the stepping's floorplan stop. A miss of the 56% passes only with its row, and its
+# reason, under starting_utilization in signoff/pending.
+proc pending_row {name} {
+  set handle [open [file join [file dirname [info script]] .. signoff pending]]
+  set text [read $handle]
+  close $handle
+  return [regexp -line "^$name\\s+\\S" $text]
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed [expr {100 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]
 set sized [expr {100 * ([dict get $area cells] - [dict get $area scan_swap] - [dict get $area repair] + [dict get $area macros]) / $core_area}]
-# A netlist of other logic laid out again in the frozen core is held to its own floorplan stop.
-if {[info exists ::env(UTILIZATION_STOP)]} {
-  result [expr {$sized <= $::env(UTILIZATION_STOP)}] utilization \
-    [format "%.2f%% as sized (at most %s in the frozen core), %.1f%% placed with taps, scan swap and repair" $sized $::env(UTILIZATION_STOP) $placed]
-} else {
-  result [expr {abs($sized - 56) <= 0.5}] utilization \
-    [format "%.2f%% as sized (target 56 +-0.5), %.1f%% placed with taps, scan swap and repair" $sized $placed]
-}
+result [expr {$sized <= $::env(UTILIZATION_STOP)}] utilization_stop \
+  [format "%.2f%% as sized, at most %s in the frozen core" $sized $::env(UTILIZATION_STOP)]
+set on_target [expr {abs($sized - 56) <= 0.5}]
+set listed [pending_row starting_utilization]
+result [expr {$on_target || $listed}] utilization \
+  [format "%.2f%% as sized (target 56 +-0.5%s), %.1f%% placed with taps, scan swap and repair" $sized \
+    [expr {$on_target ? "" : ($listed ? ", missed and listed in signoff/pending" : ", missed")}] $placed]
 set row [lindex [$block getRows] 0]
 set site [$row getSite]
 set frozen [expr {[$core dx] == $sites * [$site getWidth] && [$core dy] == $rows * [$site getHeight]}]

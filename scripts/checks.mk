@@ -106,6 +106,21 @@ reset-capture: $(RESET_CAPTURE_NETLIST)
 	python3 scripts/reset_capture.py --netlist $< --top $(DESIGN_TOP) --hold-low scan_en scan_mode \
 	  --liberty $(LIB_SLOW) $(MACRO_LIB)
 
+# the move test of class shift against the price function, over random prices, caps and windows
+# A class's move state from its old price and the test at the new reference level must give a move
+# exactly when the price function's old and new results differ (Riser-PRE specification, Move test).
+.PHONY: move-test
+MOVE_TEST_DIR = $(BUILD)/move_test
+MOVE_TEST_FILES = tests/units/move_test_tb.sv rtl/peg_unclamped.v rtl/peg_level.v rtl/peg_state.v rtl/move_test.v
+
+move-test:
+	rm -rf $(MOVE_TEST_DIR)
+	mkdir -p $(MOVE_TEST_DIR)
+	THREADS=$(THREADS) tools/simulate.sh move_test_tb $(MOVE_TEST_FILES) > $(MOVE_TEST_DIR)/run.log 2>&1 \
+	  || { tail -20 $(MOVE_TEST_DIR)/run.log; exit 1; }
+	@grep -E '^(move test|FAIL|MISMATCH)' $(MOVE_TEST_DIR)/run.log | head -20
+	@grep -q '^PASS' $(MOVE_TEST_DIR)/run.log || { echo "move-test: no PASS line in $(MOVE_TEST_DIR)/run.log"; exit 1; }
+
 # proofs that surviving mutants equal the RTL, and their controls
 # Each case under formal/ lays out the RTL twice, applies its mutation and runs its proof
 # (formal/prove.py). A mutant case passes only on a proof, a control only when the solver shows

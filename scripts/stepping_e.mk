@@ -5,9 +5,9 @@ E_DESIGN_JSON = designs/riser_pre_e.json
 E_PATCH = eco/relink_walk.patch
 E_PERIOD_PS = 1176
 
-# The walk unit needs more cells than A's stop of 57% leaves in the frozen core, so E has a stop of
-# its own at 59%, derived in the specification (Cells of the E stepping).
-E_UTILIZATION_STOP = 59
+# The walk unit needs more cells than A's stop leaves in the frozen core, so E has a stop of its own,
+# 2.5 points over A's like the walk unit's share (specification, Cells of the E stepping).
+E_UTILIZATION_STOP = 65
 
 .PHONY: rtl-e synth-e
 

@@ -117,7 +117,8 @@ module bitmap_unit (
     wire [15:0]  cfg_value;
     wire         new_class_valid;
     wire [7:0]   new_class;
-    wire         new_class_at_cap;
+    wire [2:0]   new_class_code;
+    wire [8:0]   new_class_threshold;
     wire         req_valid;
     wire [1:0]   req_kind;
     wire [7:0]   req_class;
@@ -178,7 +179,8 @@ module bitmap_unit (
         .cfg_ready        (cfg_ready),
         .new_class_valid  (new_class_valid),
         .new_class        (new_class),
-        .new_class_at_cap (new_class_at_cap),
+        .new_class_code   (new_class_code),
+        .new_class_threshold (new_class_threshold),
         .req_valid        (req_valid),
         .req_kind         (req_kind),
         .req_class        (req_class),
@@ -222,7 +224,7 @@ module bitmap_unit (
         key_req, key_we, key_addr, key_wdata,
         lock_req, lock_inst,
         cfg_valid, cfg_item, cfg_inst, cfg_side, cfg_value,
-        new_class_valid, new_class, new_class_at_cap,
+        new_class_valid, new_class, new_class_code, new_class_threshold,
         req_valid, req_kind, req_class, req_new_class, req_inst, req_side, req_record, req_tag,
         req_stamp, req_qty, req_price, req_in_book, req_slot, req_delta,
         release_valid, release_class

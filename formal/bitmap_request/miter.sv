@@ -217,7 +217,8 @@ module bitmap_request_miter (
     `TWIN(result_price, u_ingress.result_price)
     `TWIN(result_in_book, u_ingress.result_in_book)
     `TWIN(result_level, u_ingress.result_level)
-    `TWIN(result_at_cap, u_ingress.result_at_cap)
+    `TWIN(result_code, u_ingress.result_code)
+    `TWIN(result_threshold, u_ingress.result_threshold)
     `TWIN(bitmap_word, u_ingress.bitmap_word)
 
     `TWIN(link_state, u_ingress.u_in_fifo_read.link_state)
