@@ -50,7 +50,8 @@ module class_shift_tb;
     wire          cfg_ready;
     logic         new_class_valid = 1'b0;
     logic [7:0]   new_class = '0;
-    logic         new_class_at_cap = 1'b0;
+    logic [2:0]   new_class_code = '0;
+    logic [8:0]   new_class_threshold = '0;
 
     wire  [255:0] ref_bid;
     wire  [255:0] ref_offer;
@@ -136,7 +137,8 @@ module class_shift_tb;
         .cfg_ready       (cfg_ready),
         .new_class_valid (new_class_valid),
         .new_class       (new_class),
-        .new_class_at_cap (new_class_at_cap),
+        .new_class_code  (new_class_code),
+        .new_class_threshold (new_class_threshold),
         .ref_bid         (ref_bid),
         .ref_offer       (ref_offer),
         .ref_bid_valid   (ref_bid_valid),
@@ -237,6 +239,27 @@ module class_shift_tb;
     int    class_count [256];
     int    class_qty [256];
 
+    // bitmap bits, keys and move states as class shift should hold them
+    bit          member [256];
+    int          member_inst [256];
+    bit          member_side [256];
+    int          member_reference [256];
+    logic [63:0] key_model [256];
+    move_state_t move_state [256];
+
+    // classes that each burst must scan, and those it did
+    book_t        burst_book [16];
+    logic [1:0]   pending_rescan [16];
+    logic [1:0]   snapshot_rescan [16];
+    logic [255:0] scan_expected [16];
+    logic [255:0] scan_whole [16];
+    logic [255:0] scanned [16];
+    int           classes_tested = 0;
+    int           classes_passed_over = 0;
+    int           tested_by_code [8];
+    int           passed_over_by_code [8];
+    int           classes_scanned = 0;
+
     book_t applied [16];
     book_t target [16];
     book_t snapshot [16];
@@ -270,6 +293,75 @@ module class_shift_tb;
                            book.bid, book.offer, book.bid_valid, book.offer_valid,
                            class_side[cls] ? book.base_sell : book.base_buy, book.tick);
     endfunction
+
+    function automatic move_state_t state_of(input int cls, input book_t book);
+        return model_move_state(class_side[cls], class_reference[cls], class_offset[cls], class_cap[cls],
+                                book.bid, book.offer, book.bid_valid, book.offer_valid,
+                                class_side[cls] ? book.base_sell : book.base_buy, book.tick);
+    endfunction
+
+    function automatic bit own_key(input int cls, input int inst);
+        return key_model[cls][63] && int'(key_model[cls][30:27]) == inst && key_model[cls][25:24] != 2'd3;
+    endfunction
+
+    // every class of a word read on a window or tick change, else the classes whose move test passes
+    // A base or tick written with the value it already has still counts as a change of the side.
+    function automatic void predict_scan(input int inst, input book_t old_book, input book_t new_book,
+                                         input logic [1:0] rescan);
+        bit whole;
+        bit old_valid;
+        bit new_valid;
+        int old_value;
+        int new_value;
+        int level;
+        scan_expected[inst] = '0;
+        scan_whole[inst] = '0;
+        for (int side = 0; side < 2; side++) begin
+            whole = rescan[side];
+            for (int reference = 0; reference < 3; reference++) begin
+                old_valid = model_reference_valid(1'(side), reference, old_book.bid_valid, old_book.offer_valid);
+                new_valid = model_reference_valid(1'(side), reference, new_book.bid_valid, new_book.offer_valid);
+                old_value = model_reference(1'(side), reference, old_book.bid, old_book.offer, old_book.tick);
+                new_value = model_reference(1'(side), reference, new_book.bid, new_book.offer, new_book.tick);
+                if (whole || old_valid != new_valid || (new_valid && old_value != new_value)) begin
+                    level = model_word_level(new_value, side != 0 ? new_book.base_sell : new_book.base_buy, new_book.tick);
+                    for (int cls = 0; cls < 256; cls++) begin
+                        if (member[cls] && member_inst[cls] == inst && member_side[cls] == side
+                            && member_reference[cls] == reference) begin
+                            classes_tested++;
+                            tested_by_code[move_state[cls].code]++;
+                            if (whole) begin
+                                scan_whole[inst][cls] = 1'b1;
+                                scan_expected[inst][cls] = 1'b1;
+                            end else if (model_moves(move_state[cls], level, new_valid)) begin
+                                scan_expected[inst][cls] = 1'b1;
+                            end else begin
+                                classes_passed_over++;
+                                passed_over_by_code[move_state[cls].code]++;
+                            end
+                        end
+                    end
+                end
+            end
+        end
+        burst_book[inst] = new_book;
+    endfunction
+
+    // a key read by class shift, charged to the burst of the word that holds the class
+    task automatic scan_class(input int cls);
+        int inst;
+        lookups[cls]++;
+        classes_scanned++;
+        rule(member[cls], "only classes of a bitmap word scanned");
+        if (member[cls]) begin
+            inst = member_inst[cls];
+            rule(burst_busy[inst], "class scanned during its burst");
+            rule(!scanned[inst][cls], "class scanned once a burst");
+            scanned[inst][cls] = 1'b1;
+            if (own_key(cls, inst))
+                move_state[cls] = state_of(cls, burst_book[inst]);
+        end
+    endtask
 
     function automatic void predict(input int inst, input book_t old_book, input book_t new_book);
         peg_result_t old_result;
@@ -310,7 +402,45 @@ module class_shift_tb;
     function automatic void close_burst(input int inst);
         bit good;
         bit found;
+        int idle;
         bursts_checked++;
+
+        // scanned classes against the move test, and no scan without a move outside window changes
+        good = scanned[inst] == scan_expected[inst];
+        idle = 0;
+        for (int cls = 0; cls < 256; cls++) begin
+            if (scanned[inst][cls] != scan_expected[inst][cls] && !quiet)
+                $display("  class %0d %s", cls, scanned[inst][cls] ? "scanned but gives no move by its move state"
+                                                                   : "not scanned though its move state gives a move");
+            if (scanned[inst][cls] && !scan_whole[inst][cls] && own_key(cls, inst)) begin
+                found = 1'b0;
+                for (int c = 0; c < collected[inst].size(); c++)
+                    if (collected[inst][c].cls == cls)
+                        found = 1'b1;
+                if (!found) begin
+                    idle++;
+                    if (!quiet)
+                        $display("  class %0d scanned without a move", cls);
+                end
+            end
+        end
+        if (good) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL burst of instrument %0d at %0t: %0d classes scanned, %0d by the move test", inst, $time,
+                     $countones(scanned[inst]), $countones(scan_expected[inst]));
+        end
+        if (idle == 0) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL burst of instrument %0d at %0t: %0d classes scanned without a move", inst, $time, idle);
+        end
+        scanned[inst] = '0;
+        scan_expected[inst] = '0;
+        scan_whole[inst] = '0;
+
         moves_checked += collected[inst].size();
         good = expected[inst].size() == collected[inst].size();
         for (int e = 0; e < expected[inst].size(); e++) begin
@@ -373,8 +503,11 @@ module class_shift_tb;
         book_t book;
         edge_number++;
         if (rst_n && checking) begin
-            if (dut.select_now)
+            if (dut.select_now) begin
                 snapshot[dut.select_inst] = target[dut.select_inst];
+                snapshot_rescan[dut.select_inst] = pending_rescan[dut.select_inst];
+                pending_rescan[dut.select_inst] = '0;
+            end
             if (dut.start_write) begin
                 book.bid = int'(dut.start_new_bid);
                 book.offer = int'(dut.start_new_offer);
@@ -388,6 +521,8 @@ module class_shift_tb;
                     $display("FAIL burst of instrument %0d does not start from the latest accepted update", dut.start_inst);
                 end
                 predict(int'(dut.start_inst), applied[dut.start_inst], snapshot[dut.start_inst]);
+                predict_scan(int'(dut.start_inst), applied[dut.start_inst], snapshot[dut.start_inst],
+                             snapshot_rescan[dut.start_inst]);
                 applied[dut.start_inst] = snapshot[dut.start_inst];
                 bursts_started[dut.start_inst]++;
             end
@@ -414,8 +549,10 @@ module class_shift_tb;
                 if (busy_before[inst] && !burst_busy[inst])
                     close_burst(inst);
             busy_before = burst_busy;
-            if (st_req)
-                lookups[st_addr]++;
+            if (key_ce && !key_we && !ing_key_gnt)
+                scan_class(int'(key_addr));
+            rule(st_req == (key_ce && !key_we && !ing_key_gnt) && (!st_req || st_addr == key_addr),
+                 "class state read with each key read of a scan");
             if (dut.read_valid[0])
                 word_reads[{1'b0, dut.read_addr[5:0]}]++;
             if (dut.read_valid[1])
@@ -467,6 +604,10 @@ module class_shift_tb;
             else
                 book.base_buy = int'(cfg_value);
             target[cfg_inst] = book;
+            if (cfg_item)
+                pending_rescan[cfg_inst] = 2'b11;
+            else
+                pending_rescan[cfg_inst][cfg_side] = 1'b1;
             void'(cfg_queue.pop_front());
         end
     end
@@ -538,6 +679,7 @@ module class_shift_tb;
         ing_key_addr = 8'(cls);
         ing_key_wdata = word;
         do @(posedge clk); while (!ing_key_gnt);
+        key_model[cls] = word;
         step();
         ing_key_req = 1'b0;
         ing_key_we = 1'b0;
@@ -566,6 +708,10 @@ module class_shift_tb;
         ing_bm_we = 1'b1;
         ing_bm_wdata = word;
         do @(posedge clk); while (!ing_bm_gnt);
+        member[cls] = value;
+        member_inst[cls] = inst;
+        member_side[cls] = side;
+        member_reference[cls] = reference;
         step();
         ing_bm_req = 1'b0;
         ing_bm_we = 1'b0;
@@ -577,6 +723,7 @@ module class_shift_tb;
 
     task automatic add_class(input int cls, input int inst, input bit side, input int reference, input int offset,
                              input int cap, input int count = 1, input int qty = 10);
+        rule(!member[cls], "a class number in use is not created again");
         lock(inst);
         key_write(cls, key_word(inst, side, reference, offset, cap));
         bitmap_set(inst, side, reference, cls, 1'b1);
@@ -588,14 +735,31 @@ module class_shift_tb;
         class_cap[cls] = cap;
         class_count[cls] = count;
         class_qty[cls] = qty;
-        new_class_valid = 1'b1;
-        new_class = 8'(cls);
-        new_class_at_cap = price_of(cls, applied[inst]).at_cap;
-        step();
-        new_class_valid = 1'b0;
-        new_class_at_cap = 1'b0;
+        announce(cls, state_of(cls, applied[inst]));
         u_state.u_macro.mem[cls] = {28'd0, 24'(qty), 12'(count)};
         unlock();
+    endtask
+
+    // the pulse with which ingress hands over the move state of a new class
+    task automatic announce(input int cls, input move_state_t state);
+        move_state[cls] = state;
+        new_class_valid = 1'b1;
+        new_class = 8'(cls);
+        new_class_code = 3'(state.code);
+        new_class_threshold = 9'(state.threshold);
+        step();
+        new_class_valid = 1'b0;
+        new_class_code = '0;
+        new_class_threshold = '0;
+    endtask
+
+    // release as ingress does it: the bitmap bit under the lock, then the key
+    task automatic release_class(input int cls);
+        lock(class_inst[cls]);
+        bitmap_set(class_inst[cls], class_side[cls], class_reference[cls], cls, 1'b0);
+        unlock();
+        key_write(cls, 64'd0);
+        class_live[cls] = 1'b0;
     endtask
 
     function automatic void clear_lookups();
@@ -672,8 +836,18 @@ module class_shift_tb;
             collected[inst].delete();
             bursts_started[inst] = 0;
         end
-        for (int cls = 0; cls < 256; cls++)
+        for (int inst = 0; inst < 16; inst++) begin
+            scan_expected[inst] = '0;
+            scan_whole[inst] = '0;
+            scanned[inst] = '0;
+            pending_rescan[inst] = '0;
+            snapshot_rescan[inst] = '0;
+        end
+        for (int cls = 0; cls < 256; cls++) begin
             class_live[cls] = 1'b0;
+            member[cls] = 1'b0;
+            key_model[cls] = '0;
+        end
         busy_before = '0;
     endtask
 
@@ -687,10 +861,6 @@ module class_shift_tb;
         while (!engine_ready)
             step();
     endtask
-
-    function automatic bit at_cap_bit(input int cls);
-        return dut.at_cap[cls];
-    endfunction
 
     function automatic bit memories_clear();
         bit clear;
@@ -824,7 +994,7 @@ module class_shift_tb;
         set_base(8, 0, 700);
         send(8, 710, 720);
         wait_quiet();
-        add_class(70, 8, 0, 0, 0, 65535);
+        add_class(74, 8, 0, 0, 0, 65535);
         lock(8);
         send(8, 715, 720);
         repeat (3) step();
@@ -923,7 +1093,7 @@ module class_shift_tb;
         check(moves_of(100) == 1 && last_move_of(100).new_price == 1003, "buy class leaves its cap when the bid falls");
         update(11, 1008, 1020);
         update(11, 1006, 1020);
-        check(lookups[100] == 1 && moves_of(100) == 0, "buy class at cap read but unmoved when the bid falls within the cap");
+        check(lookups[100] == 0 && moves_of(100) == 0, "buy class at cap not read when the bid falls but stays above the cap");
         update(11, 1006, 1012);
         check(moves_of(101) == 1 && last_move_of(101).new_price == 1015, "sell class reaches its cap");
         update(11, 1006, 1000);
@@ -1009,10 +1179,13 @@ module class_shift_tb;
         send(15, 500, 510);
         wait_quiet();
         add_class(142, 15, 0, 0, 0, 65535);
+        // code 4 makes the move test pass these two on every read of their word, so the key check is reached
         lock(15);
         bitmap_set(15, 0, 0, 140, 1'b1);
         key_write(141, key_word(3, 0, 0, 0, 65535));
         bitmap_set(15, 0, 0, 141, 1'b1);
+        announce(140, '{code: 4, threshold: 0});
+        announce(141, '{code: 4, threshold: 0});
         unlock();
         update(15, 501, 510);
         check(lookups[140] == 1 && lookups[141] == 1 && moves_of(140) == 0 && moves_of(141) == 0 && moves_of(142) == 1,
@@ -1045,6 +1218,18 @@ module class_shift_tb;
         key_read(133, word);
         check(word == key_word(14, 1, 0, 0, 0), "ingress key read during a burst");
         wait_quiet();
+
+        // classes near their caps and outside the window, so that the random run meets every kind of move state
+        add_class(190, 6, 0, 0, 2, 3012);
+        add_class(191, 6, 0, 0, -30, 65535);
+        add_class(192, 6, 0, 0, 25, 65535);
+        add_class(193, 6, 0, 1, -30, 3000);
+        add_class(194, 6, 0, 2, 0, 2990);
+        add_class(195, 6, 1, 0, -3, 3018);
+        add_class(196, 6, 1, 0, 30, 3005);
+        add_class(197, 6, 1, 1, -35, 0);
+        add_class(198, 6, 1, 2, 0, 3050);
+        add_class(199, 6, 1, 0, 0, 3000);
 
         // random traffic with locks, executions and back-pressure
         burst_count = bursts_checked;
@@ -1155,19 +1340,21 @@ module class_shift_tb;
         send(11, 1011, 0, 1'b1, 1'b0);
         wait_quiet();
 
-        // a class created at its cap is masked at once when its reference moves further
+        // a class created at its cap is left out at once when its reference moves further
         set_base(8, 1, 1000);
         send(8, 1010, 1020);
         wait_quiet();
         add_class(200, 8, 0, 0, 0, 1005);
         add_class(201, 8, 1, 0, 0, 1015);
-        check(at_cap_bit(200) && !at_cap_bit(201), "at-cap bit of a new class set from the add");
         update(8, 1012, 1020);
         check(lookups[200] == 0 && moves_of(200) == 0, "new class at its cap not scanned when the bid rises");
         update(8, 1012, 1030);
         check(moves_of(201) == 1 && last_move_of(201).new_price == 1030, "new class off its cap moves");
+        update(8, 1004, 1030);
+        check(lookups[200] == 1 && moves_of(200) == 1 && last_move_of(200).new_price == 1004,
+              "new class leaves its cap when the bid falls below it");
 
-        // classes off their cap are scanned ahead of classes at their cap
+        // classes held at their cap are left out of their word, so a class beside them moves at once
         set_base(9, 1, 990);
         send(9, 1000, 1004);
         wait_quiet();
@@ -1177,6 +1364,8 @@ module class_shift_tb;
         add_class(221, 9, 1, 0, 8, 0);
         update(9, 1001, 1005);
         check(moves_of(220) == 1 && moves_of(221) == 1 && move_log.size() == 2, "capped sell classes stay at their cap");
+        check(lookups[210] + lookups[211] + lookups[212] + lookups[213] + lookups[214] == 0,
+              "sell classes held at their cap not scanned");
         latency = first_move_edge - last_bbo_edge;
         $display("class_shift: first move in cycle %0d behind five classes at their cap in its word", latency);
         check(move_log[0].cls == 221 && latency <= 8, "class off its cap moved ahead of capped classes of its word");
@@ -1213,8 +1402,14 @@ module class_shift_tb;
         xlock_req = 1'b0;
         wait_quiet();
         check(applied[11].bid == 1013, "second update applied after the execution");
+
         check(rule_failures == 0, "cycle rules held in the later cases");
         $display("class_shift: %0d updates held for a waiting execution", held_takes);
+        $display("class_shift: %0d classes of read words tested, %0d left out by the move test, %0d scanned",
+                 classes_tested, classes_passed_over, classes_scanned);
+        for (int code = 0; code < 8; code++)
+            $display("class_shift: code %0d tested %0d times, left out %0d", code, tested_by_code[code],
+                     passed_over_by_code[code]);
 
         $display("%0d passed, %0d failed", passed, failed + rule_failures);
         $finish;
@@ -1258,6 +1453,18 @@ module class_shift_tb;
         end
     endtask
 
+    // prices and bases are multiples of the tick, and ingress refuses a tick change while a class is left
+    function automatic int on_tick(input int inst, input int price);
+        return price & ~((1 << target[inst].tick) - 1);
+    endfunction
+
+    function automatic bit holds_class(input int inst);
+        for (int cls = 0; cls < 256; cls++)
+            if (member[cls] && member_inst[cls] == inst)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     task automatic random_traffic(input int length);
         int inst;
         int centre [16];
@@ -1273,15 +1480,16 @@ module class_shift_tb;
             step();
             if ($urandom_range(3) == 0 && bbo_queue.size() < 4) begin
                 inst = $urandom_range(15);
-                send(inst, centre[inst] + $urandom_range(24) - 12, centre[inst] + 10 + $urandom_range(24) - 12,
+                send(inst, on_tick(inst, centre[inst] + $urandom_range(24) - 12),
+                     on_tick(inst, centre[inst] + 10 + $urandom_range(24) - 12),
                      $urandom_range(9) != 0, $urandom_range(9) != 0);
             end
             if ($urandom_range(60) == 0 && cfg_queue.size() < 2) begin
                 inst = $urandom_range(15);
-                if ($urandom_range(5) == 0)
+                if ($urandom_range(5) != 0)
+                    set_base(inst, 1'($urandom_range(1)), on_tick(inst, centre[inst] - 16 + $urandom_range(20)));
+                else if (!holds_class(inst))
                     set_tick(inst, $urandom_range(2));
-                else
-                    set_base(inst, 1'($urandom_range(1)), centre[inst] - 16 + $urandom_range(20));
             end
             if ($urandom_range(15) == 0)
                 delta_space = ~delta_space;
