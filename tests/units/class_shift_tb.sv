@@ -881,6 +881,8 @@ module class_shift_tb;
         int burst_count;
         int lookups_before;
         int moves;
+        int reads;
+        bit once;
         logic [63:0] word;
         move_t move;
 
@@ -1402,6 +1404,134 @@ module class_shift_tb;
         xlock_req = 1'b0;
         wait_quiet();
         check(applied[11].bid == 1013, "second update applied after the execution");
+
+        // parked classes below and above the window stay out of the scan while one enters
+        set_base(13, 1, 1000);
+        wait_quiet();
+        for (int k = 0; k < 12; k++)
+            add_class(60 + k, 13, 0, 0, -20 - k, 65535);
+        for (int k = 0; k < 4; k++)
+            add_class(72 + k, 13, 0, 0, 30 + k, 65535);
+        add_class(76, 13, 0, 0, -15, 65535);
+        add_class(77, 13, 0, 0, 0, 990);
+        add_class(78, 13, 0, 0, -40, 1020);
+        add_class(79, 13, 1, 1, 40, 1010);
+        add_class(80, 13, 1, 1, -30, 0);
+        update(13, 1017, 0, 1'b1, 1'b0);
+        reads = 0;
+        for (int cls = 60; cls <= 80; cls++)
+            if (cls != 76)
+                reads += lookups[cls];
+        latency = first_move_edge - last_bbo_edge;
+        $display("class_shift: first move in cycle %0d behind twelve parked classes of its word", latency);
+        check(reads == 0 && moves_of(76) == 1 && last_move_of(76).new_in && moves_of(143) == 1 && move_log.size() == 2,
+              "parked classes not scanned while one enters the window");
+        check(move_log[0].cls == 76 && latency <= 8, "entering class moved by cycle 8 behind parked classes");
+
+        // a window base change scans every class of its side once, and the states it writes hold afterwards
+        clear_moves();
+        set_base(13, 0, 980);
+        wait_quiet();
+        once = lookups[143] == 1;
+        for (int cls = 60; cls <= 78; cls++)
+            once &= lookups[cls] == 1;
+        check(once && lookups[79] == 0 && lookups[80] == 0, "base change scans every class of its side once");
+        check(move_log.size() == 15 && last_move_of(60).new_in && last_move_of(77).new_price == 990
+              && !last_move_of(143).new_in && moves_of(72) == 0 && moves_of(78) == 0,
+              "base change moves classes into and out of the window");
+        update(13, 1018, 0, 1'b1, 1'b0);
+        reads = lookups[143] + lookups[77] + lookups[78] + lookups[79] + lookups[80];
+        for (int cls = 72; cls < 76; cls++)
+            reads += lookups[cls];
+        check(reads == 0 && move_log.size() == 13 && moves_of(60) == 1 && moves_of(76) == 1,
+              "states written in the base change keep parked and capped classes out of the next scan");
+
+        // classes held at their cap on both sides, and the two that leave it
+        set_base(14, 1, 1000);
+        wait_quiet();
+        add_class(81, 14, 0, 0, 0, 1005);
+        add_class(82, 14, 0, 0, 5, 1012);
+        add_class(83, 14, 1, 1, 0, 1020);
+        add_class(84, 14, 1, 1, -3, 1015);
+        update(14, 1017, 0, 1'b1, 1'b0);
+        check(lookups[81] + lookups[82] + lookups[83] + lookups[84] == 0 && move_log.size() == 1 && moves_of(144) == 1,
+              "buy and sell classes at their cap not scanned while the bid moves further past them");
+        update(14, 1019, 0, 1'b1, 1'b0);
+        check(lookups[84] == 1 && last_move_of(84).new_price == 1016 && lookups[81] + lookups[82] + lookups[83] == 0
+              && move_log.size() == 2, "sell class scanned when the bid takes it off its cap");
+        update(14, 1006, 0, 1'b1, 1'b0);
+        check(last_move_of(82).new_price == 1011 && last_move_of(84).new_price == 1015 && lookups[81] + lookups[83] == 0
+              && move_log.size() == 3, "buy class scanned when the bid falls below its cap, held classes not");
+        update(14, 1017, 0, 1'b1, 1'b0);
+        check(last_move_of(82).new_price == 1012 && lookups[84] == 0 && move_log.size() == 2,
+              "sell class back at its cap held by the state its scan wrote");
+        update(14, 1019, 0, 1'b1, 1'b0);
+        check(last_move_of(84).new_price == 1016 && lookups[82] == 0 && move_log.size() == 2,
+              "buy class back at its cap held, sell class leaves its cap again");
+
+        // released class numbers leave the scan and are taken again by new classes
+        for (int cls = 230; cls < 236; cls++)
+            release_class(cls);
+        update(10, 1002, 1008);
+        reads = 0;
+        for (int cls = 230; cls < 236; cls++)
+            reads += lookups[cls];
+        check(reads == 0 && move_log.size() == 0 && reads_of(10, 1, 0) == 0 && reads_of(10, 1, 2) == 0,
+              "released classes no longer scanned");
+        clear_moves();
+        set_tick(10, 2);
+        wait_quiet();
+        reads = 0;
+        for (int word = 0; word < 128; word++)
+            reads += word_reads[word];
+        check(applied[10].tick == 2 && tick_shift[32:30] == 3'd2 && reads == 0,
+              "tick change of an instrument without classes reads no word");
+
+        // a sell class at 65535 under a tick of 4 leaves it only one level below its limit's level
+        set_base(10, 1, 65420);
+        send(10, 0, 65500, 1'b0, 1'b1);
+        wait_quiet();
+        add_class(230, 10, 1, 0, 10, 65420);
+        add_class(231, 10, 1, 0, 0, 65420);
+        update(10, 0, 65496, 1'b0, 1'b1);
+        check(lookups[230] == 0 && moves_of(231) == 1,
+              "sell class at 65535 not scanned while its unclamped price stays above");
+        update(10, 0, 65492, 1'b0, 1'b1);
+        move = last_move_of(230);
+        check(move.old_price == 65535 && move.new_price == 65532 && move.new_slot == 28, "sell class leaves 65535");
+        update(10, 0, 65500, 1'b0, 1'b1);
+        check(last_move_of(230).new_price == 65535, "sell class returns to 65535");
+        update(10, 0, 65496, 1'b0, 1'b1);
+        check(lookups[230] == 0, "state written in the scan holds the sell class at 65535");
+        update(10, 0, 65492, 1'b0, 1'b1);
+        check(last_move_of(230).new_price == 65532, "state written in the scan lets the sell class leave 65535");
+
+        // a sell class capped at 65535 has one price, so only its reference's validity moves it
+        set_base(15, 1, 65520);
+        send(15, 1011, 65530);
+        wait_quiet();
+        add_class(245, 15, 1, 0, 0, 65535);
+        update(15, 1011, 65500);
+        check(lookups[245] == 0 && moves_of(245) == 0, "sell class fixed at 65535 not scanned when its offer moves");
+        update(15, 1011, 65500, 1'b1, 1'b0);
+        check(lookups[245] == 1 && moves_of(245) == 1 && !last_move_of(245).new_in,
+              "fixed sell class parked when its offer is invalid");
+        update(15, 1011, 65510);
+        check(moves_of(245) == 1 && last_move_of(245).new_in && last_move_of(245).new_slot == 15,
+              "fixed sell class back in the book when its offer returns");
+
+        // reference levels far outside the window, kept at -256 and 255, still move classes off their caps
+        set_base(12, 1, 1000);
+        wait_quiet();
+        add_class(246, 12, 0, 0, 0, 1005);
+        add_class(247, 12, 1, 1, 0, 1020);
+        update(12, 1400, 0, 1'b1, 1'b0);
+        check(lookups[246] == 0 && moves_of(247) == 1 && !last_move_of(247).new_in && last_move_of(247).new_price == 1400,
+              "bid 400 levels up leaves the buy class at its cap and takes the sell class off its cap");
+        update(12, 100, 0, 1'b1, 1'b0);
+        check(moves_of(246) == 1 && last_move_of(246).new_price == 100 && !last_move_of(246).new_in
+              && moves_of(247) == 1 && last_move_of(247).new_price == 1020 && last_move_of(247).new_in,
+              "bid 900 levels down takes the buy class off its cap and the sell class back to its cap");
 
         check(rule_failures == 0, "cycle rules held in the later cases");
         $display("class_shift: %0d updates held for a waiting execution", held_takes);
