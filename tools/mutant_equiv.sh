@@ -149,7 +149,8 @@ module ingress_proof (
 
     output         new_class_valid,
     output [7:0]   new_class,
-    output         new_class_at_cap,
+    output [2:0]   new_class_code,
+    output [8:0]   new_class_threshold,
 
     output         req_valid,
     output [1:0]   req_kind,
@@ -271,7 +272,8 @@ module ingress_proof (
         .cfg_ready        (cfg_ready),
         .new_class_valid  (new_class_valid),
         .new_class        (new_class),
-        .new_class_at_cap (new_class_at_cap),
+        .new_class_code   (new_class_code),
+        .new_class_threshold (new_class_threshold),
         .req_valid        (req_valid),
         .req_kind         (req_kind),
         .req_class        (req_class),
@@ -483,7 +485,8 @@ module bitmap_proof (
 
     output         new_class_valid,
     output [7:0]   new_class,
-    output         new_class_at_cap,
+    output [2:0]   new_class_code,
+    output [8:0]   new_class_threshold,
 
     output         req_valid,
     output [1:0]   req_kind,
@@ -647,7 +650,8 @@ module bitmap_proof (
         .cfg_ready        (cfg_ready),
         .new_class_valid  (new_class_valid),
         .new_class        (new_class),
-        .new_class_at_cap (new_class_at_cap),
+        .new_class_code   (new_class_code),
+        .new_class_threshold (new_class_threshold),
         .req_valid        (req_valid),
         .req_kind         (req_kind),
         .req_class        (req_class),
@@ -717,7 +721,7 @@ case $mutant in
   ingress_reference_valid|ingress_sell_market)
     top=ingress_proof
     sources=(ingress_proof.v sram_256x64_model.v)
-    units=(ingress in_fifo_read sync_2ff peg_price peg_midpoint peg_unclamped peg_level clock_gate)
+    units=(ingress in_fifo_read sync_2ff peg_price peg_midpoint peg_unclamped peg_level peg_state clock_gate)
     mutation_file=peg_price.v
     if [ "$mutant" = ingress_reference_valid ]; then
       mutation_old="            default: begin\n                reference_value = 17'd0;\n                reference_valid = 1'b0;"
@@ -742,7 +746,7 @@ case $mutant in
   ingress_bitmap_request|ingress_bitmap_request_late)
     top=bitmap_proof
     sources=(bitmap_proof.v sram_64x256_model.v)
-    units=(ingress in_fifo_read sync_2ff peg_price peg_midpoint peg_unclamped peg_level clock_gate)
+    units=(ingress in_fifo_read sync_2ff peg_price peg_midpoint peg_unclamped peg_level peg_state clock_gate)
     mutation_file=ingress.v
     mutation_old="    assign bm_req = state == S_BITMAP_READ || state == S_BITMAP_WRITE || state == S_TICK_READ;"
     mutation_new="    assign bm_req = 1'b1 || state == S_BITMAP_WRITE || state == S_TICK_READ;"
