@@ -258,9 +258,9 @@ The plan of the E stepping, the frozen RTL with relinks of a shared level done i
      - The bound is derived over every spread of orders and every assignment of destinations. With 6 staging lists, at most 4 of them parked, the worst case is 256 classes that each leave for a parked list of their own, 64 walks and about 256,000 cycles. The 100,000-cycle bound needs 11 to 13 destinations a walk, all of which may be parked, which the cells allowed cannot hold, so the miss is listed in ``signoff/pending``.
      - the specification's derivation, and the many-destination case of ``+test=wide_level``
    * - DR-E2
-     - The frozen outline leaves about 477 µm² of cell outlines below the floorplan's stop at 57%, and staging lists with a per-class map cost more than that.
+     - The frozen outline leaves about 477 µm² of cell outlines below the floorplan's stop at 57% of the RTL freeze, and staging lists with a per-class map cost more than that.
      - serious
-     - E has its own floorplan stop at 59% of the frozen core, 1,360 µm² more than A. The per-class map is a 256-bit seen register, with each taken class's destination written into its ``cur``, and one walk with 6 staging lists is in flight at a time. Its synthesized netlist needs 58.7% of the core, 1,248 µm² more than A (8 staging lists needed 59.1%).
+     - E has its own floorplan stop, 2.5 points over A's (65% against 62.5% of the frozen core). The per-class map is a 256-bit seen register, with each taken class's destination written into its ``cur``, and one walk with 6 staging lists is in flight at a time. Its synthesized netlist of the present RTL needs 64.6% of the core, 1,210 µm² more than A (on the RTL before the move test 58.7%, and with 8 staging lists 59.1%).
      - E's floorplan report and trial placement
    * - DR-E3
      - The class of the record just read decides the writes that follow, and with one port a 256-entry class lookup and a staging select would land in the first cycle of the merge step.
@@ -310,8 +310,8 @@ Five defects were found at the ports of ``riser_pre`` in the RTL of release 1.4,
    * - M-4
      - Twelve parked classes that stay parked lie ahead of the only moving class, and the first move delta comes 24 cycles after the update, against 14.
      - moderate
-     - Not mended. Class shift decides a move only from the class's key, one class a cycle, and the frozen key macro has one port. The three attempts weighed and their costs are in the Riser-PRE specification (Latency). The interface states the bound of 14 + n cycles, and ``signoff/pending`` lists the miss.
-     - ``+test=latency_behind_parked``, which fails and is kept out of the listed runs
+     - Class shift keeps a move state of 12 bits for every class, written at each scan and at creation, and tests every class of an arriving word against the new reference level, so that only moving classes enter the work mask (Riser-PRE specification, Move test). It costs 3,072 flops and the test logic, about 2,560 µm² of cells, which the frozen outline holds at 61.9% utilization against the 56% it was sized for.
+     - ``+test=latency_behind_parked``, run with ``+test=latency``, whose figure ``bbo_delta_latency`` is the worst of both
    * - M-5
      - ``rst_n`` falls while the gateway streams one-word packets, and ``ord_ready`` stays high for up to two more ``gw_clk`` edges, so words are taken while the engine is in reset.
      - serious

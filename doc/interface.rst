@@ -296,7 +296,7 @@ Throughput and latency
 
 A burst reprices one class a cycle, and bursts of different instruments follow one another without idle cycles while updates are waiting and the delta port keeps up. Deltas are packed two a beat whenever two are waiting, so one class a cycle takes half of the east port, and a backlog left by ``delta_ready`` low drains at two deltas a cycle. The engine stops repricing while the delta FIFO holds more than 96 of its 128 deltas.
 
-Without contention, that is with no burst of another instrument queued or running, no add, cancel or execution of the instrument in flight, and ``delta_ready`` high, the first move delta of an update is valid on ``delta_data`` at most 14 + n ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0. Here n is the number of classes of the update's burst that give no move and are taken ahead of the first class that moves, such as parked classes that stay parked. Class shift takes the classes of a burst one a cycle, lowest class number first after those at their cap, so n is at most 255 and the delay at most 269 cycles. The requirement's 14 cycles hold only for n = 0. Twelve such classes ahead of the only moving class gave 24 cycles.
+Without contention, that is with no burst of another instrument queued or running, no add, cancel or execution of the instrument in flight, and ``delta_ready`` high, the first move delta of an update is valid on ``delta_data`` at most 14 ``clk`` cycles after the update was accepted, counting the edge of the transfer as cycle 0, whatever classes of the update's burst give no move. A burst of a window base or tick shift change takes every class of its side, moving or not.
 
 Repricing has the first claim on the class memories. While bursts run back to back, adds, cancels and class releases wait, and the input FIFO holds up to 64 words before ``ord_ready`` falls. Executions go on meanwhile. While an execution is held and a class state access that it needs waits (a parked list read, or a write-back of a class total change), and while all 16 entries that hold such changes are in use, repricing gives up at most one class in 5 cycles, and the bursts of the instrument whose change is written to free an entry wait until it is written. Otherwise, and with no other traffic, repricing loses nothing. The rate of other traffic that can be served beside repricing is given in the Riser-PRE specification.
 
