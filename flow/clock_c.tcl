@@ -18,12 +18,12 @@ set macro_clock_tolerance 10
 
 # mean late register arrival at the slow corner on placement parasitics that the tree must reach,
 # in ps
-# The gw_clk tree of 117 flops comes out a level shorter or longer with the placement, and its
-# estimate at this stage came within 2 ps of the extracted figure in both layouts, so a delay at its
-# root makes up the difference. The clk estimate of the A tree lies about 35 ps over its extracted
-# figure and that of C about 9 ps, so the clk aim is the extracted A mean, 320.8 ps, plus C's 9 ps.
-# The C tree alone reached 308.6 ps extracted, 12 ps before A.
+# The gw_clk tree comes out a level shorter or longer with the placement, and its estimate at this
+# stage comes within 2 ps of the extracted figure, so a delay at its root brings it up to the
+# extracted A mean, 118.9 ps. The clk aim is the extracted A mean, 302.7 ps, plus the 9 ps by which
+# the C estimate has run over its extracted figure. The C clk tree alone comes out later than that,
+# so it takes no root delay.
 set register_insertion_aims {
-  gw_clk 123.7
-  clk    329.8
+  gw_clk 118.9
+  clk    311.7
 }
