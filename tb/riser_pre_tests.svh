@@ -390,7 +390,10 @@
   endtask
 
   // latency behind classes that give no move
+  // Every case changes one bitmap word, so the first class taken from it moves and its delta comes
+  // at edge 12 of the specification's latency table.
   localparam int LATENCY_LIMIT = 14;
+  localparam int ONE_WORD_LATENCY = 12;
   localparam int MOVING_CLASS = 240;
 
   typedef struct {
@@ -476,6 +479,7 @@
     int instrument;
     int highest;
     int late;
+    int other;
     instrument = moving.instrument;
     foreach (quiet[n])
       void'(add_spec(quiet[n], 1));
@@ -501,6 +505,7 @@
 
     worst = -1;
     late = 0;
+    other = 0;
     foreach (updates[n]) begin
       old_state = model.current(instrument);
       new_state = old_state;
@@ -530,12 +535,16 @@
       $display("bench: %s update %0d: first move %0d cycles after the update", name, n, probe_latency);
       if (probe_latency > LATENCY_LIMIT)
         late++;
+      if (probe_latency != ONE_WORD_LATENCY)
+        other++;
       if (probe_latency > worst)
         worst = probe_latency;
     end
     $display("bench: %s: latest first move %0d cycles after its update", name, worst);
     if (late > 0)
       model.fail($sformatf("%s: first move later than %0d cycles after %0d of %0d updates, at most %0d", name, LATENCY_LIMIT, late, updates.size(), worst));
+    if (other > 0)
+      model.fail($sformatf("%s: first move not %0d cycles after %0d of %0d updates, with one word to read", name, ONE_WORD_LATENCY, other, updates.size()));
   endtask
 
   // Twelve buy classes at offset -100 stay parked far below the window while the bid steps between
@@ -643,7 +652,8 @@
     latency_behind("tick shift 2, entering", quiet, 0, 0, moving_spec(0, 0, 0, -11, 8000, 65535), updates, worst);
   endtask
 
-  // Window base 0, with quiet classes whose unclamped price lies below 0 held in the book at 0.
+  // Window base 0, with quiet classes whose unclamped price lies below 0 held in the book at 0. They
+  // fill the class table below the moving class, so that every class number is tested in this state.
   task automatic case_base_zero(output int worst);
     class_spec_t quiet[$];
     best_prices_t updates[$];
@@ -652,10 +662,10 @@
     wait_quiet("base zero configuration");
     move_bbo(0, 20, 30);
     wait_quiet("base zero prices");
-    add_quiet(quiet, 0, 12, 0, 0, 0, -128, -40, 1000, 65535);
+    add_quiet(quiet, 0, 255, 0, 0, 0, -128, -40, 1000, 65535);
     foreach (bids[n])
       updates.push_back(best(bids[n], 30));
-    latency_behind("base zero", quiet, 1, 0, moving_spec(0, 0, 0, 0, 1000, 65535), updates, worst);
+    latency_behind("base zero", quiet, 1, 0, moving_spec(0, 0, 0, 0, 1000, 65535, 255), updates, worst);
   endtask
 
   // buy caps below the window base keep the quiet classes parked at their caps
