@@ -6,19 +6,19 @@ riser_pre,bench_execution_wait_relinking,57
 riser_pre,bench_one_class_moves_per_kcycle,1000
 riser_pre,bench_ord_words_after_rst_n,0
 riser_pre,bench_two_class_moves_per_kcycle,1000
-riser_pre,cell_area_um2,13269.1
+riser_pre,cell_area_um2,16200.8
 riser_pre,core_area_um2,44375.5
 riser_pre,die_area_um2,46251.8
 riser_pre,excepted_endpoints,86
 riser_pre,exceptions,9
-riser_pre,hold_slack_ns,0.009936
+riser_pre,hold_slack_ns,0.010801
 riser_pre,max_delays_ns,1.1
 riser_pre,period_ns,1.219
-riser_pre,power_mw,88.578
-riser_pre,setup_slack_ns,0.034419
-riser_pre,synth_cells,69981
-riser_pre,timed_endpoints,75858
-riser_pre,wire_length_um,847132
+riser_pre,power_mw,89.9591
+riser_pre,setup_slack_ns,0.032477
+riser_pre,synth_cells,88163
+riser_pre,timed_endpoints,87854
+riser_pre,wire_length_um,1.04672e+06
 riser_pre_b,bench_bbo_delta_latency,13
 riser_pre_b,bench_classes_per_kcycle,1000
 riser_pre_b,bench_execution_wait_bursts,21
