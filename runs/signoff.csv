@@ -26,19 +26,19 @@ riser_pre_b,bench_execution_wait_relinking,57
 riser_pre_b,bench_one_class_moves_per_kcycle,1000
 riser_pre_b,bench_ord_words_after_rst_n,0
 riser_pre_b,bench_two_class_moves_per_kcycle,1000
-riser_pre_b,cell_area_um2,13269.3
+riser_pre_b,cell_area_um2,16200.8
 riser_pre_b,core_area_um2,44375.5
 riser_pre_b,die_area_um2,46251.8
 riser_pre_b,excepted_endpoints,86
 riser_pre_b,exceptions,9
-riser_pre_b,hold_slack_ns,0.009936
+riser_pre_b,hold_slack_ns,0.010801
 riser_pre_b,max_delays_ns,1.1
 riser_pre_b,period_ns,1.176
-riser_pre_b,power_mw,90.9177
-riser_pre_b,setup_slack_ns,0.022292
-riser_pre_b,synth_cells,69981
-riser_pre_b,timed_endpoints,75858
-riser_pre_b,wire_length_um,847133
+riser_pre_b,power_mw,92.349
+riser_pre_b,setup_slack_ns,0.022874
+riser_pre_b,synth_cells,88163
+riser_pre_b,timed_endpoints,87854
+riser_pre_b,wire_length_um,1.04672e+06
 riser_pre_c,bench_bbo_delta_latency,13
 riser_pre_c,bench_classes_per_kcycle,1000
 riser_pre_c,bench_execution_wait_bursts,21
