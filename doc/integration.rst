@@ -3,7 +3,7 @@ Riser-PRE integration notes
 
 ``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 36.6 mW on the power run against A's 88.6 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layouts of the mended RTL (commit 9ef3074), each signed off alone with ``--record``, or from the hand-off views built from them (run record RTL mends, layouts and sign-off). A, B and D are the layouts that the flow of commit 8ebcd8f builds, and C the one that the flow of commit a3ee54c builds, with its ``clk`` aim at the mended A tree. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
+Unless a figure names another source, it comes from the layouts of the present RTL (commit d3e5521 and later, which adds the move test of class shift to the mended RTL), from the sign-off of A and B alone with ``--record``, from the project's checks of all four steppings, or from the hand-off views built from them (run record Move test, layouts and sign-off). A and B are the layouts that the flow of commit 0bd4188 builds, and C and D those of commit 8e6e330. C and D of this RTL are built and checked but not signed off. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
 
 Steppings
 ---------
@@ -12,21 +12,22 @@ Steppings
 Item                               A                              B                              C
 =================================  =============================  =============================  =============================
 ``clk`` period                     1219 ps                        1176 ps                        1111 ps
-Made by                            the flow from the mended RTL   ECO round 1                    the C flow from the final A
+Made by                            the flow from the RTL          ECO round 1                    the C flow from the final A
                                                                   (``eco_round1.tcl``) on the    database without its
                                                                   routed A database              buffers
-Standard cells after layout        84,079                         84,079 (4 resized, 11 swapped  84,894
-                                                                  to another Vt, none added)
-Setup slack at SS, hold at FF      +34.4 ps, +9.9 ps              +22.3 ps, +9.9 ps              +13.7 ps, +10.2 ps
+Standard cells after layout        104,352                        104,352 (14 swapped to         105,511
+                                                                  another Vt, none added)
+Setup slack at SS, hold at FF      +32.5 ps, +10.8 ps             +22.9 ps, +10.8 ps             +15.7 ps, +10.7 ps by the
+                                                                                                 flow, not signed off
 Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_pre_b/``         ``build/riser_pre_c/``
                                                                   ``handoff``                    ``handoff``
 =================================  =============================  =============================  =============================
 
-The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 84,169 standard cells (26 gates, 1 enable inverter and 63 hold and slew buffers added), +33.4 ps of setup at SS and +9.9 ps of hold at FF, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves, and its frozen check holds its ports, placement, pins, pin order and outline to the A layout.
+The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 104,399 standard cells (47 cells added, 18 swapped to another Vt), +0.7 ps of setup at SS and +11.0 ps of hold at FF by the flow, not signed off, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves on the RTL before the move test.
 
-The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 58.9% of the frozen core against A's 56.1%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lay 16.2 ps (SS) and 13.1 ps (FF) after that of A on the same RTL, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
+The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 64.6% of the frozen core against A's 61.9%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lay 16.2 ps (SS) and 13.1 ps (FF) after that of A on the same RTL, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
 
-The four steppings pass the whole sign-off and the project's own checks. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
+A and B pass the whole sign-off, and the four steppings pass the project's own checks except C's clock insertion match (Clocks). The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
 Pins
 ----
@@ -68,17 +69,17 @@ Clock        Functional period                         Shift
 
 The two clocks are asynchronous and need no phase relation, because the only path between them is the input FIFO with its synchronizers. The ``gw_clk`` period must be at most 12 ``clk`` periods. After a ``gw_rst_n`` pulse ingress raises ``clk_up`` 13 to 14 ``clk`` cycles after the release, and the gateway port restarts only if it samples ``clk_up`` low at one of its own edges after its reset has ended. A slower ``gw_clk`` can miss that window, and ``ord_ready`` then stays low until ``rst_n``, which clears the book. Each clock enters undivided on its own pin, and each port is timed against the clock of its interface. Both clocks must run while either reset is asserted.
 
-The clock tree inside the block is the same in the A and B steppings, and C has its own. D keeps the A tree, with a clock gate before each macro clock pin, seven macro clock buffers hung from other nets of the tree within 10 µm of their leaf, and one grown to BUFx12f. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
+The clock tree inside the block is the same in the A and B steppings, and C has its own. D keeps the A tree, with a clock gate before each macro clock pin and seven macro clock buffers hung from other nets of the tree. The timing models give its insertion delay from the clock pin to the first and the last register, here with an ideal slew at the pin.
 
 ======  ================  ================  ================  ================
 Corner  ``clk``, A and B  ``clk``, C        ``gw_clk``, A, B  ``gw_clk``, C
 ======  ================  ================  ================  ================
-SS      195 to 353 ps     227 to 303 ps     89 to 98 ps       94 to 102 ps
-TT      149 to 261 ps     173 to 232 ps     67 to 74 ps       70 to 77 ps
-FF      124 to 211 ps     142 to 192 ps     54 to 59 ps       57 to 63 ps
+SS      212 to 331 ps     241 to 302 ps     85 to 96 ps       93 to 102 ps
+TT      162 to 251 ps     186 to 231 ps     64 to 72 ps       69 to 77 ps
+FF      130 to 207 ps     155 to 193 ps     52 to 58 ps       56 to 63 ps
 ======  ================  ================  ================  ================
 
-The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. The C tree spreads less than the A tree, but its mean at the registers lies within 10 ps of A's at SS and FF on both clocks (318.6 ps against 320.8 ps on ``clk`` at SS with the derate, 195.0 ps against 189.7 ps at FF, and 127.0 ps and 73.9 ps against 126.7 ps and 71.9 ps on ``gw_clk``, as ``make checks-c`` and ``make checks-a`` give them on the layouts of the mended RTL), so a chip tree balanced for the A slot serves C without change. D's mean on ``clk`` is 321.1 ps at SS and 189.9 ps at FF, and on ``gw_clk`` that of A within 0.2 ps. Its macro clock pins keep their A arrival within 10 ps at SS except order bank 6 (21.1 ps late), order bank 4 (12.9 ps), the input FIFO's write port (11.6 ps), reference bitmap 0 (11.7 ps) and level bank 1 (11.2 ps), none of which faces a port, and each keeps at least 25.9 ps of hold at FF. The specification gives the C tree and its macro clock arrivals (Clock tree).
+The chip balances its tree to the mean arrival at the registers, to which the port budgets also count. On the layouts of the present RTL, as ``make checks-a`` and ``make checks-c`` give them with the derate, A's mean on ``clk`` is 299.5 ps at SS and 178.7 ps at FF, and C's 325.9 ps and 202.7 ps, 26.4 and 24.0 ps later, over the 10 ps within which the C slot was meant to match A (listed as an open item of the sign-off). A chip tree balanced for the A slot must therefore take about 25 ps out of its branch to a C block. On ``gw_clk`` C's mean (116.3 ps and 68.6 ps) lies within 4 ps of A's (120.2 ps and 69.1 ps). D's mean on ``clk`` is 300.3 ps at SS and 179.3 ps at FF, and on ``gw_clk`` that of A within 0.1 ps. Its macro clock pins keep their A arrival within 10 ps at SS except order bank 6 (13.2 ps late), which faces no port and keeps 28.8 ps of hold at FF. The specification gives the C tree and its macro clock arrivals (Clock tree).
 
 Resets
 ------
@@ -143,25 +144,25 @@ The block has 16 scan chains. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`
 Chain    ``scan_in``,     ``scan_out``,     Clock       Flops   At ``scan_out``
          x (µm)           x (µm)
 =======  ===============  ================  ==========  ======  ===============
-0        23.916           28.764            ``clk``     1,164   bit shifted in
-1        40.044           44.892            ``clk``     1,164   bit shifted in
-2        56.172           61.020            ``clk``     1,166   bit shifted in
-3        72.300           77.148            ``clk``     1,164   bit shifted in
-4        88.428           93.276            ``clk``     1,164   bit shifted in
-5        104.556          109.404           ``clk``     1,164   bit shifted in
-6        120.684          125.532           ``clk``     1,166   bit shifted in
-7        136.812          141.660           ``clk``     1,164   bit shifted in
-8        152.940          157.788           ``clk``     1,164   bit shifted in
-9        169.068          173.916           ``clk``     1,164   bit shifted in
-10       185.196          190.044           ``clk``     1,166   bit shifted in
-11       201.324          206.172           ``clk``     1,164   bit shifted in
-12       217.452          222.300           ``clk``     1,164   bit shifted in
-13       233.580          238.380           ``clk``     1,164   bit shifted in
-14       249.708          254.508           ``clk``     1,165   complement
+0        23.916           28.764            ``clk``     1,356   bit shifted in
+1        40.044           44.892            ``clk``     1,356   bit shifted in
+2        56.172           61.020            ``clk``     1,358   bit shifted in
+3        72.300           77.148            ``clk``     1,356   bit shifted in
+4        88.428           93.276            ``clk``     1,356   bit shifted in
+5        104.556          109.404           ``clk``     1,356   bit shifted in
+6        120.684          125.532           ``clk``     1,356   bit shifted in
+7        136.812          141.660           ``clk``     1,358   bit shifted in
+8        152.940          157.788           ``clk``     1,356   bit shifted in
+9        169.068          173.916           ``clk``     1,356   bit shifted in
+10       185.196          190.044           ``clk``     1,356   bit shifted in
+11       201.324          206.172           ``clk``     1,356   bit shifted in
+12       217.452          222.300           ``clk``     1,358   bit shifted in
+13       233.580          238.380           ``clk``     1,356   bit shifted in
+14       249.708          254.508           ``clk``     1,356   bit shifted in
 15       7.788            12.636            ``gw_clk``  117     complement
 =======  ===============  ================  ==========  ======  ===============
 
-The chains hold 17,584 flops. At 100 MHz a full load of the longest chain takes 1,166 cycles, 11.66 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B and C steppings have the same chains, and C's scan shift is checked with the A chain file.
+The chains hold 20,463 flops. At 100 MHz a full load of the longest chain takes 1,358 cycles, 13.58 µs. The order of the flops in each chain, with the polarity of each against the bit that entered the chain, is in ``scan_chains.txt`` of the hand-off. The B and C steppings have the same chains, and C's scan shift is checked with the A chain file.
 
 =============  =====================================================================
 Signal         Use
@@ -183,13 +184,11 @@ The block is judged at TT, 0.7 V and 25 C, against a static drop of at most 2% (
 =========  ===========  ===========  ===================  ===================
 Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 =========  ===========  ===========  ===================  ===================
-A          88.6 mW      127 mA       4.47 mV (0.64%)      3.47 mV (0.50%)
-B          90.9 mW      130 mA       4.61 mV (0.66%)      3.60 mV (0.51%)
-C          94.8 mW      135 mA       4.84 mV (0.69%)      3.82 mV (0.55%)
-D          36.6 mW      52 mA        2.52 mV (0.36%)      3.47 mV (0.50%)
+A          90.0 mW      129 mA       4.59 mV (0.66%)      6.84 mV (0.98%)
+B          92.3 mW      132 mA       4.76 mV (0.68%)      7.10 mV (1.01%)
 =========  ===========  ===========  ===================  ===================
 
-The four steppings are within the limit on both nets, at a third of it or less. The worst drop on VDD lies at the delta FIFO register files on the east edge (``u_delta_fifo_1`` in A, ``u_delta_fifo_0`` in B and C) and, in D, whose idle macros draw little, at a buffer of the clock tree. On VSS it lies at a clock buffer near the east edge. The figures are those of the sign-off of each stepping on the mended RTL. The macros draw 81.1 mW of the 88.6 mW at A, 83.2 mW of the 90.9 mW at B and 86.5 mW of the 94.8 mW at C. In D an idle macro is not clocked, so its macros draw 29.3 mW of the 36.6 mW, of which 22.2 mW is the planned figure, and the power now follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The pauses of the power run read the delta FIFOs in 6.6% of the cycles, which costs D 0.57 mW against the workload run of release 1.3. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
+A and B are within the limit on both nets, at about half of it or less. The worst drop on VDD lies at a clock buffer at (208.0, 131.5) µm, and on VSS at the clock buffer of order bank 6 at (149.5, 45.4) µm. The figures are those of the sign-off of A and B on the present RTL, and the macros draw 81.1 mW of the 90.0 mW at A and 83.2 mW of the 92.3 mW at B. C and D of the present RTL are not signed off, so the table gives no figures for them. On the RTL before the move test C drew 94.8 mW, and D, whose idle macros are not clocked, 36.6 mW, of which its macros drew 29.3 mW. D's power follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------

@@ -899,7 +899,7 @@ How the C tree is built
 
 The C stepping starts from the final A database. The frozen logic check allows only sizes, buffers, inverter pairs, cloned gates and swapped pins against the A layout, and the A repair rebuilt 1,617 gates, so a placement of the synthesized netlist would differ from A in those cones. All 11,173 buffers of the A layout (the clock tree, the macro clock buffers, hold, repair and port buffers) are removed, which leaves the chains in the A order. The taps are fixed where they stand, and the other cells are placed again at 1111 ps. Every repair of C keeps the logic as it is.
 
-The register tree is built with the A stepping's settings and BUFx16f added to its buffers. On the first C placement the buffers of A alone, up to BUFx12f, gave a tree of 8 to 10 levels with 26 ps more insertion than A's 7 to 8 levels, and BUFx16f brought the builder's own estimate back to 312 to 334 ps against A's 315 to 335 ps. The ``gw_clk`` tree of 117 flops comes out a level longer or shorter with the placement. Its estimate on placement parasitics came within 2 ps of the extracted figure in both layouts, so buffers between the ``gw_clk`` pin and its root buffer bring its mean to that of the A tree at the same stage, 123.7 ps. The estimate of the ``clk`` tree lies about 35 ps over the extracted figure in A and about 9 ps in C, so the ``clk`` aim is the extracted mean of the A tree plus C's 9 ps, 329.8 ps, and root buffers are added on the same rule. Until the RTL mends the builder's C tree alone matched A's (302.7 against 308.0 ps extracted). On the mended RTL A's tree reaches 320.8 ps and C's alone 308.6 ps, 12 ps early, and one root buffer brings C's estimate from 317.2 to 328.7 ps.
+The register tree is built with the A stepping's settings and BUFx16f added to its buffers. On the first C placement the buffers of A alone, up to BUFx12f, gave a tree of 8 to 10 levels with 26 ps more insertion than A's 7 to 8 levels, and BUFx16f brought the builder's own estimate back to 312 to 334 ps against A's 315 to 335 ps. The ``gw_clk`` tree comes out a level longer or shorter with the placement. Its estimate on placement parasitics comes within 2 ps of the extracted figure, so buffers between the ``gw_clk`` pin and its root buffer bring its mean to the extracted mean of the A tree, 118.9 ps on the present RTL. The ``clk`` aim is the extracted mean of the A tree plus the 9 ps by which C's estimate has run over its extracted figure, 311.7 ps, and root buffers are added on the same rule. Until the RTL mends the builder's C tree alone matched A's (302.7 against 308.0 ps extracted), and on the mended RTL one root buffer brought it to A's. On the present RTL A's tree reaches 302.7 ps extracted, 18 ps earlier than before, while C's alone reaches 328.5 ps, later than the aim, so it takes no root buffer and misses the 10 ps match by about 16 ps at SS (an open item of the sign-off, ``c_clock_insertion``). A's estimate at the tree stage was 302.7 ps and lost 27 ps to extraction, and C's was 303.5 ps and lost 3 ps. Neither A's own buffers, nor BUFx24 on the trunk, nor sink clusters of at most 16 registers brought C within 4 ps of its tree from the plan's buffers.
 
 Each macro group is then hung on the tree at its aim. The candidates are the nets driven by tree buffers down from the clock pin through buffers only, so never behind a gate, within 100 µm of the macro's clock pins, or 160 µm when none reaches the aim. Each macro gets two BUFx6f of its own, one beside the driver of the chosen net, which drives the long wire, and one beside the macro's pin edge, which drives its clock pins. A single buffer at the tap gave 134 ps of slew and 90 ps of wire delay on placement parasitics at a delta FIFO 54 µm away. The two clocks of a register file share the pair when they share an aim. The nets are tried in the order of their expected arrival at the pins, which adds to the arrival at the net's driver a delay for the pair that is fitted to the distance over the hangs made so far, with 0.1 ps per µm added against long wires. Up to four nets are tried, and the first within 10 ps of the aim, or else the nearest to it, is kept. Timing repair follows, as in A.
 

@@ -517,6 +517,66 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 13,288
+   * - movetest-a
+     - 0bd4188
+     - routed, filled
+     - 1219
+     - +5.8
+     - 0
+     - +11.0
+     - 13
+     - 0
+     - 16,200.8
+   * - movetest-b
+     - 0bd4188
+     - ECO round 1
+     - 1176
+     - +10.9
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 16,200.8
+   * - movetest-c
+     - 8e6e330
+     - routed, filled
+     - 1111
+     - +15.7
+     - 0
+     - +10.7
+     - n/a
+     - 0
+     - 16,250.7
+   * - movetest-d
+     - 8e6e330
+     - gate ECO, filled
+     - 1219
+     - +0.7
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 16,217.7
+   * - movetest-a-record
+     - 66fd826
+     - sign-off, alone, recorded
+     - 1219
+     - +32.5
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 16,200.8
+   * - movetest-b-record
+     - 66fd826
+     - sign-off, alone, recorded
+     - 1176
+     - +22.9
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 16,200.8
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -556,3 +616,10 @@ A and B layouts, the C layout with its clk aim and the D layout with fixed cells
 alone with ``--record``; mends-d-first is the D layout before its cells were fixed, whose sign-off
 failed only its frozen placement. Their overflow is that of the last global route against the
 reduced capacities, with no gcell edge short of tracks.
+
+The movetest rows (run record Move test, layouts and sign-off) are the steppings of the RTL with the
+move test of class shift. movetest-a to movetest-d were built by the flow alone, and their slacks
+are the flow's own after its extraction, hold at FF, with the router's marker count as DRC and the
+routed standard-cell area; the overflow of movetest-a is the total of its last global route's
+congestion report. The record rows are the same A and B layouts, each signed off alone with
+``--record``. C and D of this RTL were not signed off.
