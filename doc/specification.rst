@@ -369,7 +369,7 @@ Move test
 
 Whether a class moves depends on its offset and cap, which only its key holds, and on the new reference level of its word. Class shift therefore keeps a move state for every class, 3 bits of code and a 9-bit signed threshold T, which say at which reference levels the class gives a move. The state is written from the new values each time the class is scanned, and from ingress when the class is created. It has no reset, because a class is created, and its state written, before its bitmap bit can be read. A class that does not move keeps its price, slot and book membership, so its state stays correct until it is scanned again.
 
-Prices, bases and caps are multiples of the tick, so every price is a whole number of levels from the base. For a word, the reference level is K = (r − base) shifted right by k, where r is the new reference value, and a class with offset o has its unclamped price at level K + o. K is limited to −256 to 255, which keeps every comparison with a threshold. Each class lies between a lower and an upper limit level: the levels of price 0 and of its cap for a buy class, and the levels of its cap and of price 65,535 for a sell class.
+Prices, bases and caps are multiples of the tick (Riser-PRE interface, Prices and references), so every price is a whole number of levels from the base. The test relies on it: a best price off the tick, which the interface does not allow, can leave out of the mask a class whose price changes within its level. For a word, the reference level is K = (r − base) shifted right by k, where r is the new reference value, and a class with offset o has its unclamped price at level K + o. K is limited to −256 to 255, which keeps every comparison with a threshold. Each class lies between a lower and an upper limit level: the levels of price 0 and of its cap for a buy class, and the levels of its cap and of price 65,535 for a sell class.
 
 ====  =============================================  ========================  ==============================
 Code  Class                                          T                         Moves when
