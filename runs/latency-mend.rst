@@ -171,7 +171,7 @@ where it read 11.6 ps above on the mended RTL; the cause was not traced. The sta
 on VDD and 0.98% on VSS in A, the worst on VSS at the clock buffer of order bank 6.
 
 A run of the whole sign-off was stopped when the disk filled beside a CI run: its routing and bench
-checks could not write their reports. The build folders of earlier sessions were removed, and the
+checks could not write their reports. Build folders of earlier layouts were removed, and the
 run was made again alone. C and D of this RTL were not signed off in the time left, and stand in
 ``signoff/pending`` as ``movetest_signoff``. Their checks were run: ``make checks-c`` passes scan
 shift and reset and fails the layout figures on the clock match above, and ``make checks-d`` passes
