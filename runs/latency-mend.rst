@@ -176,3 +176,7 @@ run was made again alone. C and D of this RTL were not signed off in the time le
 ``signoff/pending`` as ``movetest_signoff``. Their checks were run: ``make checks-c`` passes scan
 shift and reset and fails the layout figures on the clock match above, and ``make checks-d`` passes
 4 of 4 with order bank 6 listed. ``make eco-budget-d`` gives 18 changed cells and 47 added.
+
+``make handoff`` in the same clone also built an E layout of this RTL, since E's views depend on
+it. Its flow gave +51.7 ps of setup at 1176 ps by its own extraction. It was not checked or signed
+off.
