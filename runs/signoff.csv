@@ -46,19 +46,19 @@ riser_pre_c,bench_execution_wait_relinking,57
 riser_pre_c,bench_one_class_moves_per_kcycle,1000
 riser_pre_c,bench_ord_words_after_rst_n,0
 riser_pre_c,bench_two_class_moves_per_kcycle,1000
-riser_pre_c,cell_area_um2,13249.6
+riser_pre_c,cell_area_um2,16250.7
 riser_pre_c,core_area_um2,44375.5
 riser_pre_c,die_area_um2,46251.8
 riser_pre_c,excepted_endpoints,86
 riser_pre_c,exceptions,9
-riser_pre_c,hold_slack_ns,0.010194
+riser_pre_c,hold_slack_ns,0.010407
 riser_pre_c,max_delays_ns,1.1
 riser_pre_c,period_ns,1.111
-riser_pre_c,power_mw,94.7472
-riser_pre_c,setup_slack_ns,0.013734
-riser_pre_c,synth_cells,69981
-riser_pre_c,timed_endpoints,75858
-riser_pre_c,wire_length_um,871341
+riser_pre_c,power_mw,96.2192
+riser_pre_c,setup_slack_ns,0.031276
+riser_pre_c,synth_cells,88163
+riser_pre_c,timed_endpoints,87854
+riser_pre_c,wire_length_um,1.04128e+06
 riser_pre_d,bench_bbo_delta_latency,13
 riser_pre_d,bench_classes_per_kcycle,1000
 riser_pre_d,bench_execution_wait_bursts,21
