@@ -56,8 +56,7 @@
     "top": "riser_pre_tb",
     "files": [
       "tb/riser_pre_model.sv",
-      "tb/riser_pre_tb.sv",
-      "tb/riser_pre_d_macro_clocks.sv"
+      "tb/riser_pre_tb.sv"
     ],
     "inc": [
       "tb"
