@@ -381,6 +381,7 @@ release  eco-budget-d   show ^(round |all rounds|changed |added |SLVT |eco budge
 release  handoff
 release  mutant-proofs
 release  gate-proofs
+release  macro-clocks-d
 release  move-test
 endef
 
@@ -417,6 +418,7 @@ c    signoff-early-c
 c    check-floorplan-c
 d    rtl-d              stops
 d    gate-proofs
+d    macro-clocks-d
 d    signoff-ci-d
 d    synth-d            stops
 d    signoff-early-d

@@ -179,3 +179,12 @@ gate-report: $(D_ECO_DIR)/riser_pre.def
 	  grep -qE '^gate ' $(D_ECO_DIR)/gate_report_$$corner.log || { tail -5 $(D_ECO_DIR)/gate_report_$$corner.log; exit 1; }; \
 	  grep -E '^(gates|gate) ' $(D_ECO_DIR)/gate_report_$$corner.log; \
 	done
+
+# Each macro clock pin of the D stepping rises only with its access enable high, on one bench test in
+# the simulator, and a control copy with the test enable of u_ref_bitmap_1's gate tied high is seen
+# (scripts/macro_clocks_d.py). The monitor reaches inside the design, so it is no sign-off bench run.
+.PHONY: macro-clocks-d
+MACRO_CLOCKS_THREADS ?= 4
+macro-clocks-d: $(D_RTL_DONE)
+	python3 scripts/macro_clocks_d.py --design $(D_DESIGN_JSON) --rtl $(D_RTL_DIR) \
+	  --monitor tests/d/macro_clock_check.sv --work $(D_BUILD)/macro_clocks --threads $(MACRO_CLOCKS_THREADS)
