@@ -66,19 +66,19 @@ riser_pre_d,bench_execution_wait_relinking,57
 riser_pre_d,bench_one_class_moves_per_kcycle,1000
 riser_pre_d,bench_ord_words_after_rst_n,0
 riser_pre_d,bench_two_class_moves_per_kcycle,1000
-riser_pre_d,cell_area_um2,13287.6
+riser_pre_d,cell_area_um2,16217.7
 riser_pre_d,core_area_um2,44375.5
 riser_pre_d,die_area_um2,46251.8
 riser_pre_d,excepted_endpoints,86
 riser_pre_d,exceptions,9
-riser_pre_d,hold_slack_ns,0.009933
+riser_pre_d,hold_slack_ns,0.010823
 riser_pre_d,max_delays_ns,1.1
 riser_pre_d,period_ns,1.219
-riser_pre_d,power_mw,36.6139
-riser_pre_d,setup_slack_ns,0.033355
-riser_pre_d,synth_cells,70187
-riser_pre_d,timed_endpoints,75910
-riser_pre_d,wire_length_um,849483
+riser_pre_d,power_mw,37.9919
+riser_pre_d,setup_slack_ns,0.027876
+riser_pre_d,synth_cells,87799
+riser_pre_d,timed_endpoints,87906
+riser_pre_d,wire_length_um,1.0491e+06
 riser_pre_e,bench_bbo_delta_latency,14
 riser_pre_e,bench_classes_per_kcycle,1000
 riser_pre_e,bench_wide_level_wait,1780
