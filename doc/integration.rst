@@ -1,9 +1,9 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 36.6 mW on the power run against A's 88.6 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 38.0 mW on the power run against A's 90.0 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layouts of the present RTL (commit d3e5521 and later, which adds the move test of class shift to the mended RTL), from the sign-off of A and B alone with ``--record``, from the project's checks of all four steppings, or from the hand-off views built from them (run record Move test, layouts and sign-off). A and B are the layouts that the flow of commit 0bd4188 builds, and C and D those of commit 8e6e330. C and D of this RTL are built and checked but not signed off. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
+Unless a figure names another source, it comes from the layouts of the present RTL (commit d3e5521 and later, which adds the move test of class shift to the mended RTL), from the sign-off of each stepping alone with ``--record``, from the project's checks of all four steppings, or from the hand-off views built from them (run record Move test, layouts and sign-off). A and B are the layouts that the flow of commit 0bd4188 builds, and C and D those of commit 8e6e330. A, B and C are signed off, and D's sign-off is open on its mutants check alone, a limit of that check listed in the sign-off's open items (Riser-PRE README, Closed and open), so D is not signed off. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
 
 Steppings
 ---------
@@ -17,17 +17,16 @@ Made by                            the flow from the RTL          ECO round 1   
                                                                   routed A database              buffers
 Standard cells after layout        104,352                        104,352 (14 swapped to         105,511
                                                                   another Vt, none added)
-Setup slack at SS, hold at FF      +32.5 ps, +10.8 ps             +22.9 ps, +10.8 ps             +15.7 ps, +10.7 ps by the
-                                                                                                 flow, not signed off
+Setup slack at SS, hold at FF      +32.5 ps, +10.8 ps             +22.9 ps, +10.8 ps             +31.3 ps, +10.4 ps
 Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_pre_b/``         ``build/riser_pre_c/``
                                                                   ``handoff``                    ``handoff``
 =================================  =============================  =============================  =============================
 
-The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 104,399 standard cells (47 cells added, 18 swapped to another Vt), +0.7 ps of setup at SS and +11.0 ps of hold at FF by the flow, not signed off, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves on the RTL before the move test.
+The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 104,399 standard cells (47 cells added, 18 swapped to another Vt), +27.9 ps of setup at SS and +10.8 ps of hold at FF by the sign-off, whose verdict is open on its mutants check alone, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves.
 
 The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 64.6% of the frozen core against A's 61.9%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lay 16.2 ps (SS) and 13.1 ps (FF) after that of A on the same RTL, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
 
-A and B pass the whole sign-off, and the four steppings pass the project's own checks except C's clock insertion match (Clocks). The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
+A, B and C pass the whole sign-off, D all of it but the mutants check, and the four steppings pass the project's own checks except C's clock insertion match (Clocks). The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
 Pins
 ----
@@ -186,9 +185,11 @@ Stepping   Power, TT    Current      Drop on VDD          Drop on VSS
 =========  ===========  ===========  ===================  ===================
 A          90.0 mW      129 mA       4.59 mV (0.66%)      6.84 mV (0.98%)
 B          92.3 mW      132 mA       4.76 mV (0.68%)      7.10 mV (1.01%)
+C          96.2 mW      137 mA       5.12 mV (0.73%)      5.13 mV (0.73%)
+D          38.0 mW      54 mA        4.59 mV (0.66%)      5.00 mV (0.71%)
 =========  ===========  ===========  ===================  ===================
 
-A and B are within the limit on both nets, at about half of it or less. The worst drop on VDD lies at a clock buffer at (208.0, 131.5) µm, and on VSS at the clock buffer of order bank 6 at (149.5, 45.4) µm. The figures are those of the sign-off of A and B on the present RTL, and the macros draw 81.1 mW of the 90.0 mW at A and 83.2 mW of the 92.3 mW at B. C and D of the present RTL are not signed off, so the table gives no figures for them. On the RTL before the move test C drew 94.8 mW, and D, whose idle macros are not clocked, 36.6 mW, of which its macros drew 29.3 mW. D's power follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
+All four are within the limit on both nets, at about half of it or less. In A the worst drop on VDD lies at a clock buffer at (208.0, 131.5) µm, and on VSS at the clock buffer of order bank 6 at (149.5, 45.4) µm; D's lie at the same two places, and C's at a macro clock buffer at (75.4, 3.0) µm and a clock buffer at (98.4, 44.3) µm. The figures are those of the sign-off of each stepping on the present RTL, and the macros draw 81.1 mW of the 90.0 mW at A, 83.2 mW of the 92.3 mW at B and 86.5 mW of the 96.2 mW at C. D, whose idle macros are not clocked, draws 38.0 mW, of which its macros draw 29.3 mW. D's power follows the access rate: a workload that reads the delta FIFOs or accesses the order banks more often than the sign-off's draws more. The sign-off takes the power of a macro as its Liberty power at the activity of the power run plus the planned figure of 1.2 mW for each 256x64 and 64x256 macro and 0.6 mW for each 64x64, 22.2 mW in all. The macro figures rest on the kit's fake SRAM models and are estimates (Riser-PRE specification, Power grid).
 
 Hand-off views
 --------------

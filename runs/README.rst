@@ -577,6 +577,36 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 16,200.8
+   * - movetest-c-record
+     - 4fe981e
+     - sign-off, alone, recorded
+     - 1111
+     - +31.3
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 16,250.7
+   * - movetest-d-first
+     - 4fe981e
+     - sign-off, alone, failed mutants
+     - 1219
+     - +27.9
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 16,217.7
+   * - movetest-d-record
+     - 6d5de70
+     - sign-off, alone, recorded, open
+     - 1219
+     - +27.9
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 16,217.7
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -622,4 +652,6 @@ move test of class shift. movetest-a to movetest-d were built by the flow alone,
 are the flow's own after its extraction, hold at FF, with the router's marker count as DRC and the
 routed standard-cell area; the overflow of movetest-a is the total of its last global route's
 congestion report. The record rows are the same A and B layouts, each signed off alone with
-``--record``. C and D of this RTL were not signed off.
+``--record``, as are C and D (movetest-c-record, movetest-d-record) on the same RTL and bench;
+movetest-d-first is the first D run, which failed its mutants check alone, and movetest-d-record
+gives SIGNOFF OPEN on that check, listed with a tool: reason, so D is not signed off.

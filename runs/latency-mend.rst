@@ -157,6 +157,8 @@ Stepping  Period   Verdict                          Setup (SS)  Hold (FF)   Powe
 ========  =======  ===============================  ==========  ==========  ========  ========
 A         1219 ps  SIGNOFF PASS, 28 passed          +32.5 ps    +10.8 ps    89.96 mW  63 min
 B         1176 ps  SIGNOFF PASS, 29 passed          +22.9 ps    +10.8 ps    92.35 mW  65 min
+C         1111 ps  SIGNOFF PASS, 29 passed          +31.3 ps    +10.4 ps    96.22 mW  59 min
+D         1219 ps  SIGNOFF OPEN, 28 passed          +27.9 ps    +10.8 ps    37.99 mW  54 min
 ========  =======  ===============================  ==========  ==========  ========  ========
 
 Lines from the sign-off logs::
@@ -164,6 +166,9 @@ Lines from the sign-off logs::
   SIGNOFF PASS riser_pre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   all 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
   SIGNOFF PASS riser_pre_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS riser_pre_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  OPEN  mutants      1 of 2 items passed, 3210 s
+  SIGNOFF OPEN riser_pre_d (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
 
 The survivors of the main draw are the four known mutations (runs/mutants.rst), and the control
 draw caught 19 of 20. The sign-off reads A's setup 26.7 ps above the flow's own figure (+5.8 ps),
@@ -172,10 +177,22 @@ on VDD and 0.98% on VSS in A, the worst on VSS at the clock buffer of order bank
 
 A run of the whole sign-off was stopped when the disk filled beside a CI run: its routing and bench
 checks could not write their reports. Build folders of earlier layouts were removed, and the
-run was made again alone. C and D of this RTL were not signed off in the time left, and stand in
-``signoff/pending`` as ``movetest_signoff``. Their checks were run: ``make checks-c`` passes scan
-shift and reset and fails the layout figures on the clock match above, and ``make checks-d`` passes
-4 of 4 with order bank 6 listed. ``make eco-budget-d`` gives 18 changed cells and 47 added.
+run was made again alone.
+
+C and D were signed off in the same clone, each alone, on commit 4fe981e (the RTL and bench of
+66fd826), C in 59 minutes. C's setup at SS is +31.3 ps against the flow's +15.7 ps, and its
+static drop 0.73% on both nets. The first D run failed its mutants check alone, with 25 of 30 of the
+main draw caught: D draws from its patched copy, and besides the four known survivors it drew 20,
+the test enable of ``u_ref_bitmap_1``'s new clock gate stuck high, which clocks the idle macro on
+every edge and changes nothing at the ports (runs/mutants.rst, Draws on the move-test RTL). A
+monitor of the macro clock pins in D's bench caught it, but the sign-off's design check refuses a
+bench that reaches inside the design, so the monitor became ``make macro-clocks-d``, and the item
+was listed with a ``tool:`` reason as ``riser_pre_d:mutants:all``. D's second run, on commit
+6d5de70 with the same RTL and bench, gives ``SIGNOFF OPEN``, open on that item alone, with +27.9 ps
+of setup at SS against the flow's +0.7 ps, 37.99 mW and 0.66% / 0.71% of drop. D is therefore not
+signed off. Their checks were run before: ``make checks-c`` passes scan shift and reset and fails
+the layout figures on the clock match above, and ``make checks-d`` passes 4 of 4 with order bank 6
+listed. ``make eco-budget-d`` gives 18 changed cells and 47 added.
 
 ``make handoff`` in the same clone also built an E layout of this RTL, since E's views depend on
 it. Its flow gave +51.7 ps of setup at 1176 ps by its own extraction. It was not checked or signed

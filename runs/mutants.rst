@@ -683,6 +683,46 @@ reading. Lines from the report::
      stuck at 1 (Yosys's $dff, pin Q, bit 2 of 8)
    control: set aside by rule, without proof, and redrawn: 107
 
+Draws on the move-test RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recorded sign-offs of the move-test RTL, each run alone with ``--record`` on the bench of commit
+66fd826 (run record Move test, layouts and sign-off), drew:
+
+==========  =================  ==================  =======================  ===================
+Stepping    All, caught        Control, caught     Survivors                Set aside
+==========  =================  ==================  =======================  ===================
+A, 1219 ps  26 of 30 (86.7%)   19 of 20 (95%)      5, 9, 19, 20; 93         108
+B, 1176 ps  26 of 30 (86.7%)   19 of 20 (95%)      5, 9, 19, 20; 93         108
+C, 1111 ps  26 of 30 (86.7%)   19 of 20 (95%)      5, 9, 19, 20; 93         108
+D, 1219 ps  25 of 30 (83.3%)   19 of 20 (95%)      5, 9, 19, 20, 21; 93     108
+==========  =================  ==================  =======================  ===================
+
+In A, B and C the survivors are the four known mutations: 5 is A's 4 above (the write-back), 9 is
+7 (the relink scan pointer), 19 is 16 (the write enable of ``u_delta_fifo_0``) and 20 is 17 (the
+reference validity of the ingress price function). D draws from its patched copy, where 5, 9, 19 and
+21 are the same four, and adds 20: the test enable of the clock gate that the patch puts in front of
+``u_ref_bitmap_1`` stuck at 1 (``sram_64x256.v:16`` of the copy). The gate then passes every edge of
+``clk`` to the macro, which the model ignores while ``ce_in`` is low, so all the mutant changes is the
+clock pin of an idle RAM. The check's own rule sets such a mutant aside and redraws it, but on this
+design its analysis did not finish, and D's main draw ends one short of 26. The first D sign-off
+failed on it alone::
+
+   FAIL  mutants      1 of 2 items passed, 3415 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+           note: survivor 20 (all): .../riser_pre_d/rtl/sram_64x256.v:16: u_level_updater.u_merging_buffer.entry_slot[0].u_gate.test_enable stuck at 1 at pin SE of u_ref_bitmap_1.u_clock_gate
+   SIGNOFF FAIL riser_pre_d (not signed off): 28 passed; failed: mutants
+
+A bench that catches 20 must watch a macro clock pin, which no port of the block shows. A monitor
+bound to the three macro models in D's bench caught it in the simulator, and the sign-off's bench
+passed all eleven runs with it, but its design check failed the bench for reaching inside the design
+(``bench/inside``, commits 788b6f1 and 7d0b9c6). The monitor now runs as ``make macro-clocks-d``, a
+check of the project's own: on ``+test=latency`` no macro clock pin of the patched RTL rises with its
+enable low (74,234 rises), while in a copy with the test enable of ``u_ref_bitmap_1``'s gate tied high,
+as mutant 20, the bench still passes and that pin rises 33,710 times with ``ce_in`` low. The item is
+listed as ``riser_pre_d:mutants:all`` in ``signoff/pending``, with a reason that starts with
+``tool:``, so D's verdict is ``SIGNOFF OPEN`` and not ``SIGNOFF PASS``.
+
 Not checked
 -----------
 
