@@ -705,7 +705,10 @@ reference validity of the ingress price function). D draws from its patched copy
 ``u_ref_bitmap_1`` stuck at 1 (``sram_64x256.v:16`` of the copy). The gate then passes every edge of
 ``clk`` to the macro, which the model ignores while ``ce_in`` is low, so all the mutant changes is the
 clock pin of an idle RAM. The check's own rule sets such a mutant aside and redraws it, but on this
-design its analysis did not finish, and D's main draw ends one short of 26. The first D sign-off
+design its analysis of 20 (the ``spread20`` log under the check's ``mutants/proofs``) was stopped at
+its CPU limit of 51 s with an empty log, and D's main draw ends one short of 26. A run of the check
+alone with ``patience = 4`` in D's configuration gave the analysis the same 51 s, so it was stopped
+and the setting was not kept. The first D sign-off
 failed on it alone::
 
    FAIL  mutants      1 of 2 items passed, 3415 s
