@@ -13,7 +13,8 @@ their sign-off.
    :width: 600
 
 The routed A layout of the move-test RTL, M3 and up, drawn by ``flow/picture.tcl``. The C layout is
-``doc/images/routed_c_movetest.png``.
+``doc/images/routed_c_movetest.png``, and the D layout, drawn by ``make picture-routed-d`` after its
+sign-off runs, ``doc/images/routed_d_movetest.png``.
 
 Bench
 -----
