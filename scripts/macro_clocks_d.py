@@ -16,11 +16,11 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+import macro_enables
+
 SUMMARY = re.compile(r"^MACRO CLOCK riser_pre_tb\.dut\.(\S+)\.u_macro\.\S+ (\S+) rises (\d+) enabled (\d+) failures (\d+)$")
 CONTROL_MACRO = "u_ref_bitmap_1"
 PINS = 26
@@ -32,20 +32,15 @@ def fail(message):
 
 
 def simulate(name, files, design, monitor, test, work, threads):
-    bench = design["bench"]
-    stdcells = sorted(glob.glob(os.path.join(PLATFORM, "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v")) +
-                      glob.glob(os.path.join(PLATFORM, "verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_*.v")))
-    if not stdcells:
-        fail("no cell models for the clock gates of the RTL")
-    includes = [f"-I{path}" for path in design["inc"] + bench["inc"]]
-    models = sorted(glob.glob("models/*.v"))
-    command = (["tools/simulate.sh", bench["top"]] + includes + models + files + bench["files"] + [monitor] +
-               [f"+test={test}"])
-    log = os.path.join(work, f"{name}.log")
-    environment = dict(os.environ, CELL_MODELS=" ".join(stdcells), THREADS=str(threads))
-    with open(log, "w") as handle:
-        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment).returncode
-    return name, status, log
+    """One bench run of the given RTL files with the monitor, by the runner of make macro-enables."""
+    run_design = dict(design, files=files)
+    run_work = os.path.join(work, name)
+    try:
+        log = macro_enables.simulate(run_design, sorted(glob.glob("models/*.v")), [f"+test={test}"], monitor,
+                                     run_work, threads)
+    except SystemExit as stop:
+        fail(f"{name}: {stop}")
+    return name, 0, log
 
 
 def judge(name, status, log, control):
