@@ -75,7 +75,7 @@ The architecture was reviewed before design work by readers who had no part in i
    * - DR-13
      - The midpoint moves for one side only after rounding, or classes at their cap come first in the scan, so classes that do not move delay the first delta to cycle 16.
      - moderate
-     - Bitmap words whose rounded reference did not change are not read, and a 256-bit at-cap register masks classes whose reference moves further past their cap (Riser-PRE specification, Work mask).
+     - Bitmap words whose rounded reference did not change are not read, and the move test tests each class of an arriving word against the word's new reference level, so that a class at its cap whose reference moves further past the cap gives no move and stays out of the work mask (Riser-PRE specification, Work mask and Move test).
      - ``+test=latency``, figure ``bbo_delta_latency``
    * - DR-14
      - The level head needed 67 bits (head, tail, order count, class count, total), and 2,000 orders of 8,191 lots overflow a 23-bit total.

@@ -1,7 +1,7 @@
 Riser-PRE integration notes
 ===========================
 
-``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 38.0 mW on the power run against A's 90.0 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds about 85,000 standard cells and 21 SRAM macros. The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
+``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 38.0 mW on the power run against A's 90.0 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds 21 SRAM macros and, in the A stepping after layout, 104,352 standard cells (Steppings gives each stepping's count). The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
 Unless a figure names another source, it comes from the layouts of the present RTL (commit d3e5521 and later, which adds the move test of class shift to the mended RTL), from the sign-off of each stepping alone with ``--record``, from the project's checks of all four steppings, or from the hand-off views built from them (run record Move test, layouts and sign-off). A and B are the layouts that the flow of commit 0bd4188 builds, and C and D those of commit 8e6e330. A, B and C are signed off, and D's sign-off is open on its mutants check alone, a limit of that check listed in the sign-off's open items (Riser-PRE README, Closed and open), so D is not signed off. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
 

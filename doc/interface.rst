@@ -276,7 +276,7 @@ Deltas appear in the order in which their events take effect, and the events of 
 - Packets from the gateway take effect in stream order.
 - Events of different instruments are independent, and their deltas interleave freely.
 
-The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order. The result is the same unless orders of the two classes carry equal stamps, in which case their order within the level is free. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
+The engine keeps the orders of each class in one queue. When a move changes the level of a class, the class's orders are moved to the new level's queue later, by a relink. A class that a later move brings back to the level that holds its orders before that relink has run is not relinked, and its orders keep their places; against orders of equal stamps that joined the level meanwhile their order is then free. An execution waits until every relink of its instrument has finished, so it always sees the book that the deltas describe. Two relinks that touch one level run one after the other, in either order. The result is the same unless orders of the two classes carry equal stamps, in which case their order within the level is free. A cancel of an order whose class is being relinked waits until the relink ends, and then removes the order from its new queue. The order in which merge engines are granted an order bank is free and changes no result.
 
 When a best price update and an execution arrive in one cycle, both can be accepted, and the update comes first. An update of the execution's instrument accepted from the next cycle on, until the execution holds the lock of its instrument, takes effect after the execution. Such updates are conflated with each other, never with an update accepted before the execution. Updates of other instruments are accepted and applied meanwhile. When such an update was accepted, ``bbo_ready`` is low for one cycle once the execution holds its lock or has been rejected. The execution gets the lock once no update of its instrument accepted before it is pending or being applied and no add or cancel of the instrument is being applied.
 
