@@ -79,19 +79,24 @@ riser_pre_d,setup_slack_ns,0.027876
 riser_pre_d,synth_cells,87799
 riser_pre_d,timed_endpoints,87906
 riser_pre_d,wire_length_um,1.0491e+06
-riser_pre_e,bench_bbo_delta_latency,14
+riser_pre_e,bench_bbo_delta_latency,13
 riser_pre_e,bench_classes_per_kcycle,1000
+riser_pre_e,bench_execution_wait_bursts,21
+riser_pre_e,bench_execution_wait_relinking,57
+riser_pre_e,bench_one_class_moves_per_kcycle,1000
+riser_pre_e,bench_ord_words_after_rst_n,0
+riser_pre_e,bench_two_class_moves_per_kcycle,1000
 riser_pre_e,bench_wide_level_wait,1780
-riser_pre_e,cell_area_um2,15040.8
+riser_pre_e,cell_area_um2,18072.7
 riser_pre_e,core_area_um2,44375.5
 riser_pre_e,die_area_um2,46251.8
-riser_pre_e,excepted_endpoints,80
+riser_pre_e,excepted_endpoints,86
 riser_pre_e,exceptions,9
-riser_pre_e,hold_slack_ns,0.010181
+riser_pre_e,hold_slack_ns,0.010498
 riser_pre_e,max_delays_ns,1.1
 riser_pre_e,period_ns,1.176
-riser_pre_e,power_mw,94.3104
-riser_pre_e,setup_slack_ns,0.042329
-riser_pre_e,synth_cells,79378
-riser_pre_e,timed_endpoints,83707
-riser_pre_e,wire_length_um,1.02205e+06
+riser_pre_e,power_mw,95.5372
+riser_pre_e,setup_slack_ns,0.046783
+riser_pre_e,synth_cells,97182
+riser_pre_e,timed_endpoints,96348
+riser_pre_e,wire_length_um,1.10669e+06
