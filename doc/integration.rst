@@ -3,7 +3,7 @@ Riser-PRE integration notes
 
 ``riser_pre`` is delivered as a hardened block in ASAP7, in four steppings with the same outline, pins, macro places and scan chains. The A stepping runs ``clk`` at 1219 ps (820 MHz). The B stepping runs it at 1176 ps (850 MHz) and is made from the routed A database by a scripted timing ECO round, which may change the threshold voltage or size of cells and add hold buffers, but keeps the logic, pins and clock tree of A. The C stepping runs it at 1111 ps (900 MHz). It is the A netlist placed, clocked and routed again for that period, with a clock tree of its own whose mean insertion at the registers is that of A within 10 ps, so that it drops into the A slot. The D stepping runs ``clk`` at 1219 ps like A. It is the routed A database with a clock gate in front of each of the 26 macro clock pins, added by a functional ECO, so that a macro is clocked only in the cycles where it is accessed, and it draws 38.0 mW on the power run against A's 90.0 mW. Every A cell stays where it is. The die is 262.332 x 176.310 µm, and the block holds 21 SRAM macros and, in the A stepping after layout, 104,352 standard cells (Steppings gives each stepping's count). The chip carries four instances, one per group of 16 instruments, each beside its book partition. The behaviour at the ports is given in the Riser-PRE interface and the structure in the Riser-PRE specification.
 
-Unless a figure names another source, it comes from the layouts of the present RTL (commit d3e5521 and later, which adds the move test of class shift to the mended RTL), from the sign-off of each stepping alone with ``--record``, from the project's checks of all four steppings, or from the hand-off views built from them (run record Move test, layouts and sign-off). A and B are the layouts that the flow of commit 0bd4188 builds, and C and D those of commit 8e6e330. A, B and C are signed off, and D's sign-off is open on its mutants check alone, a limit of that check listed in the sign-off's open items (Riser-PRE README, Closed and open), so D is not signed off. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
+Unless a figure names another source, it comes from the layouts of the present RTL (commit d3e5521 and later, which adds the move test of class shift to the mended RTL), from the sign-off of each stepping alone with ``--record``, from the project's checks of all five steppings, or from the hand-off views built from them (run record Move test, layouts and sign-off). A and B are the layouts that the flow of commit 0bd4188 builds, and C, D and E those of commit 8e6e330. A, B, C and E are signed off, and D's sign-off is open on its mutants check alone, a limit of that check listed in the sign-off's open items (Riser-PRE README, Closed and open), so D is not signed off. No release run has built them together yet, and release 1.4 (commit 8282237) is of the RTL before the mends.
 
 Steppings
 ---------
@@ -24,9 +24,9 @@ Hand-off folder                    ``build/riser_pre/handoff``    ``build/riser_
 
 The D stepping is made from the final A database by the gate ECO (``flow/gate_macros.tcl``) and hold repair, with 104,399 standard cells (47 cells added, 18 swapped to another Vt), +27.9 ps of setup at SS and +10.8 ps of hold at FF by the sign-off, whose verdict is open on its mutants check alone, and its hand-off folder is ``build/riser_pre_d/handoff``. Its logic differs from A's only in the gates, whose equivalence with the patched RTL the sign-off proves.
 
-The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 64.6% of the frozen core against A's 61.9%. The E layout signed off alone (commit f5fc563) is that of the RTL before the mends of the Riser-PRE README (Closed and open) and needed 58.7% against 55.9%. Its mean register insertion on ``clk`` lay 16.2 ps (SS) and 13.1 ps (FF) after that of A on the same RTL, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
+The E stepping runs ``clk`` at 1176 ps like B and is a functional revision: the frozen RTL with a patch (``eco/relink_walk.patch``) that relinks the classes sharing a level in one walk, so that an execution behind a wide level waits about 1,800 cycles instead of about 100,000 (Riser-PRE interface, Executions). It is synthesized and laid out again in the A outline with A's macro places, orientations and pins, and its chains are stitched anew by location, so its scan chain file is its own (``build/riser_pre_e/place/scan_chains.txt``). Its ports, field layouts and responses are those of A. Its netlist needs 64.6% of the frozen core against A's 61.9%. The E layout of the present RTL is signed off alone (record commit 8418eae), with +46.8 ps of setup at SS, +10.5 ps of hold at FF and 95.5 mW on the power run. Its mean register insertion lies 30.6 ps (SS) and 22.2 ps (FF) after that of A on ``clk``, and 25.7 ps and 16.4 ps on ``gw_clk``, over the 10 ps that lets a chip tree balanced for the A slot serve it unchanged, so the chip must balance its tree for E's own hand-off views (``build/riser_pre_e/handoff``), whose timing models give E's insertion. E is not yet in a release.
 
-A, B and C pass the whole sign-off, D all of it but the mutants check, and the four steppings pass the project's own checks except C's clock insertion match (Clocks). The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
+A, B, C and E pass the whole sign-off, D all of it but the mutants check, and the four steppings A to D pass the project's own checks except C's clock insertion match (Clocks); E fails its clock insertion match and the aims of 8 of its 26 macro clock pins. The netlist of the B stepping is proved equivalent to that of A, and the sign-off of C holds its logic, ports, pins, pin order and outline to the A layout. The abstracts of the four steppings are identical, and a chip floorplan made for one serves the others. The timing models, the netlists, the parasitics, the GDS and the values that follow from the clock period in the constraints differ, and in C the clock tree.
 
 Pins
 ----

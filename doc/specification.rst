@@ -3,7 +3,7 @@ Riser-PRE specification
 
 Riser-PRE reprices the pegged orders of 16 instruments when the best bid or offer of an instrument moves. A pegged order follows the same-side best, the opposite best or the midpoint of its instrument, with an offset in ticks and a limit cap. Orders that share instrument, side, reference, offset and cap form a class, and a class is repriced as a whole. The block ``riser_pre`` holds up to 256 classes and 2,048 orders, keeps a window of 32 levels per side per instrument, and reports each change of the book as a 128-bit delta.
 
-The block is hardened as one flat level in ASAP7, with 21 SRAM macros and 88,184 cells as synthesis counts the A netlist (88,163 by the sign-off's count, which leaves buffers and ties aside). The A stepping runs ``clk`` at 820 MHz (1219 ps). The B stepping runs it at 850 MHz (1176 ps) and is made from the routed A database by timing ECO alone. The pipeline is therefore designed for 1176 ps. The C stepping runs it at 900 MHz (1111 ps). It is the A netlist laid out again in the A outline, with the same pins and macro places and a designed clock tree (Clock tree). The D stepping runs it at 1219 ps like A. It is the routed A database with a clock gate in front of each macro clock pin, added by a functional ECO, so that an idle macro is not clocked (Clock tree, Power grid). The ports, the field layouts and the responses to requests are given in the Riser-PRE interface.
+The block is hardened as one flat level in ASAP7, with 21 SRAM macros and 88,184 cells as synthesis counts the A netlist (88,163 by the sign-off's count). The A stepping runs ``clk`` at 820 MHz (1219 ps). The B stepping runs it at 850 MHz (1176 ps) and is made from the routed A database by timing ECO alone. The pipeline is therefore designed for 1176 ps. The C stepping runs it at 900 MHz (1111 ps). It is the A netlist laid out again in the A outline, with the same pins and macro places and a designed clock tree (Clock tree). The D stepping runs it at 1219 ps like A. It is the routed A database with a clock gate in front of each macro clock pin, added by a functional ECO, so that an idle macro is not clocked (Clock tree, Power grid). The ports, the field layouts and the responses to requests are given in the Riser-PRE interface.
 
 Data flow
 ---------

@@ -607,6 +607,26 @@ Each row is one run of the flow on the whole block. WNS, TNS and hold are in ps 
      - n/a
      - 0
      - 16,217.7
+   * - movetest-e
+     - 8e6e330
+     - routed, filled
+     - 1176
+     - +51.7
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 18,072.7
+   * - movetest-e-record
+     - 9c1cb0e
+     - sign-off, alone, recorded
+     - 1176
+     - +46.8
+     - 0
+     - +10.5
+     - n/a
+     - 0
+     - 18,072.7
 
 Overflow at placement is that of a trial global route; DRC is counted after detailed routing only.
 
@@ -648,10 +668,12 @@ failed only its frozen placement. Their overflow is that of the last global rout
 reduced capacities, with no gcell edge short of tracks.
 
 The movetest rows (run record Move test, layouts and sign-off) are the steppings of the RTL with the
-move test of class shift. movetest-a to movetest-d were built by the flow alone, and their slacks
+move test of class shift. movetest-a to movetest-e were built by the flow alone, and their slacks
 are the flow's own after its extraction, hold at FF, with the router's marker count as DRC and the
 routed standard-cell area; the overflow of movetest-a is the total of its last global route's
 congestion report. The record rows are the same A and B layouts, each signed off alone with
 ``--record``, as are C and D (movetest-c-record, movetest-d-record) on the same RTL and bench;
 movetest-d-first is the first D run, which failed its mutants check alone, and movetest-d-record
-gives SIGNOFF OPEN on that check, listed with a tool: reason, so D is not signed off.
+gives SIGNOFF OPEN on that check, listed with a tool: reason, so D is not signed off. movetest-e is
+the E layout that the same clone built for E's hand-off views, and movetest-e-record its sign-off
+alone with ``--record`` on the same RTL and bench.

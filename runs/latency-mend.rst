@@ -6,7 +6,7 @@ read the class's key, so each class that gave no move and was taken ahead of the
 cost the first move delta a cycle. Commit d3e5521 gives class shift a move state for every class and
 tests every class of an arriving bitmap word against the new reference level, so that only classes
 that move enter the work mask (Riser-PRE specification, Move test). This record covers the bench
-figures before and after, the cost in cells, the layouts of the four steppings from that RTL and
+figures before and after, the cost in cells, the layouts of the five steppings from that RTL and
 their sign-off.
 
 .. image:: ../doc/images/routed_movetest.png
@@ -14,7 +14,8 @@ their sign-off.
 
 The routed A layout of the move-test RTL, M3 and up, drawn by ``flow/picture.tcl``. The C layout is
 ``doc/images/routed_c_movetest.png``, and the D layout, drawn by ``make picture-routed-d`` after its
-sign-off runs, ``doc/images/routed_d_movetest.png``.
+sign-off runs, ``doc/images/routed_d_movetest.png``. The E layout, drawn by ``make
+picture-routed-e`` after its sign-off and scaled to 60%, is ``doc/images/routed_e_movetest.png``.
 
 Bench
 -----
@@ -110,8 +111,8 @@ at FF. ``make layout-figures-c``, which holds C's mean insertion within 10 ps of
 
   FAIL clk_insertion_match mean register insertion 325.87 ps against 299.49 ps in the reference, +26.38 ps (at most 10), slow corner
   FAIL clk_insertion_match mean register insertion 202.68 ps against 178.71 ps in the reference, +23.97 ps (at most 10), fast corner
- The plan can only add delay at the root, so
-three other builds of C's tree were tried, each through its route and finish, with the flow's mean
+
+The plan can only add delay at the root, so three other builds of C's tree were tried, each through its route and finish, with the flow's mean
 at SS after extraction:
 
 ========================================================  ===============  ==================
@@ -195,6 +196,37 @@ signed off. Their checks were run before: ``make checks-c`` passes scan shift an
 the layout figures on the clock match above, and ``make checks-d`` passes 4 of 4 with order bank 6
 listed. ``make eco-budget-d`` gives 18 changed cells and 47 added.
 
-``make handoff`` in the same clone also built an E layout of this RTL, since E's views depend on
-it. Its flow gave +51.7 ps of setup at 1176 ps by its own extraction. It was not checked or signed
-off.
+``make handoff`` in the same clone also built an E layout of this RTL, since E's views depend on it.
+Its flow gave +51.7 ps of setup at 1176 ps by its own extraction. It was later signed off alone in
+the same clone with ``make signoff-e SIGNOFF_FLAGS=--record`` on commit 9c1cb0e (the RTL and bench
+of 66fd826), in 74 minutes, and its figures stand in ``runs/signoff.csv`` since commit 8418eae:
+
+========  =======  ===============================  ==========  ==========  ========  ========
+Stepping  Period   Verdict                          Setup (SS)  Hold (FF)   Power     Run time
+========  =======  ===============================  ==========  ==========  ========  ========
+E         1176 ps  SIGNOFF PASS, 29 passed          +46.8 ps    +10.5 ps    95.54 mW  74 min
+========  =======  ===============================  ==========  ==========  ========  ========
+
+::
+
+  PASS  mutants      2 of 2 items passed, 4408 s
+  SIGNOFF PASS riser_pre_e: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its static drop is 0.72% on VDD and 0.80% on VSS, and its netlist has 97,182 cells by the sign-off's
+count (114,936 placed). Its main draw caught 27 of 30 (90.0%), with survivors 5, 20 and 21, three of
+the known mutations (the write-back, the write enable of ``u_delta_fifo_0`` and the reference
+validity of the ingress price function), and the control draw 19 of 20, with 93 surviving
+(runs/mutants.rst, Draws on the move-test RTL). ``make checks-e`` then passed scan shift (16 chains,
+21,851 flops) and the four-state reset (7 of 7 on the patched RTL and on the netlist) and failed two
+checks, both listed in ``signoff/pending``. The layout figures pass the utilization stop (64.6%
+against 65%) and fail the insertion match: E's registers are reached at 330.1 ps (SS) and 200.9 ps
+(FF) on ``clk``, 30.6 and 22.2 ps after A's, and at 146.0 and 85.6 ps on ``gw_clk``, 25.7 and 16.4
+ps after A's (``e_clock_insertion``). The flows' own figures at their finish differ as much (303.8
+against 276.1 ps on ``clk``, 134.6 against 110.4 ps on ``gw_clk``), so the gap lies in the trees as
+built, not in extraction: E's ``clk`` tree, built with the settings chosen on the RTL before the
+mends, did not come out early as A's did on this placement, and its ``gw_clk`` tree has a level more
+than A's (depth 5 to 6 and 25 buffers against 4 to 5 and 19). The arrival aims hold 18 of 26 macro
+clock pins within 10 ps of the aims of C's clock plan; ``u_level_bank_1`` (+13.3 ps), both pins of
+``u_delta_fifo_2`` (+12.3, +13.0), of ``u_delta_fifo_1`` (-10.9, -10.3) and of ``u_delta_fifo_0``
+(-10.8, -10.1) and the read clock of ``u_in_fifo`` (-10.3) miss (``arrival_aims_e``). No E tree was
+built again for this RTL.
