@@ -228,5 +228,22 @@ mends, did not come out early as A's did on this placement, and its ``gw_clk`` t
 than A's (depth 5 to 6 and 25 buffers against 4 to 5 and 19). The arrival aims hold 18 of 26 macro
 clock pins within 10 ps of the aims of C's clock plan; ``u_level_bank_1`` (+13.3 ps), both pins of
 ``u_delta_fifo_2`` (+12.3, +13.0), of ``u_delta_fifo_1`` (-10.9, -10.3) and of ``u_delta_fifo_0``
-(-10.8, -10.1) and the read clock of ``u_in_fifo`` (-10.3) miss (``arrival_aims_e``). No E tree was
-built again for this RTL.
+(-10.8, -10.1) and the read clock of ``u_in_fifo`` (-10.3) miss (``arrival_aims_e``).
+
+A probe then ran E's tree stage alone on the same placement, with the flow's tree script but without
+the gate copies and BUFx24 that E's settings add, into a scratch folder; it was not kept and nothing
+after it was built. By the flow's timer after the tree, at SS, the registers are reached at:
+
+=====================================  ============  ============
+Tree                                   ``clk``       ``gw_clk``
+=====================================  ============  ============
+A, the A settings                      302.7 ps      111.2 ps
+E, gate copies and BUFx24 (E's flow)   331.1 ps      135.4 ps
+E, neither (probe)                     336.9 ps      110.9 ps
+=====================================  ============  ============
+
+Without them E's ``gw_clk`` tree has A's 5 levels (22 buffers against A's 19) and matches A's, where
+that of E's flow holds copies of the gateway port's clock gates and 6 levels, so the copies and
+BUFx24 cost ``gw_clk`` its match, while ``clk`` stays about 30 ps late either way (332.8 to 371.6 ps
+in the probe's tree, with 1,633 buffers and 10 levels). A tree with them on ``clk`` alone has not
+been built, and no E layout has been routed again for this RTL.
