@@ -230,6 +230,22 @@ clock pins within 10 ps of the aims of C's clock plan; ``u_level_bank_1`` (+13.3
 ``u_delta_fifo_2`` (+12.3, +13.0), of ``u_delta_fifo_1`` (-10.9, -10.3) and of ``u_delta_fifo_0``
 (-10.8, -10.1) and the read clock of ``u_in_fifo`` (-10.3) miss (``arrival_aims_e``).
 
+Lines from ``make checks-e``::
+
+  checks-e: scan-shift-e passed in 53 s, see build/riser_pre_e/checks/scan-shift.out
+  checks-e: reset-known-e passed in 11 s, see build/riser_pre_e/checks/reset-known.out
+  checks-e: layout-figures-e failed in 27 s, see build/riser_pre_e/checks/layout-figures.out
+  checks-e: arrival-aims-e failed in 887 s, see build/riser_pre_e/checks/arrival-aims.out
+  PASS utilization        64.6% of the frozen core as synthesized (at most 65%)
+  FAIL clk_insertion_match mean register insertion 330.11 ps against 299.49 ps in the reference, +30.62 ps (at most 10), slow corner
+  FAIL gw_clk_insertion_match mean register insertion 145.95 ps against 120.21 ps in the reference, +25.74 ps (at most 10), slow corner
+  FAIL clk_insertion_match mean register insertion 200.89 ps against 178.71 ps in the reference, +22.18 ps (at most 10), fast corner
+  FAIL gw_clk_insertion_match mean register insertion 85.55 ps against 69.12 ps in the reference, +16.43 ps (at most 10), fast corner
+  arrival aims: 18 of 26 macro clock pins within 10 ps of their aim, 8 missed and not listed
+
+``arrival-aims-e`` says "not listed" because it reads only rows named ``arrival_aims_e:PIN``; the
+misses stand in the one row ``arrival_aims_e``, as on the RTL before the mends.
+
 A probe then ran E's tree stage alone on the same placement, with the flow's tree script but without
 the gate copies and BUFx24 that E's settings add, into a scratch folder; it was not kept and nothing
 after it was built. By the flow's timer after the tree, at SS, the registers are reached at:
