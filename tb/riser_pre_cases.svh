@@ -1054,6 +1054,42 @@
     end
   endtask
 
+  // A burst of 24 moving classes holds the head of the burst queue while the two bursts behind it
+  // read words whose classes all stay where they are, and a fourth burst moves one class. The two
+  // empty bursts retire with the head and the fourth is scanned next (specification, Class scan).
+  // In the later rounds the fourth update is sent only once the first three bursts have ended, so
+  // the head must step past the empty slots to the free one, where the fourth burst then enters.
+  task automatic case_empty_bursts_behind_long_burst();
+    localparam int LONG = 24;
+    longint moves;
+    int bid;
+    for (int i = 4; i < 8; i++)
+      setup_instrument(i, 0, 972, 972);
+    wait_quiet("empty bursts configuration");
+    for (int i = 4; i < 8; i++)
+      move_bbo(i, 1000, 1002);
+    wait_quiet("empty bursts prices");
+    // i4: 24 classes in the window, which move with every bid; i5 and i6: one class each, far
+    // below the window, which a bid change of one tick leaves there; i7: one class at the bid
+    for (int n = 0; n < LONG; n++)
+      void'(add_spec(spec(4, 0, 0, -n), 5 + n));
+    void'(add_spec(spec(5, 0, 0, -60), 7));
+    void'(add_spec(spec(6, 0, 0, -60), 8));
+    void'(add_spec(spec(7, 0, 0, 0), 9));
+    wait_quiet("empty bursts book");
+    for (int round = 0; round < 8; round++) begin
+      bid = round % 2 ? 1000 : 1001;
+      moves = model.deltas_seen[KIND_MOVE];
+      for (int i = 4; i < 7; i++)
+        move_bbo(i, bid, 1002);
+      if (round >= 4)
+        wait_quiet($sformatf("empty bursts round %0d, before the fourth update", round));
+      move_bbo(7, bid, 1002);
+      wait_quiet($sformatf("empty bursts round %0d", round));
+      expect_count($sformatf("moves of empty bursts round %0d", round), model.deltas_seen[KIND_MOVE] - moves, LONG + 1);
+    end
+  endtask
+
   // relinks between levels change no class total, so they take no entry for write-back and
   // exe_ready stays high while bursts keep the class state memory busy
   task automatic case_relinks_beside_bursts();
@@ -1251,6 +1287,8 @@
     case_one_bank(6);
     fresh_book("before relinks beside bursts");
     case_relinks_beside_bursts();
+    fresh_book("before empty bursts behind a long burst");
+    case_empty_bursts_behind_long_burst();
   endtask
 
   // rst_n after every instrument was configured, priced and given a class

@@ -574,6 +574,7 @@ module riser_pre_tb;
       "scattered_relinks": case_scattered_relinks();
       "parked_beside_bursts": case_parked_beside_bursts();
       "staged_cancel": case_staged_cancel();
+      "empty_bursts_behind_long_burst": case_empty_bursts_behind_long_burst();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", name));
     endcase
